@@ -1,0 +1,571 @@
+Interface
+=========
+
+Pukeko-DCOH sits between the CXL.cache link layer of one x16 port and four device caches. This page specifies everything that can be seen at its pins and registers, so that you can verify the block from it. The internal organisation is in the specification (``spec.rst``).
+
+Conventions
+-----------
+
+Every channel is a valid/ready link. A transfer takes place at a rising edge of the channel's clock at which both valid and ready are high. Once the sender raises valid it holds valid and every field stable until the transfer. Ready may change at any edge. A cache ID is 4 bits, a line address is 46 bits (address bits 51 to 6) and a data beat is 256 bits. A 64-byte line is two beats, beat 0 holding bytes 0 to 31. The two beats of a line are consecutive transfers on their channel, with no other line's beat between them.
+
+Outputs of the block are driven from registers. Inputs are sampled at the rising edge of the clock that the table gives.
+
+Clocks, resets and phase
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``clk_link``
+     - in
+     - 1.0 GHz link clock, the reference for every other functional clock
+   * - ``pclk``
+     - in
+     - 100 MHz APB clock, asynchronous to all others
+   * - ``scan_clk``
+     - in
+     - 100 MHz scan shift clock
+   * - ``rst_link_n``
+     - in
+     - master reset, active low, asynchronous input
+   * - ``rst_agt0_n`` to ``rst_agt3_n``
+     - in
+     - reset of one agent, active low, asynchronous input
+   * - ``presetn``
+     - in
+     - APB reset, active low, asynchronous input
+   * - ``div_sync``
+     - out
+     - clk_link register, high in the link cycle that ends on a common rising edge of the 500 MHz and 250 MHz clocks
+
+The block divides clk_link by 2 and by 4 inside. Agents 0 and 1 work at 500 MHz and agents 2 and 3 at 250 MHz, on clocks whose rising edges coincide with the rising clk_link edges that the divided clocks have. The divided clocks are not brought out. The rising clk_link edge at the end of a cycle in which ``div_sync`` is high is a rising edge of both divided clocks, and the 500 MHz clock also rises two link cycles later. Your agents' clocks must be aligned to this phase (see ``integration.rst``). In this page an "agent edge" of agent N is a rising edge of that agent's clock.
+
+Resets
+~~~~~~
+
+Each reset pin is synchronised inside the block in every domain that it reaches, for assertion as well as release, so its effect starts and ends a few cycles after the pin changes. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it does
+   * - ``rst_link_n``
+     - 16 clk_link cycles
+     - Resets the link side, every queue, the line buffer, the tracker, all counters and all four agent ports. H2D readies are low and D2H valids are low while it acts. The divided clocks keep running through it. When it ends, the block raises its H2D readies and returns every queue's programmed credit count (below). The configuration keeps its values unless ``presetn`` is low at the same time.
+   * - ``rst_agtN_n``
+     - 8 clk_link cycles for agents 0 and 1, 16 for agents 2 and 3
+     - Resets agent N's port and flushes its H2D and D2H queues and its buffer lines, while the other agents and the link side keep running. The link-side credit counters are left alone: every flushed H2D entry returns its credit. Snoops that the flush removes, and snoops that arrive for the agent while it is in reset, are answered by the block with RspIHitI. H2D responses and data for the agent are accepted, discarded and credited. The agent's outstanding requests become orphans (see Request tracking). Agent N's H2D valids and D2H readies are low while it acts.
+   * - ``presetn``
+     - 4 pclk cycles
+     - Resets the APB side of the registers. An access in progress is abandoned. It never changes the configuration in use.
+   * - ``rst_link_n`` and ``presetn`` together
+     - both low together for 16 clk_link cycles
+     - Loads the configuration's reset values, as at power-up.
+
+A reset of one agent makes that agent quiescent at its own pins and at the link, without touching the link layer's credit view. A reset asserted in mid-transfer simply ends the transfer, and what had not been handed over is flushed as above. The first access after a reset ends is accepted normally: a message presented at a link input in the first cycle in which its ready is high, or at an agent input in the first agent cycle with its ready high, is taken.
+
+Link side
+---------
+
+All link ports belong to clk_link. The link layer abuts the west edge.
+
+H2D request (snoop)
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``lnk_h2d_req_valid``
+     - in
+     - snoop valid
+   * - ``lnk_h2d_req_ready``
+     - out
+     - high whenever the link side is out of reset
+   * - ``lnk_h2d_req_cache_id[3:0]``
+     - in
+     - target cache ID
+   * - ``lnk_h2d_req_opcode[2:0]``
+     - in
+     - SnpData 1, SnpInv 2, SnpCur 3; passed through
+   * - ``lnk_h2d_req_address[45:0]``
+     - in
+     - line address
+   * - ``lnk_h2d_req_uqid[11:0]``
+     - in
+     - host tag, returned in the response
+
+H2D response
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``lnk_h2d_rsp_valid``, ``lnk_h2d_rsp_ready``
+     - in, out
+     - as for requests
+   * - ``lnk_h2d_rsp_cache_id[3:0]``
+     - in
+     - target cache ID
+   * - ``lnk_h2d_rsp_opcode[3:0]``
+     - in
+     - see the response table under Request tracking
+   * - ``lnk_h2d_rsp_data[11:0]``
+     - in
+     - RspData: the granted cache state for a GO, the UQID for a write pull; passed through
+   * - ``lnk_h2d_rsp_cqid[11:0]``
+     - in
+     - the request's command queue ID
+
+H2D data
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``lnk_h2d_dat_valid``, ``lnk_h2d_dat_ready``
+     - in, out
+     - as for requests; beat 1 of a line follows beat 0 in the next cycle
+   * - ``lnk_h2d_dat_cache_id[3:0]``
+     - in
+     - target cache ID, equal on both beats
+   * - ``lnk_h2d_dat_cqid[11:0]``
+     - in
+     - the read's command queue ID, equal on both beats
+   * - ``lnk_h2d_dat_poison``
+     - in
+     - poisoned beat; passed through
+   * - ``lnk_h2d_dat_data[255:0]``
+     - in
+     - beat
+
+H2D credit return
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``lnk_h2d_req_crd_rtn[3:0]``
+     - out
+     - bit N pulses for one cycle to return one request credit of agent N
+   * - ``lnk_h2d_rsp_crd_rtn[3:0]``
+     - out
+     - the same for response credits
+   * - ``lnk_h2d_dat_crd_rtn[3:0]``
+     - out
+     - the same for data credits, one credit a line
+
+The link layer keeps one credit counter per agent and channel, starts it at zero at ``rst_link_n`` and sends a message for agent N on a channel only against one of its credits (a data line takes one credit for both beats). In the cycles after ``rst_link_n`` ends, each bit pulses once a cycle until it has returned that queue's programmed count. After that a credit comes back each time the block frees the entry, whether the message went to the agent or was discarded. The block returns at most one credit a cycle on each bit and holds the rest in a counter, so a credit is never lost. The sum of the credits held by the link layer and the credits still to be returned never exceeds the queue's programmed count.
+
+D2H request
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``lnk_d2h_req_valid``
+     - out
+     - request valid
+   * - ``lnk_d2h_req_ready``
+     - in
+     - link layer ready
+   * - ``lnk_d2h_req_cache_id[3:0]``
+     - out
+     - the agent's cache ID from the map
+   * - ``lnk_d2h_req_opcode[4:0]``
+     - out
+     - request opcode, see Request tracking
+   * - ``lnk_d2h_req_cqid[11:0]``
+     - out
+     - the agent's CQID in bits 4 to 0, bits 11 to 5 zero
+   * - ``lnk_d2h_req_address[45:0]``
+     - out
+     - line address
+
+D2H response
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``lnk_d2h_rsp_valid``, ``lnk_d2h_rsp_ready``
+     - out, in
+     - as for requests
+   * - ``lnk_d2h_rsp_cache_id[3:0]``
+     - out
+     - the agent's cache ID from the map
+   * - ``lnk_d2h_rsp_opcode[4:0]``
+     - out
+     - snoop response opcode, passed through; RspIHitI is 5'b00100
+   * - ``lnk_d2h_rsp_uqid[11:0]``
+     - out
+     - the snoop's UQID
+
+D2H data
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``lnk_d2h_dat_valid``, ``lnk_d2h_dat_ready``
+     - out, in
+     - as for requests; the two beats of a line are consecutive transfers
+   * - ``lnk_d2h_dat_cache_id[3:0]``
+     - out
+     - the agent's cache ID from the map
+   * - ``lnk_d2h_dat_uqid[11:0]``
+     - out
+     - the UQID that the agent gave, equal on both beats
+   * - ``lnk_d2h_dat_poison``
+     - out
+     - the agent's poison bit for that beat
+   * - ``lnk_d2h_dat_data[255:0]``
+     - out
+     - beat
+
+Agent ports
+-----------
+
+Each agent N (0 to 3) has the same ports with the prefix ``agtN_``. Agents 0 and 1 are on the 500 MHz clock and agents 2 and 3 on the 250 MHz clock. Agents 0 and 1 sit on the north edge, agents 2 and 3 on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``agtN_h2d_req_valid``, ``agtN_h2d_req_ready``
+     - out, in
+     - snoop to the agent
+   * - ``agtN_h2d_req_opcode[2:0]``, ``agtN_h2d_req_address[45:0]``, ``agtN_h2d_req_uqid[11:0]``
+     - out
+     - as received from the link
+   * - ``agtN_h2d_rsp_valid``, ``agtN_h2d_rsp_ready``
+     - out, in
+     - response to the agent
+   * - ``agtN_h2d_rsp_opcode[3:0]``, ``agtN_h2d_rsp_data[11:0]``
+     - out
+     - as received from the link
+   * - ``agtN_h2d_rsp_cqid[4:0]``
+     - out
+     - the agent's CQID
+   * - ``agtN_h2d_dat_valid``, ``agtN_h2d_dat_ready``
+     - out, in
+     - data to the agent, two consecutive transfers a line
+   * - ``agtN_h2d_dat_cqid[4:0]``, ``agtN_h2d_dat_poison``, ``agtN_h2d_dat_data[255:0]``
+     - out
+     - as received from the link
+   * - ``agtN_d2h_req_valid``, ``agtN_d2h_req_ready``
+     - in, out
+     - request from the agent
+   * - ``agtN_d2h_req_opcode[4:0]``, ``agtN_d2h_req_cqid[4:0]``, ``agtN_d2h_req_address[45:0]``
+     - in
+     - request fields
+   * - ``agtN_d2h_rsp_valid``, ``agtN_d2h_rsp_ready``
+     - in, out
+     - snoop response from the agent
+   * - ``agtN_d2h_rsp_opcode[4:0]``, ``agtN_d2h_rsp_uqid[11:0]``
+     - in
+     - response fields
+   * - ``agtN_d2h_dat_valid``, ``agtN_d2h_dat_ready``
+     - in, out
+     - data from the agent, two transfers a line
+   * - ``agtN_d2h_dat_uqid[11:0]``, ``agtN_d2h_dat_poison``, ``agtN_d2h_dat_data[255:0]``
+     - in
+     - data fields; the UQID must be equal on both beats
+
+An agent may hold any of its H2D readies low for as long as it likes. The block never drops a message that it has offered at an agent port, and the other agents keep their rates meanwhile. An agent that has been idle can find its D2H readies low for a few cycles after it raises a valid, while the block wakes its port.
+
+APB port and registers
+----------------------
+
+The APB port is an APB3 slave on ``pclk`` with the ports ``apb_addr[11:0]``, ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_wdata[31:0]`` (inputs) and ``apb_rdata[31:0]``, ``apb_ready``, ``apb_slverr`` (outputs). Every access is carried out in the clk_link domain, so it takes wait states (``apb_ready`` low) for a few pclk cycles. An access completes with ``apb_slverr`` high and read data zero when its address is not in the table below, when a write is refused, or when the link side is in reset. Addresses are byte addresses of 32-bit registers. Unlisted bits read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x50DC0001
+     - block identifier
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 
+     - bit N: agent N quiescent; bit 8+N: agent N in reset; bit 12+N: agent N has orphans
+   * - 0x010 + 4N
+     - ``MAP_N``
+     - RW
+     - ID N, enabled
+     - bits 3 to 0: agent N's cache ID; bit 8: enable. A write is refused unless agent N is quiescent.
+   * - 0x020 + 4N
+     - ``CREDIT_N``
+     - RW
+     - see text
+     - bits 3 to 0: request credits (1 to ``REQ_QUEUE_DEPTH``); bits 11 to 8: response credits (1 to 8); bits 22 to 16: data credits in lines (1 to 64). A write with a field out of range is refused.
+   * - 0x030
+     - ``WEIGHT_REQ``
+     - RW
+     - 0x1111
+     - D2H request arbiter weights, agent N in bits 4N+3 to 4N; 0 acts as 1
+   * - 0x034
+     - ``WEIGHT_RSP``
+     - RW
+     - 0x1111
+     - the same for D2H responses
+   * - 0x038
+     - ``WEIGHT_DAT``
+     - RW
+     - 0x1111
+     - the same for D2H data, counted in lines
+   * - 0x040
+     - ``CNT_UNMAPPED``
+     - RW
+     - 0
+     - H2D messages whose cache ID no map entry holds (link protocol errors); a write clears it
+   * - 0x044 + 4N
+     - ``CNT_DISABLED_N``
+     - RW
+     - 0
+     - H2D messages dropped because agent N is disabled; a write clears it
+   * - 0x054
+     - ``CNT_NO_ENTRY``
+     - RW
+     - 0
+     - H2D responses and data beats that matched no live tracker entry; a write clears it
+   * - 0x058
+     - ``ERR_LOG``
+     - RO
+     - 0
+     - last error: bits 31 to 28 kind (1 unmapped, 2 disabled, 3 no entry), bits 27 to 24 cache ID, bits 11 to 0 the message's CQID or UQID
+   * - 0x060
+     - ``DBG_INDEX``
+     - RW
+     - 0
+     - bits 6 to 0: tracker entry {agent, CQID} shown by the three registers below
+   * - 0x064
+     - ``DBG_LO``
+     - RO
+     - 
+     - bits 31 to 0 of the entry's stored word (bits 45 to 0 line address, 50 to 46 opcode)
+   * - 0x068
+     - ``DBG_HI``
+     - RO
+     - 
+     - bits 63 to 32 of the stored word
+   * - 0x06C
+     - ``DBG_STATE``
+     - RO
+     - 
+     - bit 0 live, bit 1 expects GO, bit 2 expects data, bit 3 expects a write pull, bit 4 orphan
+
+``CREDIT_N`` resets to ``REQ_QUEUE_DEPTH`` request credits, 8 response credits and 64 data credits. The counts are used when ``rst_link_n`` next ends, so a change takes effect at the next link reset. Counters are 16 bits and stop at 0xFFFF. Agent N is quiescent when it has no live or orphan tracker entry, its H2D and D2H queues are empty, its port holds nothing and it holds no buffer line.
+
+Configuration (map, credits, weights and ``DBG_INDEX``) lives in the clk_link domain and changes only by a completed APB write, or by its reset values when ``rst_link_n`` and ``presetn`` are low together. A read returns the value in use. ``rst_link_n`` alone clears the counters and the error log.
+
+Scan ports
+----------
+
+``scan_mode``, ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` serve the 16 scan chains. In functional use ``scan_mode`` and ``scan_en`` are held low. With ``scan_mode`` high every functional flip-flop, the divider and the reset synchronisers included, is clocked by ``scan_clk``, resets are held released and the memories are disabled. With ``scan_en`` high the chains shift on ``scan_clk``.
+
+Behaviour
+---------
+
+H2D steering
+~~~~~~~~~~~~
+
+An H2D message is steered by its cache ID. The map entry of the lowest-numbered agent that holds that ID takes it. What happens next depends on that agent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - agent enabled and out of reset, response or data that matches a live entry
+     - queued for the agent, credit returned when it leaves the queue
+   * - agent enabled and out of reset, snoop
+     - queued for the agent, credit returned when it leaves the queue
+   * - response or data that matches an orphan entry
+     - discarded, credit returned, entry updated
+   * - response or data that matches no live entry
+     - discarded, credit returned, ``CNT_NO_ENTRY`` counted
+   * - agent in reset, snoop
+     - discarded, credit returned, RspIHitI sent on D2H responses
+   * - agent disabled, any message
+     - discarded, credit returned, ``CNT_DISABLED_N`` counted; a snoop is also answered with RspIHitI
+   * - no entry holds the cache ID
+     - discarded, ``CNT_UNMAPPED`` counted; no credit is returned, since no agent's credit was spent
+
+Software must flush an agent's cache before it disables the agent, because the block answers its snoops with RspIHitI from then on.
+
+Ordering at an agent port
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Messages on one channel to one agent are delivered in the order in which they were accepted at the link. A snoop is presented at the agent's request pins only after every response for that agent that was accepted at the link before it, or in the same link cycle, has been transferred at the agent's response pins on an earlier agent edge. A snoop that meets no such response is not held. Responses and data never wait for snoops, and data and responses are independent of each other.
+
+D2H merging
+~~~~~~~~~~~
+
+Each D2H channel has one weighted round-robin arbiter over the four agents. When several agents have a message, the grant passes in agent order from the last winner, and the winner keeps it for up to its weight in consecutive messages (lines for data) while it has more. Messages of one agent on one channel leave in the order in which the agent sent them. A request leaves only once its tracker entry is written. A data line leaves once both of its beats are in the line buffer, and its two beats go out as consecutive transfers. Responses and data never wait for requests. An agent whose D2H traffic is stalled, or whose H2D readies are held low, never lowers the rate of another.
+
+Each agent may hold at most 32 reserved lines plus any free shared lines of the 128 in the line buffer. When an agent holds all its reserved lines and no shared line is free, its ``d2h_dat_ready`` stays low.
+
+Request tracking
+~~~~~~~~~~~~~~~~
+
+Each agent has 32 CQIDs. A D2H request makes tracker entry {agent, CQID} live when it wins the request arbiter. The entry records what the request still expects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - expects GO
+     - expects data
+     - expects write pull
+   * - 1
+     - RdCurr
+     - no
+     - yes
+     - no
+   * - 2
+     - RdOwn
+     - yes
+     - yes
+     - no
+   * - 3
+     - RdShared
+     - yes
+     - yes
+     - no
+   * - 4
+     - RdAny
+     - yes
+     - yes
+     - no
+   * - 5
+     - RdOwnNoData
+     - yes
+     - no
+     - no
+   * - 6
+     - ItoMWr
+     - yes
+     - no
+     - yes
+   * - 7
+     - WrCur
+     - yes
+     - no
+     - yes
+   * - 8
+     - CLFlush
+     - yes
+     - no
+     - no
+   * - 9
+     - CleanEvict
+     - yes
+     - no
+     - yes
+   * - 10
+     - DirtyEvict
+     - yes
+     - no
+     - yes
+   * - 11
+     - CleanEvictNoData
+     - yes
+     - no
+     - no
+   * - other
+     - reserved
+     - yes
+     - no
+     - no
+
+.. list-table::
+   :header-rows: 1
+
+   * - response opcode
+     - name
+     - clears
+   * - 1
+     - GO
+     - GO
+   * - 2
+     - WritePull
+     - write pull
+   * - 3
+     - GO_WritePull
+     - GO and write pull
+   * - 4
+     - GO_Err
+     - GO, data and write pull
+   * - 5
+     - GO_WritePull_Drop
+     - GO and write pull
+
+An H2D response matches entry {agent, CQID} when the entry is live, CQID bits 11 to 5 are zero and the response clears at least one expectation that the entry holds. A data line matches when the entry expects data, and its second beat clears that expectation. Both beats of a matching line are forwarded. An entry stops being live when it expects nothing more, so the agent may reuse the CQID as soon as it has received the last message of the request. A D2H request whose CQID is already live is still sent, counted in ``CNT_NO_ENTRY`` and replaces the entry.
+
+An agent reset turns every live entry of that agent into an orphan. An orphan's responses and data are matched as above but discarded, with their credits returned. Agent N's ``d2h_req_ready`` stays low after its reset until it has no orphan left, so a reused CQID never meets a response of the old request.
+
+Snoop latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without contention a snoop is presented at agent 0 or 1 at most 8 link cycles after it was accepted at the link, and at agent 2 or 3 at most 12, counted over every divider phase and from full idle. Each direction carries one line every two link cycles with all agents active, and still does so for the other three agents while one agent holds its H2D readies low. The testbench's sustained workload measures both.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting
+     - outcome
+   * - a snoop to a line for which the agent has a read pending
+     - The block compares no addresses. The snoop is forwarded under the ordering rule above, and the agent answers it in the state that it holds.
+   * - a GO accepted at the link before a snoop, to the same agent
+     - The GO is transferred to the agent on an earlier agent edge than the snoop.
+   * - a snoop accepted at the link before a GO, to the same agent
+     - The order at the agent is free.
+   * - a GO and its read's data
+     - The order at the agent is free.
+   * - two agents on one D2H channel in the same cycle
+     - The arbiter's round-robin order decides. Each agent's messages keep their own order.
+   * - a D2H response and the data line that it promises
+     - The order at the link is free.
+   * - a map write while traffic for that agent is outstanding
+     - The write is refused with ``apb_slverr``, and the map is unchanged.
+   * - an accepted map write and H2D traffic
+     - A message accepted at the link before the new entry is in use sees the old map. Every message accepted after ``apb_ready`` completes the write sees the new one.
+   * - a CQID reused by the agent
+     - Safe once the agent has received the last message of the old request, and once any orphan of it is gone (its ``d2h_req_ready`` is high).
+   * - two H2D messages for one agent on different channels in one cycle
+     - Each channel has its own queue. Only the snoop-after-response rule links them.
+   * - an agent reset and a transfer at that agent's pins in the same agent cycle
+     - A transfer completed at the agent edge before the reset's effect is kept. From the edge at which the agent's valids and readies fall, nothing more is transferred.
