@@ -59,7 +59,7 @@ Each reset pin is synchronised inside the block in every domain that it reaches,
      - Resets the link side, every queue, the line buffer, the tracker, all counters and all four agent ports. H2D readies are low and D2H valids are low while it acts. The divided clocks keep running through it. When it ends, the block raises its H2D readies and returns every queue's programmed credit count (below). The configuration keeps its values unless ``presetn`` is low at the same time.
    * - ``rst_agtN_n``
      - 8 clk_link cycles for agents 0 and 1, 16 for agents 2 and 3
-     - Resets agent N's port and flushes its H2D and D2H queues and its buffer lines, while the other agents and the link side keep running. The link-side credit counters are left alone: every flushed H2D entry returns its credit. Snoops that the flush removes, and snoops that arrive for the agent while it is in reset, are answered by the block with RspIHitI. H2D responses and data for the agent are accepted, discarded and credited. The agent's outstanding requests become orphans (see Request tracking). Agent N's H2D valids and D2H readies are low while it acts.
+     - Resets agent N's port and flushes its H2D queues, its D2H request queue and its incomplete buffer lines, while the other agents and the link side keep running. The link-side credit counters are left alone: every flushed H2D entry returns its credit. Snoops that the flush removes, and snoops that arrive for the agent while it is in reset, are answered by the block with RspIHitI. H2D responses and data for the agent are accepted, discarded and credited. D2H responses and complete data lines that the block has already taken from the agent are not flushed, since they answer host snoops, and they still leave on the link. The agent's outstanding requests become orphans (see Request tracking). Agent N's H2D valids and D2H readies are low while it acts.
    * - ``presetn``
      - 4 pclk cycles
      - Resets the APB side of the registers. An access in progress is abandoned. It never changes the configuration in use.
