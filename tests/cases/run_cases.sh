@@ -1,0 +1,60 @@
+#!/bin/sh
+# Bad inputs for the layout checks
+# Usage: tests/cases/run_cases.sh [quick|layout|all]
+# quick needs nothing built; layout needs the final layout, and its power case the two dumps of tools/gate_vcd.sh.
+set -u
+group=${1:-all}
+out=${CASES_OUT:-build/dcoh/checks/cases}
+mkdir -p "$out"
+passed=0
+failed=0
+
+# Run one case and compare its exit status with the expected one
+expect() {
+  name=$1
+  wanted=$2
+  shift 2
+  echo "case $name: running"
+  "$@" > "$out/$name.log" 2>&1
+  status=$?
+  verdict=$(grep -E "(PASS|FAIL|NOT LIMITED)$" "$out/$name.log" | tail -1)
+  if { [ "$wanted" = pass ] && [ $status -eq 0 ]; } || { [ "$wanted" = fail ] && [ $status -ne 0 ] && grep -qE "^ *FAIL:" "$out/$name.log"; }; then
+    echo "case $name: $verdict, as expected"
+    grep -hE "^ *FAIL:" "$out/$name.log" | sort -u | head -3
+    passed=$((passed + 1))
+  else
+    echo "case $name: exit $status ($verdict), expected to $wanted; see $out/$name.log"
+    tail -5 "$out/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+if [ "$group" = quick ] || [ "$group" = all ]; then
+  expect util_target pass python3 scripts/check_util.py --def tests/cases/util_target.def --json "$out/util_target.json"
+  expect util_shrunk_core fail python3 scripts/check_util.py --def tests/cases/util_shrunk_core.def --json "$out/util_shrunk_core.json"
+  expect vt_mix pass python3 scripts/check_vt.py --netlist tests/cases/vt_mix.v --json "$out/vt_mix.json"
+  expect vt_extra_slvt fail python3 scripts/check_vt.py --netlist tests/cases/vt_extra_slvt.v --json "$out/vt_extra_slvt.json"
+fi
+
+if [ "$group" = layout ] || [ "$group" = all ]; then
+  # Eight buffers ahead of one link register, routed, with parasitics extracted afresh
+  CASE_LAYOUT="$out/clock_extra_buffer.odb" CHECK_OUT="$out/clock_extra_buffer" \
+    tools/run_pnr.sh tests/cases/clock_extra_buffer.tcl > "$out/clock_extra_buffer_build.log" 2>&1 ||
+    echo "case clock_extra_buffer: the layout was not built; see $out/clock_extra_buffer_build.log"
+  expect clock_extra_buffer fail env CHECK_LAYOUT="$out/clock_extra_buffer.odb" CHECK_SPEF_DIR="$out/none" \
+    CHECK_OUT="$out/clock_extra_buffer" tools/run_pnr.sh scripts/check_clocks.tcl
+
+  # The functional constraints with a 10 ps clock-path slew limit
+  expect clock_slew_tight fail env CHECK_MODES="func=tests/cases/clock_slew_tight.sdc" \
+    CHECK_OUT="$out/clock_slew_tight" tools/run_pnr.sh scripts/check_clock_slew.tcl
+
+  # The workload's dump read in place of the idle one
+  power_dir=${POWER_DIR:-build/dcoh/checks/power}
+  sed 's/FIGURE workload_/FIGURE idle_/' "$power_dir/workload.log" > "$out/power_busy_idle_run.log"
+  expect power_busy_idle fail env POWER_DIR="$power_dir" POWER_IDLE_VCD="$power_dir/workload.vcd" \
+    POWER_IDLE_LOG="$out/power_busy_idle_run.log" \
+    CHECK_OUT="$out/power_busy_idle" tools/run_pnr.sh scripts/power_ratio.tcl
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
