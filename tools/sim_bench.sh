@@ -1,0 +1,10 @@
+#!/bin/sh
+# Testbench run in the simulator
+
+# Run gate netlists without specify blocks, so that cell delays are zero
+# and every flop starts unknown.
+set -e
+top=$1
+filelist=$2
+shift 2
+exec poppy sim -f "$filelist" --top "$top" -nospecify --threads 4 --seed 1 "$@"
