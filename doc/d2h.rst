@@ -74,7 +74,7 @@ D2H queues
 
 Each agent has a request queue and a response queue of two entries each in flops. A queue takes the head of its port staging whenever it is not full, so it can take and give one message every link cycle. The queue heads go to the arbiters. A response queue also takes the block-made responses of its agent (``lrsp_*``) as RspIHitI (5'b00100) with the snoop's UQID. In a cycle where both a port response and a block-made one wait, the port response is taken first and ``lrsp_ready`` stays low.
 
-While the agent is in reset (``agt_rst_link`` or the port's own reset ``pd_rst``), the queue stops reading the port, resets its read toggles and empties the request queue. Responses in the queue that came from the agent are marked dropped and are discarded when they reach the head. Block-made responses are kept and sent, and new ones are accepted during the reset, because they answer snoops that the host is still waiting for.
+While the agent is in reset (``agt_rst_link`` or the port's own reset ``pd_rst``), the queue stops reading the port, resets its read toggles and empties the request queue. Responses already in the queue, the agent's own and the block-made ones, are kept and sent, and new block-made ones are accepted during the reset, because they answer snoops that the host is still waiting for. A response still in the port's staging when the reset reaches the port is lost with the staging (see the open case S2 in :doc:`design_review`).
 
 Line buffer
 -----------
