@@ -1,0 +1,244 @@
+Physical design
+===============
+
+The block is laid out flat in ASAP7, with its 13 SRAM macros placed from the data flow. The link layer abuts the west edge, so the link pins, the ingress and egress registers and the D2H line buffer sit in the west. The agent ports face their agents across the north (agents 0 and 1) and south (agents 2 and 3) edges, each next to its own pair of H2D data macros. The splitter, the D2H queues and the arbiters fill the centre between the two agent bands, and the APB registers and scan ports are on the east edge.
+
+The layout scripts are in ``flow/``, with every size and margin in ``flow/settings.tcl``. The scripts find macros by instance name and pins by port name, so they follow the RTL as long as the instance names of the wrappers stay as they are.
+
+Outline
+-------
+
+The core is sized for 53% utilization at placement, with a width of 1.6 times its height. Utilization counts cells, taps and macros over the core area. The floorplan step measures the synthesized cells and grows them by the area that the scan flop swap and placement repair add, then solves for the core:
+
+.. math::
+
+   A_\mathrm{core} = \frac{g \, A_\mathrm{cells} + A_\mathrm{macros}}{0.53 - w_\mathrm{site} / d_\mathrm{tap}}
+
+The growth factor g is 1.20. It was measured on the first full placement, where the scan flops added 1,789 um2 (13.6% of the cells) and repair added the rest. The taps take one 0.054 um site in every 25 um of row, which is 0.2% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - synthesized cell area, from the cells' LEF sizes
+     - 13,136 um2
+   * - macro area (8 x 64x256, 4 x 256x128, 1 x 128x64)
+     - 18,428 um2
+   * - core area, (1.20 x 13,136 + 18,428) / 0.528
+     - 64,776 um2
+   * - core, rounded up to whole sites and rows
+     - 321.948 x 201.420 um (5,962 sites by 746 rows)
+   * - die, with 1.998 um (37 sites) and 2.160 um (8 rows) to each edge
+     - 325.944 x 205.740 um
+   * - placed area (cells, taps and macros) after global placement
+     - 34,358 um2, 53.0%
+
+The margin between core and die leaves room for the pins and their first vias, and keeps the row grid (0.270 um) and the M4 track grid (0.048 um) in step at the core's lower edge.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - from west, at core height
+     - contents
+   * - west strip
+     - 0 to 36 um, full height
+     - link pins, ingress and egress registers, cache-ID decode, credit return
+   * - line buffer row
+     - 36 to 122.9 um, centred
+     - the four 256x128 macros and the pin channel between banks 1 and 2
+   * - tracker
+     - above the buffer channel, against the north edge
+     - the 128x64 macro, pins facing east
+   * - agent bands
+     - 149.0 um to the east edge
+     - each agent's two 64x256 macros against the north (agents 0 and 1) or south (agents 2 and 3) edge
+   * - centre
+     - between the bands, 107.8 um tall
+     - splitter, D2H queues and arbiters
+   * - east end of the centre
+     - against the east edge
+     - APB registers, scan ports, ``pclk``, ``scan_clk`` and ``presetn``
+
+The width must hold the west strip, the buffer row with its channel and both agent pairs with their channels. With the widths in ``flow/settings.tcl`` that is 36 + 4 x 16.72 + 20 + 2 x (2 x 33.25 + 20) = 295.9 um, which leaves 26.1 um between the buffer row and the bands on the 321.9 um core. The floorplan step stops with the shortfall if the core is ever too narrow. The height must hold both bands (46.8 um each) and leave the centre for the buffer row (84 um) and its logic, which 201.4 um does.
+
+Macros
+------
+
+Every macro pin is on M4 along one short edge, so the orientation decides which way the pins face. Only R0 and its mirrors are used. The placer moves each macro onto the M4 track grid of its pins, so a macro that is meant to be flush with a core edge stands at most one track (0.048 um) inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - orientation
+     - pins face
+   * - ``u_d2hbuf.u_bank0.u_macro``
+     - 256x128
+     - R0
+     - west, the egress logic in the west strip
+   * - ``u_d2hbuf.u_bank1.u_macro``, ``u_d2hbuf.u_bank2.u_macro``
+     - 256x128
+     - MY, R0
+     - the shared channel between them, 20 um wide
+   * - ``u_d2hbuf.u_bank3.u_macro``
+     - 256x128
+     - MY
+     - east, the write bus from the agents in the centre
+   * - ``u_tracker.u_store.u_macro``
+     - 128x64
+     - MY
+     - east
+   * - ``u_h2dq0.u_beat0.u_macro``, ``u_h2dq1.u_beat0.u_macro``
+     - 64x256
+     - R180
+     - east, into the agent's channel
+   * - ``u_h2dq0.u_beat1.u_macro``, ``u_h2dq1.u_beat1.u_macro``
+     - 64x256
+     - MX
+     - west, into the agent's channel
+   * - ``u_h2dq2.u_beat0.u_macro``, ``u_h2dq3.u_beat0.u_macro``
+     - 64x256
+     - MY
+     - east, into the agent's channel
+   * - ``u_h2dq2.u_beat1.u_macro``, ``u_h2dq3.u_beat1.u_macro``
+     - 64x256
+     - R0
+     - west, into the agent's channel
+
+Banks 0 and 1 stand back to back, and so do banks 2 and 3, so the row needs one pin channel instead of three. The two macros of each agent face a 20 um channel that holds the agent port's H2D read registers, because the macro read and its wire to that register share one link period with the crossing skew. The agent 1 and agent 3 pairs are flush with the east edge, and the north and south macros are flush with their edges, so no row beside a macro is narrower than 14 um. Rows under 14 um get no tap.
+
+Each macro has a 2 um halo on every side. The rows are cut at the halo, and a placement blockage over each halo keeps global placement out of it too, so the pin edges stay free for the pins' vias and the hold buffers that the fakeram inputs need. Every channel between macros is 20 um, which leaves 16 um of rows after the halos.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - span
+     - layers
+     - count
+   * - ``lnk_*``, ``clk_link``, ``rst_link_n``, ``div_sync``
+     - west
+     - full height
+     - M4, M6
+     - 758
+   * - ``agt0_*``, ``rst_agt0_n``
+     - north
+     - west half
+     - M5
+     - 699
+   * - ``agt1_*``, ``rst_agt1_n``
+     - north
+     - east half
+     - M5
+     - 699
+   * - ``agt2_*``, ``rst_agt2_n``
+     - south
+     - west half
+     - M5
+     - 699
+   * - ``agt3_*``, ``rst_agt3_n``
+     - south
+     - east half
+     - M5
+     - 699
+   * - ``apb_*``, ``scan_*``, ``pclk``, ``scan_clk``, ``presetn``
+     - east
+     - between the agent bands
+     - M4, M6
+     - 118
+
+Within its span each pin is placed for the shortest wire. A half edge of 163 um holds about 1,700 M5 sites at two tracks apart, so 699 pins leave room. The east pins stay between the bands, since the macros flush with the east edge block M4 there. Signals route on M2 to M7.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width
+     - pitch
+     - role
+   * - M1, M2
+     - rails on the rows
+     - 0.018 um
+     - 0.54 um
+     - cell supply
+   * - M5
+     - vertical straps
+     - 0.120 um
+     - 5.4 um
+     - joins the rails, and the macros' M4 supply pins through their macro grids
+   * - M6
+     - horizontal straps
+     - 0.288 um
+     - 5.4 um
+     - spreads the current
+   * - M7
+     - vertical straps
+     - 0.544 um
+     - 10.8 um
+     - the block's supply pins, where the top feeds it
+
+Each SRAM has a macro grid with vias from its M4 supply pins up to the M5 straps that cross it, and from M5 to M6. The M6 to M7 vias are spread to a cut pitch of 0.078 um, because the default arrays stand closer than the deck's V6 spacing. The power step fails if a supply pin is left unconnected or if either net's grid is not one connected piece.
+
+Taps stand every 25 um in every row, against the 30 um rule, with a tap as the end cap of each row piece.
+
+Placement
+---------
+
+Global placement is timing driven at a target density of 0.60, with routability on. The scan flops are swapped in before it (``flow/scan_swap.tcl``) and the chains stitched by location after its first pass (``flow/scan_stitch.tcl``), after which placement runs again incrementally. Repair then fixes slew, capacitance and fanout on the placed wires. Detailed placement legalizes the cells and improves wire length and timing in place. A routing trial of the legal placement reports the crowded places before the clock tree.
+
+Clock tree plan
+---------------
+
+The trees are built from the trunks after the scan multiplexers (``clk_link_root``, ``clk_div2_root``, ``clk_div4_root`` and ``pclk_root``), with LVT buffers and the trunks on M5 and M6 under a double-width, double-spacing rule. The link tree must stay within 350 ps of insertion at the slow corner and the divided trees within 420 ps, with 80 ps of skew within each clock and between clk_link and each divided clock at the crossing flops. The divided clocks pass the divider, a buffer, a multiplexer and a root gate before their trees start, so the link tree is balanced to them rather than the other way round. The SRAM clock pins are taken off the macro tree and hung on the register tree, so that the macro reads launch with the flops around them. Clock wires are estimated on M5 (19 ohm per um) instead of the platform's 51 ohm per um.
+
+Flow and checks
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - make target
+     - writes
+   * - synthesis
+     - ``synth``
+     - ``build/dcoh/1_synth.v``
+   * - floorplan, macros, pins
+     - ``floorplan``
+     - ``build/dcoh/2_1_floorplan.odb``
+   * - taps and power grid
+     - ``power``
+     - ``build/dcoh/2_2_power.odb``
+   * - scan flop swap
+     - ``scan``
+     - ``build/dcoh/2_3_scan.odb``
+   * - global placement and stitching
+     - ``global-place``
+     - ``build/dcoh/3_1_global_place.odb``
+   * - detailed placement
+     - ``detail-place``
+     - ``build/dcoh/3_2_detail_place.odb``
+   * - clock tree, setup and hold repair
+     - ``cts``
+     - ``build/dcoh/4_cts.odb``
+   * - layout picture
+     - ``image``
+     - ``build/dcoh/layout.png``
+
+Each stage also writes a DEF beside its database, a log in ``build/dcoh/logs`` and its reports in ``build/dcoh/reports``. A stage reruns only when the content of what it reads changes. ``scripts/stamp.py`` keeps a stamp of the hashes of a stage's scripts, settings and constraints and of the stage before it, and rewrites the stamp only when a hash differs. To run the flow in the background, give for example ``nohup make place > build/dcoh/logs/make.log 2>&1 &``.
+
+The flow stops on a constraint that names nothing, on an endpoint or clock pin that nothing times, on an illegal macro (outside the core, off the grid, turned or overlapping) and on an unconnected supply pin. ``make ci-flow`` runs synthesis through detailed placement, then ``scripts/check_floorplan.py`` on the legal placement and sign-off's early checks. The floorplan check holds the layout to the targets of this page: utilization within 3 points of 53%, the outline, macro count and orientations, the keep-outs, edge gaps and channels, the pin side of every port, the routing layers in the settings, and the 16 scan chains. ``make test-check-floorplan`` shows it failing on ``tests/cases/floorplan_bad.def``.

@@ -1,0 +1,70 @@
+# Layout settings by stage
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set macro_cells {fakeram7_64x256 fakeram_256x128 fakeram7_128x64}
+set thresholds {R L SL}
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# Cells that placement and repair may not use, as in synthesis
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICG*}
+
+# Floorplan
+# The core is sized from the synthesized cell area, which the layout grows by the scan flops and by repair.
+set core_utilization 0.53
+set core_aspect 1.6
+set cell_growth 1.20
+set core_margin_x 1.998
+set core_margin_y 2.160
+
+# Width and height of the core once the outline is frozen; empty while it follows the netlist
+set frozen_core {}
+
+# Floorplan by region, in microns from the core's lower left corner
+set west_strip 36.0
+set buffer_channel 20.0
+set agent_channel 20.0
+set macro_halo 2.0
+
+# Pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+set pin_corner_keepout 4.0
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.300
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_width 0.544
+set m7_spacing 0.544
+set m7_pitch 10.8
+set m7_offset 2.0
+set v6_cut_pitch 0.078
+
+# Taps
+set tap_distance 25
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Global placement
+set place_density 0.60
+set place_seed 1
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 60
+set clock_wire_layer M5
+set hold_margin 10

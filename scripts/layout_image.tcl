@@ -1,0 +1,24 @@
+# Layout picture
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram7_64x256 fakeram_256x128 fakeram7_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# Show the cells, macros and pins, with the M7 straps as a faint reference
+proc draw {} {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Layers/M7" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  save_image -width 1400 $::env(LAYOUT_IMAGE)
+}
+gui::show draw false
+puts "layout_image: wrote $::env(LAYOUT_IMAGE)"
