@@ -120,7 +120,7 @@ Each agent has three queues, all written on clk_link and read by the agent's por
      - entries
      - storage
    * - snoop queue
-     - ``REQ_QUEUE_DEPTH`` (4 to 12, 8 by default)
+     - ``REQ_QUEUE_DEPTH`` (4 to 12, 4 in this build)
      - flops: opcode, address, UQID, order tag, order flag, block-answer flag
    * - response queue
      - 8

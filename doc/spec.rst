@@ -98,7 +98,7 @@ A line is 64 bytes, so one line every two link cycles at 1.0 GHz is 32 GB/s. An 
      - size
      - derivation
    * - H2D snoop queue
-     - ``REQ_QUEUE_DEPTH`` entries per agent, 8 planned, 4 to 12 accepted
+     - ``REQ_QUEUE_DEPTH`` entries per agent, 8 planned, 4 to 12 accepted, 4 built (the nearest to the planned cell count, see the README)
      - the sizing parameter; it changes how many snoops an agent absorbs before backpressure, not the rate
    * - H2D response queue
      - 8 entries per agent
