@@ -17,7 +17,7 @@ NETLIST := $(BUILD)/1_synth.v
 export DCOH_BUILD := $(BUILD)
 export DCOH_NETLIST := $(NETLIST)
 
-.PHONY: design-json all check-tools ci ci-flow synth floorplan power scan place global-place detail-place cts image check-floorplan test-check-floorplan early clean-flow FORCE
+.PHONY: design-json all check-tools ci ci-flow synth floorplan power scan place global-place detail-place cts route eco fill final gds layout image check-floorplan test-check-floorplan early clean-flow FORCE
 
 all: place
 
@@ -31,10 +31,7 @@ check-tools:
 design-json:
 	$(PYTHON) scripts/design_json.py
 
-# Continuous integration: the flow through placement with its checks, then sign-off's quick groups
-ci: ci-flow
-	signoff run signoff/dcoh.toml --only lock,design,bench
-
+# The flow through placement with its checks, for continuous integration (mk/signoff.mk)
 ci-flow: detail-place check-floorplan test-check-floorplan early
 
 # Stage stamps: each holds the hashes of the stage's inputs and changes only when their content does
@@ -57,7 +54,19 @@ $(STAMPS)/detail_place: $(STAMPS)/global_place FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/detail_place.tcl
 
 $(STAMPS)/cts: $(STAMPS)/detail_place FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/cts.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl
+
+$(STAMPS)/route: $(STAMPS)/cts FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/corners.tcl flow/route.tcl
+
+$(STAMPS)/eco: $(STAMPS)/route FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/corners.tcl flow/eco.tcl
+
+$(STAMPS)/fill: $(STAMPS)/eco FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/fill.tcl
+
+$(STAMPS)/final: $(STAMPS)/fill FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/corners.tcl flow/final.tcl
 
 # Synthesis
 synth: $(NETLIST)
@@ -84,6 +93,20 @@ $(eval $(call stage,scan,2_3_scan,scan,$(BUILD)/2_2_power.odb))
 $(eval $(call stage,global-place,3_1_global_place,global_place,$(BUILD)/2_3_scan.odb))
 $(eval $(call stage,detail-place,3_2_detail_place,detail_place,$(BUILD)/3_1_global_place.odb))
 $(eval $(call stage,cts,4_cts,cts,$(BUILD)/3_2_detail_place.odb))
+$(eval $(call stage,route,5_2_route,route,$(BUILD)/4_cts.odb))
+$(eval $(call stage,eco,5_3_eco,eco,$(BUILD)/5_2_route.odb))
+$(eval $(call stage,fill,5_4_fill,fill,$(BUILD)/5_3_eco.odb))
+$(eval $(call stage,final,6_final,final,$(BUILD)/5_4_fill.odb))
+
+# Stream the final layout with the kit's cell layouts, each cell kept as an instance
+KLAYOUT ?= klayout
+gds: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds_merge.py
+	@echo "gds: running, log in $(LOGS)/gds.log"
+	@LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_GDS=$@ $(KLAYOUT) -zz -r flow/gds_merge.py > $(LOGS)/gds.log 2>&1 || { tail -5 $(LOGS)/gds.log; exit 1; }
+	@grep -h "^gds:" $(LOGS)/gds.log
+
+layout: gds
 
 place: detail-place image
 
@@ -107,3 +130,6 @@ early: $(BUILD)/3_2_detail_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(STAMPS)
+
+# Sign-off, equivalence, hand-off views and continuous integration
+include mk/signoff.mk

@@ -63,8 +63,41 @@ set place_density 0.60
 set place_seed 1
 
 # Clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_max_skew 60
+# SLVT buffers carry the trees, since the divided clocks pass the divider, a buffer, a multiplexer and a root
+# gate before their trunks and still have to arrive within 420 ps.
+set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set macro_clock_buffer BUFx6f_ASAP7_75t_SL
+
+# Port buffers
+set port_buffer BUFx4_ASAP7_75t_R
+set clock_max_skew 50
+set clock_max_slew 60
 set clock_wire_layer M5
-set hold_margin 10
+set clock_trunk_layers M5-M6
+set clock_trunk_rule_layers M5:M6
+set hold_margin 15
+set setup_margin 20
+
+# Global routing
+# Capacity held back on each layer for the detailed router, most on M2 where the cell pins crowd
+set route_adjustments {M2 0.40 M3 0.25 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
+set route_congestion_iterations 100
+
+# Detailed routing
+set route_bottom_layer M2
+set route_top_layer M7
+set route_end_iteration 64
+
+# Fill, in the rows that placement and repair left free
+# Each threshold's rows take fill of their own implant, so every fill cell is given in every threshold.
+set fill_cells {}
+foreach vt $thresholds {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# ECO on the routed layout, for what extraction shows; margins on what the extracted wires give
+set eco_setup_margin 5
+set eco_hold_margin 5

@@ -47,3 +47,56 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Ports that the specification fixes: CQID bits 11 to 5 of a D2H request are zero, and no register holds
+# APB write data above bit 22
+[[allow]]
+what = "constant_output"
+names = ["lnk_d2h_req_cqid[5]", "lnk_d2h_req_cqid[6]", "lnk_d2h_req_cqid[7]", "lnk_d2h_req_cqid[8]",
+         "lnk_d2h_req_cqid[9]", "lnk_d2h_req_cqid[10]", "lnk_d2h_req_cqid[11]"]
+reason = "an agent has 32 CQIDs, so the link CQID carries the agent's in bits 4 to 0 and zero above"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]",
+         "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "the widest register field ends at bit 22 (CREDIT_N data credits), and unlisted bits ignore writes"
+
+# Reset pins, each asserted and released through a synchroniser in every domain that it reaches.
+# The entry is for functional mode alone: shift mode holds the resets released and only shifts, and the
+# crossing check does not search it, so a shift entry would match nothing.
+[[crossing]]
+scheme = "reset"
+from = ["rst_link_n", "rst_agt*_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins; each feeds only the first stage of a two-stage synchroniser in each domain"
+
+# APB handshake between pclk and clk_link: a level request and its acknowledge, each through two stages
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_q", "u_regs.ack_q"]
+reason = "four-phase request into clk_link and acknowledge back into pclk"
+
+# Link-side reset state into pclk, so that an access during rst_link_n ends at once with apb_slverr
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.link_rst_q"]
+reason = "a level that changes only at rst_link_n"
+
+# Access words held stable across the handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_write_q", "u_regs.hold_addr_q", "u_regs.hold_wdata_q"]
+reason = "loaded in pclk before the request rises and held until the acknowledge; captured in clk_link on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.resp_data_q", "u_regs.resp_err_q"]
+reason = "loaded in clk_link before the acknowledge rises and held until the request falls; captured in pclk on the synchronised acknowledge"
+
+# The pclk chain's last flop drives its scan output, which is timed against clk_link in functional mode
+[[crossing]]
+scheme = "other"
+from = ["u_regs.*"]
+to = ["scan_out"]
+reason = "scan_out shows the chain's last flop and is read only in shift mode, on scan_clk"

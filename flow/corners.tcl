@@ -1,0 +1,79 @@
+# Slow and fast corners
+
+# Name the kit's views of one corner, macros last
+proc corner_libraries {corner} {
+  global platform thresholds macro_cells
+  set files {}
+  foreach vt $thresholds {
+    set name [string map {R RVT L LVT SL SLVT} $vt]
+    lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${name}_${corner}_nldm_220123.lib
+    lappend files $platform/lib/NLDM/asap7sc7p5t_INVBUF_${name}_${corner}_nldm_220122.lib.gz
+    foreach group {AO OA SIMPLE} {
+      lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${name}_${corner}_nldm_211120.lib.gz
+    }
+  }
+  foreach macro $macro_cells {
+    lappend files $platform/lib/NLDM/$macro.lib
+  }
+  return $files
+}
+
+# Read the fast views beside the slow ones and time the layout at both.
+# The macros have one view, which both scenes share.
+foreach file [lrange [corner_libraries FF] 0 end-[llength $macro_cells]] {
+  read_liberty $file
+}
+# Time both modes at both corners: the functional mode, and scan shift with every register on scan_clk
+set_mode func
+set_mode shift
+define_scene SS -mode func -liberty [corner_libraries SS]
+define_scene FF -mode func -liberty [corner_libraries FF]
+define_scene SS_shift -mode shift -liberty [corner_libraries SS]
+define_scene FF_shift -mode shift -liberty [corner_libraries FF]
+set_mode func
+set shift_sdc_file constraints/dcoh_shift.sdc
+
+# Report setup and hold at each corner by clock, and the clock arrivals at the slow corner
+proc report_corners {stage} {
+  global report_dir
+  set channel [open $report_dir/${stage}_corners.txt w]
+  foreach scene {SS FF SS_shift FF_shift} {
+    with_output_to_variable table { report_check_types -scenes $scene -max_delay -min_delay -digits 1 }
+    puts $channel "corner $scene"
+    puts $channel $table
+    foreach line [split $table "\n"] {
+      if {[regexp {^(clk_\S+|pclk|scan_clk)\s+(-?[0-9.]+)} $line -> clock slack]} {
+        lappend slacks($scene,$clock) $slack
+      }
+    }
+    foreach clock {clk_link clk_div2 clk_div4 pclk scan_clk} {
+      if {[info exists slacks($scene,$clock)]} {
+        lassign $slacks($scene,$clock) hold setup
+        puts "flow: $stage $scene [format {%-9s setup %8.1f hold %8.1f} $clock $setup $hold]"
+      }
+    }
+  }
+  close $channel
+  report_clock_latency -scenes SS -digits 1 > $report_dir/${stage}_latency_SS.txt
+  report_clock_latency -scenes FF -digits 1 > $report_dir/${stage}_latency_FF.txt
+  report_clock_skew -scenes SS -digits 1 > $report_dir/${stage}_skew_SS.txt
+}
+
+# Read the functional constraints and leave the test controls without hold checks there.
+# scan_mode and scan_en are static in use and sign-off holds them by case analysis in every mode, so hold
+# checks from them to the clock gates and multiplexers would only pad their nets with buffers.
+# Behind the tree the shift constraints are read as well, so that repair sees every register on scan_clk.
+proc read_layout_constraints {} {
+  global shift_sdc_file
+  set_mode func
+  read_constraints
+  set_false_path -hold -from [get_ports {scan_mode scan_en}]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    with_output_to_variable messages { read_sdc -mode shift $shift_sdc_file }
+    puts -nonewline $messages
+    if {[regexp -line {^\[WARNING STA-\d+\] .* not found\.$} $messages]} {
+      flow_fail "names in $shift_sdc_file match nothing"
+    }
+    puts "flow: shift constraints read"
+  }
+}

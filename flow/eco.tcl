@@ -1,0 +1,100 @@
+# Timing repair on the routed layout
+
+source flow/common.tcl
+read_db $build_dir/5_2_route.odb
+set block [ord::get_db_block]
+source flow/corners.tcl
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+
+# Time the extracted wires at both corners
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set ::clock_tree_built 1
+read_layout_constraints
+report_corners 5_3_eco_before
+
+# Keep the routed layout as it is when both corners meet the margins
+proc worst_slack {side} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+set setup [worst_slack max]
+set hold [worst_slack min]
+puts [format "flow: extracted worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
+  puts "flow: no ECO needed"
+  save_stage 5_3_eco
+  exit
+}
+
+# Note every cell's master and place, to find what the repair changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair hold, then setup, inside an incremental routing session
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+
+# Legalize the new and resized cells alone, with every other cell held where it is
+set held {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+connect_supplies
+
+# Take the wires off every net of a changed cell, so that the router connects them afresh
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "flow: ECO changed [llength $changed] cells and [dict size $nets] nets"
+global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+
+# Route the changed nets in detail
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -droute_end_iter $route_end_iteration -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+set violations 0
+if {[file exists $report_dir/5_3_eco_drc.rpt]} {
+  set channel [open $report_dir/5_3_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts "flow: $violations routing violations after the ECO"
+save_stage 5_3_eco
+
+# Time the new wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_layout_constraints
+report_stage_timing 5_3_eco
+report_corners 5_3_eco
