@@ -85,7 +85,18 @@
       "tb/vectors"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=idle +seed=1",
+      "+test=ordering +seed=1",
+      "+test=registers +seed=1",
+      "+test=reset_link +seed=1",
+      "+test=reset_agent +seed=1",
+      "+test=reset_apb +seed=1",
+      "+test=reset_sweep +seed=1 +verilator+rand+reset+2",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/dcoh_ref.py",

@@ -21,7 +21,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - Three GOs to agent 2 in link cycles 0 to 2 and a snoop to the third GO's line in cycle 3 reach the agent with the snoop first, so two caches own the line.
      - high
      - Each snoop carries its agent's response write count and waits until every earlier response has been transferred at the agent pins (S1 made the rule stricter).
-     - Murphi message model; run ``test=order``
+     - Murphi message model; run ``test=ordering``
    * - R3
      - The kit's 256x128 model ORs each write into the old word, so a reused buffer line reads back the OR of old and new data.
      - medium
@@ -51,7 +51,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - Changing agent 1's cache ID with a read outstanding drops the returning GO and data and leaks credits. A ``presetn`` that resets the live map does the same.
      - medium
      - Map writes are refused unless the agent is quiescent, and ``presetn`` alone never changes the configuration in use.
-     - run ``test=regs`` (map write with traffic outstanding, ``presetn`` in mid-traffic)
+     - run ``test=registers`` (map write with traffic outstanding, ``presetn`` in mid-traffic)
    * - R9
      - The agents see neither the divided clocks nor their phase, so an agent clock one link cycle off leaves 1 ns for a 3.88 ns budget.
      - medium
@@ -76,7 +76,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - Agent 2 holds its response ready low with GO-E for line X presented. Every earlier response has been presented, so a snoop rule based on presentation releases SnpInv X, which the agent accepts first and answers as a miss, and then owns X.
      - high
      - A snoop waits until every response accepted at the link before it, or in the same cycle, has been transferred at the agent pins on an earlier agent edge.
-     - run ``test=order``; Murphi message model
+     - run ``test=ordering``; Murphi message model
    * - S2
      - Agent 1 accepts SnpInv X and is reset before it answers, or its answer is flushed from the D2H response queue, or the data that RspIFwdM promised is flushed from the line buffer. The host waits for X forever.
      - high
@@ -91,7 +91,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - A snoop to a disabled agent that still appears as a sharer is dropped without a response, and the host hangs.
      - high
      - Snoops for a disabled agent are answered with RspIHitI, and software must flush an agent's cache before disabling it.
-     - run ``test=regs``
+     - run ``test=registers``
    * - S5
      - An asynchronously asserted reset reaches synchronous pointer logic inside its setup window, so some pointer bits clear and credits are lost.
      - high
@@ -101,4 +101,4 @@ The plan was reviewed before design work by reading it against the requirements 
      - No reset can load the configuration's reset values without breaking another rule: resetting the link copies with ``rst_link_n`` loses programmed credits, and leaving them unreset makes them random at power-up.
      - medium
      - Reset values are loaded only while ``rst_link_n`` and ``presetn`` are both asserted. Either reset alone keeps the configuration, and reads return the copies in use.
-     - run ``test=regs``; four-state reset simulation
+     - run ``test=registers``; four-state reset simulation

@@ -36,7 +36,7 @@ stage = "layout"
 reason = "the scan chains are swapped and stitched in the layout; functional mode holds scan_en and scan_mode low"
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 

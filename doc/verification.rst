@@ -1,0 +1,185 @@
+Verification
+============
+
+The block is verified by one self-checking testbench, ``tb/dcoh_tb.sv`` (top module ``dcoh_tb``), written from :doc:`interface` alone. It instantiates the block once as ``dut``, plays the link layer, the host, all four agents and the APB master, and compares everything that the block delivers with what the interface lets it deliver. It reads its stimulus from ``tb/vectors/``, which ``tb/gen_vectors.py`` writes with the reference model ``model/dcoh_ref.py``. The bench writes no files, uses no DPI and looks at nothing but the block's ports.
+
+Running the bench
+-----------------
+
+``tb/run.sh`` builds the bench under ``build/tb/`` and makes the runs listed in ``tb/runs.txt``, printing each run's figures and verdict:
+
+.. code-block:: sh
+
+   tb/run.sh                          # every run, two-state simulation
+   tb/run.sh test=workload,seed=1 3   # one run by name, one by its line number
+   tb/run.sh --four-state             # every run in the four-state simulator
+
+A run passes when its last line is ``BENCH PASS``. Every failure prints ``BENCH FAIL`` with the reason and the link cycle, then stops. The plusarg ``+verbose`` prints every link message and every snoop taken by an agent, and ``+trace=N`` prints the block's valids, readies, credit returns and ``div_sync`` for the first N link cycles. After a change to the model or to the top's ``REQ_QUEUE_DEPTH`` default, run ``python3 tb/gen_vectors.py`` and commit the vectors with the change.
+
+Structure
+---------
+
+Every output is sampled in the middle of the link cycle, and every input is driven 200 ps after the clock edge. No register of either clock can then see a value changed at its own edge, whichever way the simulator orders the divided clocks. The bench keeps a link cycle counter and does all its work once a cycle.
+
+Clocks
+   ``clk_link`` takes the period given by ``+period_ns`` (1.0 ns in every run) and ``pclk`` is 10 ns, with an offset so that its edges never meet those of ``clk_link``. The agents' clocks are derived from ``div_sync``: the edge that ends a cycle with ``div_sync`` high is an edge of agents 0 to 3, and agents 0 and 1 also have the edge two cycles later. The bench drives agent inputs only just after that agent's edges.
+
+Link layer
+   One credit counter per agent and channel, started at zero by ``rst_link_n``. A message is sent only against a credit (a data line takes one for both beats, sent back to back), except a message with an unmapped cache ID, which spends none. Among the agents with a credit, the oldest message goes first. D2H readies are random at a percentage that each test sets.
+
+Host
+   The host answers each D2H request seen at the link with the messages that its opcode expects: GO for the reads, RdOwnNoData, CLFlush, CleanEvictNoData and reserved opcodes, GO_WritePull for the writes and evictions, and two data beats for RdCurr, RdOwn, RdShared and RdAny. Its latency is fixed at 40 link cycles from the request's transfer at the link to the answer being offered at the link, which is within the 100 cycles that one line every 4 cycles with 32 CQIDs needs. A test may hold the answers and release them one at a time, or raise the latency. After a link reset the host forgets every request from before it.
+
+Agents
+   Each agent issues the requests of its list with CQIDs taken in turn, waiting while the next CQID is busy. It answers every snoop with a response (opcode ``01xxx`` after the snoop's, never RspIHitI) and, for SnpData and SnpInv, a data line with the snoop's UQID. Its readies are random at a percentage per channel, and it stops taking snoops while four answers are waiting. During its own reset and during a link reset an agent offers and takes nothing. After a reset it forgets its requests and starts its CQIDs at 0 again, so it reuses the CQIDs of its orphans.
+
+APB master
+   An APB3 master on ``pclk``. An access in progress when ``presetn`` falls is abandoned, and the next one starts in the first ``pclk`` cycle after ``presetn`` rises.
+
+Checks
+------
+
+The checks run in every cycle in which the interface defines the output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - what
+     - check
+   * - delivered messages
+     - Each agent's H2D channels and each agent's share of the D2H link channels must match the expected messages in order, every field and both data beats exactly, with the two beats of a line consecutive. A message that can be lost to a reset is marked so and may be skipped, but nothing from before an agent's reset may reach that agent after the reset pin rises.
+   * - snoop answers
+     - Every snoop sent for a mapped agent is answered exactly once at the link, by the agent or by a RspIHitI from the block, and a RspIHitI answers only a snoop that never reached the agent.
+   * - snoop order
+     - At every agent edge at which a snoop is presented, every response for that agent accepted at the link in or before the snoop's link cycle has been transferred at an earlier agent edge.
+   * - held offers
+     - A valid from the block stays high, with its fields unchanged, until it is taken, on the link and at the agent pins.
+   * - credits
+     - Credits held by the link layer never exceed the programmed count. After a link reset each bit pulses in consecutive cycles until the programmed count has been returned, and after traffic drains the link layer holds exactly the programmed count again.
+   * - readies
+     - H2D readies are high whenever the link side is out of reset, once they have risen within 32 cycles of ``rst_link_n`` rising.
+   * - orphans
+     - An agent's D2H request ready stays low while answers to its requests from before its reset are still to reach the link.
+   * - resets
+     - The link ports' readies, D2H valids and credit returns are low from the fifth cycle of ``rst_link_n``. An agent's H2D valids and D2H readies are low from the 16th cycle of its reset (agents 0 and 1) or the 32nd (agents 2 and 3 and the link reset).
+   * - ``div_sync``
+     - ``div_sync`` is high exactly once every four cycles, never unknown once the link side is out of reset, and every agent output changes only just after that agent's clock edge.
+   * - APB
+     - Each read returns the value that the model gives and each access the expected ``apb_slverr``, with read data zero on an error.
+   * - drain
+     - At the end of each phase every expected message has arrived, every snoop is answered, the credits are whole and the counters hold the model's values.
+   * - progress
+     - Every wait has a deadline, each APB access 400 ``pclk`` cycles and the run 400,000 link cycles.
+
+Reference model
+---------------
+
+``model/dcoh_ref.py`` holds the interface's rules at the level of messages, with the queues taken to drain between the steps that a test makes. It gives the H2D steering (lowest agent with the cache ID, disabled agents, unmapped IDs, counters and error log), the tracker (expectations per opcode, what each response clears, orphans, a live CQID requested again), the register file (reset values, ranges, refusals, reads of unlisted addresses), the weighted round-robin order, the credit ledger and the snoop order rule as a check on a trace of events. ``tb/gen_vectors.py`` runs a test through the model and writes each command with the outcome that the model gives: each message's fate, each register's value, and each counter. It reads the ``REQ_QUEUE_DEPTH`` default from the top, since the bench cannot override it. The model runs its own self-test each time the vectors are written.
+
+Runs
+----
+
+The ten runs take about 3 s together in the two-state simulator after a 2 minute build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - what it covers
+   * - ``test=workload``
+     - Snoop latency to each agent at each of the four link cycles of the 250 MHz period, each from full idle. Then the sustained workload: every agent reads lines and is snooped, answering with a response and a data line, first with all agents active and then with agent 0 holding its H2D readies low and sending nothing. Then the D2H data ready is held low until the line buffer is full, twice, so that every line is reused with its data checked.
+   * - ``test=idle``
+     - 2,000 cycles with the link up and nothing sent, then for each agent a request, a GO, a data line, a snoop, its response and its data line, each from full idle and each delivered within 64 cycles.
+   * - ``test=ordering``
+     - Three GOs released in consecutive cycles and a snoop to the third GO's line in the next cycle or in the same cycle as the third GO, on agents 2, 3 and 0. A GO held at the pins of agents 1 and 3 by a low response ready while a snoop to its line waits. Random response readiness with snoops and reads mixed. Weights of 2 (requests, agent 0), 3 (responses, agent 1) and 3 (data, agent 2) with every agent kept waiting.
+   * - ``test=registers``
+     - Reset values, writes with unlisted bits, credit fields out of range, unlisted addresses, a map write refused while a read is outstanding, the debug registers, responses and data with no live entry, unmapped and disabled-agent messages with their counters and error log, counters cleared by a write, two agents with one cache ID, a CQID made live twice, and every request opcode.
+   * - ``test=reset_link``
+     - ``rst_link_n`` alone in mid-traffic with non-default credits, map and weights, an unmapped message waiting through the reset and taken in its first ready cycle, APB accesses refused during a long link reset, and ``rst_link_n`` with ``presetn`` loading the reset values.
+   * - ``test=reset_agent``
+     - Each agent's reset alone in mid-traffic at its minimum length, longer resets of every agent, snoops sent during a reset, and reads outstanding at a reset whose answers the orphans absorb while the agent reuses their CQIDs.
+   * - ``test=reset_apb``
+     - ``presetn`` alone in mid-traffic at three offsets with an access abandoned, an access in the first cycle after it, the configuration in use unchanged, and a write cut by the reset.
+   * - ``test=reset_sweep``
+     - From a random start, each reset at its minimum length asserted in each of the four link cycles of the 250 MHz period in mid-traffic, then the resets in six combinations and ``presetn`` alone.
+   * - ``test=random``, seeds 2 and 3
+     - Random map, credits and weights, all request and snoop opcodes, random readiness, gaps and host latency, and in each of three rounds one agent reset, a disabled agent and an unmapped message.
+
+Figures
+-------
+
+The workload run prints the figures that the sign-off limits hold as goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - FIGURE
+     - how it is measured
+   * - ``h2d_cycles_per_line``, ``d2h_cycles_per_line``
+     - Link cycles between the last beat of one line and the last beat of the line 512 lines later, on the H2D and D2H data channels at the link, divided by 512, with all agents active. A block that moves a line every two cycles prints exactly 2.000.
+   * - ``h2d_stalled_cycles_per_line``, ``d2h_stalled_cycles_per_line``
+     - The same, measured after agent 0 has held its readies low for 600 cycles.
+   * - ``snoop_latency_fast_cycles``, ``snoop_latency_slow_cycles``
+     - The largest number of link cycles from the edge at which a snoop is taken at the link to the agent edge after which it is presented, for agents 0 and 1 and for agents 2 and 3, over the four link cycles of the 250 MHz period, each snoop sent after 80 idle cycles.
+   * - ``workload_start_ns``, ``workload_end_ns``
+     - The sustained window, both phases, for the full-load power figure.
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - The idle window of ``test=idle``, for the idle power figure.
+
+Review findings and cases
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - item
+     - run
+   * - R1
+     - ``test=idle``
+   * - R2
+     - ``test=ordering`` (GO backlog on agents 2, 3 and 0), and the snoop order check in every run
+   * - R3
+     - ``test=workload`` (two full fills of the line buffer)
+   * - R4
+     - ``test=workload`` (``d2h_stalled_cycles_per_line``, agents 2 and 3 on one clock)
+   * - R5
+     - ``test=reset_agent``, ``test=reset_link``, ``test=reset_sweep``, with the credit checks in every cycle
+   * - R6
+     - ``test=reset_agent`` (RspIHitI, orphans, CQID reuse)
+   * - R7
+     - ``test=reset_sweep`` (random start, minimum lengths, every phase) and the four-state runs
+   * - R8
+     - ``test=registers`` (map write refused), ``test=reset_apb`` (``presetn`` alone in mid-traffic)
+   * - R9
+     - every run: ``div_sync`` and the agent pins after every reset
+   * - second review, case 1
+     - ``test=ordering`` (GO held at the agent pins)
+   * - second review, case 4
+     - ``test=registers`` and ``test=random`` (snoop to a disabled agent)
+   * - second review, case 6
+     - ``test=reset_link``, ``test=reset_apb``, ``test=reset_sweep`` (configuration kept by either reset alone, reset values with both)
+
+Assumptions
+-----------
+
+Where the interface leaves a choice, the bench takes these readings:
+
+- ``CNT_NO_ENTRY`` counts both beats of a data line that matches no entry. ``CNT_UNMAPPED`` and ``CNT_DISABLED_N`` count a data line as one message or as two beats, and the bench accepts either.
+- ``DBG_STATE`` bit 0 is not checked for an orphan, which may or may not count as live, and ``DBG_HI`` bits 31 to 19 are not checked.
+- A write to a read-only register is not checked for ``apb_slverr``. The counters are not read after ``presetn`` alone.
+- The order of RspIHitI among the agent's own responses is free.
+- The divider's phase may change at a link reset, and the bench follows ``div_sync`` again afterwards.
+
+Not covered
+-----------
+
+- Counters stopping at 0xFFFF, which takes 65,535 events.
+- A REQ_QUEUE_DEPTH other than the top's default, since the bench cannot override parameters.
+- Scan shift and ``scan_mode``, which a separate simulation covers.
+- A transfer at the agent pins in the cycles between a reset pin falling and the reset acting, since the agents take nothing during their reset.
+- The second review's cases 2 and 3, which the block does not handle (see :doc:`design_review`).
+- The weighted order when some agents have nothing queued, since the bench cannot see when the arbiter decides.
