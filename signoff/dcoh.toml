@@ -1,10 +1,15 @@
 include = "signoff/dcoh.limits.toml"
 design = "design.json"
+# The timing audit of 3,672 port bits takes about two hours at this size, past the default time-out
+patience = 3
+
+[vars]
+layout = "build/dcoh"
 
 [files]
-synth = "build/dcoh/1_synth.v"
-def = "build/dcoh/6_final.def"
-gds = "build/dcoh/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Timing modes
 [[mode]]
