@@ -193,7 +193,7 @@ foreach entry $macro_clocks {
     flow_fail "no leaf of [$gate getName] for [$inst getName]"
   }
 
-  # Drive the macro from the net that feeds that leaf, through a buffer of its own beside the macro.
+  # Drive the macro from the net that feeds that leaf, through a strong buffer of its own beside the macro.
   # The macro's clock pin is ten times a register's, and on a leaf it would slow the registers there.
   set leaf_driver [[$best getFirstOutput] getInst]
   set parent [[$leaf_driver findITerm A] getNet]

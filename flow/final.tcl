@@ -16,8 +16,9 @@ puts "flow: wrote $build_dir/6_final.odb, 6_final.def and 6_final.v"
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_layout_constraints
-write_sdc $build_dir/6_final.sdc
-puts "flow: wrote $build_dir/6_final.sdc"
+write_sdc -mode func $build_dir/6_final.sdc
+write_sdc -mode shift $build_dir/6_final_shift.sdc
+puts "flow: wrote $build_dir/6_final.sdc and 6_final_shift.sdc"
 
 # Time the extracted wires at both corners
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

@@ -65,9 +65,9 @@ set place_seed 1
 # Clock tree
 # SLVT buffers carry the trees, since the divided clocks pass the divider, a buffer, a multiplexer and a root
 # gate before their trunks and still have to arrive within 420 ps.
-set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set macro_clock_buffer BUFx6f_ASAP7_75t_SL
+set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 
 # Port buffers
 set port_buffer BUFx4_ASAP7_75t_R
@@ -98,6 +98,7 @@ foreach vt $thresholds {
   }
 }
 
-# ECO on the routed layout, for what extraction shows; margins on what the extracted wires give
+# ECO on the routed layout, for what extraction shows.
+# Sign-off read an input port's shift hold 9 ps worse than the flow, so hold is held 10 ps clear.
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 10

@@ -36,4 +36,4 @@ The clock path to the latest register showed where the time goes: 98 ps from the
 
 The pin-to-root wire crosses half the core whatever stands at the pin, so the multiplexer stays with the root and the builder buffers the wire. Swapping the 353 leaf gates and the root gates to their SLVT twins took about 8 ps from every gated register. The SLVT share of all cells is 1.7%.
 
-The link clock still ends at 358 ps at SS on placement estimates, 8 ps over its target. The divided clocks meet theirs with 43 ps to spare, and the skew between the link and divided registers is within 80 ps at the crossing flops. Figures on the routed layout are in ``runs.rst``.
+That tree ended the link clock at 358 ps at SS on placement estimates, 8 ps over its target, with the divided clocks 43 ps inside theirs and the skew between link and divided registers within 80 ps at the crossing flops. Later runs took the rest from the buffers (``cts_strong_buffers.rst``). Figures on the routed layouts are in ``runs.rst``.

@@ -1,0 +1,120 @@
+Runs
+====
+
+Each row is one run of the layout flow at REQ_QUEUE_DEPTH 4, on a netlist of 85,929 cells from synthesis up to F3 and on the resynthesized RTL (85,506 cells) from F4 on. Slacks are the flow's, at SS for setup and the worst of SS and FF for hold, from placement estimates up to the tree and from extraction after routing. Sign-off's figures, where it ran (``--only slack,electrical``), follow in brackets. Overflow counts tracks over the capacity that global routing keeps for itself, and DRC the detailed router's violations. Cells and area exclude macros, taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS / TNS (ps)
+     - hold WNS (ps)
+     - link insertion, SS (ps)
+     - overflow
+     - DRC
+     - cells, area
+     - record
+   * - P1, placement after the depth change
+     - detailed placement
+     - +42.0 / 0 (ideal clocks)
+     - -8.4 (pclk, ideal clocks)
+     - 
+     - none (routing trial)
+     - 
+     - 85,929 synthesized, 12,671 um2
+     - 
+   * - T1, first tree
+     - tree
+     - +5.5 / 0
+     - +12.8 FF, 9,368 hold buffers
+     - 261 to 389
+     - 
+     - 
+     - 
+     - ``cts_scan_hold.rst``
+   * - T2, test controls without hold checks, clock cells placed
+     - tree
+     - +70.0 / 0
+     - +14.9 FF, 8,286 hold buffers
+     - 278 to 379
+     - 
+     - 
+     - 
+     - ``cts_scan_hold.rst``
+   * - T3, multiplexer at the pin, SRAMs on leaves
+     - tree
+     - +37.2 / 0
+     - +12.8 FF, 11,076 hold buffers
+     - 303 to 454
+     - 
+     - 
+     - 
+     - ``cts_insertion.rst``, ``cts_macro_clocks.rst``
+   * - T4, SLVT gates, SRAMs on the feeding net
+     - tree
+     - +22.6 / 0
+     - +14.8 FF, 6,827 hold buffers
+     - 276 to 415
+     - 
+     - 
+     - 
+     - ``cts_macro_clocks.rst``
+   * - R1, SRAMs on own buffers, first routing
+     - detailed route
+     - +87.1 / 0
+     - +2.6 FF
+     - 278 to 358 (tree)
+     - 539 on 482 edges
+     - 0
+     - 
+     - ``route_first.rst``
+   * - F1, functional mode only, to GDS
+     - GDS
+     - +72.2 / 0 (+83.1)
+     - +11.7 FF func; shift not timed (-234 shift SS)
+     - 270 to 351
+     - 9 on 9 edges
+     - 0
+     - 106,712, 16,219 um2, 54.6%
+     - ``shift_hold.rst``
+   * - F2, both modes timed, port buffers
+     - GDS
+     - +80.3 / 0 (+86.8)
+     - +12.1 FF func, +13.4 FF shift (+11.9)
+     - 315 to 402
+     - 27 on 24 edges
+     - 0
+     - 112,060, 16,719 um2
+     - ``shift_hold.rst``, ``clock_port_buffer.rst``
+   * - F3, clock pins left to the tree builder
+     - GDS
+     - +115.3 / 0
+     - +8.3 FF shift, +9.7 FF func
+     - 271 to 355
+     - 26 on 26 edges
+     - 0
+     - 111,301, 16,635 um2
+     - ``clock_port_buffer.rst``
+
+   * - F4, ECO hold margin 10 ps, new netlist
+     - GDS
+     - +70.8 / 0 (+54.4)
+     - +13.0 FF func, +15.2 FF shift (+14.5)
+     - 317 to 355 (sign-off parasitics)
+     - 109 on 109 edges
+     - 0
+     - 113,195, 16,739 um2
+     - ``eco_hold_margin.rst``, ``clocks_f3.rst``
+
+   * - F5, BUFx8 and larger in the tree, BUFx16f at the SRAMs
+     - GDS
+     - +56.9 / 0 (+57.0)
+     - +10.8 FF func, +13.0 FF shift (+13.0)
+     - 312 to 350 (sign-off parasitics)
+     - 70 on 69 edges
+     - 0
+     - 113,918, 16,841 um2
+     - ``cts_strong_buffers.rst``
+
+Two trials of the tree alone followed F3, on its placement: a buffer list without BUFx6f (builder's latency 316 to 368 ps against 320 to 372 ps), taken into F5, and a leaf slew aim of 75 ps (341 to 392 ps), not kept.
