@@ -150,6 +150,10 @@ foreach clock [all_clocks] {
     foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
       set cell [check::cell_name $pin]
       if {[dict exists $generators $cell]} continue
+      # Count a register only for the clock that clocks it: a master clock also reaches its divided registers
+      set pin_clocks [get_property $pin clocks]
+      if {$name ni [lmap c $pin_clocks {get_name $c}]} continue
+      if {![get_property $clock is_generated] && [llength [lmap c $pin_clocks {expr {[get_property $c is_generated] ? 1 : [continue]}}]]} continue
       dict set arrivals $cell [list [check::pin_name $pin] [arrival_of $pin $edge $clock]]
       if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} { incr macros }
     }
@@ -222,6 +226,8 @@ proc spread {arrivals cells} {
   set low ""
   set high ""
   dict for {cell -} $cells {
+    # Skip a register that belongs to a divided clock, which its master's register query also returns
+    if {![dict exists $arrivals $cell]} continue
     set value [lindex [dict get $arrivals $cell] 1]
     if {$low eq "" || $value < $low} { set low $value }
     if {$high eq "" || $value > $high} { set high $value }
