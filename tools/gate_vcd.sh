@@ -29,7 +29,7 @@ plusargs = [entry for entry in bench["plusargs"] if f"+test={run}" in entry.spli
 if len(plusargs) != 1:
     sys.exit(f"FAIL: the bench has no single run with test={run}")
 files = sorted(glob.glob(f"{platform}/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v")) + sorted(glob.glob(f"{out}/models/*.v"))
-files += sorted(glob.glob("rtl/models/*.sv")) + [netlist] + bench["files"]
+files += sorted(glob.glob("rtl/models/*.sv")) + [netlist, "rtl/dcoh_pkg.sv"] + bench["files"]
 with open(f"{out}/{run}.f", "w") as handle:
     handle.write("".join(f"+incdir+{folder}\n" for folder in bench.get("inc", [])))
     handle.write("".join(f"{name}\n" for name in files))
