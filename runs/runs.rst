@@ -118,3 +118,5 @@ Each row is one run of the layout flow at REQ_QUEUE_DEPTH 4, on a netlist of 85,
      - ``cts_strong_buffers.rst``
 
 Two trials of the tree alone followed F3, on its placement: a buffer list without BUFx6f (builder's latency 316 to 368 ps against 320 to 372 ps), taken into F5, and a leaf slew aim of 75 ps (341 to 392 ps), not kept.
+
+The whole sign-off run W1 read the F4 layout and is recorded in ``signoff_w1.rst``.

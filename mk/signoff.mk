@@ -1,0 +1,112 @@
+# Sign-off, equivalence, hand-off views and continuous integration
+
+SIGNOFF_CONFIG := signoff/dcoh.toml
+PLACED := $(BUILD)/3_2_detail_place
+FINAL := $(BUILD)/6_final
+CHECKS := $(BUILD)/checks
+EQUIV_DIR := build/equiv
+HANDOFF_DIR := build/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+
+# Sign-off groups that CI runs on the sources alone
+CI_SIGNOFF_CHECKS := lock,design,bench
+
+.PHONY: ci-steps ci-signoff equiv cases-quick signoff signoff-run check-clocks check-clock-slew check-util check-vt \
+  check-scan check-reset4 check-power cases-layout handoff model
+
+# Continuous integration: sign-off's source checks, the flow through placement with the early and floorplan
+# checks, equivalence of the placed netlist and the bad-input cases of the own checks
+CI_STEPS := ci-signoff ci-flow equiv cases-quick
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff_ci
+
+cases-quick:
+	tests/cases/run_cases.sh quick
+
+# Equivalence of the placed, scan-stitched netlist with the RTL, scan held off
+equiv: $(EQUIV_DIR)/placed.v
+	$(EQUIV) $< $(BUILD)/synth/hints $(EQUIV_DIR)
+
+$(EQUIV_DIR)/placed.v: $(PLACED).odb
+	@mkdir -p $(EQUIV_DIR)
+	@NETLIST_DB=$< NETLIST_OUT=$@ $(PNR) flow/netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 || { tail -5 $(EQUIV_DIR)/netlist.log; exit 1; }
+	@grep -h "^netlist:" $(EQUIV_DIR)/netlist.log
+
+# Whole sign-off on the final layout, then every own check; each step runs even after another fails
+SIGNOFF_STEPS := signoff-run check-clocks check-clock-slew check-util check-vt check-scan check-reset4 check-power cases-layout
+signoff: $(FINAL).gds
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG)
+
+check-clocks:
+	tools/run_pnr.sh scripts/check_clocks.tcl
+
+check-clock-slew:
+	tools/run_pnr.sh scripts/check_clock_slew.tcl
+
+check-util:
+	$(PYTHON) scripts/check_util.py --def $(PLACED).def
+
+check-vt:
+	$(PYTHON) scripts/check_vt.py --def $(FINAL).def
+
+check-scan:
+	$(PYTHON) scripts/scan_chains.py --def $(FINAL).def --out $(CHECKS)/scan_chains.txt
+	$(PYTHON) tests/scan/run_scan.py --netlist $(FINAL).v --chains $(CHECKS)/scan_chains.txt --work $(CHECKS)/scan_shift
+
+check-reset4: $(NETLIST)
+	$(PYTHON) tests/reset4/run_reset4.py --work $(CHECKS)/reset4_rtl
+	$(PYTHON) tests/reset4/run_reset4.py --netlist $(NETLIST) --work $(CHECKS)/reset4_synth
+
+check-power:
+	tools/gate_vcd.sh idle
+	tools/gate_vcd.sh workload
+	tools/run_pnr.sh scripts/power_ratio.tcl
+
+cases-layout:
+	tests/cases/run_cases.sh layout
+
+# Views for the top: GDS, abstract, netlist, parasitics, constraints, and a timing model for each mode and corner,
+# each corner in a session of its own
+handoff: $(FINAL).gds
+	@mkdir -p $(HANDOFF_DIR)/logs
+	cp $(FINAL).gds $(HANDOFF_DIR)/dcoh.gds
+	cp $(FINAL).v $(HANDOFF_DIR)/dcoh.v
+	@HANDOFF_DB=$(FINAL).odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	  $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/logs/views.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/views.log; exit 1; }
+	@grep -h "^handoff:" $(HANDOFF_DIR)/logs/views.log
+	@for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    log=$(HANDOFF_DIR)/logs/timing_$${mode}_$$corner.log; \
+	    HANDOFF_DB=$(FINAL).odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	      $(PNR) flow/handoff_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep -h "^handoff:" $$log; \
+	  done; \
+	done
+
+	@# Gather the clock latencies of every mode and corner into one file for the top
+	@for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    echo "Mode $$mode, corner $$corner (ps)"; \
+	    grep -v "^\[INFO" $(HANDOFF_DIR)/latency_$${mode}_$$corner.txt; \
+	  done; \
+	done > $(HANDOFF_DIR)/clock_latency.txt
+	@echo "handoff: wrote $(HANDOFF_DIR)/clock_latency.txt"
+
+# Protocol models, outside CI
+model:
+	model/run_models.sh
