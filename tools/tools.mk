@@ -13,3 +13,4 @@ PNR = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 # Simulation and equivalence, for the targets that use them
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
+EQUIV = tools/eqcheck/run.sh
