@@ -3,6 +3,7 @@
 include tools/tools.mk
 
 PYTHON ?= python3
+export FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/dcoh
 FILE_LIST ?= rtl/files.f
 LOGS := $(BUILD)/logs
