@@ -10,10 +10,10 @@ foreach macro {fakeram7_64x256 fakeram_256x128 fakeram7_128x64} {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Show the cells, macros and pins, with the M7 straps as a faint reference
+# Show the cells and macros alone, since the routed wires would hide them
 proc draw {} {
-  gui::set_display_controls "Layers/*" visible false
-  gui::set_display_controls "Layers/M7" visible true
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Clock" visible false
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/*" visible true
