@@ -10,7 +10,7 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 
 # Sign-off groups that CI runs on the sources alone
-CI_SIGNOFF_CHECKS := lock,design,bench
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci-steps ci-signoff equiv cases-quick signoff signoff-run check-clocks check-clock-slew check-util check-vt \
   check-scan check-reset4 check-power cases-layout handoff model
