@@ -22,17 +22,17 @@ The growth factor g is 1.20. It was measured on the first full placement, where 
    * - figure
      - value
    * - synthesized cell area, from the cells' LEF sizes
-     - 13,136 um2
+     - 12,639 um2
    * - macro area (8 x 64x256, 4 x 256x128, 1 x 128x64)
      - 18,428 um2
-   * - core area, (1.20 x 13,136 + 18,428) / 0.528
-     - 64,776 um2
+   * - core area, (1.20 x 12,639 + 18,428) / 0.528
+     - 63,627 um2
    * - core, rounded up to whole sites and rows
-     - 321.948 x 201.420 um (5,962 sites by 746 rows)
+     - 319.14 x 199.53 um (5,910 sites by 739 rows)
    * - die, with 1.998 um (37 sites) and 2.160 um (8 rows) to each edge
-     - 325.944 x 205.740 um
+     - 323.136 x 203.850 um
    * - placed area (cells, taps and macros) after global placement
-     - 34,358 um2, 53.0%
+     - 53.0% (``scripts/check_util.py`` on the detailed placement)
 
 The margin between core and die leaves room for the pins and their first vias, and keeps the row grid (0.270 um) and the M4 track grid (0.048 um) in step at the core's lower edge.
 
@@ -64,7 +64,7 @@ Regions
      - against the east edge
      - APB registers, scan ports, ``pclk``, ``scan_clk`` and ``presetn``
 
-The width must hold the west strip, the buffer row with its channel and both agent pairs with their channels. With the widths in ``flow/settings.tcl`` that is 36 + 4 x 16.72 + 20 + 2 x (2 x 33.25 + 20) = 295.9 um, which leaves 26.1 um between the buffer row and the bands on the 321.9 um core. The floorplan step stops with the shortfall if the core is ever too narrow. The height must hold both bands (46.8 um each) and leave the centre for the buffer row (84 um) and its logic, which 201.4 um does.
+The width must hold the west strip, the buffer row with its channel and both agent pairs with their channels. With the widths in ``flow/settings.tcl`` that is 36 + 4 x 16.72 + 20 + 2 x (2 x 33.25 + 20) = 295.9 um, which leaves 23.3 um between the buffer row and the bands on the 319.1 um core. The floorplan step stops with the shortfall if the core is ever too narrow. The height must hold both bands (46.8 um each) and leave the centre for the buffer row (84 um) and its logic, which 199.5 um does.
 
 Macros
 ------

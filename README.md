@@ -41,7 +41,7 @@ The figures come from two layouts of the RTL at commit f5a71a3: run F5, built by
 | DRC and LVS | no error beyond a stock block's | pass | sign-off drc and lvs checks, run W1 |
 | macros | 13, at least 18,400 um2 | 13, 18,428 um2 | floorplan |
 | cells | about 48,000 (estimate) | 85,929 synthesized, 95,816 placed, 113,918 final | synthesis and runs P1, F5 |
-| outline | 1.6:1 | die 325.9 x 205.7 um, core 319.1 x 199.5 um | floorplan |
+| outline | 1.6:1 | die 323.1 x 203.9 um, core 319.1 x 199.5 um (1.60:1) | floorplan |
 
 ## Using it
 
