@@ -200,10 +200,14 @@ Placement
 
 Global placement is timing driven at a target density of 0.60, with routability on. The scan flops are swapped in before it (``flow/scan_swap.tcl``) and the chains stitched by location after its first pass (``flow/scan_stitch.tcl``), after which placement runs again incrementally. Repair then fixes slew, capacitance and fanout on the placed wires. Detailed placement legalizes the cells and improves wire length and timing in place. A routing trial of the legal placement reports the crowded places before the clock tree.
 
-Clock tree plan
----------------
+Clock tree
+----------
 
-The trees are built from the trunks after the scan multiplexers (``clk_link_root``, ``clk_div2_root``, ``clk_div4_root`` and ``pclk_root``), with LVT buffers and the trunks on M5 and M6 under a double-width, double-spacing rule. The link tree must stay within 350 ps of insertion at the slow corner and the divided trees within 420 ps, with 80 ps of skew within each clock and between clk_link and each divided clock at the crossing flops. The divided clocks pass the divider, a buffer, a multiplexer and a root gate before their trees start, so the link tree is balanced to them rather than the other way round. The SRAM clock pins are taken off the macro tree and hung on the register tree, so that the macro reads launch with the flops around them. Clock wires are estimated on M5 (19 ohm per um) instead of the platform's 51 ohm per um.
+The trees are built from the trunks after the scan multiplexers (``clk_link_root``, ``clk_div2_root``, ``clk_div4_root`` and ``pclk_root``) with SLVT BUFx8, BUFx12f and BUFx16f buffers, with skew bounded at 50 ps and a leaf slew aim of 60 ps. The 353 clock gates are SLVT cells. The trunk nets run on M5 and M6 at double spacing. The link tree must stay within 350 ps of insertion at the slow corner and the divided trees within 420 ps, with 80 ps of skew within each clock and between clk_link and each divided clock at the crossing flops. The divided clocks pass the divider gate, a buffer, a multiplexer and a root gate before their trees start. Each root gate sits at the centre of its branch with its enable register beside it.
+
+The SRAM clock pins are taken off the net before the tree is built. Afterwards each hangs on its own BUFx16f, fed from the net that drives its nearest leaf on the same root-gated branch, so that the macro reads launch with the flops around them. Hanging a macro directly on a leaf slowed that leaf and took 11,076 hold buffers. Clock wires are estimated on M5 (19 ohm per um) instead of the platform's 51 ohm per um. The runs that set these choices are in ``runs/``.
+
+Timing after the tree is repaired in four scenes, functional and shift mode at SS and FF, because the pclk and divided trees arrive early when every flop runs on scan_clk. ``scan_mode`` and ``scan_en`` get a hold-only false path in the layout stages, since sign-off holds both constant. Every port gets a fixed BUFx4 except the clock sources. The last hold misses are fixed by the ECO stage (``flow/eco.tcl``) on the routed database with a 10 ps margin.
 
 Flow and checks
 ---------------
@@ -235,6 +239,21 @@ Flow and checks
    * - clock tree, setup and hold repair
      - ``cts``
      - ``build/dcoh/4_cts.odb``
+   * - global and detailed routing
+     - ``route``
+     - ``build/dcoh/5_2_route.odb``
+   * - hold and setup ECO on the routed database
+     - ``eco``
+     - ``build/dcoh/5_3_eco.odb``
+   * - fill
+     - ``fill``
+     - ``build/dcoh/5_4_fill.odb``
+   * - final database, DEF, netlist and SDC
+     - ``final``
+     - ``build/dcoh/6_final.odb``
+   * - GDS merge
+     - ``gds``
+     - ``build/dcoh/6_final.gds``
    * - layout picture
      - ``image``
      - ``build/dcoh/layout.png``
