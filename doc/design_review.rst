@@ -64,13 +64,13 @@ The plan was reviewed before design work by reading it against the requirements 
      - the project's skew script; the enable paths in the slack report
    * - risk 1
      - The divided clocks' 420 ps insertion budget is close to what RVT clock cells give after the divider, the scan mux and the root gate.
-     - open
-     - LVT clock cells on the divided clocks' path.
-     - the project's insertion-delay script (not run yet)
+     - medium
+     - LVT cells on the divider path and SLVT tree buffers and gates; the divided clocks reach 374 and 371 ps at SS.
+     - ``scripts/check_clocks.tcl`` (run F5)
    * - risk 2
      - The core width leaves about 85 um beside the macros for the west strip, pin channels and halos.
-     - open
-     - The outline is checked against the macro rows before it is fixed.
+     - medium
+     - The floorplan step stops if the width is short; the built core leaves 23.3 um between the buffer row and the agent bands.
      - the floorplan check (``scripts/check_floorplan.py``)
    * - S1
      - Agent 2 holds its response ready low with GO-E for line X presented. Every earlier response has been presented, so a snoop rule based on presentation releases SnpInv X, which the agent accepts first and answers as a miss, and then owns X.
