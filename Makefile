@@ -127,7 +127,8 @@ test-check-floorplan:
 
 # Sign-off's early checks of constraints and taps on the placed design
 early: $(BUILD)/3_2_detail_place.odb
-	signoff run signoff/dcoh.toml --early $(BUILD)/3_2_detail_place.def
+	rm -rf build/signoff_early
+	signoff run signoff/dcoh.toml --early $(BUILD)/3_2_detail_place.def --out build/signoff_early
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(STAMPS)
