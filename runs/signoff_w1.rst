@@ -8,7 +8,7 @@ The run read a frozen copy of the F4 layout (``signoff run signoff/dcoh.toml -D 
 
 The audit traces the paths of each of the 3,672 port bits in turn once the exceptions are read, at about 30 bits a minute at SS, so it needs about two hours for the functional mode. ``patience = 3`` was set for W1.
 
-Every check that W1 reached passed:
+W1 took 4,737 seconds and ended ``SIGNOFF FAIL dcoh (not signed off): 28 passed; failed: record``. Every other check passed:
 
 .. list-table::
    :header-rows: 1
@@ -20,14 +20,19 @@ Every check that W1 reached passed:
    * - logic
      - size, structure, equiv, rtl, crossings
    * - layout
-     - placement, macros, grid, routing, power, ir (VDD 0.67%, VSS 0.88%)
+     - placement, macros, grid, routing, power (124.7 mW), ir (VDD 0.67%, VSS 0.88%)
    * - decks
      - drc (75,681 markers in the 13 rules that stock blocks break, not judged), lvs
    * - timing
-     - corners, parasitics, slack (36 items), electrical (13 items)
+     - corners, parasitics, slack (36 items; setup +54.4 ps, hold +14.5 ps), electrical (13 items), clocks (19), sdc (22), constrained (19), exceptions (3)
+   * - project
+     - lock, goals (7)
 
-The session ended with the audit at about a quarter of the functional-mode port bits, so sdc, constrained, exceptions and clocks were not judged, and goals and record, which the run computes last, were not either. They stand in ``signoff/pending``.
+``record`` failed because ``runs/signoff.csv`` has no row yet::
 
-The own clock check on the same layout found clk_link's insertion at 354.9 ps at the clock pin of ``u_d2hbuf.u_bank2`` against 350 ps. Run F5, with the stronger tree buffers, gives 348.2 ps and is the committed flow's layout, but only its slack, electrical and own clock checks have run.
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for dcoh: run once with --record, and commit it
 
-Not run in this session: a whole run of F5, and a run with ``--record``.
+The own clock check on the same layout found clk_link's insertion at 354.9 ps at the clock pin of ``u_d2hbuf.u_bank2`` against 350 ps. Run F5, with the stronger tree buffers, gives 348.2 ps and is the committed flow's layout, but only sign-off's slack and electrical checks and the own checks have run on it.
+
+Not run in this session: a whole run of F5, and a whole run with ``--record``.

@@ -8,11 +8,11 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-The block is **not signed off**. The design is complete at full size, routed to GDS with the committed flow, and meets setup and hold in both modes at SS, TT and FF in sign-off's own slack check. The whole sign-off run of the final layout (run W1) passed every check that it reached: lock, design, bench, coverage, mutants, gate simulation, size, structure, equivalence with the synthesized netlist and with the RTL, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, slack and electrical. It was stopped at the session's end while its timing audit of every port bit was still running, so the checks sdc, constrained, exceptions, clocks, goals and record of that run were not judged. The layout that W1 read (run F4) misses the clk_link insertion target at one SRAM clock pin by 4.9 ps; the committed flow's layout (run F5) meets it.
+The block is **not signed off**. The whole sign-off run of the final layout (run W1, 79 minutes) passed 28 checks in both modes at SS, TT and FF: lock, design, bench, coverage, mutants, gate simulation, size, structure, equivalence with the synthesized netlist and with the RTL, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals. It failed only `record`, because `runs/signoff.csv` has not been written yet (that needs a whole run with `--record`). The layout that W1 read (run F4) also misses the project's own clk_link insertion target at one SRAM clock pin by 4.9 ps; the committed flow's layout (run F5) meets it, but only sign-off's slack and electrical checks and the own checks have run on F5.
 
 Open items, each with its figure, are in [signoff/pending](signoff/pending):
 
-- the timing audit checks of the whole run (not judged, see above);
+- `record`, and the clk_link insertion of F4 (above);
 - the second review's cases S2 (a snoop held by an agent at its reset) and S3 (a write pull absorbed by an orphan), which are not built and stay as counterexamples of the protocol model ([doc/design_review.rst](doc/design_review.rst));
 - the cell count: the design as planned is about 86,000 cells, not the planned 48,000, and the locked limit of 96,000 cells differs from the requirements' figure.
 
@@ -30,7 +30,7 @@ The figures come from two layouts of the RTL at commit f5a71a3: run F5, built by
 | insertion delay, clk_link, SS | at most 350 ps | 348.2 ps (F5); 354.9 ps at an SRAM clock pin (F4) | `scripts/check_clocks.tcl` |
 | insertion delay, clk_div2 / clk_div4, SS | at most 420 ps | 374.0 / 371.1 ps | `scripts/check_clocks.tcl`, run F5 |
 | skew within clk_link / clk_div2 / clk_div4, SS | at most 80 ps | 36.6 / 27.9 / 22.6 ps | `scripts/check_clocks.tcl`, run F5 |
-| skew clk_link to clk_div2 / clk_div4 at crossing flops, SS | at most 80 ps | 72.5 / 58.4 ps (F4) | `scripts/check_clocks.tcl`, run F4 |
+| skew clk_link to clk_div2 / clk_div4 at crossing flops, SS | at most 80 ps | 72.5 / 58.4 ps | `scripts/check_clocks.tcl`, run F4 |
 | snoop latency to agents 0-1 / 2-3 | at most 8 / 12 link cycles | 5 / 8 | bench `test=workload`, run W1 |
 | H2D and D2H link cycles per line, all agents / agent 0 stalled | at most 2.0 | 2.0 / 2.0 in each direction | bench `test=workload`, run W1 |
 | idle to full standard-cell power | at most 15% | 4.33% (1.98 mW idle, 45.6 mW full, TT) | `scripts/power_ratio.tcl` on the F4 netlist |
@@ -40,7 +40,7 @@ The figures come from two layouts of the RTL at commit f5a71a3: run F5, built by
 | layers | M1 to M7 | signals on M2 to M7, supply pins on M7 | sign-off routing check, run W1 |
 | DRC and LVS | no error beyond a stock block's | pass | sign-off drc and lvs checks, run W1 |
 | macros | 13, at least 18,400 um2 | 13, 18,428 um2 | floorplan |
-| cells | about 48,000 (estimate) | 85,929 synthesized, 95,816 placed, 113,918 final | synthesis and runs P1, F5 |
+| cells | about 48,000 (estimate) | 85,506 synthesized, 95,816 placed, 113,918 final | synthesis and runs P1, F5 |
 | outline | 1.6:1 | die 323.1 x 203.9 um, core 319.1 x 199.5 um (1.60:1) | floorplan |
 
 ## Using it
