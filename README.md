@@ -30,7 +30,7 @@ The figures come from two layouts of the RTL at commit f5a71a3: run F5, built by
 | insertion delay, clk_link, SS | at most 350 ps | 348.2 ps (F5); 354.9 ps at an SRAM clock pin (F4) | `scripts/check_clocks.tcl` |
 | insertion delay, clk_div2 / clk_div4, SS | at most 420 ps | 374.0 / 371.1 ps | `scripts/check_clocks.tcl`, run F5 |
 | skew within clk_link / clk_div2 / clk_div4, SS | at most 80 ps | 36.6 / 27.9 / 22.6 ps | `scripts/check_clocks.tcl`, run F5 |
-| skew clk_link to clk_div2 / clk_div4 at crossing flops, SS | at most 80 ps | 72.5 / 58.4 ps | `scripts/check_clocks.tcl`, run F4 |
+| skew clk_link to clk_div2 / clk_div4 at crossing flops, SS | at most 80 ps | 62.4 / 59.5 ps (F5); 72.5 / 58.4 ps (F4) | `scripts/check_clocks.tcl` |
 | snoop latency to agents 0-1 / 2-3 | at most 8 / 12 link cycles | 5 / 8 | bench `test=workload`, run W1 |
 | H2D and D2H link cycles per line, all agents / agent 0 stalled | at most 2.0 | 2.0 / 2.0 in each direction | bench `test=workload`, run W1 |
 | idle to full standard-cell power | at most 15% | 4.33% (1.98 mW idle, 45.6 mW full, TT) | `scripts/power_ratio.tcl` on the F4 netlist |
