@@ -17,6 +17,7 @@ What you see at the pins and registers is specified in :doc:`interface`. This pa
    model
    verification
    integration
+   crossings
    design_review
 
 Data flow
