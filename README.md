@@ -54,4 +54,4 @@ You need the installed sign-off command `signoff`, the synthesis, place-and-rout
 | `make handoff` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC and clock latencies for the top, in `build/handoff/` |
 | `make model` | the Murphi protocol models (outside CI, needs the `rumur` package) |
 
-What is not met stands in [signoff/pending](signoff/pending) with its figure.
+The cross-domain path groups with their worst slack at SS and FF are in [doc/crossings.rst](doc/crossings.rst). What is not met stands in [signoff/pending](signoff/pending) with its figure.
