@@ -176,7 +176,7 @@ var
   inbox: array[0..INBOX_DEPTH - 1] of HostRequest;
   host: array[Addr] of HostLine;
 
--- line state helpers
+-- line state functions
 
 function AgentValid(a: Addr): boolean;
 begin

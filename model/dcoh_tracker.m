@@ -120,7 +120,7 @@ var
   rspQueue: array[Agent] of QueuedResponse;
   datQueue: array[Agent] of QueuedLine;
 
--- helpers
+-- utility functions
 
 function Usable(a: Agent; c: Cqid): boolean;
 begin
