@@ -59,7 +59,7 @@ Each reset pin is synchronised inside the block in every domain that it reaches,
      - Resets the link side, every queue, the line buffer, the tracker, all counters and all four agent ports. H2D readies are low and D2H valids are low while it acts. The divided clocks keep running through it. When it ends, the block raises its H2D readies and returns every queue's programmed credit count (below). The configuration keeps its values unless ``presetn`` is low at the same time.
    * - ``rst_agtN_n``
      - 8 clk_link cycles for agents 0 and 1, 16 for agents 2 and 3
-     - Resets agent N's port and flushes its H2D queues, its D2H request queue and its incomplete buffer lines, while the other agents and the link side keep running. The link-side credit counters are left alone: every flushed H2D entry returns its credit. Snoops that the flush removes, and snoops that arrive for the agent while it is in reset, are answered by the block with RspIHitI. H2D responses and data for the agent are accepted, discarded and credited. D2H responses and complete data lines that the block has already taken from the agent are not flushed, since they answer host snoops, and they still leave on the link. The agent's outstanding requests become orphans (see Request tracking). Agent N's H2D valids and D2H readies are low while it acts.
+     - Resets agent N's port and flushes its H2D queues, its D2H request staging and queue and its incomplete buffer lines, while the other agents and the link side keep running. The link-side credit counters are left alone: every flushed H2D entry returns its credit. H2D responses and data for the agent are accepted, discarded and credited. D2H responses and complete data lines that the block has already taken from the agent are kept and still leave on the link. Every snoop and write pull that the agent leaves open is closed by the block, as Agent reset and open transactions describes. The agent's outstanding requests become orphans (see Request tracking). Agent N's H2D valids and D2H readies are low while it acts.
    * - ``presetn``
      - 4 pclk cycles
      - Resets the APB side of the registers. An access in progress is abandoned. It never changes the configuration in use.
@@ -233,10 +233,10 @@ D2H data
      - the agent's cache ID from the map
    * - ``lnk_d2h_dat_uqid[11:0]``
      - out
-     - the UQID that the agent gave, equal on both beats
+     - the UQID that the agent gave, equal on both beats, or the UQID of a line that the block makes after an agent reset
    * - ``lnk_d2h_dat_poison``
      - out
-     - the agent's poison bit for that beat
+     - the agent's poison bit for that beat, high on both beats of a line that the block makes
    * - ``lnk_d2h_dat_data[255:0]``
      - out
      - beat
@@ -532,7 +532,40 @@ Each agent has 32 CQIDs. A D2H request makes tracker entry {agent, CQID} live wh
 
 An H2D response matches entry {agent, CQID} when the entry is live, CQID bits 11 to 5 are zero and the response clears at least one expectation that the entry holds. A data line matches when the entry expects data, and its second beat clears that expectation. Both beats of a matching line are forwarded. An entry stops being live when it expects nothing more, so the agent may reuse the CQID as soon as it has received the last message of the request. A D2H request whose CQID is already live is still sent, counted in ``CNT_NO_ENTRY`` and replaces the entry.
 
-An agent reset turns every live entry of that agent into an orphan. An orphan's responses and data are matched as above but discarded, with their credits returned. Agent N's ``d2h_req_ready`` stays low after its reset until it has no orphan left, so a reused CQID never meets a response of the old request.
+An agent reset turns every live entry of that agent into an orphan. An orphan's responses and data are matched as above but discarded, with their credits returned, and a write pull for an orphan is answered with a poisoned line (see Agent reset and open transactions). Agent N's ``d2h_req_ready`` stays low after its reset until it has no orphan left, so a reused CQID never meets a response of the old request.
+
+Agent reset and open transactions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host gets exactly one response on ``lnk_d2h_rsp`` for every snoop that the block accepted, and every data line that a response or a write pull asked for, even when the agent is reset in between. UQIDs are taken to be unique among the host's open transactions.
+
+A snoop is open from its acceptance at the link until the block has taken the agent's response to it (a response with the snoop's UQID) at the agent pins and, when that response promises data, the promised line. A response promises a line when its opcode is RspSFwdM (5'b00111), RspIFwdM (5'b01111) or RspVFwdV (5'b10110). The promised line is a line from the same agent with the snoop's UQID, and it is taken once both of its beats were transferred at the agent pins. The snoop holds its entry in the agent's snoop queue, and so its credit, until it is closed. An agent may answer its snoops in any order, and may send a promised line before or after the response.
+
+A write pull is open from the cycle in which the block passes WritePull or GO_WritePull to an entry that expects a write pull until the block has taken a line from that agent with the pull's UQID (the response's ``rsp_data``) in full. GO_WritePull_Drop and GO_Err open no write pull. A new request that reuses the entry's CQID leaves an open write pull open, and a second pull for the same entry takes over the entry's record.
+
+When agent N is reset, the block closes what the agent left open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state at the reset
+     - what the host receives
+   * - snoop queued, or presented and not taken
+     - RspIHitI with the snoop's UQID
+   * - snoop taken at the agent pins, no response to it taken
+     - RspIHitI with the snoop's UQID
+   * - response taken at the agent pins
+     - that response, as the agent sent it
+   * - response that promises a line taken, the line not taken in full
+     - that response, and a poisoned line with the snoop's UQID
+   * - line taken in full (for a snoop or a write pull)
+     - that line, as the agent sent it
+   * - write pull open and its line not taken in full (the pull queued, at the port, or taken by the agent)
+     - a poisoned line with the pull's UQID
+   * - WritePull or GO_WritePull that arrives for an orphan entry
+     - a poisoned line with the pull's UQID
+
+A poisoned line made by the block is two consecutive beats on ``lnk_d2h_dat`` with data zero, ``lnk_d2h_dat_poison`` high on both beats, the snoop's or pull's UQID and agent N's cache ID. The block's responses and lines leave in any order with the agent's other traffic. A beat from an agent's line that was not taken in full never leaves. Snoops that arrive while agent N is in reset are answered by the block with RspIHitI, and snoops that arrive after the reset are presented only after every snoop from before it has been answered. Until every poisoned line that agent N's reset owes has left, agent N counts as having orphans (``STATUS`` bit 12+N) and its ``d2h_req_ready`` stays low.
 
 Snoop latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
