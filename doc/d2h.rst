@@ -74,7 +74,7 @@ D2H queues
 
 Each agent has a request queue and a response queue of two entries each in flops. A queue takes the head of its port staging whenever it is not full, so it can take and give one message every link cycle. The queue heads go to the arbiters. A response queue also takes the block-made responses of its agent (``lrsp_*``) as RspIHitI (5'b00100) with the snoop's UQID. In a cycle where both a port response and a block-made one wait, the port response is taken first and ``lrsp_ready`` stays low.
 
-While the agent is in reset (``agt_rst_link`` or the port's own reset ``pd_rst``), the queue stops reading the port, resets its read toggles and empties the request queue. Responses already in the queue, the agent's own and the block-made ones, are kept and sent, and new block-made ones are accepted during the reset, because they answer snoops that the host is still waiting for. A response still in the port's staging when the reset reaches the port is lost with the staging (see the open case S2 in :doc:`design_review`).
+While the agent is in reset (``agt_rst_link`` or the port's own reset ``pd_rst``), the queue stops reading the port, resets its read toggles and empties the request queue. Responses already in the queue, the agent's own and the block-made ones, are kept and sent, and new block-made ones are accepted during the reset, because they answer snoops that the host is still waiting for. The response staging of a port is reset only by the link reset, and the queue keeps reading it during an agent reset, so a response that the agent sent before its reset still reaches the link. Each response taken from the staging is reported to the agent's snoop queue with its UQID and a flag for the opcodes that promise a line (RspSFwdM, RspIFwdM and RspVFwdV).
 
 Line buffer
 -----------
@@ -153,7 +153,14 @@ The macro outputs keep their data until the next read, so they serve as the firs
 Reset of one agent
 ~~~~~~~~~~~~~~~~~~
 
-While agent N is in reset, the buffer takes nothing from its staging, empties its list, drops its open line and frees every line that it holds, except a line that already waits for its beat 1 read. That line is sent and freed as usual, because its beat 0 may already be at the link and the two beats of a line must be consecutive transfers. Beats of agent N that are already on the bank outputs or in the egress skid are sent.
+While agent N is in reset, the buffer takes nothing from its staging. Beats that the schedule had already picked are written, and a beat 1 among them still completes its line. Complete lines stay in the agent's list and are granted and sent as usual. In the first cycle of the reset the buffer frees the agent's open line, the line whose beat 0 was taken and whose beat 1 was not, since the agent will not send the rest. The open line is always the agent's newest line, so a reserved open line is freed by stepping the ring's allocation pointer back.
+
+Every completed line is reported with its agent and UQID to that agent's snoop queue and to the tracker, which close the snoop or write pull that the line answers.
+
+Poisoned lines
+~~~~~~~~~~~~~~
+
+A line that the block owes after an agent reset is sent by the link egress (``dcoh_link_tx``). The four snoop queues and the tracker each offer at most one owed line at a time, with its UQID. The egress takes the lowest offering source, the tracker first, and inserts the two beats into the D2H data skid between two lines of the buffer, while it holds ``tx_dat_free`` low for the buffer. The beats carry data zero, poison high and the cache ID of the agent. The egress acknowledges the source when it loads the second beat and waits one cycle before it takes the next offer, so that it never sees an offer that has just been served.
 
 Arbiters
 --------
@@ -191,6 +198,10 @@ The macro (``u_store``) holds one word per entry {agent, CQID}: the line address
    * - expects write pull
      - allocation
      - WritePull, GO_WritePull, GO_Err, GO_WritePull_Drop
+
+Each entry also keeps a write record in flops, a valid bit and a 12-bit UQID, apart from the state bits above. The record is set when the splitter passes WritePull or GO_WritePull to an entry that expects a write pull, live or orphan, and takes the pull's UQID from ``rsp_data``. It is cleared when the line buffer completes a line of that agent with that UQID (32 compares for each agent), or when the link egress has sent the block's poisoned line for it. An allocation leaves the record alone, because an agent may reuse the CQID as soon as it has sent the line, before the buffer has completed it. The record does not keep the entry live.
+
+An owed flag marks the records that the block must answer itself. A pull for an orphan sets it at once. For agent N's reset it is set on every record of agent N once the reset has settled, four link cycles after it starts, when the buffer has completed every beat that it took before the reset. The tracker offers the lowest owed record to the link egress, and ``trk_orphan_any`` stays high while agent N has an orphan or an owed record.
 
 A request grant in cycle g loads the macro's address, write data and enables, and the next edge writes both the macro and the state bits. The request leaves the egress skid no earlier than that edge, so no response can reach an entry before it is written. A request whose entry is still live or orphan raises ``evt_no_entry_req`` and replaces the entry.
 
