@@ -537,13 +537,13 @@ An agent reset turns every live entry of that agent into an orphan. An orphan's 
 Agent reset and open transactions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The host gets exactly one response on ``lnk_d2h_rsp`` for every snoop that the block accepted, and every data line that a response or a write pull asked for, even when the agent is reset in between. UQIDs are taken to be unique among the host's open transactions.
+The host gets exactly one response on ``lnk_d2h_rsp`` for every snoop that the block accepted, and exactly one data line for every line that a response or a write pull asked for, even when the agent is reset in between. UQIDs are taken to be unique among the host's open transactions.
 
-A snoop is open from its acceptance at the link until the block has taken the agent's response to it (a response with the snoop's UQID) at the agent pins and, when that response promises data, the promised line. A response promises a line when its opcode is RspSFwdM (5'b00111), RspIFwdM (5'b01111) or RspVFwdV (5'b10110). The promised line is a line from the same agent with the snoop's UQID, and it is taken once both of its beats were transferred at the agent pins. The snoop holds its entry in the agent's snoop queue, and so its credit, until it is closed. An agent may answer its snoops in any order, and may send a promised line before or after the response.
+A snoop is open at the agent from the edge at which the agent takes it until the block has taken the agent's response to it (a response with the snoop's UQID) and, when that response promises data, the promised line. A response promises a line when its opcode is RspSFwdM (5'b00111), RspIFwdM (5'b01111) or RspVFwdV (5'b10110). The promised line is a line from the same agent with the snoop's UQID. An agent may answer its snoops in any order, and may send a promised line before or after the response. The block keeps up to 8 open snoops for each agent. While an agent holds 8 snoops open, counting those presented and not yet taken, the block presents it no further snoop, so an agent that answers within 8 of its snoops is never slowed by this limit. The snoop's credit returns when the agent takes it, as before.
 
-A write pull is open from the cycle in which the block passes WritePull or GO_WritePull to an entry that expects a write pull until the block has taken a line from that agent with the pull's UQID (the response's ``rsp_data``) in full. GO_WritePull_Drop and GO_Err open no write pull. A new request that reuses the entry's CQID leaves an open write pull open, and a second pull for the same entry takes over the entry's record.
+A write pull is open from the cycle in which the block passes WritePull or GO_WritePull to an entry that expects a write pull until the block has taken a line from that agent with the pull's UQID (the response's ``rsp_data``). GO_WritePull_Drop and GO_Err open no write pull. The agent must not reuse a CQID whose write pull it has not yet answered with both beats of its line.
 
-When agent N is reset, the block closes what the agent left open:
+A line counts as taken once both of its beats have left the port's staging for the line buffer. A line whose beats were transferred at the agent pins but were still in the staging when the reset took effect is dropped with the staging, and the host then receives a poisoned line in its place. So, for a line in flight at the reset, the host receives either the agent's line or a poisoned line with the same UQID, never both and never neither. When agent N is reset, the block closes what the agent left open:
 
 .. list-table::
    :header-rows: 1
@@ -552,20 +552,22 @@ When agent N is reset, the block closes what the agent left open:
      - what the host receives
    * - snoop queued, or presented and not taken
      - RspIHitI with the snoop's UQID
-   * - snoop taken at the agent pins, no response to it taken
+   * - snoop taken by the agent, neither its response nor a line for it taken
      - RspIHitI with the snoop's UQID
-   * - response taken at the agent pins
+   * - snoop taken by the agent, a line with its UQID taken but no response
+     - RspIFwdM with the snoop's UQID, and that line
+   * - response transferred at the agent pins
      - that response, as the agent sent it
-   * - response that promises a line taken, the line not taken in full
+   * - response that promises a line transferred, the line not taken
      - that response, and a poisoned line with the snoop's UQID
-   * - line taken in full (for a snoop or a write pull)
+   * - line taken (for a snoop or a write pull)
      - that line, as the agent sent it
-   * - write pull open and its line not taken in full (the pull queued, at the port, or taken by the agent)
+   * - write pull open and its line not taken (the pull queued, at the port, or taken by the agent)
      - a poisoned line with the pull's UQID
    * - WritePull or GO_WritePull that arrives for an orphan entry
      - a poisoned line with the pull's UQID
 
-A poisoned line made by the block is two consecutive beats on ``lnk_d2h_dat`` with data zero, ``lnk_d2h_dat_poison`` high on both beats, the snoop's or pull's UQID and agent N's cache ID. The block's responses and lines leave in any order with the agent's other traffic. A beat from an agent's line that was not taken in full never leaves. Snoops that arrive while agent N is in reset are answered by the block with RspIHitI, and snoops that arrive after the reset are presented only after every snoop from before it has been answered. Until every poisoned line that agent N's reset owes has left, agent N counts as having orphans (``STATUS`` bit 12+N) and its ``d2h_req_ready`` stays low.
+A response transferred at the agent pins is never dropped by an agent reset, because the port's response staging is cleared only by the link reset. A poisoned line made by the block is two consecutive beats on ``lnk_d2h_dat`` with data zero, ``lnk_d2h_dat_poison`` high on both beats, the snoop's or pull's UQID and agent N's cache ID. The block's responses and lines leave in any order with the agent's other traffic. Snoops that arrive while agent N is in reset are answered by the block with RspIHitI, and snoops that arrive after the reset are presented only after every snoop queued before it has been answered. Until every open snoop and write pull of agent N from before its reset has been closed, and every poisoned line that it owes has left, agent N counts as having orphans (``STATUS`` bit 12+N) and its ``d2h_req_ready`` stays low. An open write pull keeps the agent from being quiescent, as a live entry does.
 
 Snoop latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
