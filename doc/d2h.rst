@@ -72,9 +72,9 @@ After four agent cycles in which no D2H valid pin is high and the staging is emp
 D2H queues
 ----------
 
-Each agent has a request queue and a response queue of two entries each in flops. A queue takes the head of its port staging whenever it is not full, so it can take and give one message every link cycle. The queue heads go to the arbiters. A response queue also takes the block-made responses of its agent (``lrsp_*``) as RspIHitI (5'b00100) with the snoop's UQID. In a cycle where both a port response and a block-made one wait, the port response is taken first and ``lrsp_ready`` stays low.
+Each agent has a request queue and a response queue of two entries each in flops. A queue takes the head of its port staging whenever it is not full, so it can take and give one message every link cycle. The queue heads go to the arbiters. A response queue also takes the block-made responses of its agent (``lrsp_*``) as RspIHitI (5'b00100) with the snoop's UQID, or as RspIFwdM (5'b01111) when ``lrsp_forward`` is high. In a cycle where both a port response and a block-made one wait, the port response is taken first and ``lrsp_ready`` stays low.
 
-While the agent is in reset (``agt_rst_link`` or the port's own reset ``pd_rst``), the queue stops reading the port, resets its read toggles and empties the request queue. Responses already in the queue, the agent's own and the block-made ones, are kept and sent, and new block-made ones are accepted during the reset, because they answer snoops that the host is still waiting for. The response staging of a port is reset only by the link reset, and the queue keeps reading it during an agent reset, so a response that the agent sent before its reset still reaches the link. Each response taken from the staging is reported to the agent's snoop queue with its UQID and a flag for the opcodes that promise a line (RspSFwdM, RspIFwdM and RspVFwdV).
+While the agent is in reset (``agt_rst_link`` or the port's own reset ``pd_rst``), the queue stops reading the port's request staging, resets its request read toggles and empties the request queue. Responses already in the queue, the agent's own and the block-made ones, are kept and sent, and new block-made ones are accepted during the reset, because they answer snoops that the host is still waiting for. The response staging of a port is reset only by the link reset, and the queue keeps reading it during an agent reset, so a response that the agent sent before its reset still reaches the link. Each response taken from the staging is reported to the agent's snoop queue with its UQID and a flag for the opcodes that promise a line (RspSFwdM, RspIFwdM and RspVFwdV).
 
 Line buffer
 -----------
@@ -199,9 +199,9 @@ The macro (``u_store``) holds one word per entry {agent, CQID}: the line address
      - allocation
      - WritePull, GO_WritePull, GO_Err, GO_WritePull_Drop
 
-Each entry also keeps a write record in flops, a valid bit and a 12-bit UQID, apart from the state bits above. The record is set when the splitter passes WritePull or GO_WritePull to an entry that expects a write pull, live or orphan, and takes the pull's UQID from ``rsp_data``. It is cleared when the line buffer completes a line of that agent with that UQID (32 compares for each agent), or when the link egress has sent the block's poisoned line for it. An allocation leaves the record alone, because an agent may reuse the CQID as soon as it has sent the line, before the buffer has completed it. The record does not keep the entry live.
+Each entry also keeps a write record in flops, a valid bit and a 12-bit UQID, apart from the state bits above. The record is set when the splitter passes WritePull or GO_WritePull to an entry that expects a write pull, live or orphan, and takes the pull's UQID from ``rsp_data``. It is cleared when the line buffer completes a line of that agent with that UQID (32 compares for each agent), or when the link egress has sent the block's poisoned line for it. An allocation leaves the record alone, because an agent may reuse the CQID as soon as it has sent the line, before the buffer has completed it. The record does not keep the entry live, but it keeps the agent from being quiescent (``trk_live_any``).
 
-An owed flag marks the records that the block must answer itself. A pull for an orphan sets it at once. For agent N's reset it is set on every record of agent N once the reset has settled, four link cycles after it starts, when the buffer has completed every beat that it took before the reset. The tracker offers the lowest owed record to the link egress, and ``trk_orphan_any`` stays high while agent N has an orphan or an owed record.
+An owed flag marks the records that the block must answer itself. A pull for an orphan sets it at once. For agent N's reset it is set on every record of agent N in every cycle of the reset from the settle point on, four link cycles after the reset starts, when the buffer has completed every beat that it took before the reset. A record opened later in the reset is therefore owed too. The tracker offers the lowest owed record to the link egress, and ``trk_orphan_any`` stays high while agent N has an orphan or an owed record.
 
 A request grant in cycle g loads the macro's address, write data and enables, and the next edge writes both the macro and the state bits. The request leaves the egress skid no earlier than that edge, so no response can reach an entry before it is written. A request whose entry is still live or orphan raises ``evt_no_entry_req`` and replaces the entry.
 

@@ -129,7 +129,7 @@ Each agent has three queues, all written on clk_link and read by the agent's por
      - 64 lines
      - headers (CQID and a poison bit per beat) in flops, beat 0 in macro ``u_beat0`` and beat 1 in macro ``u_beat1``
 
-A snoop stays in its queue until it is closed: until the agent's response with the snoop's UQID has been taken from the port and, for a response that promises a line, that line has been completed in the line buffer. Each entry holds three flags for this (answered, promises a line, line taken). The D2H queue reports every response that it takes from the port staging with its UQID and whether it promises a line, and the line buffer reports every line of the agent that it completes with its UQID. Both are compared with the UQID of every entry, so the agent may answer in any order. Entries leave in order from the head, so an entry closed out of order waits for the entries ahead of it. This is what lets an agent reset answer every snoop that the agent did not answer. A response leaves its queue, and returns its credit, when it is loaded into the port. A data line leaves when its second beat is read.
+A snoop stays in its queue until the agent has taken it at the pins, even after it has been loaded into the port, and then moves into the agent's open-snoop table, which holds 8 entries with the snoop's UQID and three flags (answered, promises a line, line taken). The D2H queue reports every response that it takes from the port staging with its UQID and whether it promises a line, and the line buffer reports every line of the agent that it completes with its UQID. Both are compared with the UQID of every valid entry, so the agent may answer in any order, and an entry is freed once answered and, for a promise, given its line. A snoop is loaded into the port only while the open entries plus the snoops loaded and not yet taken number fewer than 8. The table is what lets an agent reset answer every snoop that the agent did not answer. A response leaves its queue, and returns its credit, when it is loaded into the port. A data line leaves when its second beat is read.
 
 Port loads and the macro read slot
 ----------------------------------
@@ -178,7 +178,7 @@ Credits
      - credits freed by
    * - snoop
      - 4 bits
-     - the snoop leaving the head of its queue once closed, or a block answer leaving on ``lrsp``
+     - the agent taking the snoop at its pins, or a block answer for a queued snoop leaving on ``lrsp``
    * - response
      - 4 bits
      - the load into the port, a discard in the splitter, or the flush of an agent reset (several in one cycle)
@@ -196,9 +196,14 @@ The queues treat agent N as in reset while ``agt_rst_link[N]`` or ``agt_rst_port
 - every queued snoop, and every snoop that arrives, is marked for a block answer,
 - nothing is loaded into the port.
 
-Every snoop in the queue at the reset that has not been answered is marked for a block answer, whether or not the agent had taken it. A marked snoop at the head of the snoop queue is offered on ``lrsp_valid`` and ``lrsp_uqid``, and the D2H queue sends it to the host as RspIHitI. It is offered only once the port's snoop entries are empty, because the agent can still take a snoop at the edge at which the port valid falls, and once the port's response staging is empty, because a response that the agent sent before the reset still reaches the D2H queue and answers its snoop. A marked snoop that receives its answer that way is closed as usual.
+A marked snoop at the head of the snoop queue is offered on ``lrsp_valid`` and ``lrsp_uqid``, and the D2H queue sends it to the host as RspIHitI. A snoop that had already been loaded into the port is offered only after the port's snoop entries are empty, because the agent can still take it at the edge at which the port valid falls. Such a snoop moves into the open-snoop table like any other.
 
-A snoop that was answered with a promise and whose line is not complete when the reset has settled is owed a poisoned line. The reset has settled four link cycles after it starts, by which time the line buffer has completed every beat that it took from the port before the reset. The owed snoop at the head is offered to the link egress on ``poison_valid`` and ``poison_uqid``, and it is closed when the egress has sent the poisoned line. Snoops that arrive after the reset are queued behind the marked ones and are not loaded until the marked ones have left.
+Every open-snoop entry that is valid during the reset, or is allocated during it, is marked lost. Four link cycles after the reset starts it has settled: by then the line buffer has completed every beat that it took from the port before the reset, and the line flags are final. From then on a lost entry is closed by the block:
+
+- an entry without an answer is offered on ``lrsp`` once the port's response staging is also empty, as RspIHitI, or as RspIFwdM (``lrsp_forward``) when its line flag is set. A response that leaves the staging after the reset still answers its entry first.
+- an entry that was answered with a promise and has no line is owed a poisoned line. The queue offers the lowest owed entry to the link egress on ``poison_valid`` and ``poison_uqid`` and frees it when the egress acknowledges the line. This is worked out at every cycle, so a response that reaches the queue late is still served.
+
+Open-snoop answers go ahead of queued marked snoops on ``lrsp``. The agent's ``reset_pending`` output is high while a lost entry is valid, and it is counted with the tracker's orphans. Snoops that arrive after the reset are queued behind the marked ones and are not loaded until the marked ones have left.
 
 Timing budgets
 --------------

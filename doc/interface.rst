@@ -539,7 +539,7 @@ Agent reset and open transactions
 
 The host gets exactly one response on ``lnk_d2h_rsp`` for every snoop that the block accepted, and exactly one data line for every line that a response or a write pull asked for, even when the agent is reset in between. UQIDs are taken to be unique among the host's open transactions.
 
-A snoop is open at the agent from the edge at which the agent takes it until the block has taken the agent's response to it (a response with the snoop's UQID) and, when that response promises data, the promised line. A response promises a line when its opcode is RspSFwdM (5'b00111), RspIFwdM (5'b01111) or RspVFwdV (5'b10110). The promised line is a line from the same agent with the snoop's UQID. An agent may answer its snoops in any order, and may send a promised line before or after the response. The block keeps up to 8 open snoops for each agent. While an agent holds 8 snoops open, counting those presented and not yet taken, the block presents it no further snoop, so an agent that answers within 8 of its snoops is never slowed by this limit. The snoop's credit returns when the agent takes it, as before.
+A snoop is open at the agent from the edge at which the agent takes it until the block has taken the agent's response to it (a response with the snoop's UQID) and, when that response promises data, the promised line. A response promises a line when its opcode is RspSFwdM (5'b00111), RspIFwdM (5'b01111) or RspVFwdV (5'b10110). The promised line is a line from the same agent with the snoop's UQID. An agent may answer its snoops in any order, and may send a promised line before or after the response. The block keeps up to 8 open snoops for each agent. While an agent holds 8 snoops open, counting those presented and not yet taken, the block presents it no further snoop, so an agent that answers within 8 of its snoops is never slowed by this limit. The snoop's credit returns when the agent takes it.
 
 A write pull is open from the cycle in which the block passes WritePull or GO_WritePull to an entry that expects a write pull until the block has taken a line from that agent with the pull's UQID (the response's ``rsp_data``). GO_WritePull_Drop and GO_Err open no write pull. The agent must not reuse a CQID whose write pull it has not yet answered with both beats of its line.
 
