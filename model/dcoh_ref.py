@@ -13,6 +13,11 @@ D2H_SHARED_LINES = 128
 COUNTER_MAX = 0xFFFF
 ID_VALUE = 0x50DC0001
 RSP_I_HIT_I = 0b00100
+RSP_S_FWD_M = 0b00111
+RSP_I_FWD_M = 0b01111
+RSP_V_FWD_V = 0b10110
+PROMISING_RESPONSES = (RSP_S_FWD_M, RSP_I_FWD_M, RSP_V_FWD_V)
+WRITE_PULLS = (2, 3)
 
 # Register addresses
 REG_ID = 0x000
@@ -86,6 +91,10 @@ def host_answer(opcode):
     if go:
         return 1, data
     return None, data
+
+
+def promises_line(response_opcode):
+    return response_opcode in PROMISING_RESPONSES
 
 
 def agent_snoop_answer(snoop_opcode):
@@ -215,6 +224,101 @@ class Tracker:
         return word & 0xFFFFFFFF, word >> 32, entry.state_word()
 
 
+class OpenTransactions:
+    """Snoops and write pulls that one agent holds open, and what the host receives for each.
+
+    A snoop is open from its acceptance until its response, and any promised
+    line, has been taken at the agent pins.  A write pull is open until its
+    line has been taken in full.  An agent reset closes the rest with block
+    answers: RspIHitI for an unanswered snoop and a poisoned line for a
+    promised or pulled line that was not taken in full.
+    """
+
+    def __init__(self):
+        self.snoops = {}
+        self.pulls = set()
+        self.received = {}
+        self.owed_lines = set()
+        self.closed = 0
+
+    def _host(self, uqid):
+        return self.received.setdefault(uqid, {"responses": [], "lines": []})
+
+    def snoop_accepted(self, uqid):
+        self.snoops[uqid] = {"taken": False, "response": None, "line": False}
+        self.received[uqid] = {"responses": [], "lines": []}
+
+    def snoop_discarded(self, uqid):
+        self.received[uqid] = {"responses": [RSP_I_HIT_I], "lines": []}
+        self.closed += 1
+
+    def snoop_taken(self, uqid):
+        self.snoops[uqid]["taken"] = True
+
+    def response_taken(self, uqid, opcode):
+        snoop = self.snoops[uqid]
+        snoop["response"] = opcode
+        self._host(uqid)["responses"].append(opcode)
+        self._close_if_done(uqid)
+
+    def line_taken(self, uqid):
+        self._host(uqid)["lines"].append("agent")
+        if uqid in self.pulls:
+            self.pulls.discard(uqid)
+        if uqid in self.snoops:
+            self.snoops[uqid]["line"] = True
+            self._close_if_done(uqid)
+
+    def _close_if_done(self, uqid):
+        snoop = self.snoops[uqid]
+        if snoop["response"] is None:
+            return
+        if promises_line(snoop["response"]) and not snoop["line"]:
+            return
+        del self.snoops[uqid]
+        self.closed += 1
+
+    def pull_passed(self, uqid, orphan=False):
+        self.received[uqid] = {"responses": [], "lines": []}
+        if orphan:
+            self._owe_line(uqid)
+        else:
+            self.pulls.add(uqid)
+
+    def _owe_line(self, uqid):
+        self._host(uqid)["lines"].append("poisoned")
+        self.owed_lines.add(uqid)
+
+    def reset(self):
+        """Closes everything open; returns the block's answers as (kind, uqid) tuples."""
+        made = []
+        for uqid, snoop in sorted(self.snoops.items()):
+            if snoop["response"] is None:
+                self._host(uqid)["responses"].append(RSP_I_HIT_I)
+                made.append(("response", uqid))
+            elif not snoop["line"]:
+                self._owe_line(uqid)
+                made.append(("line", uqid))
+            self.closed += 1
+        self.snoops.clear()
+        for uqid in sorted(self.pulls):
+            self._owe_line(uqid)
+            made.append(("line", uqid))
+        self.pulls.clear()
+        return made
+
+    def line_left(self, uqid):
+        self.owed_lines.discard(uqid)
+
+    def owes_lines(self):
+        return bool(self.owed_lines)
+
+    def outcome(self, uqid):
+        """What the host receives for one UQID: response opcodes and line kinds."""
+        host = self.received.get(uqid, {"responses": [], "lines": []})
+        return list(host["responses"]), list(host["lines"])
+
+
 class Block:
     """Transaction-level model of the block's ports and registers.
 
@@ -231,6 +335,7 @@ class Block:
         self.agent_in_reset = [False] * AGENTS
         self.link_in_reset = False
         self.busy = [False] * AGENTS
+        self.open = [OpenTransactions() for _ in range(AGENTS)]
         self.clear_counters()
 
     def clear_counters(self):
@@ -322,10 +427,20 @@ class Block:
         self.clear_counters()
         self.credits_in_use = [self.config.credit_word(a) for a in range(AGENTS)]
         self.busy = [False] * AGENTS
+        self.open = [OpenTransactions() for _ in range(AGENTS)]
 
     def reset_agent(self, agent):
+        """Returns the block's own answers to what the agent left open."""
         self.tracker.agent_reset(agent)
         self.busy[agent] = False
+        return self.open[agent].reset()
+
+    def write_pull(self, agent, cqid, uqid):
+        """A WritePull or GO_WritePull for entry {agent, CQID} with the pull's UQID in rsp_data."""
+        entry = self.tracker.entries.get((agent, cqid))
+        if entry is None or not entry.pull:
+            return
+        self.open[agent].pull_passed(uqid, orphan=entry.orphan)
 
     def reset_apb(self):
         pass
@@ -337,14 +452,15 @@ class Block:
     # Registers
     def quiescent(self, agent):
         return not (self.tracker.has_live(agent) or self.tracker.has_orphan(agent)
-                    or self.busy[agent])
+                    or self.open[agent].owes_lines() or self.busy[agent])
 
     def status(self):
         word = 0
         for agent in range(AGENTS):
             word |= int(self.quiescent(agent)) << agent
             word |= int(self.agent_in_reset[agent]) << (8 + agent)
-            word |= int(self.tracker.has_orphan(agent)) << (12 + agent)
+            orphans = self.tracker.has_orphan(agent) or self.open[agent].owes_lines()
+            word |= int(orphans) << (12 + agent)
         return word
 
     def read(self, address):
@@ -573,6 +689,41 @@ def self_test():
     late = check_snoop_order([("link_rsp", 10), ("link_snp", 11, 7),
                               ("agent_rsp", 20), ("agent_snp_presented", 24, 7)])
     assert late == []
+
+    # Agent reset with snoops and write pulls open
+    block = Block()
+    agents = block.open[0]
+    for uqid in range(1, 6):
+        agents.snoop_accepted(uqid)
+    agents.snoop_taken(2)
+    agents.snoop_taken(3)
+    agents.response_taken(3, 0b01010)
+    agents.snoop_taken(4)
+    agents.response_taken(4, RSP_I_FWD_M)
+    agents.snoop_taken(5)
+    agents.response_taken(5, RSP_I_FWD_M)
+    agents.line_taken(5)
+    assert agents.closed == 2
+    block.d2h_request(0, 7, 10, 0x40)
+    block.write_pull(0, 7, 0x900)
+    block.d2h_request(0, 8, 10, 0x80)
+    made = block.reset_agent(0)
+    assert made == [("response", 1), ("response", 2), ("line", 4), ("line", 0x900)]
+    assert agents.closed == 5
+    assert agents.outcome(1) == ([RSP_I_HIT_I], [])
+    assert agents.outcome(2) == ([RSP_I_HIT_I], [])
+    assert agents.outcome(3) == ([0b01010], [])
+    assert agents.outcome(4) == ([RSP_I_FWD_M], ["poisoned"])
+    assert agents.outcome(5) == ([RSP_I_FWD_M], ["agent"])
+    assert agents.outcome(0x900) == ([], ["poisoned"])
+    block.write_pull(0, 8, 0x901)
+    assert agents.outcome(0x901) == ([], ["poisoned"])
+    assert block.status() >> 12 & 1
+    for uqid in (4, 0x900, 0x901):
+        agents.line_left(uqid)
+    block.steer_response(0, 7, 3)
+    block.steer_response(0, 8, 3)
+    assert not block.status() >> 12 & 1
 
 
 if __name__ == "__main__":
