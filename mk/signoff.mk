@@ -13,7 +13,7 @@ HANDOFF_CORNERS := SS TT FF
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci-steps ci-signoff equiv cases-quick signoff signoff-run check-clocks check-clock-slew check-util check-vt \
-  check-scan check-reset4 check-power cases-layout handoff model
+  check-scan check-reset4 check-power cases-layout handoff check-timing-model doc-crossings model
 
 # Continuous integration: sign-off's source checks, the flow through placement with the early and floorplan
 # checks, equivalence of the placed netlist and the bad-input cases of the own checks
@@ -80,32 +80,51 @@ check-power:
 cases-layout:
 	tests/cases/run_cases.sh layout
 
-# Views for the top: GDS, abstract, netlist, parasitics, constraints, and a timing model for each mode and corner,
-# each corner in a session of its own
+# Views for the top: GDS, abstract, netlist, parasitics, constraints, a timing model for each mode and corner, the
+# clock latencies and the cross-domain slacks, each mode and corner in sessions of its own; then the models are
+# checked against the block. HANDOFF_RUN names the layout's run in the tables, for example HANDOFF_RUN=F5.
+HANDOFF_RUN ?=
 handoff: $(FINAL).gds
+	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/logs
 	cp $(FINAL).gds $(HANDOFF_DIR)/dcoh.gds
 	cp $(FINAL).v $(HANDOFF_DIR)/dcoh.v
+	@{ echo "run	$(if $(HANDOFF_RUN),$(HANDOFF_RUN),unnamed)"; \
+	  for file in $(FINAL).def $(FINAL).gds $(FINAL).v; do echo "sha256	$$(sha256sum $$file | cut -c1-64)	$$file"; done; \
+	} > $(HANDOFF_DIR)/layout.txt
 	@HANDOFF_DB=$(FINAL).odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 	  $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/logs/views.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/views.log; exit 1; }
 	@grep -h "^handoff:" $(HANDOFF_DIR)/logs/views.log
 	@for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    log=$(HANDOFF_DIR)/logs/timing_$${mode}_$$corner.log; \
-	    HANDOFF_DB=$(FINAL).odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-	      $(PNR) flow/handoff_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	    grep -h "^handoff:" $$log; \
+	    for view in timing signoff; do \
+	      log=$(HANDOFF_DIR)/logs/$${view}_$${mode}_$$corner.log; \
+	      HANDOFF_DB=$(FINAL).odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	        $(PNR) flow/handoff_$$view.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	      grep -h "^handoff:" $$log; \
+	    done; \
 	  done; \
 	done
-
-	@# Gather the clock latencies of every mode and corner into one file for the top
-	@for mode in $(HANDOFF_MODES); do \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    echo "Mode $$mode, corner $$corner (ps)"; \
-	    grep -v "^\[INFO" $(HANDOFF_DIR)/latency_$${mode}_$$corner.txt; \
-	  done; \
-	done > $(HANDOFF_DIR)/clock_latency.txt
+	@# Gather the clock latencies of every mode and corner into one table for the top
+	@{ head -1 $(HANDOFF_DIR)/latency_$(firstword $(HANDOFF_MODES))_$(firstword $(HANDOFF_CORNERS)).tsv; \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    tail -n +2 $(HANDOFF_DIR)/latency_$${mode}_$$corner.tsv; \
+	  done; done; } > $(HANDOFF_DIR)/clock_latency.tsv
+	@awk -F'\t' '{ printf "%-6s %-6s %-9s %9s %8s %8s %8s %8s %8s\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$10 }' \
+	  $(HANDOFF_DIR)/clock_latency.tsv > $(HANDOFF_DIR)/clock_latency.txt
 	@echo "handoff: wrote $(HANDOFF_DIR)/clock_latency.txt"
+	$(PYTHON) scripts/crossing_table.py --handoff $(HANDOFF_DIR) --out $(HANDOFF_DIR)/crossings.rst
+	$(MAKE) --no-print-directory check-timing-model
+
+# The timing models against the block on its own extracted parasitics, at the slow and the fast corner
+check-timing-model:
+	CHECK_MODELS=$(HANDOFF_DIR) CHECK_LAYOUT=$(FINAL).odb CHECK_OUT=$(HANDOFF_DIR)/validation \
+	  tools/run_pnr.sh scripts/check_timing_model.tcl > $(HANDOFF_DIR)/logs/validation.log 2>&1; \
+	  status=$$?; grep -hE "FAIL|^(func|shift|mode) |^TIMING MODEL" $(HANDOFF_DIR)/logs/validation.log; exit $$status
+
+# The table of cross-domain path groups in doc/, from the last hand-off
+doc-crossings:
+	$(PYTHON) scripts/crossing_table.py --handoff $(HANDOFF_DIR) --out doc/crossings.rst
 
 # Protocol models, outside CI
 model:

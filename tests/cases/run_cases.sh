@@ -48,6 +48,17 @@ if [ "$group" = layout ] || [ "$group" = all ]; then
   expect clock_slew_tight fail env CHECK_MODES="func=tests/cases/clock_slew_tight.sdc" \
     CHECK_OUT="$out/clock_slew_tight" tools/run_pnr.sh scripts/check_clock_slew.tcl
 
+  # A timing model written without the parasitics, held against the block on its extracted ones
+  if CASE_OUT="$out/timing_model_no_parasitics" tools/run_pnr.sh tests/cases/timing_model_no_parasitics.tcl \
+      > "$out/timing_model_no_parasitics_build.log" 2>&1; then
+    expect timing_model_no_parasitics fail env CHECK_MODELS="$out/timing_model_no_parasitics" \
+      CHECK_MODES="func=constraints/dcoh_func.sdc" CHECK_CORNERS=SS CHECK_OUT="$out/timing_model_no_parasitics/check" \
+      tools/run_pnr.sh scripts/check_timing_model.tcl
+  else
+    echo "case timing_model_no_parasitics: the model was not written; see $out/timing_model_no_parasitics_build.log"
+    failed=$((failed + 1))
+  fi
+
   # The workload's dump read in place of the idle one
   power_dir=${POWER_DIR:-build/dcoh/checks/power}
   sed 's/FIGURE workload_/FIGURE idle_/' "$power_dir/workload.log" > "$out/power_busy_idle_run.log"
