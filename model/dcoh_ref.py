@@ -228,10 +228,10 @@ class OpenTransactions:
     """Snoops and write pulls that one agent holds open, and what the host receives for each.
 
     A snoop is open from its acceptance until its response, and any promised
-    line, has been taken at the agent pins.  A write pull is open until its
-    line has been taken in full.  An agent reset closes the rest with block
-    answers: RspIHitI for an unanswered snoop and a poisoned line for a
-    promised or pulled line that was not taken in full.
+    line, has been taken.  A write pull is open until its line has been
+    taken.  An agent reset closes the rest with block answers: RspIHitI for
+    an unanswered snoop (RspIFwdM when its line came without a response) and
+    a poisoned line for a promised or pulled line that was not taken.
     """
 
     def __init__(self):
@@ -294,7 +294,9 @@ class OpenTransactions:
         made = []
         for uqid, snoop in sorted(self.snoops.items()):
             if snoop["response"] is None:
-                self._host(uqid)["responses"].append(RSP_I_HIT_I)
+                # A line that came without its response is forwarded as RspIFwdM
+                opcode = RSP_I_FWD_M if snoop["line"] else RSP_I_HIT_I
+                self._host(uqid)["responses"].append(opcode)
                 made.append(("response", uqid))
             elif not snoop["line"]:
                 self._owe_line(uqid)
@@ -704,12 +706,16 @@ def self_test():
     agents.response_taken(5, RSP_I_FWD_M)
     agents.line_taken(5)
     assert agents.closed == 2
+    agents.snoop_accepted(6)
+    agents.snoop_taken(6)
+    agents.line_taken(6)
     block.d2h_request(0, 7, 10, 0x40)
     block.write_pull(0, 7, 0x900)
     block.d2h_request(0, 8, 10, 0x80)
     made = block.reset_agent(0)
-    assert made == [("response", 1), ("response", 2), ("line", 4), ("line", 0x900)]
-    assert agents.closed == 5
+    assert made == [("response", 1), ("response", 2), ("line", 4), ("response", 6), ("line", 0x900)]
+    assert agents.closed == 6
+    assert agents.outcome(6) == ([RSP_I_FWD_M], ["agent"])
     assert agents.outcome(1) == ([RSP_I_HIT_I], [])
     assert agents.outcome(2) == ([RSP_I_HIT_I], [])
     assert agents.outcome(3) == ([0b01010], [])
