@@ -94,6 +94,7 @@
       "+test=reset_agent +seed=1",
       "+test=reset_apb +seed=1",
       "+test=reset_sweep +seed=1 +verilator+rand+reset+2",
+      "+test=buffer +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=reset_open +seed=1 +verilator+rand+reset+2"
