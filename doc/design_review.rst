@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements alone and working concrete cases through it. A second read added the cases S1 to S6. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run of this project that covers it. The run names are those of ``tb/runs.txt``.
+The plan was reviewed before design work by reading it against the requirements alone and working concrete cases through it. A second read added the cases S1 to S6, and a read of the changed specification for S2 and S3 added S7 to S15. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run of this project that covers it. The run names are those of ``tb/runs.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -80,13 +80,13 @@ The plan was reviewed before design work by reading it against the requirements 
    * - S2
      - Agent 1 accepts SnpInv X and is reset before it answers, or its answer is flushed from the D2H response queue, or the data that RspIFwdM promised is flushed from the line buffer. The host waits for X forever.
      - high
-     - Not built. The block does not record delivered snoops. This case stays open in ``signoff/pending``.
-     - Murphi message model (counterexample recorded); no bench run yet
+     - A snoop taken by the agent stays in an open-snoop table until its response and any promised line are taken. At the reset the block answers each unanswered entry with RspIHitI, keeps every response already taken at the pins, and sends a poisoned line for a broken promise.
+     - run ``test=reset_open``; Murphi message model
    * - S3
      - An orphaned DirtyEvict's GO_WritePull is absorbed, so no data reaches the host and later accesses to the line hang.
      - high
-     - Not built. Orphan write pulls are absorbed without a poisoned line. This case stays open in ``signoff/pending``.
-     - Murphi message model (counterexample recorded); no bench run yet
+     - Each tracker entry keeps a write record from its pull until the agent's line with the pull's UQID is taken. A record left open by a reset, and a pull that meets an orphan, get a poisoned line from the block, and the agent counts as having orphans until it has left.
+     - run ``test=reset_open``; Murphi message and tracker models
    * - S4
      - A snoop to a disabled agent that still appears as a sharer is dropped without a response, and the host hangs.
      - high
@@ -102,3 +102,48 @@ The plan was reviewed before design work by reading it against the requirements 
      - medium
      - Reset values are loaded only while ``rst_link_n`` and ``presetn`` are both asserted. Either reset alone keeps the configuration, and reads return the copies in use.
      - run ``test=registers``; four-state reset simulation
+   * - S7
+     - A RspIFwdM that leaves the response staging only after the reset has settled, because the host holds the response channel, finds no poisoned line owed, so its snoop is never closed and the host never gets the line.
+     - high
+     - The owed condition is worked out at every cycle from the entry's flags, so a late answer is still served.
+     - run ``test=reset_open`` (answer still inside the block at the reset)
+   * - S8
+     - Lines whose two beats were transferred at the pins but still sat in the port staging at the reset are dropped and replaced by poisoned lines, against a rule that kept every line taken at the pins.
+     - high
+     - The interface counts a line as taken once it has left the staging for the line buffer. A line in flight at the reset reaches the host either as sent or as a poisoned line, never both and never neither.
+     - run ``test=reset_open``
+   * - S9
+     - An agent reuses a CQID before sending its first pull's line, a second pull on the entry replaces the write record, and a reset then leaves the first line without a poisoned replacement.
+     - high
+     - The interface forbids reusing a CQID whose write pull the agent has not answered with both beats of its line.
+     - interface rule; not tested, since a conforming agent cannot make it
+   * - S10
+     - An agent sends a promised line before its response and is reset before the response, so the host gets RspIHitI and an unasked-for line.
+     - high
+     - An unanswered open snoop whose line was taken is answered with RspIFwdM instead of RspIHitI.
+     - run ``test=reset_open``
+   * - S11
+     - Poisoned lines owed by the snoop side are not counted as orphans, so ``d2h_req_ready`` rises while the host still waits for them.
+     - medium
+     - Each agent's pending open snoops from before the reset are counted with the tracker's orphans in ``STATUS`` and in the request ready.
+     - run ``test=reset_open``
+   * - S12
+     - An open write record does not keep the agent from being quiescent, so a map write can change the cache ID of a line still owed.
+     - medium
+     - Open write records count as live for quiescence.
+     - no directed case yet; ``test=registers`` checks quiescence with every pull answered
+   * - S13
+     - The D2H queue's reset text said that it resets its read toggles, which would show consumed response entries as full again.
+     - medium
+     - Only the request read toggles are reset. The text was corrected.
+     - document fix
+   * - S14
+     - Returning a snoop's credit only when the snoop is closed limits the snoop rate at a queue depth of 4 to about one in 3 to 5 link cycles, so depth would change the rate.
+     - medium
+     - The credit returns when the agent takes the snoop, and open snoops move to a separate 8-entry table that holds loading only when full.
+     - no run drives snoops at the full rate; the 8-entry limit is stated in the interface
+   * - S15
+     - Three statements were unclear: whether the snoop order counts are realigned at an agent reset, whether a marked snoop answered on ``lrsp`` returns one credit or two, and the reset row's word for what happens to snoops.
+     - low
+     - The texts were made exact. The order counts are realigned at the reset, as before, and each snoop returns exactly one credit.
+     - document fix; run ``test=reset_open`` checks credits
