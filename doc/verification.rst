@@ -31,7 +31,7 @@ Host
    The host answers each D2H request seen at the link with the messages that its opcode expects: GO for the reads, RdOwnNoData, CLFlush, CleanEvictNoData and reserved opcodes, GO_WritePull for the writes and evictions, and two data beats for RdCurr, RdOwn, RdShared and RdAny. Its latency is fixed at 40 link cycles from the request's transfer at the link to the answer being offered at the link, which is within the 100 cycles that one line every 4 cycles with 32 CQIDs needs. A test may hold the answers and release them one at a time, or raise the latency. After a link reset the host forgets every request from before it.
 
 Agents
-   Each agent issues the requests of its list with CQIDs taken in turn, waiting while the next CQID is busy. It answers every snoop with a response (opcode ``01xxx`` after the snoop's, never RspIHitI) and, for SnpData and SnpInv, a data line with the snoop's UQID. Its readies are random at a percentage per channel, and it stops taking snoops while four answers are waiting. During its own reset and during a link reset an agent offers and takes nothing. After a reset it forgets its requests and starts its CQIDs at 0 again, so it reuses the CQIDs of its orphans.
+   Each agent issues the requests of its list with CQIDs taken in turn, waiting while the next CQID is busy. It answers every snoop with a response (opcode ``01xxx`` after the snoop's, never RspIHitI, unless the test names another) and, for SnpData, SnpInv and any response that promises a line, a data line with the snoop's UQID. It answers every write pull with a line under the pull's UQID and keeps the CQID busy until both beats of that line are sent. A test may hold beat 1 of its lines back for a number of agent cycles. Its readies are random at a percentage per channel, and it stops taking snoops while four answers are waiting. During its own reset and during a link reset an agent offers and takes nothing. After a reset it forgets its requests and starts its CQIDs at 0 again, so it reuses the CQIDs of its orphans.
 
 APB master
    An APB3 master on ``pclk``. An access in progress when ``presetn`` falls is abandoned, and the next one starts in the first ``pclk`` cycle after ``presetn`` rises.
@@ -50,7 +50,9 @@ The checks run in every cycle in which the interface defines the output.
    * - delivered messages
      - Each agent's H2D channels and each agent's share of the D2H link channels must match the expected messages in order, every field and both data beats exactly, with the two beats of a line consecutive. A message that can be lost to a reset is marked so and may be skipped, but nothing from before an agent's reset may reach that agent after the reset pin rises.
    * - snoop answers
-     - Every snoop sent for a mapped agent is answered exactly once at the link, by the agent or by a RspIHitI from the block, and a RspIHitI answers only a snoop that never reached the agent.
+     - Every snoop sent for a mapped agent is answered exactly once at the link, by the agent or by a RspIHitI from the block, and a RspIHitI answers only a snoop that never reached the agent or, after an agent reset, one whose response the agent had not handed over.
+   * - agent reset rules
+     - In ``test=reset_open`` the bench holds the block to the table of Agent reset and open transactions in :doc:`interface`. A response taken at the agent pins must leave. A snoop taken by the agent and not answered gets RspIHitI, or RspIFwdM when its line was taken. A promised or pulled line not taken, and a pull for an orphan entry, get a poisoned line (data zero, poison on both beats, the UQID and the agent's cache ID). No beat of a partial agent line may leave. A request credit may come back only for a snoop that the agent took, that was discarded or that the reset flushed. After each case the bench compares the responses and lines that the link carried for the case's UQID with the model's outcome.
    * - snoop order
      - At every agent edge at which a snoop is presented, every response for that agent accepted at the link in or before the snoop's link cycle has been transferred at an earlier agent edge.
    * - held offers
@@ -60,7 +62,7 @@ The checks run in every cycle in which the interface defines the output.
    * - readies
      - H2D readies are high whenever the link side is out of reset, once they have risen within 32 cycles of ``rst_link_n`` rising.
    * - orphans
-     - An agent's D2H request ready stays low while answers to its requests from before its reset are still to reach the link.
+     - An agent's D2H request ready stays low while answers to its requests from before its reset are still to reach the link, and while a poisoned line that its reset owes has not left. ``STATUS`` bit 12+N is read while such a line is held at the link.
    * - resets
      - The link ports' readies, D2H valids and credit returns are low from the fifth cycle of ``rst_link_n``. An agent's H2D valids and D2H readies are low from the 16th cycle of its reset (agents 0 and 1) or the 32nd (agents 2 and 3 and the link reset).
    * - ``div_sync``
@@ -75,12 +77,12 @@ The checks run in every cycle in which the interface defines the output.
 Reference model
 ---------------
 
-``model/dcoh_ref.py`` holds the interface's rules at the level of messages, with the queues taken to drain between the steps that a test makes. It gives the H2D steering (lowest agent with the cache ID, disabled agents, unmapped IDs, counters and error log), the tracker (expectations per opcode, what each response clears, orphans, a live CQID requested again), the register file (reset values, ranges, refusals, reads of unlisted addresses), the weighted round-robin order, the credit ledger and the snoop order rule as a check on a trace of events. ``tb/gen_vectors.py`` runs a test through the model and writes each command with the outcome that the model gives: each message's fate, each register's value, and each counter. It reads the ``REQ_QUEUE_DEPTH`` default from the top, since the bench cannot override it. The model runs its own self-test each time the vectors are written.
+``model/dcoh_ref.py`` holds the interface's rules at the level of messages, with the queues taken to drain between the steps that a test makes. It gives the H2D steering (lowest agent with the cache ID, disabled agents, unmapped IDs, counters and error log), the tracker (expectations per opcode, what each response clears, orphans, a live CQID requested again), the register file (reset values, ranges, refusals, reads of unlisted addresses), the weighted round-robin order, the credit ledger, the snoop order rule as a check on a trace of events, and the snoops and write pulls that an agent holds open with the answers that its reset makes. ``tb/gen_vectors.py`` runs a test through the model and writes each command with the outcome that the model gives: each message's fate, each register's value, and each counter. It reads the ``REQ_QUEUE_DEPTH`` default from the top, since the bench cannot override it. The model runs its own self-test each time the vectors are written.
 
 Runs
 ----
 
-The ten runs take about 3 s together in the two-state simulator after a 2 minute build.
+The runs take about 3 s together in the two-state simulator after a 2 minute build.
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +108,8 @@ The ten runs take about 3 s together in the two-state simulator after a 2 minute
      - From a random start, each reset at its minimum length asserted in each of the four link cycles of the 250 MHz period in mid-traffic, then the resets in six combinations and ``presetn`` alone.
    * - ``test=random``, seeds 2 and 3
      - Random map, credits and weights, all request and snoop opcodes, random readiness, gaps and host latency, and in each of three rounds one agent reset, a disabled agent and an unmapped message.
+   * - ``test=reset_open``
+     - For each agent, a reset at its minimum length after random traffic, at a random offset of 0 to 7 link cycles from an event at the agent pins: a SnpInv taken and not answered, an answer taken while the link holds its response ready low, and a RspIFwdM with none of its line or with beat 0 only. Then a DirtyEvict whose GO_WritePull is queued in the block, presented at the port, taken with no line, or answered with beat 0 only at the reset, and a GO_WritePull that arrives for an orphan entry while the link holds its data ready low.
 
 Figures
 -------
@@ -160,6 +164,8 @@ Review findings and cases
      - ``test=ordering`` (GO held at the agent pins)
    * - second review, case 4
      - ``test=registers`` and ``test=random`` (snoop to a disabled agent)
+   * - second review, cases S2 and S3
+     - ``test=reset_open``
    * - second review, case 6
      - ``test=reset_link``, ``test=reset_apb``, ``test=reset_sweep`` (configuration kept by either reset alone, reset values with both)
 
@@ -172,6 +178,8 @@ Where the interface leaves a choice, the bench takes these readings:
 - ``DBG_STATE`` bit 0 is not checked for an orphan, which may or may not count as live, and ``DBG_HI`` bits 31 to 19 are not checked.
 - A write to a read-only register is not checked for ``apb_slverr``. The counters are not read after ``presetn`` alone.
 - The order of RspIHitI among the agent's own responses is free.
+- A line whose second beat was taken at the agent pins within 8 agent cycles of the reset pin falling may still be in the port's staging, so the bench accepts either that line or a poisoned line in its place, and for a snoop without a response either RspIFwdM with the line or RspIHitI without it.
+- The runs other than ``test=reset_open`` keep a tolerant reading of an agent reset. They accept but do not require the block's RspIHitI for a snoop that the agent had taken, the responses and lines taken just before the reset, and the poisoned lines.
 - The divider's phase may change at a link reset, and the bench follows ``div_sync`` again afterwards.
 
 Not covered
@@ -181,5 +189,4 @@ Not covered
 - A REQ_QUEUE_DEPTH other than the top's default, since the bench cannot override parameters.
 - Scan shift and ``scan_mode``, which a separate simulation covers.
 - A transfer at the agent pins in the cycles between a reset pin falling and the reset acting, since the agents take nothing during their reset.
-- The second review's cases 2 and 3, which the block does not handle (see :doc:`design_review`).
 - The weighted order when some agents have nothing queued, since the bench cannot see when the arbiter decides.
