@@ -5,7 +5,7 @@ set -u
 
 cd "$(dirname "$0")/.." || exit 1
 
-out=build/model
+out=${MODEL_OUT:-build/model}
 threads=4
 limit_seconds=300
 failures=0
@@ -98,8 +98,6 @@ run_variant() {
 
 # message model
 run_variant dcoh_messages base pass
-run_variant dcoh_messages reset_cases_fixed pass \
-  RESET_HELD_SNOOP=CASE_FIXED RESET_PENDING_WRITE=CASE_FIXED
 run_variant dcoh_messages snoop_after_go_presented 'never two owners|host tracks the agent copy' \
   SNOOP_ORDER=ORDER_PRESENTED CHECK_ORDER=false
 run_variant dcoh_messages tag_misses_same_cycle_go 'never two owners|host tracks the agent copy' \
@@ -107,9 +105,15 @@ run_variant dcoh_messages tag_misses_same_cycle_go 'never two owners|host tracks
 run_variant dcoh_messages no_orphans 'response matched to the wrong request' \
   ORPHAN_RULE=false
 run_variant dcoh_messages reset_loses_held_snoop 'every snoop the host waits on is in flight' \
-  RESET_HELD_SNOOP=CASE_AS_SPECIFIED
+  RESET_OPEN_SNOOP=SNOOP_QUEUED_ONLY
+run_variant dcoh_messages reset_drops_snoop_line 'every snoop the host waits on is in flight' \
+  RESET_OPEN_SNOOP=SNOOP_NO_POISON
+run_variant dcoh_messages reset_hit_i_after_line 'host cache data is the latest written|unexpected snoop data' \
+  RESET_OPEN_SNOOP=SNOOP_HIT_I_AFTER_LINE
 run_variant dcoh_messages reset_loses_write_pull 'every write pull the host waits on is in flight' \
-  RESET_PENDING_WRITE=CASE_AS_SPECIFIED
+  RESET_OPEN_PULL=PULL_LOST
+run_variant dcoh_messages write_pull_takeover 'every write pull the host waits on is in flight' \
+  PULL_CQID_REUSE=true
 run_variant dcoh_messages reset_flushes_d2h 'the host waits on is in flight' \
   FLUSH_D2H_AT_RESET=true
 run_variant dcoh_messages disable_with_lines 'never two owners|host tracks the agent copy' \
@@ -125,6 +129,10 @@ run_variant dcoh_tracker free_per_lookup_path 'an entry that expects nothing is 
   FREE_FROM_MERGED_UPDATE=false INJECT_ERRORS=false
 run_variant dcoh_tracker drop_keeps_credit 'credits match messages in flight' \
   DROP_RETURNS_CREDIT=false
+run_variant dcoh_tracker write_lines pass \
+  WRITE_LINES=true
+run_variant dcoh_tracker poison_before_beats_settle 'two lines for one write pull' \
+  WRITE_LINES=true INJECT_ERRORS=false DECIDE_AT_SAMPLE=true
 
 if [ "$failures" -ne 0 ]; then
   echo "MODEL CHECKS FAILED: $failures"
