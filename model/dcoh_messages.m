@@ -15,12 +15,19 @@ const
   DISABLE_WHEN_EMPTY: 1;
   AGENT_DISABLE: DISABLE_WHEN_EMPTY;
 
-  -- reset cases in which the host waits
-  CASE_EXCLUDED: 0;
-  CASE_AS_SPECIFIED: 1;
-  CASE_FIXED: 2;
-  RESET_HELD_SNOOP: CASE_EXCLUDED;
-  RESET_PENDING_WRITE: CASE_EXCLUDED;
+  -- how an agent reset closes open snoops
+  SNOOP_CLOSED: 0;
+  SNOOP_HIT_I_AFTER_LINE: 1;
+  SNOOP_NO_POISON: 2;
+  SNOOP_QUEUED_ONLY: 3;
+  RESET_OPEN_SNOOP: SNOOP_CLOSED;
+
+  -- how an agent reset closes open write pulls
+  PULL_CLOSED: 0;
+  PULL_LOST: 1;
+  RESET_OPEN_PULL: PULL_CLOSED;
+  PULL_CQID_REUSE: false;
+
   FLUSH_D2H_AT_RESET: false;
 
   -- queue sizes
@@ -64,7 +71,28 @@ type
     dataFresh: boolean;
     dataAddr: Addr;
     lost: boolean;
-    pulled: boolean;
+  end;
+
+  HeldSnoop: record
+    valid: boolean;
+    op: SnpOp;
+    answered: boolean;
+    rspOp: D2hRspOp;
+    rspSent: boolean;
+    needLine: boolean;
+    lineSent: boolean;
+    lineFresh: boolean;
+  end;
+
+  WriteOwed: record
+    valid: boolean;
+    cqid: Cqid;
+    lost: boolean;
+  end;
+
+  PullRecord: record
+    open: boolean;
+    addr: Addr;
   end;
 
   Snoop: record
@@ -138,6 +166,7 @@ type
     addr: Addr;
     write: boolean;
     bogus: boolean;
+    poison: boolean;
     fresh: boolean;
   end;
 
@@ -147,7 +176,8 @@ var
   enabled: boolean;
   line: array[Addr] of AgentLine;
   req: array[Cqid] of AgentReq;
-  held: SnoopSlot;
+  held: array[Addr] of HeldSnoop;
+  writeOwed: array[Addr] of WriteOwed;
 
   -- block, H2D side
   snpQueue: array[0..SNP_DEPTH - 1] of Snoop;
@@ -165,6 +195,7 @@ var
 
   -- block, tracker and D2H side
   entry: array[Cqid] of Entry;
+  pull: array[Cqid] of PullRecord;
   d2hReqValid: boolean;
   d2hReqCqid: Cqid;
   d2hRsp: array[0..D2H_DEPTH - 1] of D2hRsp;
@@ -195,6 +226,47 @@ begin
       return true;
     endif;
   end;
+  return writeOwed[a].valid;
+end;
+
+function SnoopCreditAtClose(): boolean;
+begin
+  return RESET_OPEN_SNOOP != SNOOP_QUEUED_ONLY;
+end;
+
+function HeldCount(): SnpCount;
+var
+  n: SnpCount;
+begin
+  n := 0;
+  for a: Addr do
+    if held[a].valid then
+      n := n + 1;
+    endif;
+  end;
+  return n;
+end;
+
+function PoisonQueued(): boolean;
+begin
+  for i := 0 to D2H_DEPTH - 1 do
+    if i < d2hDatCount then
+      if d2hDat[i].poison then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+function WaitsForReadData(a: Addr): boolean;
+begin
+  for c: Cqid do
+    if req[c].busy & req[c].addr = a &
+       req[c].op != DIRTY_EVICT & req[c].goSeen & !req[c].dataSeen then
+      return true;
+    endif;
+  end;
   return false;
 end;
 
@@ -208,19 +280,10 @@ begin
   return false;
 end;
 
-function AnyWrite(): boolean;
-begin
-  for c: Cqid do
-    if req[c].busy & req[c].op = DIRTY_EVICT then
-      return true;
-    endif;
-  end;
-  return false;
-end;
-
 function RequestReady(): boolean;
 begin
-  return !inReset & enabled & !d2hReqValid & (!ORPHAN_RULE | !AnyOrphan());
+  return !inReset & enabled & !d2hReqValid &
+         (!ORPHAN_RULE | (!AnyOrphan() & !PoisonQueued()));
 end;
 
 function InboxFree(): boolean;
@@ -254,7 +317,7 @@ begin
   end;
   for i := 0 to D2H_DEPTH - 1 do
     if i < d2hDatCount then
-      if d2hDat[i].addr = a & !d2hDat[i].bogus then
+      if d2hDat[i].addr = a & !d2hDat[i].bogus & !d2hDat[i].poison then
         d2hDat[i].fresh := false;
       endif;
     endif;
@@ -271,13 +334,14 @@ begin
   d2hRspCount := d2hRspCount + 1;
 end;
 
-procedure PushD2hData(a: Addr; write: boolean; bogus: boolean; fresh: boolean);
+procedure PushD2hData(a: Addr; write: boolean; bogus: boolean; poison: boolean; fresh: boolean);
 begin
   assert d2hDatCount < D2H_DEPTH "D2H data queue overflow";
   d2hDat[d2hDatCount].addr := a;
   d2hDat[d2hDatCount].write := write;
   d2hDat[d2hDatCount].bogus := bogus;
-  if bogus then
+  d2hDat[d2hDatCount].poison := poison;
+  if bogus | poison then
     undefine d2hDat[d2hDatCount].fresh;
   else
     d2hDat[d2hDatCount].fresh := fresh;
@@ -299,6 +363,28 @@ procedure ClearReq(c: Cqid);
 begin
   undefine req[c];
   req[c].busy := false;
+end;
+
+procedure ClosePull(c: Cqid);
+begin
+  undefine pull[c];
+  pull[c].open := false;
+end;
+
+procedure ReleaseHeld(a: Addr);
+begin
+  undefine held[a];
+  held[a].valid := false;
+  if SnoopCreditAtClose() then
+    snpCredit := snpCredit + 1;
+  endif;
+end;
+
+procedure CloseHeldIfDone(a: Addr);
+begin
+  if held[a].rspSent & (!held[a].needLine | held[a].lineSent) then
+    ReleaseHeld(a);
+  endif;
 end;
 
 -- agent install when GO and data are both in
@@ -327,8 +413,8 @@ begin
     -- absorb a response for an orphan
     if op = GO_WRITE_PULL then
       entry[c].expectPull := false;
-      if RESET_PENDING_WRITE = CASE_FIXED then
-        PushD2hData(a, true, true, false);
+      if RESET_OPEN_PULL = PULL_CLOSED then
+        PushD2hData(a, true, false, true, false);
       endif;
     else
       entry[c].expectGo := false;
@@ -337,7 +423,10 @@ begin
     rspCredit := rspCredit + 1;
 
   elsif entry[c].valid & op = GO_WRITE_PULL & entry[c].expectPull then
+    -- open the write pull record, which outlives the entry
     entry[c].expectPull := false;
+    pull[c].open := true;
+    pull[c].addr := a;
     FreeIfDone(c);
     assert rspCount < RSP_DEPTH "response queue overflow";
     rspQueue[rspCount].op := op;
@@ -462,8 +551,15 @@ begin
     undefine entry[c];
     entry[c].valid := false;
   end;
-  undefine held;
-  held.valid := false;
+  for a: Addr do
+    undefine held[a];
+    held[a].valid := false;
+    undefine writeOwed[a];
+    writeOwed[a].valid := false;
+  end;
+  for c: Cqid do
+    ClosePull(c);
+  end;
 
   undefine snpQueue;
   snpCount := 0;
@@ -507,7 +603,9 @@ ruleset c: Cqid; a: Addr; op: ReqOp do
     RequestReady() & !req[c].busy & !LineBusy(a) &
     ((op = RD_SHARED & line[a].state = AGT_I) |
      (op = RD_OWN & (line[a].state = AGT_I | line[a].state = AGT_S)) |
-     (op = DIRTY_EVICT & line[a].state = AGT_M))
+     (op = DIRTY_EVICT & line[a].state = AGT_M &
+      (PULL_CQID_REUSE |
+       !exists b: Addr do writeOwed[b].valid & writeOwed[b].cqid = c end)))
   ==>
   begin
     req[c].busy := true;
@@ -515,7 +613,6 @@ ruleset c: Cqid; a: Addr; op: ReqOp do
     req[c].addr := a;
     if op = DIRTY_EVICT then
       req[c].lost := false;
-      req[c].pulled := false;
     else
       req[c].goSeen := false;
       req[c].dataSeen := false;
@@ -614,7 +711,9 @@ begin
   end;
   undefine snpQueue[SNP_DEPTH - 1];
   snpCount := snpCount - 1;
-  snpCredit := snpCredit + 1;
+  if !SnoopCreditAtClose() then
+    snpCredit := snpCredit + 1;
+  endif;
 end;
 
 -- agent accepts the presented response
@@ -646,8 +745,13 @@ begin
   assert req[r.cqid].busy "response for a free CQID";
   assert req[r.cqid].addr = r.addr "response matched to the wrong request";
   if r.op = GO_WRITE_PULL then
-    assert req[r.cqid].op = DIRTY_EVICT & !req[r.cqid].pulled "unexpected write pull";
-    req[r.cqid].pulled := true;
+    -- the CQID is free again once the pull is taken
+    assert req[r.cqid].op = DIRTY_EVICT "unexpected write pull";
+    assert !writeOwed[r.addr].valid "second write pull for a line";
+    writeOwed[r.addr].valid := true;
+    writeOwed[r.addr].cqid := r.cqid;
+    writeOwed[r.addr].lost := req[r.cqid].lost;
+    ClearReq(r.cqid);
   else
     assert req[r.cqid].op != DIRTY_EVICT & !req[r.cqid].goSeen "unexpected GO";
     req[r.cqid].goSeen := true;
@@ -658,22 +762,27 @@ end;
 
 -- agent sends the pulled write data
 
-ruleset c: Cqid do
+ruleset a: Addr do
   rule "agent sends write data"
-    !inReset & req[c].busy & req[c].op = DIRTY_EVICT & req[c].pulled
+    !inReset & writeOwed[a].valid
   ==>
-  var
-    a: Addr;
   begin
-    a := req[c].addr;
-    if req[c].lost then
-      PushD2hData(a, true, true, false);
+    if writeOwed[a].lost then
+      PushD2hData(a, true, true, false, false);
     else
-      PushD2hData(a, true, false, line[a].fresh);
+      PushD2hData(a, true, false, false, line[a].fresh);
       line[a].state := AGT_I;
       undefine line[a].fresh;
     endif;
-    ClearReq(c);
+    undefine writeOwed[a];
+    writeOwed[a].valid := false;
+
+    -- close the record that the line's UQID matches
+    for c: Cqid do
+      if pull[c].open & pull[c].addr = a then
+        ClosePull(c);
+      endif;
+    end;
   end;
 end;
 
@@ -706,76 +815,124 @@ end;
 -- agent accepts the presented snoop
 
 rule "agent accepts snoop"
-  !inReset & snpPort.valid & !held.valid
+  !inReset & snpPort.valid
 ==>
+var
+  a: Addr;
 begin
   if CHECK_ORDER then
     assert snpPort.snoop.ahead = 0 "snoop accepted ahead of an earlier response";
   endif;
-  held := snpPort;
+  a := snpPort.snoop.addr;
+  assert !held[a].valid "second snoop held for a line";
+  held[a].valid := true;
+  held[a].op := snpPort.snoop.op;
+  held[a].answered := false;
+  held[a].rspSent := false;
+  held[a].needLine := false;
+  held[a].lineSent := false;
   undefine snpPort;
   snpPort.valid := false;
 end;
 
--- agent answers its held snoop
+-- agent decides its answer to a held snoop
 
-rule "agent answers snoop"
-  !inReset & held.valid &
-  !exists c: Cqid do
-    req[c].busy & req[c].addr = held.snoop.addr &
-    req[c].op != DIRTY_EVICT & req[c].goSeen & !req[c].dataSeen
-  end
-==>
+procedure AnswerSnoop(a: Addr);
 var
-  a: Addr;
   evicting: boolean;
 begin
-  a := held.snoop.addr;
   evicting := false;
   for c: Cqid do
-    if req[c].busy & req[c].addr = a & req[c].op = DIRTY_EVICT then
-      if !req[c].lost then
-        evicting := true;
-        req[c].lost := true;
-      endif;
+    if req[c].busy & req[c].addr = a & req[c].op = DIRTY_EVICT & !req[c].lost then
+      evicting := true;
+      req[c].lost := true;
     endif;
   end;
+  if writeOwed[a].valid & !writeOwed[a].lost then
+    evicting := true;
+    writeOwed[a].lost := true;
+  endif;
 
-  switch line[a].state
-  case AGT_I:
-    PushD2hRsp(RSP_I_HIT_I, a);
-  case AGT_S:
-    if held.snoop.op = SNP_INV then
-      PushD2hRsp(RSP_I_HIT_SE, a);
-      line[a].state := AGT_I;
-      undefine line[a].fresh;
-    else
-      PushD2hRsp(RSP_S_HIT_SE, a);
+  alias h: held[a] do
+    h.answered := true;
+    switch line[a].state
+    case AGT_I:
+      h.rspOp := RSP_I_HIT_I;
+    case AGT_S:
+      if h.op = SNP_INV then
+        h.rspOp := RSP_I_HIT_SE;
+        line[a].state := AGT_I;
+        undefine line[a].fresh;
+      else
+        h.rspOp := RSP_S_HIT_SE;
+      endif;
+    case AGT_E:
+      if h.op = SNP_INV then
+        h.rspOp := RSP_I_HIT_SE;
+        line[a].state := AGT_I;
+        undefine line[a].fresh;
+      else
+        h.rspOp := RSP_S_HIT_SE;
+        line[a].state := AGT_S;
+      endif;
+    case AGT_M:
+      h.needLine := true;
+      h.lineFresh := line[a].fresh;
+      if h.op = SNP_INV | evicting then
+        h.rspOp := RSP_I_FWD_M;
+        line[a].state := AGT_I;
+        undefine line[a].fresh;
+      else
+        h.rspOp := RSP_S_FWD_M;
+        line[a].state := AGT_S;
+      endif;
+    endswitch;
+    if !h.needLine then
+      undefine h.lineFresh;
     endif;
-  case AGT_E:
-    if held.snoop.op = SNP_INV then
-      PushD2hRsp(RSP_I_HIT_SE, a);
-      line[a].state := AGT_I;
-      undefine line[a].fresh;
-    else
-      PushD2hRsp(RSP_S_HIT_SE, a);
-      line[a].state := AGT_S;
-    endif;
-  case AGT_M:
-    if held.snoop.op = SNP_INV | evicting then
-      PushD2hRsp(RSP_I_FWD_M, a);
-      PushD2hData(a, false, false, line[a].fresh);
-      line[a].state := AGT_I;
-      undefine line[a].fresh;
-    else
-      PushD2hRsp(RSP_S_FWD_M, a);
-      PushD2hData(a, false, false, line[a].fresh);
-      line[a].state := AGT_S;
-    endif;
-  endswitch;
+  end;
+end;
 
-  undefine held;
-  held.valid := false;
+-- agent answers a held snoop, response or promised line first
+
+ruleset a: Addr do
+  rule "agent answers snoop"
+    !inReset & held[a].valid & !held[a].answered & !WaitsForReadData(a)
+  ==>
+  begin
+    AnswerSnoop(a);
+    PushD2hRsp(held[a].rspOp, a);
+    held[a].rspSent := true;
+    CloseHeldIfDone(a);
+  end;
+
+  rule "agent sends snoop line first"
+    !inReset & held[a].valid & !held[a].answered & !WaitsForReadData(a) &
+    line[a].state = AGT_M
+  ==>
+  begin
+    AnswerSnoop(a);
+    PushD2hData(a, false, false, false, held[a].lineFresh);
+    held[a].lineSent := true;
+  end;
+
+  rule "agent sends snoop response"
+    !inReset & held[a].valid & held[a].answered & !held[a].rspSent
+  ==>
+  begin
+    PushD2hRsp(held[a].rspOp, a);
+    held[a].rspSent := true;
+    CloseHeldIfDone(a);
+  end;
+
+  rule "agent sends snoop line"
+    !inReset & held[a].valid & held[a].answered & held[a].needLine & !held[a].lineSent
+  ==>
+  begin
+    PushD2hData(a, false, false, false, held[a].lineFresh);
+    held[a].lineSent := true;
+    CloseHeldIfDone(a);
+  end;
 end;
 
 -- host starts a device request
@@ -986,14 +1143,19 @@ begin
   alias h: host[d.addr] do
     if d.write then
       assert h.busy = HOST_PULL & h.pullSent "unexpected write data";
-      if !d.bogus then
+      if d.poison then
+        h.dir := DIR_I;
+      elsif !d.bogus then
         h.memFresh := d.fresh;
         h.dir := DIR_I;
       endif;
       HostIdle(d.addr);
     else
+      -- a poisoned line stands for data lost at the reset
       assert h.busy = HOST_SNOOP & !h.dataSeen & !d.bogus "unexpected snoop data";
-      h.memFresh := d.fresh;
+      if !d.poison then
+        h.memFresh := d.fresh;
+      endif;
       h.dataSeen := true;
       HostFinishSnoop(d.addr);
     endif;
@@ -1003,9 +1165,7 @@ end;
 -- agent reset
 
 rule "agent reset asserted"
-  !inReset &
-  (RESET_HELD_SNOOP != CASE_EXCLUDED | !held.valid) &
-  (RESET_PENDING_WRITE != CASE_EXCLUDED | !AnyWrite())
+  !inReset
 ==>
 begin
   inReset := true;
@@ -1026,27 +1186,47 @@ begin
     line[a].state := AGT_I;
     undefine line[a].fresh;
   end;
-
-  -- answer or lose write pulls the agent had taken
   for c: Cqid do
-    if req[c].busy & req[c].op = DIRTY_EVICT & req[c].pulled then
-      if RESET_PENDING_WRITE = CASE_FIXED then
-        PushD2hData(req[c].addr, true, true, false);
-      endif;
-    endif;
     ClearReq(c);
   end;
 
-  -- answer or lose the snoop the agent had taken
-  if held.valid & RESET_HELD_SNOOP = CASE_FIXED then
-    PushD2hRsp(RSP_I_HIT_I, held.snoop.addr);
-  endif;
-  undefine held;
-  held.valid := false;
+  -- close the snoops that the agent holds
+  for a: Addr do
+    if held[a].valid then
+      if !held[a].rspSent then
+        if RESET_OPEN_SNOOP = SNOOP_CLOSED & held[a].answered & held[a].lineSent then
+          PushD2hRsp(RSP_I_FWD_M, a);
+        elsif RESET_OPEN_SNOOP != SNOOP_QUEUED_ONLY then
+          PushD2hRsp(RSP_I_HIT_I, a);
+        endif;
+      elsif held[a].needLine & !held[a].lineSent then
+        host[a].memFresh := true;
+        if RESET_OPEN_SNOOP = SNOOP_CLOSED | RESET_OPEN_SNOOP = SNOOP_HIT_I_AFTER_LINE then
+          PushD2hData(a, false, false, true, false);
+        endif;
+      endif;
+      ReleaseHeld(a);
+    endif;
+  end;
+
+  -- close the open write pulls with poisoned lines
+  for c: Cqid do
+    if pull[c].open & RESET_OPEN_PULL = PULL_CLOSED then
+      PushD2hData(pull[c].addr, true, false, true, false);
+    endif;
+    ClosePull(c);
+  end;
+  for a: Addr do
+    undefine writeOwed[a];
+    writeOwed[a].valid := false;
+  end;
 
   -- flush queued snoops with RspIHitI
   if snpPort.valid then
     PushD2hRsp(RSP_I_HIT_I, snpPort.snoop.addr);
+  endif;
+  if snpPort.valid & SnoopCreditAtClose() then
+    snpCredit := snpCredit + 1;
   endif;
   undefine snpPort;
   snpPort.valid := false;
@@ -1059,21 +1239,9 @@ begin
   snpCredit := snpCredit + snpCount;
   snpCount := 0;
 
-  -- flush responses, answering flushed write pulls when fixed
-  if rspPort.valid then
-    if rspPort.response.op = GO_WRITE_PULL & RESET_PENDING_WRITE = CASE_FIXED then
-      PushD2hData(rspPort.response.addr, true, true, false);
-    endif;
-  endif;
+  -- flush responses, whose write pulls the records have closed
   undefine rspPort;
   rspPort.valid := false;
-  for i := 0 to RSP_DEPTH - 1 do
-    if i < rspCount then
-      if rspQueue[i].op = GO_WRITE_PULL & RESET_PENDING_WRITE = CASE_FIXED then
-        PushD2hData(rspQueue[i].addr, true, true, false);
-      endif;
-    endif;
-  end;
   undefine rspQueue;
   rspCredit := rspCredit + rspCount;
   rspCount := 0;
@@ -1113,8 +1281,10 @@ rule "software disables agent"
   enabled & !d2hReqValid &
   snpCount = 0 & !snpPort.valid & rspCount = 0 & !rspPort.valid & datCount = 0 &
   (forall c: Cqid do !entry[c].valid end) &
+  (forall a: Addr do !held[a].valid end) &
+  (forall c: Cqid do !pull[c].open end) &
   (AGENT_DISABLE = DISABLE_WHEN_QUIET |
-   (!held.valid &
+   ((forall a: Addr do !writeOwed[a].valid end) &
     (forall c: Cqid do !req[c].busy end) &
     (forall a: Addr do line[a].state = AGT_I end)))
 ==>
@@ -1158,7 +1328,9 @@ invariant "host cache data is the latest written"
 -- credits
 
 invariant "credits match free queue space"
-  snpCredit + snpCount = SNP_DEPTH &
+  (SnoopCreditAtClose() ->
+     snpCredit + snpCount + (snpPort.valid ? 1 : 0) + HeldCount() = SNP_DEPTH) &
+  (!SnoopCreditAtClose() -> snpCredit + snpCount = SNP_DEPTH) &
   rspCredit + rspCount = RSP_DEPTH &
   datCredit + datCount = DAT_DEPTH;
 
@@ -1181,10 +1353,8 @@ begin
       return true;
     endif;
   endif;
-  if held.valid then
-    if held.snoop.addr = a then
-      return true;
-    endif;
+  if held[a].valid & !held[a].rspSent then
+    return true;
   endif;
   for i := 0 to D2H_DEPTH - 1 do
     if i < d2hRspCount then
@@ -1222,21 +1392,15 @@ begin
       return true;
     endif;
   endif;
-  for c: Cqid do
-    if req[c].busy & req[c].op = DIRTY_EVICT & req[c].addr = a then
-      if req[c].pulled then
-        return true;
-      endif;
-    endif;
-  end;
-  return DataInFlight(a, true);
+  return writeOwed[a].valid | DataInFlight(a, true);
 end;
 
 invariant "every snoop the host waits on is in flight"
   forall a: Addr do
     host[a].busy = HOST_SNOOP ->
       (!host[a].rspSeen -> SnoopInFlight(a)) &
-      (host[a].rspSeen & host[a].needData & !host[a].dataSeen -> DataInFlight(a, false))
+      (host[a].rspSeen & host[a].needData & !host[a].dataSeen ->
+         DataInFlight(a, false) | (held[a].valid & held[a].needLine & !held[a].lineSent))
   end;
 
 invariant "every write pull the host waits on is in flight"
@@ -1247,10 +1411,11 @@ invariant "every write pull the host waits on is in flight"
 -- every request and snoop completes
 
 liveness "every request and snoop completes"
-  !d2hReqValid & !held.valid & snpCount = 0 & !snpPort.valid &
+  !d2hReqValid & snpCount = 0 & !snpPort.valid &
   rspCount = 0 & !rspPort.valid & datCount = 0 &
   d2hRspCount = 0 & d2hDatCount = 0 &
-  (forall c: Cqid do !req[c].busy & !entry[c].valid end) &
+  (forall c: Cqid do !req[c].busy & !entry[c].valid & !pull[c].open end) &
+  (forall a: Addr do !held[a].valid & !writeOwed[a].valid end) &
   (forall i: 0..INBOX_DEPTH - 1 do !inbox[i].valid end) &
   (forall a: Addr do host[a].busy = HOST_IDLE end);
 
@@ -1260,11 +1425,22 @@ cover "a snoop waits behind a response"
   snpCount > 0 & snpQueue[0].ahead > 0;
 
 cover "the agent holds a snoop until its data arrives"
-  held.valid &
-  exists c: Cqid do
-    req[c].busy & req[c].addr = held.snoop.addr &
-    req[c].op != DIRTY_EVICT & req[c].goSeen & !req[c].dataSeen
-  end;
+  exists a: Addr do held[a].valid & WaitsForReadData(a) end;
+
+cover "the agent holds two snoops"
+  forall a: Addr do held[a].valid end;
+
+cover "a snoop line is owed after its response"
+  exists a: Addr do held[a].valid & held[a].rspSent & !held[a].lineSent end;
+
+cover "a snoop response is owed after its line"
+  exists a: Addr do held[a].valid & held[a].lineSent & !held[a].rspSent end;
+
+cover "a write pull record outlives a reuse of its CQID"
+  exists c: Cqid do pull[c].open & req[c].busy end;
+
+cover "a poisoned line holds the request ready low"
+  !inReset & enabled & !AnyOrphan() & PoisonQueued();
 
 cover "a snoop meets the agent in reset"
   inReset & exists a: Addr do host[a].busy = HOST_SNOOP end;
@@ -1273,4 +1449,4 @@ cover "an orphan holds the request ready low"
   !inReset & enabled & AnyOrphan();
 
 cover "a snoop takes a line that is being evicted"
-  exists c: Cqid do req[c].busy & req[c].op = DIRTY_EVICT & req[c].lost end;
+  exists a: Addr do writeOwed[a].valid & writeOwed[a].lost end;
