@@ -6,6 +6,8 @@ const
   FREE_FROM_MERGED_UPDATE: true;
   DROP_RETURNS_CREDIT: true;
   INJECT_ERRORS: true;
+  WRITE_LINES: false;
+  DECIDE_AT_SAMPLE: false;
 
   RSP_DEPTH: 1;
   DAT_DEPTH: 1;
@@ -32,6 +34,13 @@ type
     expectPull: boolean;
   end;
 
+  -- write pull record, open until the agent's line for the pull is taken
+  PullRecord: record
+    open: boolean;
+    slot: Slot;
+    firstBeat: boolean;
+  end;
+
   -- stale (issued before the agent's last reset) and spurious (an injected
   -- error) are checking fields with no hardware behind them
   Request: record
@@ -54,6 +63,7 @@ type
     valid: boolean;
     agent: Agent;
     cqid: Cqid;
+    slot: Slot;
     op: RspOp;
     stale: boolean;
     spurious: boolean;
@@ -71,6 +81,7 @@ type
   QueuedResponse: record
     valid: boolean;
     cqid: Cqid;
+    slot: Slot;
     op: RspOp;
     stale: boolean;
   end;
@@ -88,11 +99,28 @@ type
     lineSeen: boolean;
   end;
 
+  -- a D2H line beat, named by the pull's UQID {CQID, slot}
+  WriteBeat: record
+    valid: boolean;
+    cqid: Cqid;
+    slot: Slot;
+    second: boolean;
+  end;
+
+  WriteOwed: record
+    valid: boolean;
+    cqid: Cqid;
+    slot: Slot;
+    firstSent: boolean;
+  end;
+
 var
   -- agent side
   rst: array[Agent] of boolean;
   rstSampled: array[Agent] of boolean;
   agentReq: array[Agent] of array[Cqid] of AgentRequest;
+  agentWrite: array[Agent] of WriteOwed;
+  beatPin: array[Agent] of WriteBeat;
 
   -- D2H request path
   readyReg: array[Agent] of boolean;
@@ -102,6 +130,9 @@ var
 
   -- tracker flops
   entry: array[Agent] of array[Cqid] of Entry;
+  pullRecord: array[Agent] of array[Cqid] of PullRecord;
+  closing: array[Agent] of boolean;
+  beatIn: array[Agent] of WriteBeat;
 
   -- host and link
   pool: array[Agent] of array[Cqid] of array[Slot] of HostItem;
@@ -122,10 +153,15 @@ var
 
 -- utility functions
 
-function Usable(a: Agent; c: Cqid): boolean;
+function Usable(a: Agent; c: Cqid; op: ReqOp): boolean;
 begin
   -- agent 1 never uses CQID 1, which is kept for injected errors
-  return a = 0 | c = 0;
+  if !WRITE_LINES then
+    return a = 0 | c = 0;
+  endif;
+
+  -- with write lines each agent has one CQID and only agent 0 writes, to bound the search
+  return c = 0 & (op = READ | a = 0);
 end;
 
 procedure ReturnRspCredit(a: Agent);
@@ -146,6 +182,29 @@ begin
   e.valid := false;
 end;
 
+procedure CloseRecord(var r: PullRecord);
+begin
+  undefine r;
+  r.open := false;
+end;
+
+procedure ClearBeat(var b: WriteBeat);
+begin
+  undefine b;
+  b.valid := false;
+end;
+
+-- host takes a D2H line for a write pull, the agent's or a poisoned one
+
+procedure HostTakesLine(a: Agent; c: Cqid; s: Slot);
+begin
+  alias p: pool[a][c][s] do
+    assert p.valid & p.op = WRITE & p.rspSent "two lines for one write pull";
+    undefine p;
+    p.valid := false;
+  end;
+end;
+
 -- start state
 
 startstate
@@ -162,7 +221,13 @@ begin
     rspQueue[a].valid := false;
     undefine datQueue[a];
     datQueue[a].beats := 0;
+    closing[a] := false;
+    undefine agentWrite[a];
+    agentWrite[a].valid := false;
+    ClearBeat(beatPin[a]);
+    ClearBeat(beatIn[a]);
     for c: Cqid do
+      CloseRecord(pullRecord[a][c]);
       undefine agentReq[a][c];
       agentReq[a][c].busy := false;
       FreeEntry(entry[a][c]);
@@ -202,8 +267,18 @@ var
   verdict: Verdict;
   a: Agent;
   c: Cqid;
+  settled: array[Agent] of boolean;
 begin
   cur := entry;
+
+  -- poison decision waits for the beats taken before the reset
+  for i: Agent do
+    if DECIDE_AT_SAMPLE then
+      settled[i] := rst[i] & !rstSampled[i];
+    else
+      settled[i] := closing[i] & !beatIn[i].valid;
+    endif;
+  end;
 
   -- deliver the egress request to the host
   if egress.valid then
@@ -260,11 +335,22 @@ begin
       endif;
       if cur[a][c].orphan | rst[a] then
         ReturnRspCredit(a);
+        if WRITE_LINES & inRsp.op = WRITE_PULL then
+          HostTakesLine(a, c, inRsp.slot);
+        endif;
       else
         assert !inRsp.stale "stale response matched to a live entry";
+        if WRITE_LINES & inRsp.op = WRITE_PULL then
+          pullRecord[a][c].open := true;
+          pullRecord[a][c].slot := inRsp.slot;
+          pullRecord[a][c].firstBeat := false;
+        endif;
         assert !rspQueue[a].valid "response queue overflow";
         rspQueue[a].valid := true;
         rspQueue[a].cqid := c;
+        if WRITE_LINES then
+          rspQueue[a].slot := inRsp.slot;
+        endif;
         rspQueue[a].op := inRsp.op;
         rspQueue[a].stale := inRsp.stale;
       endif;
@@ -327,6 +413,40 @@ begin
     endif;
   endif;
 
+  -- take the agents' D2H write beats
+  for i: Agent do
+    if beatIn[i].valid then
+      alias b: beatIn[i] do
+        alias r: pullRecord[i][b.cqid] do
+          if r.open & r.slot = b.slot then
+            if b.second then
+              assert r.firstBeat "second beat without its first";
+              CloseRecord(r);
+            else
+              r.firstBeat := true;
+            endif;
+          endif;
+        end;
+        if b.second then
+          HostTakesLine(i, b.cqid, b.slot);
+        endif;
+      end;
+    endif;
+  end;
+
+  -- send a poisoned line for each write pull left open by a reset
+  for i: Agent do
+    if settled[i] then
+      for j: Cqid do
+        if pullRecord[i][j].open then
+          HostTakesLine(i, j, pullRecord[i][j].slot);
+          CloseRecord(pullRecord[i][j]);
+        endif;
+      end;
+      closing[i] := false;
+    endif;
+  end;
+
   -- free entries that expect nothing more
   for i: Agent do
     for j: Cqid do
@@ -377,6 +497,9 @@ begin
   -- flush the queues of an agent in reset
   for i: Agent do
     if rst[i] then
+      if WRITE_LINES & !rstSampled[i] & !DECIDE_AT_SAMPLE then
+        closing[i] := true;
+      endif;
       rstSampled[i] := true;
       if reqQueue[i].valid then
         undefine reqQueue[i];
@@ -394,6 +517,12 @@ begin
       undefine datQueue[i];
       datQueue[i].beats := 0;
     endif;
+  end;
+
+  -- capture the agents' D2H data pins
+  for i: Agent do
+    beatIn[i] := beatPin[i];
+    ClearBeat(beatPin[i]);
   end;
 
   -- capture the link pins
@@ -416,7 +545,7 @@ begin
 
   -- register D2H request ready from the old orphan flags
   for i: Agent do
-    readyReg[i] := !rst[i];
+    readyReg[i] := !rst[i] & !closing[i];
     if ORPHAN_RULE then
       for j: Cqid do
         if cur[i][j].valid & cur[i][j].orphan then
@@ -431,7 +560,8 @@ end;
 
 ruleset a: Agent; c: Cqid; op: ReqOp do
   rule "agent sends request"
-    Usable(a, c) & !rst[a] & readyReg[a] & !reqQueue[a].valid & !agentReq[a][c].busy
+    Usable(a, c, op) & !rst[a] & readyReg[a] & !reqQueue[a].valid & !agentReq[a][c].busy &
+    (op = READ | !agentWrite[a].valid | agentWrite[a].cqid != c)
   ==>
   begin
     agentReq[a][c].busy := true;
@@ -452,7 +582,8 @@ end;
 
 ruleset a: Agent do
   rule "agent takes response"
-    !rst[a] & rspQueue[a].valid
+    !rst[a] & rspQueue[a].valid &
+    (rspQueue[a].op = GO | !agentWrite[a].valid)
   ==>
   var
     c: Cqid;
@@ -463,6 +594,12 @@ ruleset a: Agent do
       assert agentReq[a][c].op = WRITE "write pull for a read";
       undefine agentReq[a][c];
       agentReq[a][c].busy := false;
+      if WRITE_LINES then
+        agentWrite[a].valid := true;
+        agentWrite[a].cqid := c;
+        agentWrite[a].slot := rspQueue[a].slot;
+        agentWrite[a].firstSent := false;
+      endif;
     else
       assert agentReq[a][c].op = READ & !agentReq[a][c].goSeen "unexpected GO";
       agentReq[a][c].goSeen := true;
@@ -474,6 +611,22 @@ ruleset a: Agent do
     undefine rspQueue[a];
     rspQueue[a].valid := false;
     ReturnRspCredit(a);
+  end;
+
+  rule "agent sends write beat"
+    !rst[a] & agentWrite[a].valid & !beatPin[a].valid
+  ==>
+  begin
+    beatPin[a].valid := true;
+    beatPin[a].cqid := agentWrite[a].cqid;
+    beatPin[a].slot := agentWrite[a].slot;
+    beatPin[a].second := agentWrite[a].firstSent;
+    if agentWrite[a].firstSent then
+      undefine agentWrite[a];
+      agentWrite[a].valid := false;
+    else
+      agentWrite[a].firstSent := true;
+    endif;
   end;
 
   rule "agent takes data line"
@@ -503,6 +656,8 @@ ruleset a: Agent do
   begin
     rst[a] := true;
     rstSampled[a] := false;
+    undefine agentWrite[a];
+    agentWrite[a].valid := false;
     for c: Cqid do
       undefine agentReq[a][c];
       agentReq[a][c].busy := false;
@@ -561,11 +716,14 @@ ruleset a: Agent; c: Cqid; s: Slot do
     rspPin.valid := true;
     rspPin.agent := a;
     rspPin.cqid := c;
+    if WRITE_LINES then
+      rspPin.slot := s;
+    endif;
     rspPin.op := (pool[a][c][s].op = READ ? GO : WRITE_PULL);
     rspPin.stale := pool[a][c][s].stale;
     rspPin.spurious := false;
     pool[a][c][s].rspSent := true;
-    if pool[a][c][s].lineSent then
+    if pool[a][c][s].lineSent & (pool[a][c][s].op = READ | !WRITE_LINES) then
       undefine pool[a][c][s];
       pool[a][c][s].valid := false;
     endif;
@@ -709,9 +867,10 @@ liveness "the pipeline drains"
   !inRsp.valid & !inDat.valid &
   forall a: Agent do
     !reqQueue[a].valid & !rspQueue[a].valid & datQueue[a].beats = 0 &
+    !agentWrite[a].valid & !closing[a] &
     rspCredit[a] = RSP_DEPTH & datCredit[a] = DAT_DEPTH &
     forall c: Cqid do
-      !entry[a][c].valid & !agentReq[a][c].busy &
+      !entry[a][c].valid & !agentReq[a][c].busy & !pullRecord[a][c].open &
       !pool[a][c][0].valid & !pool[a][c][1].valid
     end
   end;
@@ -732,7 +891,16 @@ cover "a reset splits a data line"
   exists a: Agent do rst[a] & datQueue[a].beats = 1 end;
 
 cover "a stray response reaches the splitter"
-  inRsp.valid & inRsp.spurious;
+  !INJECT_ERRORS | (inRsp.valid & inRsp.spurious);
+
+cover "a reset meets a write line between its beats"
+  !WRITE_LINES | exists a: Agent do rst[a] & exists c: Cqid do pullRecord[a][c].open & pullRecord[a][c].firstBeat end end;
+
+cover "a reset meets the last beat of a write line"
+  !WRITE_LINES | exists a: Agent do closing[a] & beatIn[a].valid & beatIn[a].second end;
+
+cover "a write pull record outlives a reuse of its CQID"
+  !WRITE_LINES | exists a: Agent do exists c: Cqid do pullRecord[a][c].open & entry[a][c].valid end end;
 
 cover "both agents meet at the arbiter"
   reqQueue[0].valid & reqQueue[1].valid;
