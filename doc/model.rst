@@ -10,7 +10,7 @@ Running the models
 
 You run both models with ``make model``, which calls ``model/run_models.sh``. The script writes a copy of the model for each variant under ``build/model/`` with its constants set, generates the checker with rumur for 4 threads, compiles it with ``cc -O2 -mcx16 -pthread`` and runs it. It prints the state count and run time of each variant, and the rules of each counterexample trace. The script fails if a base variant finds an error, if a counterexample variant passes or fails on another property, or if any variant runs longer than 300 s. It does not run in CI.
 
-Each checker's full output stays in ``build/model/NAME.log``. On 4 threads the search is not strictly breadth first, so a printed trace can hold steps that play no part in the failure. The traces in this document keep only the steps that do.
+The output folder is ``build/model/`` unless you set ``MODEL_OUT`` to another one. Each checker's full output stays in ``NAME.log`` there. On 4 threads the search is not strictly breadth first, so a printed trace can hold steps that play no part in the failure. The traces in this document keep only the steps that do.
 
 A message that reaches the agent, the block or the host in a state that does not expect it is reported as an error. The only exceptions are the injected errors that the tracker must drop.
 
@@ -26,17 +26,19 @@ The message model contains one agent, the block's queues for that agent and a ho
    * - Part
      - Contents
    * - Agent
-     - A cache state (I, S, E or M) and a data freshness bit per line, two CQIDs, requests RdShared, RdOwn and DirtyEvict, writes to owned lines, silent drops of clean lines, and one slot for a snoop that it has accepted and not yet answered.
+     - A cache state (I, S, E or M) and a data freshness bit per line, two CQIDs, requests RdShared, RdOwn and DirtyEvict, writes to owned lines and silent drops of clean lines. It holds up to one accepted snoop per line and answers its snoops in any order, each with its response first or, for a promised line, with the line first. It sends the line of a write pull after it has taken the pull, and the CQID is free again once the pull is taken.
    * - Block, H2D side
      - A snoop queue of 2, a response queue of 2 and a data queue of 2 lines, each with its link credits, and one output register each for snoops and responses at the agent port.
    * - Block, D2H side
-     - A one-entry D2H request queue, the tracker entry of each CQID (valid, orphan, expect GO, expect data, expect write pull), and the D2H response and data queues toward the host.
+     - A one-entry D2H request queue, the tracker entry of each CQID (valid, orphan, expect GO, expect data, expect write pull), the write pull record of each CQID (open, line), and the D2H response and data queues toward the host.
    * - Host
-     - Per line a directory state (agent invalid, shared or owner), a memory freshness bit and one other cache (I, S or M). The host runs one transaction per line at a time. It grants agent reads with a GO and a data line in either order, answers DirtyEvict with GO_WritePull, and snoops the agent with SnpData or SnpInv when its own cache needs the line.
+     - Per line a directory state (agent invalid, shared or owner), a memory freshness bit and one other cache (I, S or M). The host runs one transaction per line at a time. It grants agent reads with a GO and a data line in either order, answers DirtyEvict with GO_WritePull, and snoops the agent with SnpData or SnpInv when its own cache needs the line. It takes a poisoned line as the data that it asked for.
    * - Software
      - Agent reset (``rst_agtN_n``) asserted and released at any step, and the agent's cache-ID map enable cleared and set.
 
-Data is modelled as a freshness bit on each copy of a line. A write sets the writer's copy fresh and all other copies, in memory or in flight, stale.
+Data is modelled as a freshness bit on each copy of a line. A write sets the writer's copy fresh and all other copies, in memory or in flight, stale. When a reset loses the only current copy of a line (a dirty line, or a promised line that the block had not taken), memory's copy becomes the value of the line, and the poisoned line that the block sends for it carries no value.
+
+A snoop is open from its arrival at the splitter until the block has taken the agent's response and, for RspSFwdM and RspIFwdM, the promised line. It holds its snoop queue entry and credit while it is open. A write pull is open from the cycle in which the splitter passes it to the entry until the agent's line for it has been taken. Its record stays with the CQID when a new request reuses the CQID.
 
 Snoop order
 ~~~~~~~~~~~
@@ -50,14 +52,16 @@ Agent reset and disable
 
 When the agent's reset is asserted, the model does what the block does:
 
-* The agent's cache and requests are lost. A dirty line is lost with them, and memory's copy becomes the value of the line.
-* Snoops in the snoop queue and in the port register are answered with RspIHitI and their credits are returned. A snoop that arrives while the agent is in reset or disabled is answered in the same way.
+* The agent's cache and requests are lost. A dirty line is lost with them.
+* Snoops in the snoop queue and in the port register are answered with RspIHitI, and their credits are returned. A snoop that arrives while the agent is in reset or disabled is answered in the same way.
+* A snoop that the agent holds is closed with its credit returned. The block sends RspIHitI if it has taken nothing for the snoop, RspIFwdM if it has taken the promised line and no response, and a poisoned line if it has taken a response that promises a line and not the line.
+* Each open write pull record is closed with a poisoned line, whether the pull waits in the response queue, at the port or in the agent.
 * The response and data queues and the port registers are flushed, and their credits are returned.
 * A request that has not won the arbiter is dropped.
-* Live tracker entries become orphans. An orphan absorbs its GO, GO_WritePull and data line, returns their credits and is freed when it expects nothing more. The agent's D2H request ready stays low while any orphan is left.
-* D2H responses and data lines that the block has already accepted from the agent still go to the host.
+* Live tracker entries become orphans. An orphan absorbs its GO and data line and returns their credits. It answers a GO_WritePull with a poisoned line. It is freed when it expects nothing more. The agent's D2H request ready stays low while any orphan is left and while a poisoned line waits in the D2H data queue.
+* D2H responses and data lines that the block has already taken from the agent still go to the host.
 
-Software may clear the agent's enable only when the agent has no live tracker entry, its queues are empty and its cache holds no line. The block can check the first two conditions but not the last.
+Software may clear the agent's enable only when the agent has no live tracker entry, no open snoop or write pull, its queues are empty and its cache holds no line. The block can check all but the last condition.
 
 Checked properties
 ~~~~~~~~~~~~~~~~~~
@@ -86,10 +90,13 @@ Checked properties
      - A GO, GO_WritePull or data line that the agent uses answers the request that now holds its CQID.
    * - credits match free queue space
      - invariant
-     - Each H2D queue's link credits plus its occupancy equal its depth.
+     - Each H2D queue's link credits plus its occupancy equal its depth. The snoop queue's occupancy counts every open snoop.
    * - no response is dropped as unexpected
      - invariant
      - With the orphan rule, the splitter drops no response or data line from a correct host.
+   * - unexpected snoop response, unexpected snoop data, unexpected write data
+     - assertion
+     - The host gets exactly one response for each snoop, and exactly one line (possibly poisoned) for each line that a response or a write pull asked for.
    * - every snoop the host waits on is in flight, every write pull the host waits on is in flight
      - invariant
      - While the host waits for a snoop response, snoop data or write data, the message that will answer it is still somewhere in the block or the agent.
@@ -97,7 +104,7 @@ Checked properties
      - liveness
      - From each reachable state, a state with no request, snoop, tracker entry or queued message left can be reached.
 
-The model also has cover points, which the run must reach: a snoop waiting behind a response, the agent holding a snoop for missing data, a snoop meeting the agent in reset, an orphan holding the request ready low, and a snoop taking a line that is being evicted.
+The model also has cover points, which the run must reach: a snoop waiting behind a response, the agent holding a snoop for missing data, the agent holding two snoops, a promised line owed after its response, a response owed after its promised line, a write pull record that outlives a reuse of its CQID, a poisoned line holding the request ready low, a snoop meeting the agent in reset, an orphan holding the request ready low, and a snoop taking a line whose write pull the agent has taken.
 
 What the message model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,7 +112,8 @@ What the message model leaves out
 * Clock cycles and the link pipeline. The splitter acts on a message as it arrives, and the ordering in cycles is left to the tracker model and the testbench.
 * Data beats. A line moves as one message.
 * The other three agents, the D2H arbiter and the line buffer. The D2H queues toward the host are one FIFO per channel.
-* A D2H line of which the block had accepted only the first beat when the agent was reset.
+* A D2H line of which the block had taken only the first beat when the agent was reset. The tracker model covers this for write lines.
+* A second snoop to a line while the host waits on the first, so the agent holds at most one snoop per line.
 * Opcodes other than RdShared, RdOwn, DirtyEvict, GO-S, GO-E, GO_WritePull, SnpData and SnpInv, and the responses that these need.
 * H2D messages other than snoops for a disabled agent, and cache-ID map changes.
 
@@ -139,20 +147,28 @@ The lookup in cycle N reads the flops as they were at the start of the cycle, so
      - Contents
    * - Entry flops
      - Per {agent, CQID}: valid, orphan, expect GO, expected data beats (2, 1 or 0) and expect write pull.
+   * - Write pull records
+     - Per {agent, CQID}: open, the pull's UQID and whether the first beat of its line has been taken. Per agent a closing flag, set when a reset is first sampled and cleared when the poisoned lines are sent.
+   * - D2H write path
+     - Per agent a beat on the agent pins and the ingress register that captures it. A beat names its pull by UQID, and the agent may leave cycles between the two beats of a line.
    * - D2H request path
      - A one-entry request queue and a registered request ready per agent, the round-robin pointer and the egress register.
    * - H2D path
      - Response and data ingress registers, the verdict of a data line's first beat, and per agent a one-entry response queue and a one-line data queue, each with one link credit.
    * - Agents
-     - Agent 0 uses CQIDs 0 and 1 and agent 1 uses CQID 0, for reads (GO and a two-beat line) and writes (GO_WritePull). Either agent can be reset. Entry {1, 1} is never allocated and receives the injected errors.
+     - Agent 0 uses CQIDs 0 and 1 and agent 1 uses CQID 0, for reads (GO and a two-beat line) and writes (GO_WritePull). Either agent can be reset. Entry {1, 1} is never allocated and receives the injected errors. With write lines, each agent uses CQID 0 only and only agent 0 writes (below).
    * - Host
-     - Holds the requests it has received, and sends each response and data line whenever the channel and credit allow. It sends the two beats of a line in back-to-back cycles. It also injects errors: a GO and a data line for entry {1, 1}, and a data line for a write that has not been pulled.
+     - Holds the requests it has received, and sends each response and data line whenever the channel and credit allow. It sends the two beats of a line in back-to-back cycles. With write lines, it holds a write until it gets one D2H line for the pull's UQID. It also injects errors: a GO and a data line for entry {1, 1}, and a data line for a write that has not been pulled.
 
 The pipeline has only the stalls and bypasses that the plan states. A response or data line whose entry is not live, or does not expect it, is dropped with its credit returned and counted as an error. An orphan absorbs its expected messages and returns their credits. A response lookup and a data lookup of the same entry in one cycle are merged into one update of its flops, and the entry is freed when the merged update leaves nothing expected.
 
 A data line is judged at its first beat, and its second beat follows that verdict, except that a reset between the beats turns delivery into absorption. A line's credit is returned once, when the agent takes the whole line, when the splitter absorbs or drops its second beat, or when a reset flushes the whole line. A reset that flushes half a line from the data queue leaves the credit to the absorbed second beat.
 
 The agent's reset reaches the tracker as a level sampled on clk_link, and the model holds it for at least one sampled cycle. In a cycle in which the reset is sampled, the arbiter does not grant that agent, its queues are flushed, its live entries become orphans and the splitter writes nothing into its queues. A message for one of its live entries in that cycle is absorbed as if the entry were already an orphan. The agent's D2H request ready register is loaded from the reset and the orphan flags at the start of the cycle, so it rises one cycle after the last orphan is freed.
+
+The write pull record opens in the cycle in which the splitter passes a pull to a live entry, and a GO_WritePull that an orphan absorbs is answered with a poisoned line at once. The record closes when the second beat of the agent's line for that UQID leaves the ingress register, and the line then goes to the host. A beat that is on the agent pins at the edge where the reset is first sampled is still transferred. The poisoned lines for the agent's open records are therefore decided in the first cycle in which the closing flag is set and the ingress register was empty at the start of the cycle, which is one cycle after the reset is first sampled, or two when that edge transferred a beat. A first beat without its second beat never leaves. The agent's request ready stays low while the closing flag is set.
+
+With write lines at the base size the search had passed 216 million states after 30 minutes, so they are checked in a variant of their own (write_lines). In it each agent uses CQID 0 only and only agent 0 writes, which keeps the run near one minute. The base variant keeps the two CQIDs of agent 0 and writes from both agents, but there a write ends when the agent takes its pull.
 
 Checked properties
 ~~~~~~~~~~~~~~~~~~
@@ -185,18 +201,23 @@ Checked properties
    * - credits match messages in flight
      - invariant
      - Each agent's link credits plus the responses and lines in flight to it equal the queue depth.
+   * - two lines for one write pull
+     - assertion
+     - The host gets at most one line, the agent's or a poisoned one, for each write pull.
    * - every entry is freed, the pipeline drains
      - liveness
-     - From each reachable state, a state with all entries free, all queues empty and all credits back at the link can be reached.
+     - From each reachable state, a state with all entries free, all records closed, all queues empty and all credits back at the link can be reached. With write lines this includes a line for every pull.
 
-Its cover points are a GO and the last data beat of one entry looked up in one cycle, an orphan left after its reset is released, a reset that splits a data line, a stray response at the splitter, and requests from both agents at the arbiter.
+Its cover points are a GO and the last data beat of one entry looked up in one cycle, an orphan left after its reset is released, a reset that splits a data line, a stray response at the splitter, requests from both agents at the arbiter, and with write lines a reset between the two beats of a write line, a reset that meets the last beat in the ingress register and a record that outlives a reuse of its CQID.
 
 What the tracker model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The tracker macro. It holds the line address and opcode for the error log and the APB debug window, and no lookup reads it. The model checks matching with a checking bit on each message instead.
 * Snoops, which are in the message model.
-* The D2H data path and the write data that follows a GO_WritePull.
+* The D2H data path other than the write lines, the D2H link side and the line buffer. A complete write line goes to the host at once.
+* In the write_lines variant, agent 0's second CQID and writes from agent 1.
+* An agent that reuses a CQID for a new write while it still owes the line of an earlier pull on it. The message model shows why the agent must not (counterexample 13).
 * Queues deeper than one message or one line, and more than two CQIDs per agent.
 * Link D2H backpressure and the timing of credit return pulses. A returned credit is available to the host at the next edge.
 * Cache-ID decode, disabled agents and the link reset.
@@ -204,7 +225,7 @@ What the tracker model leaves out
 Results
 -------
 
-These figures come from a run of ``model/run_models.sh`` on 4 threads. The whole run, compilation included, took about 2 min 45 s. A failing variant stops at its first error, and on 4 threads its state count changes from run to run.
+These figures come from a run of ``model/run_models.sh`` on 4 threads. The whole run, compilation included, took about 6 min. Each time is the checker's own run, without rumur and the compiler. A failing variant stops at its first error, and on 4 threads its state count changes from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -218,77 +239,95 @@ These figures come from a run of ``model/run_models.sh`` on 4 threads. The whole
    * - messages base
      - none
      - pass
-     - 174,713
-     - 5 s
-   * - messages reset_cases_fixed
-     - ``RESET_HELD_SNOOP``, ``RESET_PENDING_WRITE`` = ``CASE_FIXED``
-     - pass
-     - 216,812
-     - 7 s
+     - 287,399
+     - 12 s
    * - messages snoop_after_go_presented
      - ``SNOOP_ORDER`` = ``ORDER_PRESENTED``, ``CHECK_ORDER`` = false
      - fails as expected, never two owners
-     - 6,792
+     - 7,403
      - 0 s
    * - messages tag_misses_same_cycle_go
      - ``TAG_SAME_CYCLE`` = false
      - fails as expected, never two owners
-     - 8,243
+     - 13,731
      - 0 s
    * - messages no_orphans
      - ``ORPHAN_RULE`` = false
      - fails as expected, response matched to the wrong request
-     - 12,860
+     - 15,795
      - 0 s
    * - messages reset_loses_held_snoop
-     - ``RESET_HELD_SNOOP`` = ``CASE_AS_SPECIFIED``
+     - ``RESET_OPEN_SNOOP`` = ``SNOOP_QUEUED_ONLY``
      - fails as expected, every snoop the host waits on is in flight
-     - 3,694
+     - 2,405
      - 0 s
+   * - messages reset_drops_snoop_line
+     - ``RESET_OPEN_SNOOP`` = ``SNOOP_NO_POISON``
+     - fails as expected, every snoop the host waits on is in flight
+     - 21,626
+     - 0 s
+   * - messages reset_hit_i_after_line
+     - ``RESET_OPEN_SNOOP`` = ``SNOOP_HIT_I_AFTER_LINE``
+     - fails as expected, host cache data is the latest written
+     - 16,493
+     - 1 s
    * - messages reset_loses_write_pull
-     - ``RESET_PENDING_WRITE`` = ``CASE_AS_SPECIFIED``
+     - ``RESET_OPEN_PULL`` = ``PULL_LOST``
      - fails as expected, every write pull the host waits on is in flight
-     - 22,673
+     - 24,566
      - 0 s
+   * - messages write_pull_takeover
+     - ``PULL_CQID_REUSE`` = true
+     - fails as expected, every write pull the host waits on is in flight
+     - 200,333
+     - 3 s
    * - messages reset_flushes_d2h
      - ``FLUSH_D2H_AT_RESET`` = true
      - fails as expected, every snoop the host waits on is in flight
-     - 1,990
+     - 1,175
      - 0 s
    * - messages disable_with_lines
      - ``AGENT_DISABLE`` = ``DISABLE_WHEN_QUIET``
      - fails as expected, never two owners
-     - 5,976
+     - 4,642
      - 0 s
    * - tracker base
      - none
      - pass
      - 2,774,168
-     - 61 s
+     - 73 s
    * - tracker no_orphans
      - ``ORPHAN_RULE`` = false
      - fails as expected, stale response matched to a live entry
-     - 14,567
+     - 1,991
      - 0 s
    * - tracker grant_in_reset_cycle
      - ``GRANT_IN_RESET_CYCLE`` = true
      - fails as expected, a live entry belongs to an outstanding request
-     - 264
+     - 469
      - 0 s
    * - tracker free_per_lookup_path
      - ``FREE_FROM_MERGED_UPDATE`` = false
      - fails as expected, an entry that expects nothing is free
-     - 3,411
+     - 5,945
      - 0 s
    * - tracker drop_keeps_credit
      - ``DROP_RETURNS_CREDIT`` = false
      - fails as expected, credits match messages in flight
-     - 304
+     - 200
+     - 0 s
+   * - tracker write_lines
+     - ``WRITE_LINES`` = true
+     - pass
+     - 2,177,812
+     - 50 s
+   * - tracker poison_before_beats_settle
+     - ``WRITE_LINES`` = true, ``DECIDE_AT_SAMPLE`` = true
+     - fails as expected, two lines for one write pull
+     - 12,323
      - 0 s
 
-The snoop_after_go_presented variant turns the order assertion off, because that assertion would stop the trace at the misordered acceptance, before two caches own the line. The tracker's no_orphans and free_per_lookup_path variants also set ``INJECT_ERRORS`` to false, so that their traces hold no injected messages. Each base variant reached all of its cover points. With the two in-flight invariants removed, the liveness property alone also fails on the held snoop case, so the hang is reported either way.
-
-The message model's base variant leaves out the two open reset cases below. It does not reset the agent while the agent holds a snoop that it accepted and has not answered, or while a DirtyEvict of the agent is outstanding. Both models ran well within the five-minute limit at the sizes above, so neither was cut down.
+The snoop_after_go_presented variant turns the order assertion off, because that assertion would stop the trace at the misordered acceptance, before two caches own the line. The tracker's no_orphans and free_per_lookup_path variants also set ``INJECT_ERRORS`` to false, so that their traces hold no injected messages, and so does poison_before_beats_settle. Each passing variant reached all of its cover points. The tracker's write lines are checked only at the cut-down size given under Tracker model, and the message model was not cut down.
 
 Decisions
 ---------
@@ -299,9 +338,14 @@ The modeller had to decide the following, and the specification must state each 
 #. The agent applies the responses and snoops that it accepts in the order it accepts them, and holds a snoop to a line whose GO it has accepted until that line's data has arrived.
 #. The host sends a snoop to a line only after the GO of the previous grant of that line, in an earlier link cycle or the same one.
 #. An agent reset flushes the agent's H2D queues, its port output registers and its D2H request queue, and returns the credit of each flushed message. Flushed snoops, and snoops that arrive while the agent is in reset or disabled, are answered with RspIHitI.
+#. A snoop keeps its queue entry and credit until the block has taken the agent's response and promised line. At a reset the block answers a held snoop for which it has taken nothing with RspIHitI (counterexample 4), and sends a poisoned line for a promised line that it has not taken (counterexample 11).
+#. At a reset, a held snoop whose promised line the block has taken without its response is answered with RspIFwdM, not RspIHitI (counterexample 12).
+#. A write pull record stays open from the pull until the agent's line for it has been taken in full, also across a reuse of the CQID. At a reset each open record gets a poisoned line, and a pull that reaches an orphan gets one at once (counterexample 5).
+#. An agent does not send a new write with a CQID while it still owes the line of an earlier write pull on that CQID, because the second pull takes over the record (counterexample 13).
+#. The poisoned lines of a reset are decided only after every beat that the agent transferred before the reset has reached the record (counterexample 14). The agent's request ready stays low until they have left.
 #. An agent reset does not flush D2H responses or complete D2H lines that the block has already accepted. They still go to the link (counterexample 6).
 #. An agent reset loses the agent's dirty lines. The block writes nothing back, and the host later reads memory's copy.
-#. Live tracker entries become orphans at an agent reset. An orphan absorbs its GO, GO_WritePull and data, returns their credits and is freed when it expects nothing more. The agent's D2H request ready stays low until the agent has no orphan left (counterexample 3).
+#. Live tracker entries become orphans at an agent reset. An orphan absorbs its GO, GO_WritePull and data, returns their credits, answers a GO_WritePull with a poisoned line and is freed when it expects nothing more. The agent's D2H request ready stays low until the agent has no orphan left (counterexample 3).
 #. Software clears an agent's enable only after the agent's cache has written back and dropped all its lines. The block's check of live entries and queues cannot see the cache (counterexample 7).
 #. The arbiter does not grant an agent whose reset is sampled in the current cycle (counterexample 8).
 #. The splitter's lookups read the entry flops as they were at the start of the cycle, without a bypass from the arbiter. A host response cannot arrive before its request has left the link, so a lookup comes at least three cycles after its allocation. If a lookup and an allocation meet on one entry in one cycle, which only a host protocol error can cause, the lookup sees the entry as free and drops the message, and the allocation stands.
@@ -312,14 +356,14 @@ The modeller had to decide the following, and the specification must state each 
 #. The agent's D2H request ready is a register loaded from the reset and the orphan flags at the start of the cycle.
 #. An agent answers a snoop to a line that it is evicting with RspIFwdM and data, and then answers the GO_WritePull with a line marked bogus. The host drops a bogus line.
 
-Open findings
--------------
+Findings for the specification
+------------------------------
 
-The block as planned leaves the host waiting forever in two cases. The models keep the properties that show it, and the base variant excludes the two cases until the specification settles them.
+The base variants build the reset rules of the interface specification, and two points had to be added to make them pass.
 
-Snoop held by the agent at reset (counterexample 4). A snoop that the agent accepted and had not answered when it was reset is answered by nobody. The reset_cases_fixed variant passes when the block keeps each snoop that the agent has accepted and not yet answered, by the snoop's UQID, and answers it with RspIHitI at the reset.
+RspIHitI after a line (counterexample 12). An agent may send a promised line before its response. If it is reset in between, the specification answers the snoop with RspIHitI and still sends the line. The host can take the RspIHitI first, finish the snoop from memory's stale copy and then meet a line that nothing asked for. The base variant answers such a snoop with RspIFwdM, which is true of the agent after its reset and makes the host wait for the line. The row "snoop taken at the agent pins, no response to it taken" of the specification must say so.
 
-Write pull lost at reset (counterexample 5). A GO_WritePull that arrives for an orphan is absorbed, one that waits in the response queue or port register is flushed, and one that the agent has accepted may never be followed by its data. In each case the host waits for write data that never comes. The reset_cases_fixed variant passes when the block sends a D2H data line marked bogus for each such pull. For the block to know about a pull that the agent has accepted, a write's tracker entry must stay live until its write data has been accepted from the agent.
+Two pulls on one CQID (counterexample 13). The specification lets a second pull take over the entry's record. If the agent reused the CQID for a second write before it sent the first pull's line, a reset then leaves the first pull without a line. The base variant requires the agent not to do so. The alternative is a record per open pull rather than per entry.
 
 Counterexamples
 ---------------
@@ -358,24 +402,23 @@ Each counterexample is given in plain steps, followed by the testbench case that
 
    Testbench case. Reset an agent with reads outstanding, release it, and hold the host's answers until the agent has tried to reuse the same CQIDs. Check that ``agtN_d2h_req_ready`` stays low until the old GOs and data lines have been absorbed, that no old message reaches the agent, and that each absorbed message returns its credit.
 
-4. Snoop held by the agent at reset, open (messages reset_loses_held_snoop)
+4. Snoop held by the agent at reset (messages reset_loses_held_snoop)
 
-   #. The agent sends RdShared for line A, and the host sends its data line, then its GO and SnpInv for line A.
-   #. The agent accepts the GO while its data ready is low, so the data line waits in the data queue.
-   #. The agent accepts the snoop and holds it until the data arrives.
-   #. The agent is reset. The snoop is in neither the snoop queue nor the port register, so the block does not answer it, and the host waits for its response forever.
+   #. The agent sends RdOwn for line A, and the host sends its data line, then its GO and SnpData for line A in one link cycle.
+   #. The agent accepts the snoop and holds it.
+   #. The agent is reset. With the old rule only queued and presented snoops are answered, so nobody answers this one, and the host waits for its response forever.
 
-   Testbench case. Make the agent accept a snoop and not answer it, then assert ``rst_agtN_n``. Check that the host receives one response for that snoop. The case fails until the open finding is settled.
+   Testbench case. Make the agent accept a snoop and not answer it, then assert ``rst_agtN_n``. Check that the host receives exactly one RspIHitI with the snoop's UQID, and that the snoop credit returns only then.
 
-5. Write pull lost at reset, open (messages reset_loses_write_pull)
+5. Write pull lost at reset (messages reset_loses_write_pull)
 
    #. The agent reads line A with RdOwn, writes it and sends DirtyEvict for line A with CQID 0.
    #. The host sends GO_WritePull for CQID 0, and it waits in the agent's response queue.
-   #. The agent is reset. The pull is flushed, and the host waits for the write data forever.
+   #. The agent is reset. With the old rule the pull is flushed with nothing sent, and the host waits for the write data forever.
 
-   The same hang follows when the pull arrives after the reset and the orphan absorbs it, and when the agent has accepted the pull and is reset before its data is accepted.
+   The same hang follows when the pull arrives after the reset and the orphan absorbs it, and when the agent has taken the pull and is reset before its line is taken.
 
-   Testbench case. Reset an agent at three points of a DirtyEvict (before the pull arrives, with the pull queued, and after the agent has taken the pull). Check that the host receives one data line for each pull. The case fails until the open finding is settled.
+   Testbench case. Reset an agent at four points of a DirtyEvict: before the pull arrives, with the pull queued, after the agent has taken the pull, and after the first beat of its line. Check that the host receives exactly one line with the pull's UQID each time, poisoned on both beats, with data zero and the agent's cache ID, and that ``agtN_d2h_req_ready`` stays low until it has left.
 
 6. D2H response flushed by a reset (messages reset_flushes_d2h)
 
@@ -418,3 +461,38 @@ Each counterexample is given in plain steps, followed by the testbench case that
     #. A block that does not return the dropped message's credit leaves the link one response credit short for that agent, and after as many drops as credits the agent's responses stop.
 
     Testbench case. Send GOs and data lines for CQIDs with no outstanding request and for writes that have not been pulled. Check that each is counted as an error, that each returns one credit on ``lnk_h2d_rsp_crd_rtn`` or ``lnk_h2d_dat_crd_rtn``, and that traffic to all agents continues.
+
+11. Promised line lost at reset (messages reset_drops_snoop_line)
+
+    #. The agent reads line A with RdOwn and writes it. The host sends SnpData for line A.
+    #. The agent answers RspSFwdM, and the host takes the response. The line is not sent yet.
+    #. The agent is reset. A block that answers held snoops but sends no poisoned line leaves the host waiting for the line forever.
+
+    Testbench case. Let the agent send RspSFwdM or RspIFwdM and hold back its line, then assert ``rst_agtN_n``. Check that the response reaches the link unchanged and is followed by one poisoned line with the snoop's UQID.
+
+12. RspIHitI after the line (messages reset_hit_i_after_line)
+
+    #. The agent reads line A with RdOwn and writes it. The host sends SnpData for line A.
+    #. The agent sends its line first, and the block takes it.
+    #. The agent is reset before it sends its response. The block answers RspIHitI.
+    #. The host takes the RspIHitI before the line, finishes the snoop and gives its cache memory's stale copy of line A.
+
+    Testbench case. Let the agent send a snoop's line and hold back its response, then assert ``rst_agtN_n``. Check that the host receives the line unchanged and RspIFwdM with the snoop's UQID. The case fails until the specification's reset table gives RspIFwdM for this row.
+
+13. Second pull on one CQID (messages write_pull_takeover)
+
+    #. The agent sends DirtyEvict for line A with CQID 0, takes the GO_WritePull and holds back its line.
+    #. The agent reuses CQID 0 for RdOwn of line B, writes B and sends DirtyEvict for line B with CQID 0.
+    #. The GO_WritePull for line B takes over the record of CQID 0.
+    #. The agent is reset. The block sends a poisoned line for line B only, and the host waits for line A forever.
+
+    Testbench case. The testbench's agent model must flag a write with a CQID whose earlier pull it has not answered as a test error. Reset an agent that has reused such a CQID for a read, and check that the write pull still gets its poisoned line.
+
+14. Poisoned line decided before the last beat (tracker poison_before_beats_settle)
+
+    #. Agent 0 sends a write with CQID 0, and the host sends its WritePull. The agent takes it.
+    #. The agent drives the first beat of its line, and in a later cycle the second beat.
+    #. The reset is first sampled at the edge that transfers the second beat.
+    #. A block that decides in that cycle sees the record with one beat taken and sends a poisoned line. In the next cycle the second beat completes the agent's line, which also goes to the host. The host gets two lines for one pull.
+
+    Testbench case. On a 500 MHz and a 250 MHz agent, assert ``rst_agtN_n`` so that it is first sampled at each of the two edges that transfer a write line's beats. Check that the host receives exactly one line for the pull, the agent's if its second beat was transferred and a poisoned one if not.
