@@ -6,7 +6,7 @@ The block is verified by one self-checking testbench, ``tb/dcoh_tb.sv`` (top mod
 Running the bench
 -----------------
 
-``tb/run.sh`` builds the bench under ``build/tb/`` and makes the runs listed in ``tb/runs.txt``, printing each run's figures and verdict:
+``tb/run.sh`` builds the bench under ``build/tb/`` (or the folder that ``TB_BUILD`` names) and makes the runs listed in ``tb/runs.txt``, printing each run's figures and verdict:
 
 .. code-block:: sh
 
@@ -36,6 +36,9 @@ Agents
 APB master
    An APB3 master on ``pclk``. An access in progress when ``presetn`` falls is abandoned, and the next one starts in the first ``pclk`` cycle after ``presetn`` rises.
 
+Directed D2H commands
+   A test can hold every agent's snoop data lines and release them from a common agent edge, agent N offering from its edge a given number of link cycles later, lines back to back. Each released beat must be taken at the first edge after its offer, so the link cycle in which the staging first sees it is known. The test then names the agent order of the next data lines at the link, which ``tb/gen_vectors.py`` (``write_schedule``) works out from the write schedule of :doc:`d2h`: a beat 0 in cycles with ``div_phase[0]`` high and a beat 1 in the others, the oldest staging head of that kind first, the lower agent on a tie, ages counted from the cycle in which the beat is first seen and saturating at 7. The bench also counts the data beats taken at each agent's pins, and can follow the D2H readies of each port over idle agent cycles.
+
 Checks
 ------
 
@@ -61,6 +64,12 @@ The checks run in every cycle in which the interface defines the output.
      - Credits held by the link layer never exceed the programmed count. After a link reset each bit pulses in consecutive cycles until the programmed count has been returned, and after traffic drains the link layer holds exactly the programmed count again.
    * - readies
      - H2D readies are high whenever the link side is out of reset, once they have risen within 32 cycles of ``rst_link_n`` rising.
+   * - idle readies
+     - Where a test asks for it, an agent's three D2H readies are high at its second to fourth edge after the last agent cycle in which one of its D2H valids was high, and low from the sixth until a valid rises again: :doc:`d2h` has the port lower them after four agent cycles with no valid and an empty staging, and the readies seen at an edge were loaded at the edge before. The fifth edge is left free for a staging that empties one agent cycle late.
+   * - write order
+     - The data lines released by a directed offer reach the link in the agent order that the write schedule gives, and each released beat is taken at the first edge after its offer.
+   * - line buffer capacity
+     - With the link taking no D2H data and no other agent holding a line, an agent hands over exactly 2 x (32 + 128 + 2) beats plus its staging (4 beats for agents 0 and 1, 3 for agents 2 and 3) before its data ready falls, and the ready is then low: its 32 reserved lines, all 128 shared lines, one line in the egress skid's two entries and one on the bank outputs, which :doc:`d2h` frees at its beat 1 read.
    * - orphans
      - An agent's D2H request ready stays low while answers to its requests from before its reset are still to reach the link, and while a poisoned line that its reset owes has not left. ``STATUS`` bit 12+N is read while such a line is held at the link.
    * - resets
@@ -82,7 +91,7 @@ Reference model
 Runs
 ----
 
-The runs take about 3 s together in the two-state simulator after a 2 minute build.
+The runs take about 3 s together in the two-state simulator after a 2 minute build, and about 6 s in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -93,19 +102,21 @@ The runs take about 3 s together in the two-state simulator after a 2 minute bui
    * - ``test=workload``
      - Snoop latency to each agent at each of the four link cycles of the 250 MHz period, each from full idle. Then the sustained workload: every agent reads lines and is snooped, answering with a response and a data line, first with all agents active and then with agent 0 holding its H2D readies low and sending nothing. Then the D2H data ready is held low until the line buffer is full, twice, so that every line is reused with its data checked.
    * - ``test=idle``
-     - 2,000 cycles with the link up and nothing sent, then for each agent a request, a GO, a data line, a snoop, its response and its data line, each from full idle and each delivered within 64 cycles.
+     - 2,000 cycles with the link up and nothing sent, then for each agent a request, a GO, a data line, a snoop, its response and its data line, each from full idle and each delivered within 64 cycles. Then the idle readies of every port after a response alone, after a response and a data line, and after four snoop answers in a row. Then each agent disabled in turn and sent one snoop after 300 idle cycles, with every gate closed, which the block must answer with exactly one RspIHitI.
    * - ``test=ordering``
      - Three GOs released in consecutive cycles and a snoop to the third GO's line in the next cycle or in the same cycle as the third GO, on agents 2, 3 and 0. A GO held at the pins of agents 1 and 3 by a low response ready while a snoop to its line waits. Random response readiness with snoops and reads mixed. Weights of 2 (requests, agent 0), 3 (responses, agent 1) and 3 (data, agent 2) with every agent kept waiting.
    * - ``test=registers``
-     - Reset values, writes with unlisted bits, credit fields out of range, unlisted addresses, a map write refused while a read is outstanding, the debug registers, responses and data with no live entry, unmapped and disabled-agent messages with their counters and error log, counters cleared by a write, two agents with one cache ID, a CQID made live twice, and every request opcode.
+     - Reset values, writes with unlisted bits, credit fields out of range, unlisted addresses, a map write refused while a read is outstanding, the debug registers, responses and data with no live entry, unmapped and disabled-agent messages with their counters and error log, counters cleared by a write, two agents with one cache ID, a CQID made live twice, every request opcode, and a read closed by GO_Err and a write closed by GO_WritePull_Drop, after which the host's usual answers find no entry.
    * - ``test=reset_link``
-     - ``rst_link_n`` alone in mid-traffic with non-default credits, map and weights, an unmapped message waiting through the reset and taken in its first ready cycle, APB accesses refused during a long link reset, and ``rst_link_n`` with ``presetn`` loading the reset values.
+     - ``rst_link_n`` alone in mid-traffic with non-default credits, map and weights, an unmapped message waiting through the reset and taken in its first ready cycle, APB accesses refused during a long link reset, an access cut by ``rst_link_n`` at five offsets and the next access served, and ``rst_link_n`` with ``presetn`` loading the reset values.
    * - ``test=reset_agent``
      - Each agent's reset alone in mid-traffic at its minimum length, longer resets of every agent, snoops sent during a reset, and reads outstanding at a reset whose answers the orphans absorb while the agent reuses their CQIDs.
    * - ``test=reset_apb``
      - ``presetn`` alone in mid-traffic at three offsets with an access abandoned, an access in the first cycle after it, the configuration in use unchanged, and a write cut by the reset.
    * - ``test=reset_sweep``
      - From a random start, each reset at its minimum length asserted in each of the four link cycles of the 250 MHz period in mid-traffic, then the resets in six combinations and ``presetn`` alone.
+   * - ``test=buffer``
+     - Write order: in four rounds, a request valid held at every agent's pins (the link takes no request) keeps the ports awake while the agents' snoop data is held; the lines are then released at chosen agent edges and must leave in the write schedule's order. The first two rounds meet all four beat 0s in one cycle, so that agent 1 starts from both of its beat 0 staging entries; the last two make an older head of a higher agent go first. Capacity: with the link taking no data, each agent in turn answers 170 snoops and must hand over exactly the beats of its reserved and all shared lines, the egress and its staging, and then every line leaves with its data checked.
    * - ``test=random``, seeds 2 and 3
      - Random map, credits and weights, all request and snoop opcodes, random readiness, gaps and host latency, and in each of three rounds one agent reset, a disabled agent and an unmapped message.
    * - ``test=reset_open``
@@ -132,6 +143,40 @@ The workload run prints the figures that the sign-off limits hold as goals.
      - The sustained window, both phases, for the full-load power figure.
    * - ``idle_start_ns``, ``idle_end_ns``
      - The idle window of ``test=idle``, for the idle power figure.
+
+Mutants
+-------
+
+Sign-off's mutant draw (``signoff run signoff/dcoh.toml --only design,bench,mutants``) runs every bench run against each drawn mutant. On the RTL before the agent-reset change for S2 and S3 (commit ``d8c94dc``) and the bench of ten runs, four survived, all within the bars: 29 of 30 caught over all modules (96.7 %, bar 85 %) and 17 of 20 in control logic (85 %, bar 70 %). Each now has a test written from the specification, and the draw of the same RTL catches 30 of 30 and 20 of 20. Each new check fails with its mutant and passes on the RTL, in Verilator and in the four-state simulator. No survivor was left as equivalent: each changes what the ports show.
+
+The agent-reset change (``5ec0ab0``) moves the draw. Its mutants at the same places, 17, 93 (the idle counter) and 94 (the age reset), are caught by the same runs, and the compare of shared line 41, no longer drawn, still fails ``test=buffer`` (326 beats) when made by hand in a copy of that RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 32 30
+
+   * - mutant (draw of ``d8c94dc``)
+     - exact change
+     - why the bench missed it
+     - test that catches it
+   * - 17
+     - ``rtl/dcoh_clock_gate.sv:10``: the test enable, ``scan_mode`` (the net that Yosys names ``u_clkgen.u_div2_gate.test_enable``), inverted at pin SE of ``u_clkgen.u_gate_d2hq3.u_cell`` only. The report's net name points at the divider, but the pin is the root gate of agent 3's D2H queues. In functional mode that gate then never closes; in scan mode it would follow its enable.
+     - An open gate clocks queue registers whose enables are already exact, except for the block-made RspIHitI: the H2D queue sees it taken only when the D2H queue's gate enable was up (``lrsp_ready & d2hq_open``). A block answer that starts with agent 3's D2H queues idle is then pushed twice. The runs snooped a disabled agent 2, or disabled agents with traffic around.
+     - ``test=idle``, "disabled, idle": each agent disabled in turn and snooped after 300 idle cycles. The mutant sends two RspIHitI for agent 3's snoop, and the snoop answer check fails on the second. No test needs ``scan_mode``, which the bench holds low.
+   * - 90
+     - ``rtl/dcoh_port_d2h.sv:120``, port 2: ``idle_now`` inverted as the condition of ``if (!idle_now)`` in the logic of ``idle_count_d`` alone, so the counter counts busy agent cycles and clears in idle ones while ``awake_d`` keeps the right condition.
+     - After three or more busy agent cycles the readies fall after one idle cycle, and after fewer they never fall and the port's gate never closes. Low readies only delay the agent and high ones cost only power, so every message still arrived; no check looked at when the readies fall.
+     - ``test=idle``, "idle readies": the mutant keeps agent 2's readies high past the sixth idle edge, or (after a longer burst) drops them at the second.
+   * - 91
+     - ``rtl/dcoh_d2h_buffer.sv:546``: ``cand_q == SHARED_W'(i)`` inverted in ``take_line`` of shared line 41 (``g_shared[41]``). Every shared allocation of another line also marks line 41 taken, with the allocating agent as owner.
+     - From the first shared allocation on, line 41 stays taken until its owner's reset, so the buffer holds 255 lines. The workload's two fills ran all agents at once and checked the data, not the number of lines taken.
+     - ``test=buffer``, "buffer capacity": agent 0 hands over 326 beats instead of 328.
+   * - 92
+     - ``rtl/dcoh_d2h_buffer.sv:176``: ``rst || !visible[a][e]`` stuck at 1 for agent 1's staging entry 2 (``age_q[1][2]``, which the report calls ``u_d2hbuf.age_q``), so that entry's age always reads 0.
+     - Agent 1's beat 0 in entry 2 (the beat 0 of every second line) loses to any older head and to agent 0 on a tie, and to agents 2 and 3 once their heads have aged. Only the order in which agents' lines enter the buffer changes: each agent's lines still leave in order with their data, and the throughput figures stay at 2.000 because another agent uses the slot.
+     - ``test=buffer``, "write order", second round: the write schedule gives agents 0, 1, 2, 3, and the mutant sends agent 2's line before agent 1's.
+
+To repeat a mutant against the bench as it stands, build the bench with the draw's ``mutated.v`` as ``bench0/build.log.cmd`` in sign-off's mutants folder shows, and add ``+signoff_mutant=NUMBER`` to a run (``runs/NUMBER.log.cmd`` there gives the plusargs).
 
 Review findings and cases
 -------------------------
