@@ -9,14 +9,15 @@ HANDOFF_DIR := build/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 
-# Sign-off groups that CI runs on the sources alone
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+# Sign-off groups that CI runs on the sources alone; coverage and mutants both repeat the bench runs
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci-steps ci-signoff equiv cases-quick signoff signoff-run check-clocks check-clock-slew check-util check-vt \
   check-scan check-reset4 check-power cases-layout handoff check-timing-model doc-crossings model
 
-# Continuous integration: sign-off's source checks, the flow through placement with the early and floorplan
-# checks, equivalence of the placed netlist and the bad-input cases of the own checks
+# Continuous integration: sign-off's source checks (lock, design, bench, coverage and mutants), the flow through
+# placement with the early and floorplan checks, equivalence of the placed netlist and the bad-input cases of the
+# own checks
 CI_STEPS := ci-signoff ci-flow equiv cases-quick
 ci: $(CI_STEPS)
 
