@@ -101,6 +101,9 @@ A line is 64 bytes, so one line every two link cycles at 1.0 GHz is 32 GB/s. An 
    * - H2D snoop queue
      - ``REQ_QUEUE_DEPTH`` entries per agent, 8 planned, 4 to 12 accepted, 4 built (the nearest to the planned cell count, see the README)
      - the sizing parameter; it changes how many snoops an agent absorbs before backpressure, not the rate
+   * - open-snoop table
+     - 8 entries per agent, each a UQID and three flags
+     - a snoop taken by the agent stays here until its response and any promised line are taken, so an agent reset can close it; 8 covers a response loop of 16 link cycles at one snoop every two
    * - H2D response queue
      - 8 entries per agent
      - covers a burst of GOs while the agent's response ready is low for a few agent cycles
@@ -116,6 +119,11 @@ A line is 64 bytes, so one line every two link cycles at 1.0 GHz is 32 GB/s. An 
    * - macro area
      - 18,428 um2
      - 8 x 33.25 x 46.8 + 4 x 16.72 x 84.0 + 16.72 x 21.6
+
+Size
+----
+
+The requirements estimate about 48,000 placed cells. The design as planned is about twice that, and its planned size is therefore about 96,000 placed cells, which is the ``cells`` figure of the sign-off limits. With ``REQ_QUEUE_DEPTH`` at 4, the smallest accepted value, synthesis gave 85,506 cells (23,446 flops) and placement 95,816 cells (run F5). With the closing of open snoops and write pulls at an agent reset (review cases S2 and S3), synthesis gives 83,752 cells and 25,776 flops, which is 2,330 more flops and 1,754 fewer cells than before. The cell area grew from 12,639 to 13,373 um2. The design was neither padded nor cut to reach either figure.
 
 Snoop latency
 -------------
@@ -166,7 +174,7 @@ Standard-cell power with the link up and every agent idle must be at most 15% of
 Floorplan
 ---------
 
-The outline is 1.6 wide to 1 tall and sized for 53% utilization at placement. The link abuts the west edge, agents 0 and 1 are on the north, agents 2 and 3 on the south, and APB and scan on the east. :doc:`physical` derives the core from the measured cell area and places the macros from the data flow.
+The outline is 1.6 wide to 1 tall. It was sized for 53% utilization at placement from the netlist of run F5 and has been fixed since the RTL was frozen. The link abuts the west edge, agents 0 and 1 are on the north, agents 2 and 3 on the south, and APB and scan on the east. :doc:`physical` derives the core from the measured cell area and places the macros from the data flow.
 
 .. list-table::
    :header-rows: 1
