@@ -123,7 +123,7 @@ A line is 64 bytes, so one line every two link cycles at 1.0 GHz is 32 GB/s. An 
 Size
 ----
 
-The requirements estimate about 48,000 placed cells. The design as planned is about twice that, and its planned size is therefore about 96,000 placed cells, which is the ``cells`` figure of the sign-off limits. With ``REQ_QUEUE_DEPTH`` at 4, the smallest accepted value, synthesis gave 85,506 cells (23,446 flops) and placement 95,816 cells (run F5). With the closing of open snoops and write pulls at an agent reset (review cases S2 and S3), synthesis gives 83,752 cells and 25,776 flops, which is 2,330 more flops and 1,754 fewer cells than before. The cell area grew from 12,639 to 13,373 um2. The design was neither padded nor cut to reach either figure.
+The requirements estimate about 48,000 placed cells. The design as planned is about twice that, and its planned size is therefore about 96,000 placed cells, which is the ``cells`` figure of the sign-off limits. With ``REQ_QUEUE_DEPTH`` at 4, the smallest accepted value, synthesis gave 85,506 cells (23,446 flops) and placement 95,816 cells (run F5). With the closing of open snoops and write pulls at an agent reset (review cases S2 and S3), synthesis gives 83,909 cells and 25,807 flops, which is 2,361 more flops and 1,597 fewer cells than before. The cell area grew from 12,639 to 13,374 um2. The design was neither padded nor cut to reach either figure.
 
 Snoop latency
 -------------
