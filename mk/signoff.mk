@@ -50,8 +50,11 @@ signoff: $(FINAL).gds
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# Extra flags for the whole run, such as --record or --release
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 check-clocks:
 	tools/run_pnr.sh scripts/check_clocks.tcl
