@@ -71,9 +71,9 @@ The checks run in every cycle in which the interface defines the output.
    * - line buffer capacity
      - With the link taking no D2H data and no other agent holding a line, an agent hands over exactly 2 x (32 + 128 + 2) beats plus its staging (4 beats for agents 0 and 1, 3 for agents 2 and 3) before its data ready falls, and the ready is then low: its 32 reserved lines, all 128 shared lines, one line in the egress skid's two entries and one on the bank outputs, which :doc:`d2h` frees at its beat 1 read.
    * - orphans
-     - An agent's D2H request ready stays low while answers to its requests from before its reset are still to reach the link, and while a poisoned line that its reset owes has not left. ``STATUS`` bit 12+N is read while such a line is held at the link.
+     - An agent's D2H request ready stays low while answers to its requests from before its reset are still to reach the link. It is also low while a poisoned line that its reset owes has not left, from the cycle named under resets below, whether or not the reset pin has risen again. ``STATUS`` bit 12+N is read while such a line is held at the link.
    * - resets
-     - The link ports' readies, D2H valids and credit returns are low from the fifth cycle of ``rst_link_n``. An agent's H2D valids and D2H readies are low from the 16th cycle of its reset (agents 0 and 1) or the 32nd (agents 2 and 3 and the link reset).
+     - The link ports' readies, D2H valids and credit returns are low from the fifth cycle of ``rst_link_n``. An agent's H2D valids and D2H readies are low from the 16th cycle of its reset (agents 0 and 1) or the 32nd (agents 2 and 3 and the link reset). Every agent reset, the shortest included, must show its D2H request ready low at one of its agent edges in those first 16 or 32 link cycles after the pin falls.
    * - ``div_sync``
      - ``div_sync`` is high exactly once every four cycles, never unknown once the link side is out of reset, and every agent output changes only just after that agent's clock edge.
    * - APB
@@ -223,6 +223,7 @@ Where the interface leaves a choice, the bench takes these readings:
 - ``DBG_STATE`` bit 0 is not checked for an orphan, which may or may not count as live, and ``DBG_HI`` bits 31 to 19 are not checked.
 - A write to a read-only register is not checked for ``apb_slverr``. The counters are not read after ``presetn`` alone.
 - The order of RspIHitI among the agent's own responses is free.
+- An agent reset's effect starts a few cycles after its pin falls, which the bench takes as at most 8 agent cycles. Before that, a high D2H request ready is accepted even where the reset owes a poisoned line, because an idle port lowers its readies by itself and can wake again before the reset reaches it.
 - A line whose second beat was taken at the agent pins within 8 agent cycles of the reset pin falling may still be in the port's staging, so the bench accepts either that line or a poisoned line in its place, and for a snoop without a response either RspIFwdM with the line or RspIHitI without it.
 - The runs other than ``test=reset_open`` keep a tolerant reading of an agent reset. They accept but do not require the block's RspIHitI for a snoop that the agent had taken, the responses and lines taken just before the reset, and the poisoned lines.
 - The divider's phase may change at a link reset, and the bench follows ``div_sync`` again afterwards.
