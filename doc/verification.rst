@@ -91,7 +91,7 @@ Reference model
 Runs
 ----
 
-The runs take about 3 s together in the two-state simulator after a 2 minute build, and about 6 s in the four-state simulator.
+The runs take about 5 s together in the two-state simulator after a 2 minute build, and about 6 s in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +120,7 @@ The runs take about 3 s together in the two-state simulator after a 2 minute bui
    * - ``test=random``, seeds 2 and 3
      - Random map, credits and weights, all request and snoop opcodes, random readiness, gaps and host latency, and in each of three rounds one agent reset, a disabled agent and an unmapped message.
    * - ``test=reset_open``
-     - For each agent, a reset at its minimum length after random traffic, at a random offset of 0 to 7 link cycles from an event at the agent pins: a SnpInv taken and not answered, an answer taken while the link holds its response ready low, and a RspIFwdM with none of its line or with beat 0 only. Then a DirtyEvict whose GO_WritePull is queued in the block, presented at the port, taken with no line, or answered with beat 0 only at the reset, and a GO_WritePull that arrives for an orphan entry while the link holds its data ready low.
+     - First a DirtyEvict on each of the 128 tracker entries while the host holds its GO_WritePull, with ``DBG_STATE`` of every entry read (0x0B: live, expects GO, expects a write pull). For each agent, a reset at its minimum length after random traffic, at a random offset of 0 to 7 link cycles from an event at the agent pins: a SnpInv taken and not answered, an answer taken while the link holds its response ready low, a RspIFwdM with none of its line or with beat 0 only, and eight RspIFwdM taken at once with none of their lines, so that every open-snoop entry owes a poisoned line. Then ten SnpCur per agent answered with RspIHitSE, which promises no line, eight of them open at once, and a reset that must make no poisoned line. Then a DirtyEvict whose GO_WritePull is queued in the block, presented at the port, taken with no line, or answered with beat 0 only at the reset, and a GO_WritePull that arrives for an orphan entry while the link holds its data ready low. Last, agent 3 takes 32 pulls, one on each CQID, each with the UQID of a line of agent 2 that the buffer completed just before, and is reset with all 32 lines owed.
 
 Figures
 -------
@@ -147,7 +147,7 @@ The workload run prints the figures that the sign-off limits hold as goals.
 Mutants
 -------
 
-Sign-off's mutant draw (``signoff run signoff/dcoh.toml --only design,bench,mutants``) runs every bench run against each drawn mutant. On the RTL before the agent-reset change for S2 and S3 (commit ``d8c94dc``) and the bench of ten runs, four survived, all within the bars: 29 of 30 caught over all modules (96.7 %, bar 85 %) and 17 of 20 in control logic (85 %, bar 70 %). Each now has a test written from the specification, and the draw of the same RTL catches 30 of 30 and 20 of 20. Each new check fails with its mutant and passes on the RTL, in Verilator and in the four-state simulator. No survivor was left as equivalent: each changes what the ports show.
+Sign-off's mutant draw (``signoff run signoff/dcoh.toml --only design,bench,coverage,mutants``) runs every bench run against each drawn mutant. On the RTL before the agent-reset change for S2 and S3 (commit ``d8c94dc``) and the bench of ten runs, four survived, all within the bars: 29 of 30 caught over all modules (96.7 %, bar 85 %) and 17 of 20 in control logic (85 %, bar 70 %). Each now has a test written from the specification, and the draw of the same RTL catches 30 of 30 and 20 of 20. Each new check fails with its mutant and passes on the RTL, in Verilator and in the four-state simulator. No survivor was left as equivalent: each changes what the ports show.
 
 The agent-reset change (``5ec0ab0``) moves the draw. Its mutants at the same places, 17, 93 (the idle counter) and 94 (the age reset), are caught by the same runs, and the compare of shared line 41, no longer drawn, still fails ``test=buffer`` (326 beats) when made by hand in a copy of that RTL.
 
@@ -175,6 +175,41 @@ The agent-reset change (``5ec0ab0``) moves the draw. Its mutants at the same pla
      - ``rtl/dcoh_d2h_buffer.sv:176``: ``rst || !visible[a][e]`` stuck at 1 for agent 1's staging entry 2 (``age_q[1][2]``, which the report calls ``u_d2hbuf.age_q``), so that entry's age always reads 0.
      - Agent 1's beat 0 in entry 2 (the beat 0 of every second line) loses to any older head and to agent 0 on a tie, and to agents 2 and 3 once their heads have aged. Only the order in which agents' lines enter the buffer changes: each agent's lines still leave in order with their data, and the throughput figures stay at 2.000 because another agent uses the slot.
      - ``test=buffer``, "write order", second round: the write schedule gives agents 0, 1, 2, 3, and the mutant sends agent 2's line before agent 1's.
+
+The RTL that closes open snoops and write pulls at an agent reset (commit ``f6748a7``) gives a new draw. With the bench of ``b367eed`` six of its mutants survived, all in that logic: 28 of 30 were caught over all modules and 16 of 20 in control logic. With the cases added to ``test=reset_open`` the draw catches 30 of 30 (100 %) and 18 of 20 (90 %), and line and branch coverage stay at 99.6 % and 99.0 %. Mutants 22 and 30 change one open-snoop entry, which was found in the draw's ``mutated.v``. Mutants 90 and 93 change one tracker entry that the netlist does not name, so their tests cover every entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 32 30
+
+   * - mutant (draw of ``f6748a7``)
+     - exact change
+     - why the bench missed it
+     - test that catches it
+   * - 22
+     - ``rtl/dcoh_h2d_queue.sv:367``, agent 3: ``offer_index_q == OPEN_IW'(entry)`` inverted for open-snoop entry 5. The acknowledgement of a poisoned line for any other entry also frees entry 5, and one for entry 5 leaves it valid.
+     - No case left more than one poisoned line owed at agent 3, and entry 5 is used only while entries 0 to 4 are open.
+     - "S2 owed 8": eight RspIFwdM taken at once by agent 3 with none of their lines. The first acknowledgement frees entry 5, and the bench reports its poisoned line (UQID ``c2e``) as never sent.
+   * - 30
+     - ``rtl/dcoh_h2d_queue.sv:370``, agent 3: the promise flag of open-snoop entry 4 set by every answer.
+     - The agents answered SnpData and SnpInv, which always send a line, so the entry still closed. Fewer than five snoops were open at once.
+     - "S2 no promise": ten SnpCur answered with RspIHitSE, eight open at once, then a reset. Entry 4 never closes, and the reset makes a poisoned line that no answer promised (UQID ``c35``).
+   * - 90
+     - ``rtl/dcoh_tracker.sv:232``: ``buf_line_done[i/32] && wrec_q[i]`` stuck at 1 for one write record of agent 3. The record closes whenever its UQID equals that of the last line that the buffer completed, for any agent.
+     - No pull used the UQID of a line completed just before it.
+     - "S3 reused UQID": 32 pulls of agent 3, one on each CQID, each with the UQID of agent 2's line completed just before, then a reset. One owed poisoned line (UQID ``86e``) is never sent.
+   * - 93
+     - ``rtl/dcoh_tracker.sv:190``: ``alloc_pull`` stuck at 0 for one tracker entry. A write request there does not expect its pull. GO_WritePull still matches on its GO, and the agent still sends its line.
+     - Without a reset nothing at the link changes, and the reset cases used a few CQIDs of each agent.
+     - "pull on each CQID": ``DBG_STATE`` of the entry reads 0x03 instead of 0x0B.
+   * - 106
+     - ``rtl/dcoh_h2d_queue.sv:415``, agent 1: bit 0 of ``offer_hold_q - 2'd1`` inverted. The hold is loaded only with 2, so it now goes from 2 to 0 in one cycle, and the next owed entry is offered one cycle earlier.
+     - Not caught, and no test from the interface can catch it. The served entry is already freed at the acknowledging edge, and the egress takes no offer for three cycles after each poisoned line, so the earlier offer sends the same lines. Only the start of the next poisoned line can move, which the interface leaves free.
+     - None. "S2 owed 8" owes eight lines at agent 1, and every one leaves with the mutant.
+   * - 108
+     - ``rtl/dcoh_h2d_queue.sv:411``, agent 2: the hold loaded after an acknowledgement is 3 instead of 2, so the next owed entry is offered one cycle later.
+     - Not caught, for the same reason: every owed line still leaves, one cycle later at most, and the interface sets no time for a poisoned line.
+     - None. "S2 owed 8" covers it at agent 2.
 
 To repeat a mutant against the bench as it stands, build the bench with the draw's ``mutated.v`` as ``bench0/build.log.cmd`` in sign-off's mutants folder shows, and add ``+signoff_mutant=NUMBER`` to a run (``runs/NUMBER.log.cmd`` there gives the plusargs).
 
