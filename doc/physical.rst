@@ -8,7 +8,9 @@ The layout scripts are in ``flow/``, with every size and margin in ``flow/settin
 Outline
 -------
 
-The core is sized for 53% utilization at placement, with a width of 1.6 times its height. Utilization counts cells, taps and macros over the core area. The floorplan step measures the synthesized cells and grows them by the area that the scan flop swap and placement repair add, then solves for the core:
+The outline is frozen with the RTL: the core is 319.14 x 199.53 um (5,910 sites by 739 rows) and the die 323.136 x 203.850 um. ``frozen_core`` in ``flow/settings.tcl`` holds it, and the floorplan step takes it as it is instead of solving it from each netlist. The step stops if the frozen core is not whole sites and rows, and the floorplan check fails on any other die or core. A netlist that grows must fit inside this outline.
+
+The outline was derived once, from the depth-4 netlist, for 53% utilization at placement with a width of 1.6 times its height. Utilization counts cells, taps and macros over the core area. The synthesized cells were grown by the area that the scan flop swap and placement repair add, and the core was solved for:
 
 .. math::
 
@@ -35,6 +37,8 @@ The growth factor g is 1.20. It was measured on the first full placement, where 
      - 53.0% (``scripts/check_util.py`` on the detailed placement)
 
 The margin between core and die leaves room for the pins and their first vias, and keeps the row grid (0.270 um) and the M4 track grid (0.048 um) in step at the core's lower edge.
+
+Utilization at placement is now measured rather than aimed at. The floorplan step foretells it from the synthesized cells with the same growth factor and prints it, and ``scripts/check_util.py`` reports it on the detailed placement, where it must stay within 3 points of 53%. The reset-closing RTL (13,374 um2 of synthesized cells, 735 um2 more than the netlist the outline was derived from) is foretold at 54.4%.
 
 Regions
 -------
@@ -260,4 +264,4 @@ Flow and checks
 
 Each stage also writes a DEF beside its database, a log in ``build/dcoh/logs`` and its reports in ``build/dcoh/reports``. A stage reruns only when the content of what it reads changes. ``scripts/stamp.py`` keeps a stamp of the hashes of a stage's scripts, settings and constraints and of the stage before it, and rewrites the stamp only when a hash differs. To run the flow in the background, give for example ``nohup make place > build/dcoh/logs/make.log 2>&1 &``.
 
-The flow stops on a constraint that names nothing, on an endpoint or clock pin that nothing times, on an illegal macro (outside the core, off the grid, turned or overlapping) and on an unconnected supply pin. ``make ci-flow`` runs synthesis through detailed placement, then ``scripts/check_floorplan.py`` on the legal placement and sign-off's early checks. The floorplan check holds the layout to the targets of this page: utilization within 3 points of 53%, the outline, macro count and orientations, the keep-outs, edge gaps and channels, the pin side of every port, the routing layers in the settings, and the 16 scan chains. ``make test-check-floorplan`` shows it failing on ``tests/cases/floorplan_bad.def``.
+The flow stops on a constraint that names nothing, on an endpoint or clock pin that nothing times, on an illegal macro (outside the core, off the grid, turned or overlapping) and on an unconnected supply pin. ``make ci-flow`` runs synthesis through detailed placement, then ``scripts/check_floorplan.py`` on the legal placement and sign-off's early checks. The floorplan check holds the layout to the targets of this page: the frozen outline (die, core and the core's offset, in the DEF and in the settings), utilization as measured and at most 56%, macro count and orientations, the keep-outs, edge gaps and channels, the pin side of every port, the routing layers in the settings, and the 16 scan chains. ``make test-check-floorplan`` shows it failing on ``tests/cases/floorplan_bad.def``. The quick cases (``tests/cases/run_cases.sh quick``) run its outline check alone (``--only outline``) on the frozen outline, where it passes, and on ``tests/cases/floorplan_outline.def``, where it fails. That outline (core 323.352 x 202.230 um) is the one that solving for a netlist 740 um2 larger would give.

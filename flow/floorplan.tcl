@@ -21,17 +21,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization at placement, with the cells grown by scan and repair.
-# Taps take one site in each tap distance of a row.
-set tap_share [expr {$site_width / $tap_distance}]
-set core_area [expr {($cell_area * $cell_growth + $macro_area) / ($core_utilization - $tap_share)}]
-set core_width [expr {$site_width * ceil(sqrt($core_area * $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * ceil($core_area / $core_width / $row_height)}]
-if {[llength $frozen_core] == 2} {
-  lassign $frozen_core core_width core_height
-  puts "flow: the outline is frozen"
+# Take the outline frozen with the RTL, which must be whole sites and rows
+if {[llength $frozen_core] != 2} {
+  flow_fail "frozen_core gives no core width and height"
 }
-puts [format "flow: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+lassign $frozen_core core_width core_height
+set sites [expr {$core_width / $site_width}]
+set rows [expr {$core_height / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+  flow_fail [format "the frozen core %.3f x %.3f um is not whole sites by whole rows" $core_width $core_height]
+}
+
+# Foretell the utilization at placement, with the cells grown by scan and repair and a tap in each tap distance
+set tap_share [expr {$site_width / $tap_distance}]
+set expected_utilization [expr {100.0 * (($cell_area * $cell_growth + $macro_area) / ($core_width * $core_height) + $tap_share)}]
+puts [format "flow: cells %.1f um2, macros %.1f um2, frozen core %.2f x %.2f um (%d sites by %d rows), utilization at placement about %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {round($sites)}] [expr {round($rows)}] $expected_utilization]
 
 # Make the die and the rows
 set core_left $core_margin_x
@@ -53,6 +58,7 @@ puts $channel [format "cell_area_um2 %.1f" $cell_area]
 puts $channel [format "macro_area_um2 %.1f" $macro_area]
 puts $channel [format "core_width_um %.3f" $core_width]
 puts $channel [format "core_height_um %.3f" $core_height]
+puts $channel [format "expected_utilization_pct %.1f" $expected_utilization]
 close $channel
 
 save_stage 2_1_floorplan

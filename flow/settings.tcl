@@ -13,15 +13,12 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICG*}
 
 # Floorplan
-# The core is sized from the synthesized cell area, which the layout grows by the scan flops and by repair.
-set core_utilization 0.53
-set core_aspect 1.6
+# The core is frozen with the RTL at 5,910 sites by 739 rows. Scan and repair grow the synthesized cells by
+# cell_growth, which the floorplan uses to foretell utilization at placement.
+set frozen_core {319.14 199.53}
 set cell_growth 1.20
 set core_margin_x 1.998
 set core_margin_y 2.160
-
-# Width and height of the core once the outline is frozen; empty while it follows the netlist
-set frozen_core {}
 
 # Floorplan by region, in microns from the core's lower left corner
 set west_strip 36.0

@@ -2,12 +2,13 @@
 """Floorplan and scan targets of a placed layout.
 
 Reads a DEF of the placed block and the flow's settings, and checks the
-utilization, the macro orientations and keep-outs, the pin sides of every
-interface, the routing layers and the scan chains. Prints each check as it
-runs and exits 1 if any fails.
+frozen outline, the utilization, the macro orientations and keep-outs, the pin
+sides of every interface, the routing layers and the scan chains. Prints each
+check as it runs and exits 1 if any fails.
 
     check_floorplan.py LAYOUT.def
-    check_floorplan.py --expect-fail BAD.def    passes only if the check fails
+    check_floorplan.py --only outline LAYOUT.def    runs the named checks alone
+    check_floorplan.py --expect-fail BAD.def        passes only if the check fails
 """
 
 import argparse
@@ -18,7 +19,16 @@ import sys
 
 SETTINGS = "flow/settings.tcl"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
-UTILIZATION = (50.0, 56.0)
+
+# Outline frozen with the RTL: core and die width and height, and the core's offset in the die
+CORE = (319.14, 199.53)
+DIE = (323.136, 203.850)
+CORE_OFFSET = (1.998, 2.160)
+OUTLINE_TOLERANCE = 0.0005
+
+# Utilization at placement is measured, not aimed at: the outline was derived for 53% and must hold what grows
+DERIVED_UTILIZATION = 53.0
+UTILIZATION_CEILING = 56.0
 ROW_MIN_WIDTH = 14.0
 FLUSH = 0.1
 
@@ -46,9 +56,12 @@ PIN_PLAN = [
 ]
 
 failures = []
+selected = None
 
 
 def report(name, ok, text):
+    if selected is not None and name not in selected:
+        return
     print(f"check_floorplan: {'PASS' if ok else 'FAIL'} {name}: {text}")
     if not ok:
         failures.append(name)
@@ -120,7 +133,23 @@ def read_def(path):
     return die, rows, components, pins, nets
 
 
+def same(measured, frozen):
+    return all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(measured, frozen))
+
+
+def figures(values):
+    return " x ".join(f"{v:.3f}" for v in values)
+
+
 def check_settings(settings):
+    try:
+        frozen = tuple(float(v) for v in settings.get("frozen_core", "").split())
+        offset = (float(settings.get("core_margin_x", "nan")), float(settings.get("core_margin_y", "nan")))
+    except ValueError:
+        frozen, offset = (), ()
+    ok = len(frozen) == 2 and same(frozen, CORE) and len(offset) == 2 and same(offset, CORE_OFFSET)
+    report("outline settings", ok, f"frozen_core {figures(frozen) if frozen else 'not set'}, margins {figures(offset) if offset else 'not set'} um, "
+           f"frozen at {figures(CORE)} and {figures(CORE_OFFSET)} um")
     low, high = settings.get("signal_layers", "-").split("-")
     report("routing layers", (low, high) == ("M2", "M7"), f"signals on {low} to {high}, planned M2 to M7")
     pin_layers = (settings.get("pin_layers_horizontal", "") + " " + settings.get("pin_layers_vertical", "")).split()
@@ -146,9 +175,19 @@ def check_layout(path, settings):
         inside = all(rows_box[i] >= core[i] - 0.01 for i in (0, 1)) and all(rows_box[i] <= core[i] + 0.01 for i in (2, 3))
         report("core", inside, f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, rows {'inside' if inside else 'reaching outside'} it")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    width, height = core[2] - core[0], core[3] - core[1]
-    aspect = width / height if height else 0
-    report("outline", 1.55 <= aspect <= 1.65, f"core width over height {aspect:.3f}, planned 1.6")
+
+    # Outline: die and rows exactly as frozen
+    die_size = (die[2] - die[0], die[3] - die[1])
+    rows_box = core_box(rows)
+    if rows_box:
+        rows_size = (rows_box[2] - rows_box[0], rows_box[3] - rows_box[1])
+        rows_offset = (rows_box[0] - die[0], rows_box[1] - die[1])
+        ok = same(die_size, DIE) and same(rows_size, CORE) and same(rows_offset, CORE_OFFSET)
+        text = f"die {figures(die_size)} um, core {figures(rows_size)} um at {figures(rows_offset)}"
+    else:
+        ok = False
+        text = f"die {figures(die_size)} um and no rows"
+    report("outline", ok, f"{text}, frozen at die {figures(DIE)} um and core {figures(CORE)} um at {figures(CORE_OFFSET)}")
 
     # Placement of every instance
     unplaced = [c[0] for c in components if c[2] is None]
@@ -160,8 +199,8 @@ def check_layout(path, settings):
         report("cell sizes", False, f"no LEF size for {', '.join(missing[:5])}")
     area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in components if c[1] in sizes)
     utilization = 100.0 * area / core_area if core_area else 0.0
-    report("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
-           f"{utilization:.1f}% of a {core_area:.0f} um2 core, target {UTILIZATION[0]:.0f} to {UTILIZATION[1]:.0f}%")
+    report("utilization", utilization <= UTILIZATION_CEILING,
+           f"{utilization:.1f}% of a {core_area:.0f} um2 core, measured (outline derived for {DERIVED_UTILIZATION:.0f}%, at most {UTILIZATION_CEILING:.0f}%)")
 
     # Macros: count, orientation by plan, inside the core, apart, and flush or far from the edges
     macros = []
@@ -322,8 +361,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("layout", help="DEF of the placed block")
     parser.add_argument("--settings", default=SETTINGS)
+    parser.add_argument("--only", help="comma-separated names of the checks to run, such as outline")
     parser.add_argument("--expect-fail", action="store_true", help="pass only if some check fails")
     args = parser.parse_args()
+    global selected
+    if args.only:
+        selected = {name.strip() for name in args.only.split(",")}
     print(f"check_floorplan: {args.layout} against {args.settings}")
     settings = read_settings(args.settings)
     check_settings(settings)
@@ -335,7 +378,9 @@ def main():
         print("check_floorplan: FAIL the bad input passed every check")
         return 1
     if failures:
-        print(f"check_floorplan: FAIL {len(set(failures))} checks")
+        names = sorted(set(failures))
+        print(f"FAIL: {', '.join(names)}")
+        print("check_floorplan: FAIL")
         return 1
     print("check_floorplan: PASS")
     return 0

@@ -34,6 +34,10 @@ if [ "$group" = quick ] || [ "$group" = all ]; then
   expect util_shrunk_core fail python3 scripts/check_util.py --def tests/cases/util_shrunk_core.def --json "$out/util_shrunk_core.json"
   expect vt_mix pass python3 scripts/check_vt.py --netlist tests/cases/vt_mix.v --json "$out/vt_mix.json"
   expect vt_extra_slvt fail python3 scripts/check_vt.py --netlist tests/cases/vt_extra_slvt.v --json "$out/vt_extra_slvt.json"
+
+  # The frozen outline, and the outline that solving for a netlist 740 um2 larger would give
+  expect floorplan_frozen pass python3 scripts/check_floorplan.py --only outline tests/cases/floorplan_frozen.def
+  expect floorplan_outline fail python3 scripts/check_floorplan.py --only outline tests/cases/floorplan_outline.def
 fi
 
 if [ "$group" = layout ] || [ "$group" = all ]; then
