@@ -56,19 +56,19 @@ Regions
      - 36 to 122.9 um, centred
      - the four 256x128 macros and the pin channel between banks 1 and 2
    * - tracker
-     - above the buffer channel, against the north edge
+     - above the buffer channel, one halo below the north edge
      - the 128x64 macro, pins facing east
    * - agent bands
      - 149.0 um to the east edge
-     - each agent's two 64x256 macros against the north (agents 0 and 1) or south (agents 2 and 3) edge
+     - each agent's two 64x256 macros one halo from the north (agents 0 and 1) or south (agents 2 and 3) edge
    * - centre
-     - between the bands, 107.8 um tall
+     - between the bands, 101.9 um tall
      - splitter, D2H queues and arbiters
    * - east end of the centre
      - against the east edge
      - APB registers, scan ports, ``pclk``, ``scan_clk`` and ``presetn``
 
-The width must hold the west strip, the buffer row with its channel and both agent pairs with their channels. With the widths in ``flow/settings.tcl`` that is 36 + 4 x 16.72 + 20 + 2 x (2 x 33.25 + 20) = 295.9 um, which leaves 23.3 um between the buffer row and the bands on the 319.1 um core. The floorplan step stops with the shortfall if the core is ever too narrow. The height must hold both bands (46.8 um each) and leave the centre for the buffer row (84 um) and its logic, which 199.5 um does.
+The width must hold the west strip, the buffer row with its channel and both agent pairs with their channels. With the widths in ``flow/settings.tcl`` that is 36 + 4 x 16.72 + 20 + 2 x (2 x 33.25 + 20) = 295.9 um, which leaves 23.3 um between the buffer row and the bands on the 319.1 um core. The floorplan step stops with the shortfall if the core is ever too narrow. The height must hold both bands (46.8 um each and a 2 um halo from the edge) and leave the centre for the buffer row (84 um) and its logic, which 199.5 um does.
 
 Macros
 ------
@@ -115,9 +115,11 @@ Every macro pin is on M4 along one short edge, so the orientation decides which 
      - R0
      - west, into the agent's channel
 
-Banks 0 and 1 stand back to back, and so do banks 2 and 3, so the row needs one pin channel instead of three. The two macros of each agent face a 20 um channel that holds the agent port's H2D read registers, because the macro read and its wire to that register share one link period with the crossing skew. The agent 1 and agent 3 pairs are flush with the east edge, and the north and south macros are flush with their edges, so no row beside a macro is narrower than 14 um. Rows under 14 um get no tap.
+Banks 0 and 1 stand back to back, and so do banks 2 and 3, so the row needs one pin channel instead of three. The two macros of each agent face a 20 um channel that holds the agent port's H2D read registers, because the macro read and its wire to that register share one link period with the crossing skew. The agent 1 and agent 3 pairs are flush with the east edge. The macros on the north and south edges stand one halo (2 um) inside the core edge, so their halo reaches the edge and leaves no row there. With the 2.16 um between core and die, that gives a 4.2 um strip with every layer between each macro and the pin edge, since the macros block M1 to M4. No row beside a macro is narrower than 14 um, and rows under 14 um get no tap.
 
 Each macro has a 2 um halo on every side. The rows are cut at the halo, and a placement blockage over each halo keeps global placement out of it too, so the pin edges stay free for the pins' vias and the hold buffers that the fakeram inputs need. Every channel between macros is 20 um, which leaves 16 um of rows after the halos.
+
+Soft placement blockages (``soft_blockage_depth``, 10 um) keep global placement out of two kinds of place on the north and south edges, where the wires along the edge strip turn into the cells: the mouth of each agent channel, across its rows and 10 um deep, and a 10 um strip beside each band macro's outer face that is neither at a channel nor at the core's side, for the macro's depth and halo. These are the west faces of agent 0's and agent 2's first SRAMs and both faces of the tracker. Detailed placement may still use them. The floorplan step finds the macros that stand against an edge (within two halos of it), merges those that abut, and takes a gap between two of them that is narrower than they are deep as a channel, so the blockages follow the macros wherever they are placed.
 
 Pins
 ----
@@ -161,7 +163,13 @@ Pins
      - M4, M6
      - 118
 
-Within its span each pin is placed for the shortest wire. A half edge of 163 um holds about 1,700 M5 sites at two tracks apart, so 699 pins leave room. The east pins stay between the bands, since the macros flush with the east edge block M4 there. Signals route on M2 to M7.
+Within its span each pin is placed for the shortest wire, except on the stretches of the north and south edges that the floorplan step closes to pins and prints:
+
+- 5 um (``pin_macro_keepout``) on either side of each end of a macro, or of macros that abut, standing against the edge;
+- each channel mouth;
+- the whole of a macro that the boundary between two agents' halves crosses, which is agent 0's and agent 2's first SRAM (148.1 to 181.4 um).
+
+Wires from a pin above a macro corner have to turn round it in the strip between macro and die, pins in a mouth crowd a channel that its own logic fills, and a pin above the crossed macro has its logic beside the macro, on its own agent's side. Agent 0 keeps 119 um of its half edge open, agent 2 139 um, and agents 1 and 3 80 um each. At two M5 tracks apart that is about 1,240, 1,450 and 830 pin sites for 699 pins each. The east pins stay between the macros that stand against the east edge, with a halo of room, since those block M4 there. Signals route on M2 to M7.
 
 Power grid
 ----------

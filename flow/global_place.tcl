@@ -7,8 +7,10 @@ read_constraints
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
-# Place for timing, with room for the routes
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+# Place for timing, with room for the routes. Cells swell where the routes would fill more than 90% of the
+# tracks, since repair later adds hold buffers in the crowded places.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $place_density \
+  -random_seed $place_seed
 
 # Stitch the chains by location, then place again around what the stitching added
 set chains_open 1

@@ -25,11 +25,13 @@ set west_strip 36.0
 set buffer_channel 20.0
 set agent_channel 20.0
 set macro_halo 2.0
+set soft_blockage_depth 10.0
 
 # Pins
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
 set pin_corner_keepout 4.0
+set pin_macro_keepout 5.0
 
 # Power grid
 set rail_width 0.018

@@ -222,12 +222,12 @@ def check_layout(path, settings):
         if not inside:
             report("macro inside core", False, f"{name} reaches outside the core")
         for gap, edge in ((x0 - core[0], "west"), (core[2] - x1, "east"), (y0 - core[1], "south"), (core[3] - y1, "north")):
-            if FLUSH < gap < ROW_MIN_WIDTH + halo:
+            if halo + FLUSH < gap < ROW_MIN_WIDTH + halo:
                 report("macro edge gap", False, f"{name} stands {gap:.2f} um from the {edge} edge: rows there would be under {ROW_MIN_WIDTH:.0f} um")
     if "macro orientation" not in failures:
         report("macro orientation", True, "every macro upright or mirrored as planned")
     if "macro edge gap" not in failures and "macro inside core" not in failures:
-        report("macro edges", True, f"every macro flush with the core edge or at least {ROW_MIN_WIDTH + halo:.0f} um from it")
+        report("macro edges", True, f"every macro within its {halo:.0f} um halo of the core edge, which leaves no row, or at least {ROW_MIN_WIDTH + halo:.0f} um from it")
     narrow = []
     for i, a in enumerate(macros):
         for b in macros[i + 1:]:
