@@ -117,6 +117,16 @@ Each row is one run of the layout flow at REQ_QUEUE_DEPTH 4, on a netlist of 85,
      - 113,918, 16,841 um2
      - ``cts_strong_buffers.rst``
 
+   * - F6, outline frozen, agent pins off macro corners, mouths and the macro across the half line, edge macros a halo in, soft blockages at mouths and open faces
+     - GDS
+     - +61.6 / 0 (+65.4)
+     - +13.4 FF func, +13.4 FF shift (+13.3)
+     - 317 to 361 (sign-off parasitics), over the 350 ps limit
+     - 0, and 0 after repair
+     - 0
+     - 115,059, 16,978 um2, 53.1% at placement
+     - ``global_route_pins.rst``
+
 Two trials of the tree alone followed F3, on its placement: a buffer list without BUFx6f (builder's latency 316 to 368 ps against 320 to 372 ps), taken into F5, and a leaf slew aim of 75 ps (341 to 392 ps), not kept.
 
 The whole sign-off run W1 read the F4 layout and is recorded in ``signoff_w1.rst``.
