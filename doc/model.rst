@@ -38,7 +38,7 @@ The message model contains one agent, the block's queues for that agent and a ho
 
 Data is modelled as a freshness bit on each copy of a line. A write sets the writer's copy fresh and all other copies, in memory or in flight, stale. When a reset loses the only current copy of a line (a dirty line, or a promised line that the block had not taken), memory's copy becomes the value of the line, and the poisoned line that the block sends for it carries no value.
 
-A snoop is open from its arrival at the splitter until the block has taken the agent's response and, for RspSFwdM and RspIFwdM, the promised line. It holds its snoop queue entry and credit while it is open. The block instead returns the credit when the agent takes the snoop and keeps the open snoop in a table of 8 entries per agent, which holds further snoops back when full. Both bound the open snoops by a fixed count, which is all that the model's properties depend on, so the model keeps the simpler form. A write pull is open from the cycle in which the splitter passes it to the entry until the agent's line for it has been taken. Its record stays with the CQID when a new request reuses the CQID.
+A snoop is open from its arrival at the splitter until the block has taken the agent's response and, for RspSFwdM and RspIFwdM, the promised line. It holds its snoop queue entry and credit while it is open. The block instead returns the credit when the agent takes the snoop and keeps the open snoop in a table of 8 entries per agent, which holds further snoops back when full. The model keeps the simpler form, in which the credits bound the open snoops, so it does not check the table's own limit or the credit timing of the block. A write pull is open from the cycle in which the splitter passes it to the entry until the agent's line for it has been taken. Its record stays with the CQID when a new request reuses the CQID.
 
 Snoop order
 ~~~~~~~~~~~
