@@ -1,6 +1,16 @@
 # Clock insertion delay and skew
 
 set script [file normalize [info script]]
+
+# Check the layout of the build that make names (BUILD, exported as DCOH_BUILD), unless CHECK_LAYOUT names another.
+# Sign-off's parasitics belong to build/dcoh, so another build's layout gets its own extraction unless
+# CHECK_SPEF_DIR names that build's sign-off parasitics.
+if {[info exists ::env(DCOH_BUILD)] && [file normalize $::env(DCOH_BUILD)] ne [file normalize build/dcoh]} {
+  foreach {name value} [list CHECK_LAYOUT $::env(DCOH_BUILD)/6_final.odb CHECK_OUT $::env(DCOH_BUILD)/checks \
+      CHECK_SPEF_DIR $::env(DCOH_BUILD)/checks/parasitics] {
+    if {![info exists ::env($name)]} { set ::env($name) $value }
+  }
+}
 source [file join [file dirname $script] check_session.tcl]
 
 # Limits in ps
