@@ -66,6 +66,12 @@ proc report_corners {stage} {
 proc read_layout_constraints {} {
   global shift_sdc_file
   set_mode func
+  # The clock multiplexers' select is scan_mode, static in use, and sign-off holds it by case analysis. Left free,
+  # its input delay on clk_link reaches every register clock pin through the multiplexers' select arcs as a late
+  # clk_link arrival, which the port budgets' mean arrival then averages in: the reference pin it picks can be one
+  # whose clock arrival is not the tree's, and every port path is then timed hundreds of ps off.
+  set_disable_timing -from A2 -to Y [get_cells u_clkgen.*_mux.u_cell]
+  set_disable_timing -from B2 -to Y [get_cells u_clkgen.*_mux.u_cell]
   read_constraints
   set_false_path -hold -from [get_ports {scan_mode scan_en}]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
