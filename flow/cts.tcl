@@ -96,16 +96,22 @@ puts "flow: $buffered port buffers added"
 set link_root [[[$block findInst u_clkgen.u_link_mux.u_cell] findITerm Y] getNet]
 move_to [$block findInst u_clkgen.u_link_mux.u_cell] [centre_of [clock_sinks $link_root]]
 
-# Take every clock gate's SLVT twin, so that the two gates on the way to a register cost less of the budget
+# Take every clock gate's SLVT twin, so that the two gates on the way to a register cost less of the budget.
+# The leaf gates that synthesis made take the leaf_clock_gate size as well: the builder leaves a gate of a dozen
+# registers to drive them itself, and the ICGx2 took 32 to 37 ps there, the latest link registers of the tree.
+# The stronger gate has the same clock pin load and 10% more area.
 set gates 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[regexp {^(ICGx\d+)_ASAP7_75t_[RL]$} $name -> size]} {
+    if {![string match u_clkgen.* [$inst getName]]} {
+      set size $leaf_clock_gate
+    }
     $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
     incr gates
   }
 }
-puts "flow: $gates clock gates on SLVT"
+puts "flow: $gates clock gates on SLVT, the leaf gates as $leaf_clock_gate"
 
 # Put each root gate at the centre of the registers of its branch, and its enable register beside it.
 # The enable then runs one short wire, and the register stays an ordinary leaf of the ungated trunk.
@@ -133,78 +139,63 @@ foreach name {u_div2_gate u_div4_gate} {
 puts [format "flow: divider at %.1f %.1f" [ord::dbu_to_microns [lindex $divider_location 0]] [ord::dbu_to_microns [lindex $divider_location 1]]]
 detailed_placement
 
-# Take the SRAM clock pins off their gated branches, so that the builder does not give them a macro tree of
-# their own. Each is hung on a leaf of its branch once the tree stands.
-set macro_clocks {}
+# Give each SRAM clock pin a strong buffer of its own beside the pin before the tree is built, so that the builder
+# balances the macro behind its buffer with the registers of the same root-gated branch and sizes the net that
+# feeds it for its load. The pin stays on its root gate's net, ahead of every leaf clock gate.
 foreach inst [find_macros *] {
   set pin [$inst findITerm clk]
-  set driver [[$pin getNet] getFirstOutput]
-  lappend macro_clocks [list $inst [$driver getInst] [[$driver getMTerm] getName]]
-  $pin disconnect
-  puts "flow: [$inst getName] clock taken off [[$driver getInst] getName]"
+  lassign [$pin getAvgXY] - pin_x pin_y
+  set name [string map {. _} [$inst getName]]
+  set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list [$inst getName]/clk] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name clkbuf_macro_$name -net_name clknet_macro_$name]
+  set_dont_touch $buffer
+  puts "flow: [$inst getName] clock on its own $macro_clock_buffer"
 }
+detailed_placement
 
 # Build the trees with a bound on skew, so that the builder does not spend skew on timing
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -max_slew $clock_max_slew -apply_ndr none -no_gate_clones
 
-# Leaf nets below a driver of the tree: nets that reach register clock pins through tree buffers alone.
-# A net behind a leaf clock gate would stop the macro's clock whenever that gate's registers hold.
-proc leaf_nets {net} {
-  set leaves {}
-  set registers 0
+# Rebuild the clk_link pin's wire to the link multiplexer once the tree stands. Every sink of clk_link and of the
+# divided clocks is behind it, so its delay adds to every insertion delay and to no skew, and the builder, which
+# balances sinks rather than shortens what they share, buffered the same 190 um with one cell on one run and two
+# on another, 22 ps apart. The wire gets one strong buffer at the pin, and one more for each further
+# clock_pin_reach of length, evenly spaced: on 190 um a second buffer costs 25 ps and saves 11 ps of wire.
+set link_mux [$block findInst u_clkgen.u_link_mux.u_cell]
+set mux_input [$link_mux findITerm A1]
+set net [[$block findBTerm clk_link] getNet]
+set builder_buffers {}
+while {1} {
+  set loads {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set name [[$inst getMaster] getName]
-    if {[string match BUF* $name] || [string match INV* $name]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend leaves {*}[leaf_nets [$output getNet]]
-        }
-      }
-    } elseif {[string match *DFF* $name] || [string match SDF* $name]} {
-      set registers 1
-    }
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
-  if {$registers} {
-    lappend leaves $net
-  }
-  return $leaves
+  if {[llength $loads] != 1} { flow_fail "clk_link reaches [llength $loads] loads on [$net getName] before its multiplexer" }
+  set load [lindex $loads 0]
+  if {[$load getInst] eq $link_mux} break
+  set inst [$load getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} { flow_fail "clk_link passes [$inst getName] before its multiplexer" }
+  lappend builder_buffers [$inst getName]
+  set net [[$inst findITerm Y] getNet]
 }
-
-# Hang each SRAM clock pin on the nearest leaf of its own branch, with the registers that its data meets
-foreach entry $macro_clocks {
-  lassign $entry inst gate output
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] - pin_x pin_y
-  set best ""
-  set best_distance 1e12
-  foreach net [leaf_nets [[$gate findITerm $output] getNet]] {
-    set driver [$net getFirstOutput]
-    lassign [$driver getAvgXY] - x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    flow_fail "no leaf of [$gate getName] for [$inst getName]"
-  }
-
-  # Drive the macro from the net that feeds that leaf, through a strong buffer of its own beside the macro.
-  # The macro's clock pin is ten times a register's, and on a leaf it would slow the registers there.
-  set leaf_driver [[$best getFirstOutput] getInst]
-  set parent [[$leaf_driver findITerm A] getNet]
-  $pin connect $parent
-  set name [string map {. _} [$inst getName]]
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list [$inst getName]/clk] \
-    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
-    -buffer_name clkbuf_macro_$name -net_name clknet_macro_$name
-  set best $parent
-  puts [format "flow: %s clock on %s, %.1f um from its driver" [$inst getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+if {[llength $builder_buffers]} { remove_buffers $builder_buffers }
+lassign [[$block findBTerm clk_link] getFirstPinLocation] - pin_x pin_y
+lassign [$mux_input getAvgXY] - mux_x mux_y
+set length [ord::dbu_to_microns [expr {abs($mux_x - $pin_x) + abs($mux_y - $pin_y)}]]
+set cells [expr {int(ceil($length / $clock_pin_reach))}]
+if {$cells < 1} { set cells 1 }
+for {set i 0} {$i < $cells} {incr i} {
+  set x [expr {round($pin_x + ($mux_x - $pin_x) * $i / double($cells))}]
+  set y [expr {round($pin_y + ($mux_y - $pin_y) * $i / double($cells))}]
+  set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins [list [$link_mux getName]/A1] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_link_pin -net_name clknet_link_pin]
+  set_dont_touch $buffer
 }
+detailed_placement
+puts [format "flow: clk_link pin wire of %.0f um to its multiplexer on %d %s in place of the builder's %d buffers" \
+  $length $cells $clock_root_buffer [llength $builder_buffers]]
 
 # Route the trunks, the clock nets that reach no register, on the upper layers at double spacing
 # The router keeps wide wires on M5 and M6 only as tapers, since their cuts would have to be as wide, so the
@@ -230,6 +221,123 @@ estimate_parasitics -placement
 
 # Read the constraints again behind the tree, so that the port budgets count from the registers' mean arrival
 set ::clock_tree_built 1
+read_layout_constraints
+
+# Root multiplexer of the tree that a register clock pin hangs on, through the tree's buffers and clock gates
+proc tree_root {iterm} {
+  global tree_of_net
+  set seen {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set name [$net getName]
+    if {[info exists tree_of_net($name)]} { set root $tree_of_net($name); break }
+    lappend seen $name
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} { set root ""; break }
+    set inst [$driver getInst]
+    if {[string match u_clkgen.u_*_mux.u_cell [$inst getName]]} { set root [$inst getName]; break }
+    set iterm ""
+    foreach input {A CLK} {
+      set term [$inst findITerm $input]
+      if {$term ne "NULL" && $term ne ""} { set iterm $term; break }
+    }
+    if {$iterm eq ""} { set root ""; break }
+  }
+  foreach name $seen { set tree_of_net($name) $root }
+  return $root
+}
+
+# Register clock pins of each tree's root multiplexer
+proc tree_clock_pins {} {
+  set pins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || $clock eq ""} continue
+    set root [tree_root $clock]
+    if {$root ne ""} { dict lappend pins $root [$inst getName]/CLK }
+  }
+  return $pins
+}
+
+# Mean scan_clk arrival in scan shift at a list of register clock pins, midway between early and late, in ps
+proc shift_arrival {pins scene} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 [get_pins $pin] }
+    if {[regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} { flow_fail "no scan_clk arrival at [lindex $pins 0] in $scene" }
+  return [expr {$sum / $count}]
+}
+
+# Every pin of a list, or an even sample of at most limit of them
+proc sample_of {pins limit} {
+  set step [expr {max(1, [llength $pins] / $limit)}]
+  set picked {}
+  for {set i 0} {$i < [llength $pins]} {incr i $step} { lappend picked [lindex $pins $i] }
+  return $picked
+}
+
+# Delay the scan legs of the trees that scan_clk reaches early. In shift every register runs on scan_clk, which
+# enters each tree through its own multiplexer: the APB side's tree of 79 registers, fed from the scan_clk pin,
+# would deliver the edge about 200 ps before the link tree, and the divided trees, which skip the divider and its
+# buffer in shift, 50 to 120 ps before it. Same-clock shift paths between the trees, and the ports, which are
+# timed against the mean arrival of all registers, would then take thousands of hold buffers. A chain of delay
+# cells on each early multiplexer's scan input, which only scan mode selects, brings that tree's mean arrival to
+# the link tree's; the chain stops at the length that leaves the larger of the two corners' mismatches least.
+# The link tree's own scan leg needs none: scan_clk reaches its multiplexer on the long wire from the pin.
+
+# How far a tree's mean shift arrival lies before the target at SS and FF, and the larger of the two in size
+proc mismatch {pins target} {
+  set ss [expr {[lindex $target 0] - [shift_arrival $pins SS_shift]}]
+  set ff [expr {[lindex $target 1] - [shift_arrival $pins FF_shift]}]
+  return [list [expr {max(abs($ss), abs($ff))}] $ss $ff]
+}
+
+set tree_pins [tree_clock_pins]
+set link_pins [sample_of [dict get $tree_pins u_clkgen.u_link_mux.u_cell] 500]
+set link_shift [list [shift_arrival $link_pins SS_shift] [shift_arrival $link_pins FF_shift]]
+foreach name {u_pclk_mux u_div2_mux u_div4_mux} {
+  set mux u_clkgen.$name.u_cell
+  set pins [sample_of [dict get $tree_pins $mux] 500]
+  lassign [mismatch $pins $link_shift] worst ss ff
+  set early_ss $ss
+  set early_ff $ff
+  set cells 0
+  while {$ss > 0 && $ff > 0 && $cells < $scan_delay_max_cells} {
+    set buffer [insert_buffer -buffer_cell $scan_delay_cell -load_pins [list $mux/B1] \
+      -buffer_name scan_delay_$name -net_name scan_delay_$name]
+    estimate_parasitics -placement
+    lassign [mismatch $pins $link_shift] now ss ff
+    incr cells
+    # Take the last cell back if it left the worse corner further off than before
+    if {$now > $worst} {
+      remove_buffers [list [$buffer getName]]
+      estimate_parasitics -placement
+      lassign [mismatch $pins $link_shift] now ss ff
+      incr cells -1
+      break
+    }
+    set_dont_touch $buffer
+    set worst $now
+  }
+  puts [format "flow: %s scan leg %.1f/%.1f ps early at SS/FF, %d %s added, now %.1f/%.1f" \
+    $name $early_ss $early_ff $cells $scan_delay_cell $ss $ff]
+}
+detailed_placement
+estimate_parasitics -placement
+set shift_means {}
+foreach root [lsort [dict keys $tree_pins]] {
+  set pins [sample_of [dict get $tree_pins $root] 500]
+  lappend shift_means [format "%s %.1f/%.1f" [lindex [split $root .] 1] [shift_arrival $pins SS_shift] [shift_arrival $pins FF_shift]]
+}
+puts "flow: shift arrival at SS/FF (ps): [join $shift_means {, }]"
 read_layout_constraints
 check_timed 4_cts [expr {![file exists flow/scan_stitch.tcl]}]
 report_corners 4_1_tree

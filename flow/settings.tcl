@@ -67,6 +67,13 @@ set place_seed 1
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_buffer BUFx16f_ASAP7_75t_SL
+# Longest wire that one clock root buffer drives from the clk_link pin toward the link multiplexer, in microns
+set clock_pin_reach 200
+# Size of the leaf clock gates that synthesis made, taken in SLVT like every gate
+set leaf_clock_gate ICGx4
+# Delay cells on the scan legs of the pclk and divided trees, which bring their shift arrival to the link tree's
+set scan_delay_cell BUFx2_ASAP7_75t_L
+set scan_delay_max_cells 40
 
 # Port buffers
 set port_buffer BUFx4_ASAP7_75t_R
