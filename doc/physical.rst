@@ -215,11 +215,19 @@ Global placement is timing driven at a target density of 0.60, with routability 
 Clock tree
 ----------
 
-The trees are built from the trunks after the scan multiplexers (``clk_link_root``, ``clk_div2_root``, ``clk_div4_root`` and ``pclk_root``) with SLVT BUFx8, BUFx12f and BUFx16f buffers, with skew bounded at 50 ps and a leaf slew aim of 60 ps. The 353 clock gates are SLVT cells. The trunk nets run on M5 and M6 at double spacing. The link tree must stay within 350 ps of insertion at the slow corner and the divided trees within 420 ps, with 80 ps of skew within each clock and between clk_link and each divided clock at the crossing flops. The divided clocks pass the divider gate, a buffer, a multiplexer and a root gate before their trees start. Each root gate sits at the centre of its branch with its enable register beside it.
+The trees are built from the trunks after the scan multiplexers (``clk_link_root``, ``clk_div2_root``, ``clk_div4_root`` and ``pclk_root``) with SLVT BUFx8, BUFx12f and BUFx16f buffers, with skew bounded at 50 ps and a leaf slew aim of 60 ps. The 353 clock gates are SLVT cells, and the 337 leaf gates that synthesis made are ICGx4 rather than ICGx2 (``leaf_clock_gate``): the builder leaves a gate of a dozen registers to drive them itself, and an ICGx2 took 32 to 37 ps there, which made the latest link registers. The trunk nets run on M5 and M6 at double spacing. The link tree must stay within 350 ps of insertion at the slow corner and the divided trees within 420 ps, with 80 ps of skew within each clock and between clk_link and each divided clock at the crossing flops. The divided clocks pass the divider gate, a buffer, a multiplexer and a root gate before their trees start. Each root gate sits at the centre of its branch with its enable register beside it.
 
-The SRAM clock pins are taken off the net before the tree is built. Afterwards each hangs on its own BUFx16f, fed from the net that drives its nearest leaf on the same root-gated branch, so that the macro reads launch with the flops around them. Hanging a macro directly on a leaf slowed that leaf and took 11,076 hold buffers. Clock wires are estimated on M5 (19 ohm per um) instead of the platform's 51 ohm per um. The runs that set these choices are in ``runs/``.
+The builder balances the divided sinks with the link sinks, so the divided clocks' extra cells set the level of the whole tree, and the link tree ends up about 35 ps ahead of the divided trees. That leaves the link tree's insertion and the crossing skew one budget to share: with the divided trees' latest sink at D and the link tree's skew at S, the two margins add up to 430 - D - S ps.
 
-Timing after the tree is repaired in four scenes, functional and shift mode at SS and FF, because the pclk and divided trees arrive early when every flop runs on scan_clk. ``scan_mode`` and ``scan_en`` get a hold-only false path in the layout stages, since sign-off holds both constant. Every port gets a fixed BUFx4 except the clock sources. The last hold misses are fixed by the ECO stage (``flow/eco.tcl``) on the routed database with a 10 ps margin.
+Each SRAM clock pin gets a BUFx16f of its own beside the pin before the tree is built, on its root gate's net and so ahead of every leaf gate. The builder then balances the macro behind its buffer with the registers of its branch and sizes the net that feeds it for the buffer's load. Hung on the finished tree instead, as up to run F5, the buffers loaded nets that the builder had balanced without them: a leaf net with three of them reached 134 ps of slew, which made an SRAM pin the latest link sink on F4 and the registers under that net the latest on F5.
+
+The wire from the clk_link pin to the link multiplexer, which the builder moves beside the divider gates, is rebuilt once the tree stands: one BUFx16f at the pin, and one more for each further 200 um (``clock_pin_reach``). Every link and divided sink is behind it, so it sets their insertion delays and none of their skews, and the builder had given the same 190 um one buffer on one run and two on another, 22 ps apart.
+
+In scan shift every register runs on scan_clk, which enters each tree through its own multiplexer. The scan inputs of the pclk and divided multiplexers take a chain of BUFx2 cells (``scan_delay_*``), sized once the tree stands so that each tree's mean shift arrival meets the link tree's at SS and FF: the chain stops at the length that leaves the worse of the two corners least off, about half a cell. Without the chains scan_clk reached the pclk tree about 330 ps, and the divided trees about 70 ps, before the link tree at SS, and repair added about 4,500 hold buffers for the shift paths between the trees and for the ports, which shift times against the mean arrival of all registers. The chains are on scan paths alone; the functional mode never selects them.
+
+Clock wires are estimated on M5 (19 ohm per um) instead of the platform's 51 ohm per um. The runs that set these choices are in ``runs/``.
+
+Timing after the tree is repaired in four scenes, functional and shift mode at SS and FF. ``scan_mode`` and ``scan_en`` get a hold-only false path in the layout stages, since sign-off holds both constant, and the select arcs of the four clock multiplexers are disabled there in the functional mode: left free, the scan_mode input delay reached every register clock pin as a late clk_link arrival, and the port budgets' mean arrival could take a reference pin whose clock was not the tree's (one trial's ECO then saw -249 ps of hold and added 7,538 buffers). Every port gets a fixed BUFx4 except the clock sources. The last hold misses are fixed by the ECO stage (``flow/eco.tcl``) on the routed database with a 10 ps margin.
 
 Flow and checks
 ---------------

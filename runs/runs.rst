@@ -127,6 +127,19 @@ Each row is one run of the layout flow at REQ_QUEUE_DEPTH 4, on a netlist of 85,
      - 115,059, 16,978 um2, 53.1% at placement
      - ``global_route_pins.rst``
 
+   * - C1, F5's placement: scan legs matched in shift, SRAM buffers before the tree, ICGx4 leaf gates, pin wire rebuilt
+     - GDS
+     - +74.3 / 0 (+7.6 on a scan input's 1 ns bound into pclk; clk_link +85.8)
+     - +13.2 FF func, +15.0 FF shift (+14.3)
+     - 305 to 339 (sign-off parasitics)
+     - 107 on 105 edges
+     - 0
+     - 108,360, 16,320 um2; 10,383 hold buffers against F5's 15,697
+     - ``clock_shift_balance.rst``, ``cts_insertion_margin.rst``
+
 Two trials of the tree alone followed F3, on its placement: a buffer list without BUFx6f (builder's latency 316 to 368 ps against 320 to 372 ps), taken into F5, and a leaf slew aim of 75 ps (341 to 392 ps), not kept.
+
+C1 has F5's netlist and placement; its trials, each a layout from the tree to the final database on that
+placement, are in its two records.
 
 The whole sign-off run W1 read the F4 layout and is recorded in ``signoff_w1.rst``.
