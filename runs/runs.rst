@@ -137,6 +137,36 @@ Each row is one run of the layout flow at REQ_QUEUE_DEPTH 4, on a netlist of 85,
      - 108,360, 16,320 um2; 10,383 hold buffers against F5's 15,697
      - ``clock_shift_balance.rst``, ``cts_insertion_margin.rst``
 
+   * - P2, placement of the reset-closing RTL (83,752 cells)
+     - detailed placement
+     - -141.4 / -1,724 (ideal clocks), at ``u_tracker.offer_uqid_q``
+     - 
+     - 
+     - 
+     - 
+     - 83,752 synthesized, 13,373 um2
+     - ``reset_closing_rtl.rst``
+
+   * - F7, reset-closing RTL (83,909 cells) with F6's floorplan and F5's tree
+     - GDS
+     - +18.4 / 0
+     - +11.8 FF func
+     - 314 to 379 (sign-off parasitics), over the 350 ps limit at ``u_d2hbuf.u_bank0``
+     - 2 on 2 edges
+     - 0
+     - 121,477, 18,676 um2; 23,204 hold buffers
+     - ``reset_closing_rtl.rst``
+
+   * - F8, reset-closing RTL with F6's floorplan and C1's tree, from a clean checkout
+     - GDS
+     - +89.2 / 0
+     - +14.8 FF func, +14.8 FF shift
+     - 295 to 337 (parasitics extracted by the check)
+     - 1 on 1 edge
+     - 0
+     - 95,542 placed, 54.6% at placement; 108,515 final, 17,403 um2; 10,874 hold buffers
+     - ``reset_closing_rtl.rst``, ``signoff_w2.rst``
+
 Two trials of the tree alone followed F3, on its placement: a buffer list without BUFx6f (builder's latency 316 to 368 ps against 320 to 372 ps), taken into F5, and a leaf slew aim of 75 ps (341 to 392 ps), not kept.
 
 C1 has F5's netlist and placement; its trials, each a layout from the tree to the final database on that
