@@ -96,6 +96,12 @@ pclk tree (then 14.4 ps late at SS and 13.7 ps early at FF), 3 for clk_div2 (7.4
      - 108,360, 16,319.6
      - 55.66
      - 107 on 105 edges
+   * - C2, C1 with the divider buffers swapped after the tree
+     - -70.3 / -44.3
+     - 6,954, 1,659, 1,603; 10,216
+     - 108,189, 16,287.3
+     - 55.65
+     - 97 on 93 edges
 
 Power is ``report_power`` at TT in the functional mode with the tool's default activity, on parasitics from the
 platform's extraction rules, which gave F5's clock arrivals to 0.1 ps of sign-off's. Of C1's 1.53 mW less, 1.13 mW
@@ -104,7 +110,7 @@ is combinational (the hold buffers) and 0.37 mW the clock network; standard-cell
 placement, with no trend, and every run routed with no violation.
 
 scan_clk's skew over all registers in shift (``scripts/check_clocks.tcl``, sign-off's parasitics) fell from 303.6
-to 87.4 ps at SS and from 188.4 to 51.3 ps at FF; what remains is the link tree's own skew, the divided trees' place
+to 87.4 ps at SS and from 188.4 to 51.3 ps at FF (C1; 85.5 and 50.4 ps on C2); what remains is the link tree's own skew, the divided trees' place
 behind it and the chains, sized on placement estimates, which came out about 20 ps long once routed (the pclk
 registers are the latest in shift at both corners). The hold buffers left are mostly functional: SRAM inputs,
 agent inputs into the divided registers and scan chain links.
@@ -112,5 +118,5 @@ agent inputs into the divided registers and scan chain links.
 One cost: the first register of scan chain 5 is a pclk register, and scan_in[5] is held to the link interface's
 budget with the 1 ns bound of the clk_link to pclk crossing in the functional mode. With the pclk tree no longer
 early in shift, repair put five hold buffers on that input, and sign-off's functional setup slack at SS, worst on
-that path, went from +57.0 ps on F5 (+181.4 on this path) to +7.6 ps. clk_link's own worst setup path went from
-+57.0 to +85.8 ps.
+that path, went from +57.0 ps on F5 (+181.4 on this path) to +7.6 ps on C1 and +18.4 ps on C2. clk_link's own
+worst setup path went from +57.0 to +85.8 ps (C1) and +117.6 ps (C2).

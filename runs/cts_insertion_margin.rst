@@ -82,6 +82,16 @@ Causes found on F5:
      - 362.8 / 367.6
      - 53.3 / 58.1
      -
+   * - C2, C1 with the divider buffers' SLVT twins taken after the tree
+     - 301.7 to 337.2
+     - 356.5 / 357.9
+     - 51.7 / 53.1
+     - kept
+   * - C2 on sign-off's parasitics
+     - 306.4 to 340.2
+     - 358.5 / 362.1
+     - 49.1 / 52.7
+     -
 
 x3 is x2 with the scan delay chains of ``clock_shift_balance.rst``, which change no functional clock. The builder's
 options ``-no_timing`` (367 to 397 ps), ``-may_skew 0``, ``-useful_skew 0`` and ``-max_skew 80`` (the same tree as
@@ -95,12 +105,21 @@ against it. The layout stages now disable the select arcs in the functional mode
 and z1's routed layout then times as the router did. The change moved the builder's tree by 15 ps on the same
 placement, which is why the pin wire is now built by the flow.
 
-On sign-off's parasitics C1's latest link sinks are registers of ``u_h2dq0`` behind a leaf gate (339.2 ps); the
-median link register is at 322.2 ps and the 99th percentile at 332.7 ps. The SRAM clock pins are at 312.7 to
-329.6 ps (323 to 340 ps on F5). Skews are 34.6, 22.4 and 24.1 ps, and the crossing skews 53.3 and 58.1 ps; at FF
-the link tree reaches 230.7 ps and the crossing skews are 40.2 and 45.8 ps. The margins are 10.8 ps under
-clk_link's target, 52.4 ps under the divided clocks' and 21.9 ps under the crossing limit, 32.7 ps for the first
-and last together against F5's 19.4; how they split is the builder's choice. Sign-off's extraction puts 3.5 ps more
-on the 190 um pin wire than the check's own (98.9 against 86.6 ps of slew at the multiplexer), and nothing
-elsewhere. More margin on both needs a faster divided path or a smaller link skew; the faster divider buffer alone
-(x5) was spent by the builder on a later link tree.
+The divider buffers, the last LVT cells on a clock path, take their SLVT twins after the tree: taken before it
+(x5), the builder spent the faster divided path on a later link tree; taken after it, the link tree stays as built
+and every divided sink comes about 5 ps earlier.
+
+On sign-off's parasitics C2's latest link sinks are registers of ``u_d2hbuf`` and ``u_h2dq0`` (340.2 ps); the
+median link register is at 324.4 ps and the 99th percentile at 335.1 ps. The SRAM clock pins are at 317.9 to
+330.4 ps (323 to 340 ps on F5). Skews are 33.7, 22.5 and 23.4 ps, and the crossing skews 49.1 and 52.7 ps; at FF
+the link tree reaches 235.0 ps and the crossing skews are 38.0 and 42.6 ps. The margins are 9.8 ps under
+clk_link's target, 57.9 ps under the divided clocks' and 27.3 ps under the crossing limit (F5: 1.8, 46.0 and
+17.6 ps). Sign-off's extraction puts 3.5 ps more on the 190 um pin wire than the check's own (98.9 against
+86.6 ps of slew at the multiplexer on C1), and nothing elsewhere. The link tree's margin stays short of 15 ps: the
+builder sets the link tree's level by the divided trees, and more margin under 350 ps needs a shorter divided path
+before the tree or a smaller link skew.
+
+The same flow on the reset-closing RTL and F6's floorplan is run F8 (``reset_closing_rtl.rst``): clk_link 294.7 to
+336.8 ps by the check's own extraction, against 314.4 to 378.5 ps (sign-off's) for the same inputs with F5's tree
+(F7), and 10,874 hold buffers against 23,204. With the divider buffers swapped after the tree as well, its divided
+clocks end at 362.8 and 350.4 ps (367.7 and 355.7) and its crossing skews are 63.3 and 49.8 ps (70.2 and 58.2).

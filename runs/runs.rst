@@ -137,6 +137,16 @@ Each row is one run of the layout flow at REQ_QUEUE_DEPTH 4, on a netlist of 85,
      - 108,360, 16,320 um2; 10,383 hold buffers against F5's 15,697
      - ``clock_shift_balance.rst``, ``cts_insertion_margin.rst``
 
+   * - C2, C1 with the divider buffers' SLVT twins taken after the tree
+     - GDS
+     - +100.6 / 0 (+18.4 on a scan input's 1 ns bound into pclk; clk_link +117.6)
+     - +10.3 FF func, +12.7 FF shift (+13.9)
+     - 306 to 340 (sign-off parasitics)
+     - 97 on 93 edges
+     - 0
+     - 108,189, 16,287 um2; 10,216 hold buffers
+     - ``clock_shift_balance.rst``, ``cts_insertion_margin.rst``
+
    * - P2, placement of the reset-closing RTL (83,752 cells)
      - detailed placement
      - -141.4 / -1,724 (ideal clocks), at ``u_tracker.offer_uqid_q``
@@ -169,7 +179,7 @@ Each row is one run of the layout flow at REQ_QUEUE_DEPTH 4, on a netlist of 85,
 
 Two trials of the tree alone followed F3, on its placement: a buffer list without BUFx6f (builder's latency 316 to 368 ps against 320 to 372 ps), taken into F5, and a leaf slew aim of 75 ps (341 to 392 ps), not kept.
 
-C1 has F5's netlist and placement; its trials, each a layout from the tree to the final database on that
-placement, are in its two records.
+C1 and C2 have F5's netlist and placement; their trials, each a layout from the tree to the final database on that
+placement, are in their two records.
 
 The whole sign-off run W1 read the F4 layout and is recorded in ``signoff_w1.rst``.
