@@ -197,18 +197,6 @@ detailed_placement
 puts [format "flow: clk_link pin wire of %.0f um to its multiplexer on %d %s in place of the builder's %d buffers" \
   $length $cells $clock_root_buffer [llength $builder_buffers]]
 
-# Take the SLVT twins of the divider buffers once the tree stands. They are the last LVT cells on a clock path,
-# and faster they bring every divided sink about 10 ps earlier. Swapped before the tree, the builder, which balances
-# the divided sinks with the link sinks, moved the link tree later to meet them (run x5); swapped after it, the
-# link tree stays where it was built and the divided trees gain on their limit and on the crossing skew.
-foreach name {u_div2_buf u_div4_buf} {
-  set inst [$block findInst u_clkgen.$name.u_cell]
-  if {[regexp {^(BUFx\w+)_ASAP7_75t_[RL]$} [[$inst getMaster] getName] -> size]} {
-    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
-  }
-}
-puts "flow: divider buffers on [[[$block findInst u_clkgen.u_div2_buf.u_cell] getMaster] getName]"
-
 # Route the trunks, the clock nets that reach no register, on the upper layers at double spacing
 # The router keeps wide wires on M5 and M6 only as tapers, since their cuts would have to be as wide, so the
 # rule doubles the spacing alone.
