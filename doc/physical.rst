@@ -223,8 +223,6 @@ Each SRAM clock pin gets a BUFx16f of its own beside the pin before the tree is 
 
 The wire from the clk_link pin to the link multiplexer, which the builder moves beside the divider gates, is rebuilt once the tree stands: one BUFx16f at the pin, and one more for each further 200 um (``clock_pin_reach``). Every link and divided sink is behind it, so it sets their insertion delays and none of their skews, and the builder had given the same 190 um one buffer on one run and two on another, 22 ps apart.
 
-The divider buffers take their SLVT twins once the tree stands, as the last LVT cells on a clock path. Taken before the tree, the builder spends the faster divided path on a later link tree; taken after it, every divided sink comes about 5 ps earlier and the link tree stays as built.
-
 In scan shift every register runs on scan_clk, which enters each tree through its own multiplexer. The scan inputs of the pclk and divided multiplexers take a chain of BUFx2 cells (``scan_delay_*``), sized once the tree stands so that each tree's mean shift arrival meets the link tree's at SS and FF: the chain stops at the length that leaves the worse of the two corners least off, about half a cell. Without the chains scan_clk reached the pclk tree about 330 ps, and the divided trees about 70 ps, before the link tree at SS, and repair added about 4,500 hold buffers for the shift paths between the trees and for the ports, which shift times against the mean arrival of all registers. The chains are on scan paths alone; the functional mode never selects them.
 
 Clock wires are estimated on M5 (19 ohm per um) instead of the platform's 51 ohm per um. The runs that set these choices are in ``runs/``.

@@ -137,7 +137,7 @@ Each row is one run of the layout flow at REQ_QUEUE_DEPTH 4, on a netlist of 85,
      - 108,360, 16,320 um2; 10,383 hold buffers against F5's 15,697
      - ``clock_shift_balance.rst``, ``cts_insertion_margin.rst``
 
-   * - C2, C1 with the divider buffers' SLVT twins taken after the tree
+   * - C2, C1 with the divider buffers' SLVT twins taken after the tree (not in the flow of F8)
      - GDS
      - +100.6 / 0 (+18.4 on a scan input's 1 ns bound into pclk; clk_link +117.6)
      - +10.3 FF func, +12.7 FF shift (+13.9)
