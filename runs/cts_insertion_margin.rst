@@ -105,6 +105,8 @@ against it. The layout stages now disable the select arcs in the functional mode
 and z1's routed layout then times as the router did. The change moved the builder's tree by 15 ps on the same
 placement, which is why the pin wire is now built by the flow.
 
+Sign-off's slack, electrical and clocks checks passed on C1 (``build/so_clk2``, the clocks check in 71 minutes), and its slack and electrical checks on C2 (``build/so_clk4``).
+
 The divider buffers, the last LVT cells on a clock path, take their SLVT twins after the tree: taken before it
 (x5), the builder spent the faster divided path on a later link tree; taken after it, the link tree stays as built
 and every divided sink comes about 5 ps earlier.
