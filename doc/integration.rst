@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-These notes are for the engineer who places Pukeko-DCOH in the chip top, once per CXL port. Every figure below comes from a script run on the layout of run F5 (``build/dcoh/6_final.def``, SHA-256 da3f19d7198d, see ``runs/runs.rst``) and names the script and the run. ``make handoff HANDOFF_RUN=F5`` writes the views and the figure files into ``build/handoff/``; run it again on a new layout, with that layout's run name, and the same files give the new figures. ``build/handoff/layout.txt`` names the run and holds the hashes of the DEF, GDS and netlist that the views were made from.
+These notes are for the engineer who places Pukeko-DCOH in the chip top, once per CXL port. Every figure below comes from a script run on the layout of run F8 (``build/dcoh/6_final.def``, SHA-256 e99f8b947930, see ``runs/runs.rst``), or from the whole sign-off run W2 on that layout, and names the script and the run. ``make handoff HANDOFF_RUN=F8`` writes the views and the figure files into ``build/handoff/``; run it again on a new layout, with that layout's run name, and the same files give the new figures. ``build/handoff/layout.txt`` names the run and holds the hashes of the DEF, GDS and netlist that the views were made from.
 
-The block is not signed off: see `Known limits`_.
+The block is signed off. The whole sign-off run W2 on the layout of run F8 gave SIGNOFF PASS with 28 checks passed, and the project's own checks passed in the same ``make signoff``. The one row still open is given in `Known limits`_.
 
 Views
 -----
@@ -26,7 +26,7 @@ Views
      - timing model (Liberty, cell ``dcoh``, library ``dcoh_MODE_CORNER``), one per mode and corner
      - Read the one of the mode and corner being timed (see `Using the timing models`_).
    * - ``dcoh.v``
-     - gate-level netlist of the final layout, with the 23,446 scan flops and the scan ports, without taps and fill
+     - gate-level netlist of the final layout, with the 25,807 scan flops and the scan ports, without taps and fill
      - For flat timing, simulation and equivalence at the top. ``flow/handoff.tcl`` checks that it holds the layout's scan flops and declares the scan ports.
    * - ``dcoh_SS.spef``, ``_TT``, ``_FF``
      - parasitics of ``dcoh.v``, extracted from the routed layout with the kit's rules and the platform's via resistances
@@ -57,23 +57,23 @@ Each model is written by ``write_timing_model`` from the flat block on its extra
 - **Propagated clocks**: time the top with its clocks propagated. The model's arcs hold the block's own clock tree from the pin; with ideal clocks, laypnr takes that tree back out of the arcs (it counts minus the model's ``min_clock_tree_path`` or ``max_clock_tree_path`` as the ideal clock network delay).
 - **Derates**: the model's delay arcs (clock to output) are written without the 5% on-chip-variation derate, and the top's derate applies to them; its setup and hold arcs already hold the block's derates. Time the top with the derates that sign-off requires, early 0.95 and late 1.05 on cells and nets, and the model gives the block's figures. Do not derate the model's checks again.
 - **Resets**: ``rst_link_n``, ``rst_agtN_n`` and ``presetn`` have setup arcs and no hold arcs, because the block bounds them with ``set_max_delay 1000 -ignore_clock_latency`` and a hold false path. Drive them asynchronously and bound them the same way at the top.
-- ``write_timing_model`` leaves out exceptions with ``-through`` or ``-to`` (laypnr's warning LPN-0006). In this block those are only the exceptions between ``pclk`` and the link-side clocks. They cover paths between registers inside the block and, in functional mode, the pclk chain's scan pins ``scan_in[5]`` and ``scan_out[5]``, which functional use neither drives nor reads; no other pin's arc is affected.
+- ``write_timing_model`` leaves out exceptions with ``-through`` or ``-to`` (laypnr's warning LPN-0006). In this block those are only the exceptions between ``pclk`` and the link-side clocks. They cover paths between registers inside the block and, in functional mode, the pclk chain's scan pins ``scan_in[6]`` and ``scan_out[6]``, which functional use neither drives nor reads; no other pin's arc is affected.
 
 Timing model validation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/check_timing_model.tcl`` (``make check-timing-model``, the last step of ``make handoff``) times, for each mode at SS and FF, the flat block on parasitics that it extracts itself from the layout, with the constraints as the models were written, and the model as one cell behind a wrapper with the block's ports, propagated clocks, the block's loads and its derates. At every pin of each group (``lnk_*``, ``agt0_*`` to ``agt3_*``, ``apb_*``) it measures the input setup arc (data delay from the pin less the capture clock latency, plus the setup time), the input hold arc, and the latest and earliest clock-to-output arrival. It fails where the worst figure of a group differs between block and model by more than the tolerance, where a pin has a figure in one and not in the other, and where a file, session or report cannot be read.
 
-The tolerance is 2 ps or 0.5% of the block's figure, whichever is larger. The output arcs are tables over load that the timer interpolates at the 5 fF (link, APB) and 10 fF (agents) loads, which costs up to about 1 ps; the input arcs are read at their tables' first point and agree to 0.03 ps.
+The tolerance is 2 ps or 0.5% of the block's figure, whichever is larger. The output arcs are tables over load that the timer interpolates at the 5 fF (link, APB) and 10 fF (agents) loads, which costs up to about 1 ps; the input arcs are read at their tables' first point, and their groups' worst figures agree to 0.1 ps.
 
-On run F5 (``build/handoff/validation/timing_model.json``) all 96 group figures pass, at 3,612 pins in both views with none in one only. The largest difference of a group's worst figure is +1.1 ps (``agt1_*`` latest output at SS, model 756.4 ps against 755.3 ps); in functional mode at SS the worst input setup arcs are, for instance, 181.4 ps on the link, 288.6 and 290.7 ps on agents 0 and 1, 533.1 and 452.3 ps on agents 2 and 3 and 563.5 ps on APB, the same in both views. At single pins the model is more pessimistic than the block in three places, always in setup: ``lnk_d2h_dat_ready`` by 21.1 ps at SS and 6.8 ps at FF, ``lnk_d2h_req_ready`` by 7.0 ps at SS and ``agt2_h2d_dat_ready`` by 3.4 ps at SS; none of them is its group's worst.
+On run F8 (``build/handoff/validation/timing_model.json``) all 96 group figures pass, at 3,612 pins in both views with none in one only. The largest difference of a group's worst figure is +1.3 ps (``agt2_*`` latest output in shift mode at SS, model 904.5 ps against 903.1 ps). In functional mode at SS the worst input setup arcs are, for instance, 117.3 ps on the link, 300.5 and 276.7 ps on agents 0 and 1, 575.7 and 396.7 ps on agents 2 and 3 and 552.6 ps on APB, within 0.03 ps in both views. At single pins the model and the block differ by more than 2 ps in two places, both in input setup at SS: ``lnk_d2h_req_ready`` by 4.5 ps in functional and 4.1 ps in shift mode, and ``agt1_h2d_dat_ready`` by 3.6 ps in both modes. Neither is its group's worst.
 
-The bad-input case ``tests/cases/timing_model_no_parasitics.tcl`` (in ``tests/cases/run_cases.sh layout``) writes the functional model at SS without the parasitics; the check fails on all 24 figures of that scene, the link's latest output for instance at 498.4 ps against the block's 712.3 ps. A model written with ``set_driving_cell`` left in the constraints came out identical to the delivered one with laypnr 0.25.0, which leaves the boundary drivers out of the arcs; the views are still written without them.
+The bad-input case ``tests/cases/timing_model_no_parasitics.tcl`` (in ``tests/cases/run_cases.sh layout``) writes the functional model at SS without the parasitics; in ``make signoff`` of run F8 the check fails on all 24 figures of that scene, the link's latest output for instance at 510.4 ps against the block's 710.2 ps. On the layout of run F5, a model written with ``set_driving_cell`` left in the constraints came out identical to the delivered one with laypnr 0.25.0, which leaves the boundary drivers out of the arcs; the views are still written without them.
 
 Pins
 ----
 
-From ``build/handoff/pins.txt`` (``flow/handoff.tcl``, run F5). The link layer abuts the west edge.
+From ``build/handoff/pins.txt`` (``flow/handoff.tcl``, run F8). The link layer abuts the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -106,11 +106,11 @@ From ``build/handoff/pins.txt`` (``flow/handoff.tcl``, run F5). The link layer a
      - 81
      - east
      - M4, M6
-   * - ``pclk``, ``presetn``, ``scan_en``
+   * - ``pclk``, ``scan_clk``, ``scan_mode``
      - 1 each
      - east
      - M4
-   * - ``scan_clk``, ``scan_mode``
+   * - ``presetn``, ``scan_en``
      - 1 each
      - east
      - M6
@@ -131,7 +131,7 @@ Drive ``clk_link`` from the link layer's clock and ``pclk`` from the APB clock; 
 Latencies
 ~~~~~~~~~
 
-The table gives each clock's latency from the block's clock pin to its sinks (the register clock pins and, for clk_link, the SRAM clock pins), each sink's latency taken midway between its early and late arrival as the port budgets count it, then the earliest early and the latest late arrival at the same sinks with the 5% derates. It is ``build/handoff/clock_latency.txt`` of run F5 (``flow/handoff_timing.tcl``), in ps, with an ideal edge at the pin and no driver, so the top's own clock driver and its slew come on top; the model's ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on each clock pin give the latency over the pin's transition. The README's insertion figures (348.2 ps on clk_link at SS) are latest late arrivals with sign-off's BUFx4 driver at the pin, which adds about 10 ps.
+The table gives each clock's latency from the block's clock pin to its sinks (the register clock pins and, for clk_link, the SRAM clock pins), each sink's latency taken midway between its early and late arrival as the port budgets count it, then the earliest early and the latest late arrival at the same sinks with the 5% derates. It is ``build/handoff/clock_latency.txt`` of run F8 (``flow/handoff_timing.tcl``), in ps, with an ideal edge at the pin and no driver, so the top's own clock driver and its slew come on top; the model's ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on each clock pin give the latency over the pin's transition. The README's insertion figures (at most 337.3 ps on clk_link at SS, ``scripts/check_clocks.tcl`` on the parasitics of run W2) are latest late arrivals with sign-off's BUFx4 driver at the pin, which adds about 10 ps.
 
 .. list-table::
    :header-rows: 1
@@ -145,41 +145,41 @@ The table gives each clock's latency from the block's clock pin to its sinks (th
      - FF early / late
    * - func
      - clk_link
-     - 16,140
-     - 278.1 / 292.0 / 310.4
-     - 254.1 / 338.0
-     - 185.3 / 196.7 / 220.6
-     - 170.1 / 239.3
+     - 18,501
+     - 266.8 / 281.3 / 303.9
+     - 246.8 / 326.8
+     - 180.2 / 191.4 / 207.8
+     - 168.2 / 223.2
    * - func
      - clk_div2 (from the clk_link pin)
      - 3,890
-     - 310.2 / 323.4 / 336.2
-     - 284.5 / 363.8
-     - 198.8 / 208.4 / 219.5
-     - 183.1 / 236.6
+     - 305.6 / 318.1 / 331.6
+     - 282.2 / 357.7
+     - 201.5 / 213.8 / 226.5
+     - 187.4 / 243.6
    * - func
      - clk_div4 (from the clk_link pin)
      - 3,350
-     - 312.9 / 322.1 / 333.1
-     - 287.5 / 361.0
-     - 203.0 / 211.0 / 221.9
-     - 187.3 / 239.5
+     - 303.6 / 312.2 / 320.9
+     - 279.9 / 345.6
+     - 198.7 / 207.2 / 216.9
+     - 184.1 / 233.0
    * - func
      - pclk
      - 79
-     - 111.8 / 113.6 / 116.2
-     - 103.4 / 125.7
-     - 72.7 / 74.0 / 76.2
-     - 67.5 / 82.0
+     - 114.5 / 115.3 / 116.4
+     - 105.2 / 125.2
+     - 74.1 / 75.5 / 77.3
+     - 68.4 / 82.7
    * - shift
      - scan_clk
-     - 23,459
-     - 148.4 / 386.0 / 425.1
-     - 138.2 / 462.0
-     - 87.6 / 221.9 / 259.6
-     - 81.8 / 281.8
+     - 25,820
+     - 384.1 / 399.4 / 463.0
+     - 357.0 / 494.1
+     - 218.6 / 235.1 / 263.3
+     - 204.2 / 279.8
 
-Balance the top's tree against the mean: the block's port budgets (400 ps outside the block on the link, 1.0 ns on agents 0 and 1, 2.0 ns on agents 2 and 3, 4.5 ns on APB, at most and at least 0) count from the mean clock arrival at the block's registers. A top register that talks to a link pin should therefore see clk_link about 292 ps (SS) or 197 ps (FF) after the block's clk_link pin does, and an agent register its agent clock about 323 ps (SS) or 210 ps (FF) after the block's clk_link pin. In shift mode the scan_clk tree spreads over 277 ps at SS, because the pclk tree is short; the shift runs at 100 MHz, where that costs nothing.
+Balance the top's tree against the mean: the block's port budgets (400 ps outside the block on the link, 1.0 ns on agents 0 and 1, 2.0 ns on agents 2 and 3, 4.5 ns on APB, at most and at least 0) count from the mean clock arrival at the block's registers. A top register that talks to a link pin should therefore see clk_link about 281 ps (SS) or 191 ps (FF) after the block's clk_link pin does. An agent register should see its agent clock about 318 ps for agents 0 and 1 and 312 ps for agents 2 and 3 (SS), or 214 and 207 ps (FF), after the block's clk_link pin. In shift mode the scan_clk tree spreads over 79 ps at SS, and the shift runs at 100 MHz, where that costs nothing.
 
 Divider phase and the agents' clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,7 +189,7 @@ The block divides clk_link by 2 and by 4 inside, by gates that pass chosen clk_l
 Skew at the crossings
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every path between clk_link and a divided clock is timed at its true edges, with one link period in either direction, and pclk crosses only through the synchronisers of the registers and resets. The widest gap between any clk_link flop and any divided-clock flop of the crossings is 62.4 ps to clk_div2 and 59.5 ps to clk_div4 at SS, 36.4 and 39.3 ps at FF, against 80 ps (``scripts/check_clocks.tcl`` on run F5 with its own extraction). The cross-domain path groups with their worst slack and their exceptions are in :doc:`crossings`: on run F5 the least setup slack between registers is +63.2 ps (clk_div4 to clk_link) at SS and the least hold slack +25.6 ps (clk_link to clk_div4) at FF.
+Every path between clk_link and a divided clock is timed at its true edges, with one link period in either direction, and pclk crosses only through the synchronisers of the registers and resets. The widest gap between any clk_link flop and any divided-clock flop of the crossings is 67.5 ps to clk_div2 and 55.5 ps to clk_div4 at SS, 48.5 and 40.0 ps at FF, against 80 ps (``scripts/check_clocks.tcl`` in ``make signoff`` of run F8, on the parasitics of run W2). The cross-domain path groups with their worst slack and their exceptions are in :doc:`crossings`. On run F8 the least setup slack between registers is +89.4 ps (clk_div4 to clk_link) at SS and the least hold slack +27.6 ps (clk_link to clk_div4) at FF.
 
 Resets
 ------
@@ -222,12 +222,12 @@ Power grid
 
 The supply pins are 30 straps of ``VDD`` and 30 of ``VSS`` on M7, 0.544 um wide at a pitch of 10.8 um, each running the height of the core (``flow/power.tcl``, ``build/handoff/pins.txt``). Connect them from M8 with vias on the straps; M8 and M9 are free over the block.
 
-The block's static IR drop, with ideal supplies on all 30 straps of each rail, is 1.16% (8.14 mV) on VDD and 1.05% (7.33 mV) on VSS, against its share of 3% per rail: sign-off's ``ir`` check alone on run F5 (``signoff run signoff/dcoh.toml --only ir``), with the power of its own workload simulation of the final netlist. Run W1 had measured 0.67% and 0.88% on the layout of run F4. The drop in the top's grid down to the M7 straps comes on top of these figures. The SRAM macros' power is assumed, as the requirements state and ``signoff/dcoh.limits.toml`` gives it, at 3 mW for each of the eight 64x256, 4 mW for each of the four 256x128 and 1 mW for the 128x64, 41 mW in all at full activity.
+The block's static IR drop, with ideal supplies on all 30 straps of each rail, is 0.83% (5.81 mV) on VDD and 0.64% (4.46 mV) on VSS, against its share of 3% per rail. These are from sign-off's ``ir`` check in the whole sign-off run W2 on the layout of run F8, with the power of its own workload simulation. The drop in the top's grid down to the M7 straps comes on top of these figures. The SRAM macros' power is assumed, as the requirements state and ``signoff/dcoh.limits.toml`` gives it, at 3 mW for each of the eight 64x256, 4 mW for each of the four 256x128 and 1 mW for the 128x64, 41 mW in all at full activity.
 
 Scan
 ----
 
-Hold ``scan_mode`` and ``scan_en`` low in functional use. In test, ``scan_mode`` high clocks every flop of the block from ``scan_clk`` and ``scan_en`` high shifts the 16 chains from ``scan_in[N]`` to ``scan_out[N]`` (see :doc:`scan`). ``scripts/scan_chains.py`` on the final DEF of run F5 finds 16 chains with 23,446 flops and no lockup latch:
+Hold ``scan_mode`` and ``scan_en`` low in functional use. In test, ``scan_mode`` high clocks every flop of the block from ``scan_clk`` and ``scan_en`` high shifts the 16 chains from ``scan_in[N]`` to ``scan_out[N]`` (see :doc:`scan`). ``scripts/scan_chains.py`` in ``make signoff`` of run F8 finds 16 chains with 25,807 flops and no lockup latch on the final DEF:
 
 .. list-table::
    :header-rows: 1
@@ -236,34 +236,30 @@ Hold ``scan_mode`` and ``scan_en`` low in functional use. In test, ``scan_mode``
      - chains (``scan_in``/``scan_out`` index)
      - flops a chain
    * - clk_link
-     - 0, 2, 4, 6, 7, 10, 11, 13, 14, 15
-     - 1,612 to 1,613
+     - 0, 2, 4, 5, 7, 9, 10, 11, 13, 15
+     - 1,848 to 1,849
    * - clk_div2
-     - 3, 8, 9
+     - 1, 3, 8
      - 1,296 to 1,297
    * - clk_div4
-     - 1, 12
+     - 12, 14
      - 1,675
    * - pclk
-     - 5
+     - 6
      - 79
 
-A full load therefore takes 1,675 ``scan_clk`` cycles. The scan flops have only an inverted output, so a chain of odd length returns its input inverted: chains 6, 7, 9 and 14 (even lengths) do not invert, the other twelve do. Time the test with the shift models (``dcoh_shift_*.lib``). In functional mode the scan ports are timed against clk_link with the link budgets, and ``scan_out`` shows the last flop of its chain.
+A full load therefore takes 1,849 ``scan_clk`` cycles. The scan flops have only an inverted output, so a chain of odd length returns its input inverted. Chains 4, 8 and 9 (even lengths) do not invert, and the other thirteen do. Time the test with the shift models (``dcoh_shift_*.lib``). In functional mode the scan ports are timed against clk_link with the link budgets, and ``scan_out`` shows the last flop of its chain.
 
 Known limits
 ------------
 
-The rows of ``signoff/pending`` when these notes were written, each with its figure:
+One row stands in ``signoff/pending``:
 
-- ``dcoh:record``: ``runs/signoff.csv`` has no row yet; the whole sign-off run W1 (79 minutes, on the layout of run F4) passed every other check, and no whole run of F5 has been made.
-- ``clock_insertion_f4``: 354.9 ps on clk_link at the clock pin of ``u_d2hbuf.u_bank2`` at SS on the layout of run F4, which W1 read, against 350 ps; run F5, whose views these notes describe, gives 348.2 ps.
-- ``review_s2``: the second review's case S2 is not built in the RTL of run F5: a snoop that the agent accepted but had not answered when it is reset is answered by nobody, and a response still in the port's staging at the reset is lost.
-- ``review_s3``: case S3 is not built in the RTL of run F5: a write pull absorbed by an orphan entry gets no data line, so the host's write does not complete.
-- ``lock_cells``: the locked limit of 96,000 cells is twice the requirements' planned size of about 48,000 placed cells; the design synthesizes to 85,506 cells and places at 95,816.
+- ``overflow_before_route``: 1 track of global-route overflow on 1 edge at (157.3, 4.6) um, on the south edge under agent 2's first SRAM, before detailed routing of run F8. About 720 nets (agent 2's H2D data out and agent 3's D2H data in) cross that strip against about 800 tracks. Pin placement, soft blockages at the channel mouths, the routability target and a reroute after repair each left 0 to 31 tracks of overflow there across seeds (``runs/global_route_pins.rst``). Detailed routing then finished with 0 violations, and sign-off's routing, DRC and LVS checks passed in run W2.
 
 Limits of the hand-off itself:
 
 - The models relate the agent pins to clk_link, so the top needs the multicycle paths of `Using the timing models`_ on them.
 - The SRAM cells are empty in the GDS; the kit has no layout for them.
 - The three SPEF files hold one extraction, since the kit has one set of RC rules.
-- The hand-off's timer (laypnr) and sign-off's differ by a few ps on the same path: the worst functional setup path at SS, ``u_regs.apb_rdata_q[1]`` to ``scan_out[5]``, has 63.1 ps in ``flow/handoff_signoff.tcl`` and 61.1 ps in sign-off's slack check of run F5.
+- The hand-off's timer (laypnr) and sign-off's differ by 1 to 2 ps on the same path: the worst functional setup path at SS, ``scan_in[6]`` to ``u_regs.hold_addr_q[11]``, has 42.7 ps in ``flow/handoff_signoff.tcl`` on run F8 and 41.3 ps in sign-off's slack check of run W2.
