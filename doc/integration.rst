@@ -54,10 +54,10 @@ Each model is written by ``write_timing_model`` from the flat block on its extra
 
 - **Functional mode** (``dcoh_func_*.lib``): ``scan_mode`` and ``scan_en`` are held low, so they have no arcs; tie them low. The link and agent pins are related to ``clk_link`` and the APB pins to ``pclk``. The divided clocks are made inside the block and do not appear in the model, so the arcs of agent pins count from the ``clk_link`` edge at which the block's divided clock rises. Clock your agents on clocks whose edges are those of the block's divided clocks (see `Divider phase and the agents' clocks`_), and give the top's timer the true capture and launch edges with multicycle paths on the block's agent pins: for paths into ``agt0_*`` and ``agt1_*`` pins, ``set_multicycle_path 2 -setup -end`` and ``set_multicycle_path 1 -hold -end``; for paths out of them, ``set_multicycle_path 2 -setup -start`` and ``set_multicycle_path 1 -hold -start``; for agents 2 and 3 the same with 4 and 3. Without them the timer captures every agent path at the next ``clk_link`` edge, 1 ns after the launch, where the block allows 2 or 4 ns.
 - **Shift mode** (``dcoh_shift_*.lib``): ``scan_mode`` and ``scan_en`` are held high, and every pin is related to ``scan_clk`` at 100 MHz.
-- **Propagated clocks**: time the top with its clocks propagated. The model's arcs hold the block's own clock tree from the pin; with ideal clocks, laypnr takes that tree back out of the arcs (it counts minus the model's ``min_clock_tree_path`` or ``max_clock_tree_path`` as the ideal clock network delay).
+- **Propagated clocks**: time the top with its clocks propagated. The model's arcs hold the block's own clock tree from the pin; with ideal clocks, the timer takes that tree back out of the arcs (it counts minus the model's ``min_clock_tree_path`` or ``max_clock_tree_path`` as the ideal clock network delay).
 - **Derates**: the model's delay arcs (clock to output) are written without the 5% on-chip-variation derate, and the top's derate applies to them; its setup and hold arcs already hold the block's derates. Time the top with the derates that sign-off requires, early 0.95 and late 1.05 on cells and nets, and the model gives the block's figures. Do not derate the model's checks again.
 - **Resets**: ``rst_link_n``, ``rst_agtN_n`` and ``presetn`` have setup arcs and no hold arcs, because the block bounds them with ``set_max_delay 1000 -ignore_clock_latency`` and a hold false path. Drive them asynchronously and bound them the same way at the top.
-- ``write_timing_model`` leaves out exceptions with ``-through`` or ``-to`` (laypnr's warning LPN-0006). In this block those are only the exceptions between ``pclk`` and the link-side clocks. They cover paths between registers inside the block and, in functional mode, the pclk chain's scan pins ``scan_in[6]`` and ``scan_out[6]``, which functional use neither drives nor reads; no other pin's arc is affected.
+- ``write_timing_model`` leaves out exceptions with ``-through`` or ``-to`` (the timer warns of this). In this block those are only the exceptions between ``pclk`` and the link-side clocks. They cover paths between registers inside the block and, in functional mode, the pclk chain's scan pins ``scan_in[6]`` and ``scan_out[6]``, which functional use neither drives nor reads; no other pin's arc is affected.
 
 Timing model validation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -68,7 +68,7 @@ The tolerance is 2 ps or 0.5% of the block's figure, whichever is larger. The ou
 
 On run F8 (``build/handoff/validation/timing_model.json``) all 96 group figures pass, at 3,612 pins in both views with none in one only. The largest difference of a group's worst figure is +1.3 ps (``agt2_*`` latest output in shift mode at SS, model 904.5 ps against 903.1 ps). In functional mode at SS the worst input setup arcs are, for instance, 117.3 ps on the link, 300.5 and 276.7 ps on agents 0 and 1, 575.7 and 396.7 ps on agents 2 and 3 and 552.6 ps on APB, within 0.03 ps in both views. At single pins the model and the block differ by more than 2 ps in two places, both in input setup at SS: ``lnk_d2h_req_ready`` by 4.5 ps in functional and 4.1 ps in shift mode, and ``agt1_h2d_dat_ready`` by 3.6 ps in both modes. Neither is its group's worst.
 
-The bad-input case ``tests/cases/timing_model_no_parasitics.tcl`` (in ``tests/cases/run_cases.sh layout``) writes the functional model at SS without the parasitics; in ``make signoff`` of run F8 the check fails on all 24 figures of that scene, the link's latest output for instance at 510.4 ps against the block's 710.2 ps. On the layout of run F5, a model written with ``set_driving_cell`` left in the constraints came out identical to the delivered one with laypnr 0.25.0, which leaves the boundary drivers out of the arcs; the views are still written without them.
+The bad-input case ``tests/cases/timing_model_no_parasitics.tcl`` (in ``tests/cases/run_cases.sh layout``) writes the functional model at SS without the parasitics; in ``make signoff`` of run F8 the check fails on all 24 figures of that scene, the link's latest output for instance at 510.4 ps against the block's 710.2 ps. On the layout of run F5, a model written with ``set_driving_cell`` left in the constraints came out identical to the delivered one with the place-and-route tool (tools/README.rst), which leaves the boundary drivers out of the arcs; the views are still written without them.
 
 Pins
 ----
@@ -262,4 +262,4 @@ Limits of the hand-off itself:
 - The models relate the agent pins to clk_link, so the top needs the multicycle paths of `Using the timing models`_ on them.
 - The SRAM cells are empty in the GDS; the kit has no layout for them.
 - The three SPEF files hold one extraction, since the kit has one set of RC rules.
-- The hand-off's timer (laypnr) and sign-off's differ by 1 to 2 ps on the same path: the worst functional setup path at SS, ``scan_in[6]`` to ``u_regs.hold_addr_q[11]``, has 42.7 ps in ``flow/handoff_signoff.tcl`` on run F8 and 41.3 ps in sign-off's slack check of run W2.
+- The hand-off's timer and sign-off's differ by 1 to 2 ps on the same path: the worst functional setup path at SS, ``scan_in[6]`` to ``u_regs.hold_addr_q[11]``, has 42.7 ps in ``flow/handoff_signoff.tcl`` on run F8 and 41.3 ps in sign-off's slack check of run W2.
