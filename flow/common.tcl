@@ -161,3 +161,11 @@ proc report_stage_timing {stage} {
   }
   close $channel
 }
+
+# Repair hold with the kit's hold buffers allowed, and bar them again for every later step
+proc repair_hold {margin} {
+  global hold_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $hold_cells
+}

@@ -346,7 +346,7 @@ save_stage 4_1_tree
 # Repair setup, then hold at both corners, and legalize what the repairs added
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/4_cts_check.txt
 connect_supplies

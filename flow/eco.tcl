@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 
 # Repair hold, then setup, inside an incremental routing session
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 
 # Legalize the new and resized cells alone, with every other cell held where it is

@@ -30,7 +30,7 @@ report_corners 5_1_global_route_before
 # Repair what the routes' wires cost, and route the changed nets again
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/5_1_global_route_check.txt
 connect_supplies

@@ -11,6 +11,10 @@ set tap_cell TAPCELL_ASAP7_75t_R
 
 # Cells that placement and repair may not use, as in synthesis
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICG*}
+# The kit's hold buffers, which the pattern *xp* above also bars. Hold repair alone may use them: at the fast
+# corner HB1xp67 gives about a BUFx2's delay for four fifths of its area, and HB4xp67 2.5 times it for 1.4 times
+# the area. Setup repair and the other stages keep to the list above.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Floorplan
 # The core is frozen with the RTL at 5,910 sites by 739 rows. Scan and repair grow the synthesized cells by
