@@ -55,7 +55,7 @@ $(STAMPS)/detail_place: $(STAMPS)/global_place FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/detail_place.tcl
 
 $(STAMPS)/cts: $(STAMPS)/detail_place FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl flow/scan_restitch.tcl
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/corners.tcl flow/route.tcl

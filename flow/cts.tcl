@@ -263,6 +263,11 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_layout_constraints
 
+# Put each scan chain in the order of the clock tree (flow/scan_restitch.tcl)
+source flow/scan_restitch.tcl
+::restitch::run
+estimate_parasitics -placement
+
 # Root multiplexer of the tree that a register clock pin hangs on, through the tree's buffers and clock gates
 proc tree_root {iterm} {
   global tree_of_net
