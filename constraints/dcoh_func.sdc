@@ -87,11 +87,40 @@ set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 4500 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
-# Scan chain ends, held to the link interface's figures so that the flow repairs hold on them
-set_input_delay {*}$link_clock -max 400 [get_ports scan_in*]
-set_input_delay {*}$link_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$link_clock -max 400 [get_ports scan_out*]
-set_output_delay {*}$link_clock -min 0 [get_ports scan_out*]
+# Scan chain ends. Each chain is stitched within one clock tree, and functional use holds scan_en low, so a
+# chain's SI pins are not sampled there and its ends carry no functional data. Each end takes the link
+# interface's figures against the mean arrival of the clock of the chain that it reaches, so that no
+# functional path crosses clocks through it; the shift mode times every end on scan_clk. Before the chains
+# are stitched an end reaches no register and is held to clk_link.
+proc chain_end_clock {port direction} {
+  set net [get_nets [get_full_name $port]]
+  for {set step 0} {$step < 64} {incr step} {
+    set pins [get_pins -quiet -of_objects $net -filter "direction == $direction"]
+    if {[llength $pins] != 1} { return clk_link }
+    set cell [get_cells -of_objects $pins]
+    if {[regexp {^(BUF|HB|INV|CKINV)} [get_property $cell ref_name]]} {
+      set other [expr {$direction eq "input" ? "output" : "input"}]
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == $other"]]
+      continue
+    }
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {[llength $clock_pin] != 1} { return clk_link }
+    set clocks [get_property $clock_pin clocks]
+    if {[llength $clocks] != 1} { return clk_link }
+    return [get_name [lindex $clocks 0]]
+  }
+  return clk_link
+}
+foreach port [get_ports scan_in*] {
+  set chain_clock [at_mean_arrival [chain_end_clock $port input]]
+  set_input_delay {*}$chain_clock -max 400 $port
+  set_input_delay {*}$chain_clock -min 0 $port
+}
+foreach port [get_ports scan_out*] {
+  set chain_clock [at_mean_arrival [chain_end_clock $port output]]
+  set_output_delay {*}$chain_clock -max 400 $port
+  set_output_delay {*}$chain_clock -min 0 $port
+}
 
 # APB crossings
 set link_clocks [get_clocks {clk_link clk_div2 clk_div4}]

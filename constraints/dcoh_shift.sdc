@@ -32,3 +32,9 @@ set_input_delay {*}$scan_clock -max 2000 $inputs
 set_input_delay {*}$scan_clock -min 0 $inputs
 set_output_delay {*}$scan_clock -max 2000 $outputs
 set_output_delay {*}$scan_clock -min 0 $outputs
+
+# Scan flops load SI in this mode: scan_en is held high above, it reaches the SE pin of every scan flop through
+# buffers and an even number of inverters alone (scripts/check_scan_enable.py proves it on the final netlist), and
+# with SE high the flop's next state is SI whatever D holds (the cell's Liberty function, read by the same check).
+# Their D pins are not sampled here, so paths into them are timed in the functional mode only.
+set_false_path -to [get_pins -quiet -of_objects [get_cells -quiet * -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]

@@ -13,7 +13,7 @@ HANDOFF_CORNERS := SS TT FF
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci-steps ci-signoff equiv cases-quick signoff signoff-run check-clocks check-clock-slew check-util check-vt \
-  check-scan check-reset4 check-power cases-layout handoff check-timing-model doc-crossings model
+  check-scan check-scan-enable check-reset4 check-power cases-layout handoff check-timing-model doc-crossings model
 
 # Continuous integration: sign-off's source checks (lock, design, bench, coverage and mutants), the flow through
 # placement with the early and floorplan checks, equivalence of the placed netlist and the bad-input cases of the
@@ -40,7 +40,8 @@ $(EQUIV_DIR)/placed.v: $(PLACED).odb
 	@grep -h "^netlist:" $(EQUIV_DIR)/netlist.log
 
 # Whole sign-off on the final layout, then every own check; each step runs even after another fails
-SIGNOFF_STEPS := signoff-run check-clocks check-clock-slew check-util check-vt check-scan check-reset4 check-power cases-layout
+SIGNOFF_STEPS := signoff-run check-clocks check-clock-slew check-util check-vt check-scan check-scan-enable check-reset4 check-power \
+  cases-layout
 signoff: $(FINAL).gds
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -71,6 +72,10 @@ check-vt:
 check-scan:
 	$(PYTHON) scripts/scan_chains.py --def $(FINAL).def --out $(CHECKS)/scan_chains.txt
 	$(PYTHON) tests/scan/run_scan.py --netlist $(FINAL).v --chains $(CHECKS)/scan_chains.txt --work $(CHECKS)/scan_shift
+
+# The proof behind the shift mode's false paths into the scan flops' D pins (constraints/dcoh_shift.sdc)
+check-scan-enable:
+	$(PYTHON) scripts/check_scan_enable.py --netlist $(FINAL).v --json $(CHECKS)/scan_enable.json
 
 check-reset4: $(NETLIST)
 	$(PYTHON) tests/reset4/run_reset4.py --work $(CHECKS)/reset4_rtl

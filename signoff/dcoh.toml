@@ -98,10 +98,3 @@ reason = "loaded in pclk before the request rises and held until the acknowledge
 scheme = "qualified"
 from = ["u_regs.resp_data_q", "u_regs.resp_err_q"]
 reason = "loaded in clk_link before the acknowledge rises and held until the request falls; captured in pclk on the synchronised acknowledge"
-
-# The pclk chain's last flop drives its scan output, which is timed against clk_link in functional mode
-[[crossing]]
-scheme = "other"
-from = ["u_regs.*"]
-to = ["scan_out"]
-reason = "scan_out shows the chain's last flop and is read only in shift mode, on scan_clk"

@@ -35,6 +35,11 @@ if [ "$group" = quick ] || [ "$group" = all ]; then
   expect vt_mix pass python3 scripts/check_vt.py --netlist tests/cases/vt_mix.v --json "$out/vt_mix.json"
   expect vt_extra_slvt fail python3 scripts/check_vt.py --netlist tests/cases/vt_extra_slvt.v --json "$out/vt_extra_slvt.json"
 
+  # Scan enables: clean through buffers and inverters, through an AND gate, and inverted
+  expect scan_enable_clean pass python3 scripts/check_scan_enable.py --netlist tests/cases/scan_enable_good.v --json "$out/scan_enable_clean.json"
+  expect scan_enable_gated fail python3 scripts/check_scan_enable.py --netlist tests/cases/scan_enable_gated.v --json "$out/scan_enable_gated.json"
+  expect scan_enable_inverted fail python3 scripts/check_scan_enable.py --netlist tests/cases/scan_enable_inverted.v --json "$out/scan_enable_inverted.json"
+
   # The frozen outline, and the outline that solving for a netlist 740 um2 larger would give
   expect floorplan_frozen pass python3 scripts/check_floorplan.py --only outline tests/cases/floorplan_frozen.def
   expect floorplan_outline fail python3 scripts/check_floorplan.py --only outline tests/cases/floorplan_outline.def
