@@ -22,10 +22,17 @@ proc worst_slack {side} {
   }
   return $worst
 }
+# Pins over the libraries' slew or capacitance limits, at SS in the functional mode, where they are highest
+proc electrical_violations {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  return [regexp -all {\(VIOLATED\)} $text]
+}
 set setup [worst_slack max]
 set hold [worst_slack min]
-puts [format "flow: extracted worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
-if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
+set electrical [electrical_violations]
+puts [format "flow: extracted worst setup %.1f ps, worst hold %.1f ps, %d pins over slew or capacitance limits" \
+  $setup $hold $electrical]
+if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $electrical == 0} {
   puts "flow: no ECO needed"
   save_stage 5_3_eco
   exit
@@ -39,8 +46,15 @@ foreach inst [$block getInsts] {
 
 # Repair hold, then setup, inside an incremental routing session
 global_route -start_incremental
+# The kit's hold buffers are weak: where one drives a long routed wire its edge can pass the library's slew limit,
+# which placement estimates did not show. Slew and capacitance are repaired with a margin for sign-off's
+# extraction, before hold repair and again after it, and hold is repaired once more for the cells that the second
+# pass made faster.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_hold $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_hold $eco_hold_margin
 
 # Legalize the new and resized cells alone, with every other cell held where it is
 set held {}
@@ -98,3 +112,4 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_layout_constraints
 report_stage_timing 5_3_eco
 report_corners 5_3_eco
+puts "flow: [electrical_violations] pins over slew or capacitance limits after the ECO"

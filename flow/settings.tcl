@@ -112,3 +112,5 @@ foreach vt $thresholds {
 # Sign-off read an input port's shift hold 9 ps worse than the flow, so hold is held 10 ps clear.
 set eco_setup_margin 5
 set eco_hold_margin 10
+# Share of the slew and capacitance limits, in percent, that the ECO's electrical repair keeps in hand
+set eco_slew_margin 10
