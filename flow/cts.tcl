@@ -139,6 +139,7 @@ foreach name {u_div2_gate u_div4_gate} {
 puts [format "flow: divider at %.1f %.1f" [ord::dbu_to_microns [lindex $divider_location 0]] [ord::dbu_to_microns [lindex $divider_location 1]]]
 detailed_placement
 
+set macro_leads {}
 # Give each SRAM clock pin a strong buffer of its own beside the pin before the tree is built, so that the builder
 # balances the macro behind its buffer with the registers of the same root-gated branch and sizes the net that
 # feeds it for its load. The pin stays on its root gate's net, ahead of every leaf clock gate.
@@ -149,14 +150,58 @@ foreach inst [find_macros *] {
   set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list [$inst getName]/clk] \
     -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
     -buffer_name clkbuf_macro_$name -net_name clknet_macro_$name]
+  set lead_wanted 0
+  foreach pattern $macro_clock_lead_macros {
+    if {[string match $pattern [$inst getName]]} { set lead_wanted 1 }
+  }
+  if {$macro_clock_lead_cell eq "" || !$lead_wanted} {
+    set_dont_touch $buffer
+    puts "flow: [$inst getName] clock on its own $macro_clock_buffer"
+    continue
+  }
+  set lead [insert_buffer -buffer_cell $macro_clock_lead_cell -load_pins [list [$buffer getName]/A] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name clklead_macro_$name -net_name clknet_lead_$name]
   set_dont_touch $buffer
-  puts "flow: [$inst getName] clock on its own $macro_clock_buffer"
+  set_dont_touch $lead
+  lappend macro_leads [$lead getName]
+  puts "flow: [$inst getName] clock on its own $macro_clock_buffer, behind $macro_clock_lead_cell while the tree is built"
 }
 detailed_placement
 
 # Build the trees with a bound on skew, so that the builder does not spend skew on timing
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -max_slew $clock_max_slew -apply_ndr none -no_gate_clones
+
+# Take out the lead cells, so that each SRAM's clock comes their delay before the registers balanced with it
+foreach name $macro_leads {
+  unset_dont_touch $name
+}
+# The tree's nets are clock nets, on which remove_buffers leaves buffers alone, so each lead is unhooked by hand.
+foreach name $macro_leads {
+  set lead [$block findInst $name]
+  set feed [[$lead findITerm A] getNet]
+  set lead_net [[$lead findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$lead_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} { flow_fail "$name drives [llength $loads] loads" }
+  set load [lindex $loads 0]
+  set load_name [[$load getInst] getName]
+  unset_dont_touch $load_name
+  $load disconnect
+  $load connect $feed
+  set_dont_touch $load_name
+  odb::dbInst_destroy $lead
+  odb::dbNet_destroy $lead_net
+}
+foreach inst [find_macros *] {
+  set driver [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  set feed [[[$driver findITerm A] getNet] getFirstOutput]
+  if {[string match clklead_* [[$feed getInst] getName]]} { flow_fail "[$inst getName] still has its lead cell" }
+}
+puts "flow: [llength $macro_leads] SRAM clock lead cells taken out behind the tree"
 
 # Rebuild the clk_link pin's wire to the link multiplexer once the tree stands. Every sink of clk_link and of the
 # divided clocks is behind it, so its delay adds to every insertion delay and to no skew, and the builder, which

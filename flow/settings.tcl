@@ -75,6 +75,13 @@ set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 set clock_pin_reach 200
 # Size of the leaf clock gates that synthesis made, taken in SLVT like every gate
 set leaf_clock_gate ICGx4
+# Cell that stands ahead of an SRAM's clock buffer while the tree is built and is taken out behind it, so that
+# the SRAM sees its clock this cell's delay before the registers that launch into it (about 17 ps at FF and
+# 32 ps at SS at the buffer's load): the SRAM inputs need 50 ps of hold, and their setup has over 100 ps to spare.
+# Only the SRAMs whose pins meet clk_link registers alone take one: the H2D SRAMs launch into the divided
+# clocks' registers, and an earlier clock there breaks the 80 ps crossing skew (runs/release_1_1.rst).
+set macro_clock_lead_cell BUFx2_ASAP7_75t_R
+set macro_clock_lead_macros {u_d2hbuf.* u_tracker.*}
 # Delay cells on the scan legs of the pclk and divided trees, which bring their shift arrival to the link tree's
 set scan_delay_cell BUFx2_ASAP7_75t_L
 set scan_delay_max_cells 40
