@@ -396,6 +396,10 @@ save_stage 4_1_tree
 # Repair setup, then hold at both corners, and legalize what the repairs added
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+# Give the setup slack beyond the margin back as smaller and slower cells, ahead of hold repair: the buffers and
+# inverters that repair put on placement's wires took 6.6 of 40.7 mW at full load on run H3, more than
+# synthesis's logic
+repair_timing -recover_power 100 -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/4_cts_check.txt
