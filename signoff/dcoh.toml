@@ -98,3 +98,12 @@ reason = "loaded in pclk before the request rises and held until the acknowledge
 scheme = "qualified"
 from = ["u_regs.resp_data_q", "u_regs.resp_err_q"]
 reason = "loaded in clk_link before the acknowledge rises and held until the request falls; captured in pclk on the synchronised acknowledge"
+
+# Release 1.1: cell area and power recovered on the signed-off layout of release 1.0 (17,403.3 um2, 119.357 mW)
+[[goal]]
+figure = "cell_area_um2"
+max = 16900
+
+[[goal]]
+figure = "power_mw"
+max = 119.3
