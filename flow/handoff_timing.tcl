@@ -19,6 +19,16 @@ check::read_constraints $mode $corner
 read_spef $out/dcoh_$corner.spef
 check::require_annotation
 
+# write_timing_model leaves out exceptions with -to, so the shift mode's false path into the scan flops' D pins
+# (constraints/dcoh_shift.sdc) would come back in the model as arcs that the block does not time. The same paths are
+# taken out here as the flops' setup and hold arcs from CLK to D, which the model honours.
+if {$mode eq "shift"} {
+  set scan_flops [get_cells * -filter "ref_name =~ SDFH*"]
+  if {![llength $scan_flops]} { check::fail "no scan flop in the layout" }
+  set_disable_timing -from CLK -to D $scan_flops
+  puts "handoff: CLK to D arcs of [llength $scan_flops] scan flops left out of the shift model, as the constraints do"
+}
+
 # The model
 write_timing_model -library_name dcoh_${mode}_$corner -cell_name dcoh $out/dcoh_${mode}_$corner.lib
 puts "handoff: wrote $out/dcoh_${mode}_$corner.lib"

@@ -8,6 +8,8 @@
 #   input_hold    capture clock latency plus the hold time, less the shortest data delay from the pin
 #   output_late   latest arrival at the pin after the launching clock edge
 #   output_early  earliest arrival at the pin after the launching clock edge
+# The scan_in group is the only one with input figures in shift mode, whose constraints leave the
+# scan flops' D pins untimed.
 # The check fails where the worst figure of a port group differs between the two by more than the tolerance, where
 # a port has a figure in one and not in the other, and where anything cannot be read.
 #
@@ -22,7 +24,7 @@ set models [expr {[info exists ::env(CHECK_MODELS)] ? $::env(CHECK_MODELS) : "bu
 set tolerance_ps [expr {[info exists ::env(CHECK_TOLERANCE_PS)] ? $::env(CHECK_TOLERANCE_PS) : 2.0}]
 set tolerance_pct [expr {[info exists ::env(CHECK_TOLERANCE_PCT)] ? $::env(CHECK_TOLERANCE_PCT) : 0.5}]
 if {![info exists ::env(CHECK_SPEF_DIR)]} { set check::spef_dir [file join $check::out timing_model none] }
-set groups {lnk lnk_* agt0 agt0_* agt1 agt1_* agt2 agt2_* agt3 agt3_* apb apb_*}
+set groups {lnk lnk_* agt0 agt0_* agt1 agt1_* agt2 agt2_* agt3 agt3_* apb apb_* scan_in scan_in* scan_out scan_out*}
 set figures {input_setup max input_hold max output_late max output_early min}
 
 proc model_file {mode corner} {
