@@ -3,7 +3,7 @@ Layout checks
 
 Sign-off judges timing, layout, power and the decks, but six of the block's targets are measured by the project's own
 scripts: insertion delay and clock skew, clock-path slew, utilization at placement, the SLVT share and the idle-to-full
-power ratio. Each script prints its progress and a result table, writes its figures as JSON under
+power ratio. One more script proves what a timing exception of the shift mode stands on. Each script prints its progress and a result table, writes its figures as JSON under
 ``build/dcoh/checks/``, and exits non-zero on a miss. A script that cannot run (a missing file, a missing report line,
 a cell without a timing view, a net without parasitics) fails in the same way, so a check never passes by default.
 
@@ -41,6 +41,12 @@ a cell without a timing view, a net without parasitics) fails in the same way, s
      - final layout, parasitics, functional constraints, two gate-level dumps
      - idle standard-cell power at most 15% of full load
      - ``power.json``
+   * - scan enable (the proof behind the shift mode's false path into D pins, :doc:`scan`)
+     - ``scripts/check_scan_enable.py``
+     - final netlist and the kit's sequential Liberty at TT
+     - every scan flop's SE driven from ``scan_en`` through buffers and an even number of inverters; each scan flop
+       master's next state SI's alone while SE is high
+     - ``scan_enable.json``
 
 Running the checks
 ------------------
@@ -196,6 +202,15 @@ input where one is small enough to keep::
    * - ``power_busy_idle``
      - the workload's dump and window read as the idle run
      - fail at 100%
+   * - ``scan_enable_clean``
+     - ``scan_enable_good.v``, two flops whose SE hangs on ``scan_en`` through a buffer and two inverters
+     - pass
+   * - ``scan_enable_gated``
+     - ``scan_enable_gated.v``, one SE through an AND gate with a data input
+     - fail
+   * - ``scan_enable_inverted``
+     - ``scan_enable_inverted.v``, one SE through a single inverter
+     - fail
 
 The cases were first seen to fail on a small routed ASAP7 design (a clk_link domain with a clock gate and a
 fakeram7_64x21 macro, a divider with clk_div2 and clk_div4 registers crossing to and from it, and a pclk domain) built

@@ -225,9 +225,11 @@ The wire from the clk_link pin to the link multiplexer, which the builder moves 
 
 In scan shift every register runs on scan_clk, which enters each tree through its own multiplexer. The scan inputs of the pclk and divided multiplexers take a chain of BUFx2 cells (``scan_delay_*``), sized once the tree stands so that each tree's mean shift arrival meets the link tree's at SS and FF: the chain stops at the length that leaves the worse of the two corners least off, about half a cell. Without the chains scan_clk reached the pclk tree about 330 ps, and the divided trees about 70 ps, before the link tree at SS, and repair added about 4,500 hold buffers for the shift paths between the trees and for the ports, which shift times against the mean arrival of all registers. The chains are on scan paths alone; the functional mode never selects them.
 
+Once the tree stands, the scan chains are linked again in the order of the tree, so that each link runs between flops of one clock net wherever it can (``flow/scan_restitch.tcl``, :doc:`scan`). Release 1.1 tried to clock each SRAM a BUFx2's delay ahead of the registers that launch into it, through a cell that stood ahead of its buffer while the tree was built. That cut the hold cells at the SRAM inputs from 2,356 to 321, but the H2D SRAMs launch into the divided registers, and the crossing skew to clk_div2 reached 90.4 ps at SS against the 80 ps target, so the flow does not do it (``runs/release_1_1.rst``).
+
 Clock wires are estimated on M5 (19 ohm per um) instead of the platform's 51 ohm per um. The runs that set these choices are in ``runs/``.
 
-Timing after the tree is repaired in four scenes, functional and shift mode at SS and FF. ``scan_mode`` and ``scan_en`` get a hold-only false path in the layout stages, since sign-off holds both constant, and the select arcs of the four clock multiplexers are disabled there in the functional mode: left free, the scan_mode input delay reached every register clock pin as a late clk_link arrival, and the port budgets' mean arrival could take a reference pin whose clock was not the tree's (one trial's ECO then saw -249 ps of hold and added 7,538 buffers). Every port gets a fixed BUFx4 except the clock sources. The last hold misses are fixed by the ECO stage (``flow/eco.tcl``) on the routed database with a 10 ps margin.
+Timing after the tree is repaired in four scenes, functional and shift mode at SS and FF. ``scan_mode`` and ``scan_en`` get a hold-only false path in the layout stages, since sign-off holds both constant, and the select arcs of the four clock multiplexers are disabled there in the functional mode: left free, the scan_mode input delay reached every register clock pin as a late clk_link arrival, and the port budgets' mean arrival could take a reference pin whose clock was not the tree's (one trial's ECO then saw -249 ps of hold and added 7,538 buffers). Every port gets a fixed BUFx4 except the clock sources. Hold repair in the tree, routing and ECO stages may use the kit's hold buffers HB1xp67 to HB4xp67 (``hold_cells``), which the platform's dont-use pattern ``*xp*`` bars from every other step: at the fast corner HB1xp67 gives about a BUFx2's delay for four fifths of its area. The last hold misses are fixed by the ECO stage (``flow/eco.tcl``) on the routed database with a 10 ps margin.
 
 Flow and checks
 ---------------
@@ -256,7 +258,7 @@ Flow and checks
    * - detailed placement
      - ``detail-place``
      - ``build/dcoh/3_2_detail_place.odb``
-   * - clock tree, setup and hold repair
+   * - clock tree, scan chains in tree order, setup and hold repair
      - ``cts``
      - ``build/dcoh/4_cts.odb``
    * - global and detailed routing

@@ -40,6 +40,13 @@ A shift therefore takes 1,723 ``scan_clk`` cycles. The ``pclk`` chain is short, 
 
 The regions are paired with the scan ports in order of height, since the ports sit on the east edge. Each chain starts at the flop nearest its ``scan_in`` pin and takes the nearest remaining flop at each step, which keeps the links short. The last flop is chosen first, as the flop nearest the ``scan_out`` pin that may end a chain.
 
+Order behind the tree
+~~~~~~~~~~~~~~~~~~~~~
+
+The stitch comes before any clock tree, so the order by location meets the tree's skew at random. A link from one flop's QN to the next flop's SI has about 19 ps of hold at the fast corner when both flops hang on one clock net (about 37 ps from clock to QN, against 7 to 8 ps of SI hold and 10 ps of hold uncertainty). Where the two flops hang on different leaves, the 5% derate on the part of the clock path that they do not share takes most of what is left over the flow's 15 ps hold margin. On run H1 of release 1.1 (``runs/release_1_1.rst``), chain links took 3,802 of the 9,174 hold cells.
+
+Once the tree stands, ``flow/scan_restitch.tcl`` puts each chain in the order of a walk down the clock tree. Each chain keeps its flops, its first flop and its last flop. From the first flop the walk takes, at each node of the tree, the flops and branches below it one at a time, the nearest to where it stands first. All the flops of one clock net then follow each other, the nets under one buffer follow each other, and so on up the tree. Only SI pins move; no cell moves, and the tree does not change. On run H3 the links between different clock nets fell from 10,807 to 1,795, the link wire grew from 44.0 to 55.6 mm by placement centres, and the chains of hold cells that end on an SI pin fell from 3,426 to 231.
+
 A chain must not end on a synchroniser's first stage, because the scan output would then load a stage that may feed only the next stage. The stitch does not know which flops are synchroniser stages, so it never ends a chain on any flop whose output reaches exactly one flop's D input and nothing else. Every stage of a synchroniser but the last has that form.
 
 Note that the SDFH cell has only an inverted output (QN), so each flop inverts the scan data. A chain of odd length returns its input inverted. The chain list records this for each chain.
@@ -55,6 +62,18 @@ Scan enable and clock gates
 ``scan_en`` drives the SE pin of every scan flop. It reaches thousands of pins, so the flow's electrical repair gives it a buffer tree once the stitch has connected it. The chain list check follows that tree from the port and fails if an SE pin is not on it or if any net of the tree drives more than 64 loads.
 
 The root gates in ``u_clkgen`` take ``scan_mode`` on their test enable in the RTL. The leaf gates that synthesis infers from register enables come with SE tied low, so the swap moves each of them onto ``scan_mode``. Without that, the registers behind a closed leaf gate would hold still during shift, and the shift simulation fails on their chains.
+
+Timing of scan paths
+--------------------
+
+Functional mode (``constraints/dcoh_func.sdc``) times each scan end against the clock of the chain that it reaches: ``scan_in[N]`` and ``scan_out[N]`` keep the link interface's figures (0 ps minimum, 400 ps maximum), counted from the mean arrival of that chain's clock. The SDC finds the clock by following the port's net through buffers and inverters to the first or last flop of the chain. Before the stitch the ports reach no flop and are held to ``clk_link``. Release 1.0 held every scan end to ``clk_link``, so the ``pclk`` chain's ends crossed clocks: ``scan_in[6]`` met the 1 ns bound of the ``clk_link`` to ``pclk`` crossing through its hold buffers, and was the worst functional setup path at SS (+39.7 ps in the flow, +41.3 ps in sign-off run W2). No chain crosses from one tree to another, so no chain link crosses clocks in either mode.
+
+Shift mode (``constraints/dcoh_shift.sdc``) leaves the D pins of the scan flops untimed by a false path. In shift ``scan_en`` is held high, so every flop loads SI and its D pin is not sampled; functional mode times every path into D. Release 1.0 timed those paths in shift against ``scan_clk``, and on its tree they made about 980 of the 5,808 hold misses before repair, most of them from agent and link input ports. The exception stands on two facts that ``scripts/check_scan_enable.py`` proves on the final netlist in ``make signoff``:
+
+- the SE pin of every scan flop is driven from the port ``scan_en`` through buffers and an even number of inverters alone;
+- for every scan flop master in the netlist, the next state in the kit's Liberty depends on SI alone while SE is high.
+
+The check fails on any other cell on an SE path, on an inverted SE, on a net with no driver or several, and on a master whose next state still depends on D. Its cases ``tests/cases/scan_enable_gated.v`` (an SE through an AND gate) and ``tests/cases/scan_enable_inverted.v`` (an inverted SE) fail, and ``tests/cases/scan_enable_good.v`` passes, in ``tests/cases/run_cases.sh quick``.
 
 Flow
 ----
@@ -73,6 +92,9 @@ The layout flow sources two scripts in its own session, with the design loaded:
    * - ``flow/scan_stitch.tcl``
      - after a first global placement
      - Finds each scan flop's clock tree, shares the chains out, orders and links them, and connects SI, SE and the scan outputs. The flow then legalises and places again.
+   * - ``flow/scan_restitch.tcl``
+     - behind the clock tree, before timing repair
+     - Follows each chain from its scan input, and links its flops again in the order of the clock tree, keeping its first and last flop. It fails if a chain loops, if a flop is on no chain or if an SI pin is fed from anything but a flop or a scan input through buffers and inverters.
 
 The scripts need nothing from the flow but the loaded design with its ports. A flop clocked from anything other than the four scan multiplexers (``u_link_mux``, ``u_div2_mux``, ``u_div4_mux`` and ``u_pclk_mux``) stops the stitch. The stitch prints each chain's tree, length and estimated link wire.
 
