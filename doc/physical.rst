@@ -225,7 +225,9 @@ The wire from the clk_link pin to the link multiplexer, which the builder moves 
 
 In scan shift every register runs on scan_clk, which enters each tree through its own multiplexer. The scan inputs of the pclk and divided multiplexers take a chain of BUFx2 cells (``scan_delay_*``), sized once the tree stands so that each tree's mean shift arrival meets the link tree's at SS and FF: the chain stops at the length that leaves the worse of the two corners least off, about half a cell. Without the chains scan_clk reached the pclk tree about 330 ps, and the divided trees about 70 ps, before the link tree at SS, and repair added about 4,500 hold buffers for the shift paths between the trees and for the ports, which shift times against the mean arrival of all registers. The chains are on scan paths alone; the functional mode never selects them.
 
-Once the tree stands, the scan chains are linked again in the order of the tree, so that each link runs between flops of one clock net wherever it can (``flow/scan_restitch.tcl``, :doc:`scan`). Release 1.1 tried to clock each SRAM a BUFx2's delay ahead of the registers that launch into it, through a cell that stood ahead of its buffer while the tree was built. That cut the hold cells at the SRAM inputs from 2,356 to 321, but the H2D SRAMs launch into the divided registers, and the crossing skew to clk_div2 reached 90.4 ps at SS against the 80 ps target, so the flow does not do it (``runs/release_1_1.rst``).
+Once the tree stands, the scan chains are linked again in the order of the tree, so that each link runs between flops of one clock net wherever it can (``flow/scan_restitch.tcl``, :doc:`scan`). The SRAMs of the D2H buffer and of the tracker, which meet clk_link registers alone, are clocked a BUFx2's delay (about 17 ps at FF) ahead of the registers that launch into them: a BUFx2 stands ahead of each one's own clock buffer while the tree is built, so that the builder balances it, and is unhooked behind the tree (``macro_clock_lead_macros``). Their inputs then need fewer hold cells. The H2D SRAMs keep balanced clocks: they launch into the divided registers, and on trial H3, with all 13 SRAMs clocked early, the crossing skew to clk_div2 reached 90.4 ps at SS against the 80 ps target (``runs/release_1_1.rst``).
+
+Behind the tree and ahead of hold repair, ``repair_timing -recover_power`` gives the setup slack beyond the 20 ps margin back as smaller and slower cells.
 
 Clock wires are estimated on M5 (19 ohm per um) instead of the platform's 51 ohm per um. The runs that set these choices are in ``runs/``.
 
