@@ -177,6 +177,76 @@ Each row is one run of the layout flow at REQ_QUEUE_DEPTH 4, on a netlist of 85,
      - 95,542 placed, 54.6% at placement; 108,515 final, 17,403 um2; 10,874 hold buffers
      - ``reset_closing_rtl.rst``, ``signoff_w2.rst``
 
+   * - H1, release 1.1: the kit's hold buffers allowed in hold repair
+     - final database
+     - +67.5 / 0
+     - +14.5 FF func and shift
+     - 
+     - 1 on 1 edge
+     - 0
+     - 106,717 final, 17,078 um2; 9,174 hold cells
+     - ``release_1_1.rst``
+
+   * - H2, H1 with SRAM lead cells, scan ends on their chains' clocks, D pins untimed in shift
+     - final database
+     - +109.0 / 0
+     - +15.0 FF func and shift
+     - 
+     - 1 on 1 edge
+     - 0
+     - 103,388 final, 16,887 um2; 5,800 hold cells
+     - ``release_1_1.rst``
+
+   * - H3, H2 with the chains in tree order
+     - GDS, whole sign-off (28 passed, record not met by a new layout)
+     - +87.4 / 0 [+95.7]
+     - +15.0 FF func and shift [+14.4]
+     - 276.5 to 345.5 (sign-off parasitics); crossing skew 90.4 ps over the 80 ps target
+     - 2 on 2 edges
+     - 0
+     - 100,133 final, 16,630 um2; 2,681 hold cells
+     - ``release_1_1.rst``
+
+   * - H4, H3 without the lead cells
+     - GDS, slack and electrical (electrical failed: 9 hold cells over the slew limit)
+     - [+75.0]
+     - [+14.4]
+     - 
+     - 2 on 2 edges
+     - 0
+     - 102,905 final, 16,847 um2; 5,431 hold cells
+     - ``release_1_1.rst``
+
+   * - H5, H4 with ICGx3 leaf gates
+     - final database
+     - +106.8 / 0
+     - +13.9 FF func and shift
+     - 
+     - 
+     - 0
+     - 102,881 final, 16,827 um2; 5,400 hold cells
+     - ``release_1_1.rst``
+
+   * - H6, H4 with leads on the D2H buffer and tracker SRAMs, the ECO's slew repair and power recovery
+     - GDS, slack and electrical
+     - +91.4 / 0 [+100.8]
+     - +14.9 FF func and shift [+14.6]
+     - 293.6 to 341.3 (sign-off parasitics)
+     - 1 on 1 edge
+     - 0
+     - 102,560 final, 16,785 um2; 5,164 hold cells
+     - ``release_1_1.rst``
+
+   * - F9, release 1.1: H6's flow from a clean checkout at 71e6374
+     - GDS, whole sign-off W3 (SIGNOFF PASS)
+     - +91.4 / 0 [+100.8]
+     - +14.9 FF func and shift [+14.6]
+     - 293.6 to 341.3 (sign-off parasitics)
+     - 1 on 1 edge
+     - 0
+     - 95,542 placed, 54.6% at placement; 102,560 final, 16,785 um2; 5,164 hold cells
+     - ``release_1_1.rst``, ``signoff_w3.rst``
+
 Two trials of the tree alone followed F3, on its placement: a buffer list without BUFx6f (builder's latency 316 to 368 ps against 320 to 372 ps), taken into F5, and a leaf slew aim of 75 ps (341 to 392 ps), not kept.
 
 C1 and C2 have F5's netlist and placement; their trials, each a layout from the tree to the final database on that

@@ -10,16 +10,16 @@ dcoh,bench_snoop_latency_fast_cycles,5
 dcoh,bench_snoop_latency_slow_cycles,8
 dcoh,bench_workload_end_ns,5169.5
 dcoh,bench_workload_start_ns,2117.5
-dcoh,cell_area_um2,17403.3
+dcoh,cell_area_um2,16784.5
 dcoh,core_area_um2,63678
 dcoh,die_area_um2,65871.3
-dcoh,excepted_endpoints,194
-dcoh,exceptions,10
-dcoh,hold_slack_ns,0.014307
+dcoh,excepted_endpoints,25930
+dcoh,exceptions,11
+dcoh,hold_slack_ns,0.014587
 dcoh,max_delays_ns,1
 dcoh,period_ns,1
-dcoh,power_mw,119.357
-dcoh,setup_slack_ns,0.041344
+dcoh,power_mw,118.837
+dcoh,setup_slack_ns,0.100804
 dcoh,synth_cells,83909
-dcoh,timed_endpoints,114275
-dcoh,wire_length_um,1.22726e+06
+dcoh,timed_endpoints,88535
+dcoh,wire_length_um,1.24575e+06
