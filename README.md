@@ -8,41 +8,65 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-The block is **signed off**. Layout F8, built from a clean checkout at commit bcfb449 (RTL last changed at f6748a7) with `make signoff SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS in the whole sign-off run W2 (28 checks passed in both modes at SS, TT and FF) and every own check passed. The release run R1 (`signoff run signoff/dcoh.toml --release`) on the same layout gave SIGNOFF PASS with 29 checks, `record` included. The records are in [runs/signoff_w2.rst](runs/signoff_w2.rst) and [runs/runs.rst](runs/runs.rst).
+The block is **signed off** as release 1.1. Layout F9, built from a clean checkout at commit 71e6374 (RTL last changed at f6748a7) with `make signoff SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS in the whole sign-off run W3 (28 checks passed in both modes at SS, TT and FF) and every own check passed. The release run R2 (`signoff run signoff/dcoh.toml --release`) on the same layout was started after W3 and had not finished when this README was written; its verdict is not claimed here. The records are in [runs/signoff_w3.rst](runs/signoff_w3.rst), [runs/release_1_1.rst](runs/release_1_1.rst) and [runs/runs.rst](runs/runs.rst).
+
+### Release 1.1
+
+Release 1.1 is the layout of run F9 and the figures below, from commit 71e6374; the commits after it change documents, records and the hand-off scripts only, and none of the layout's inputs. It recovers area and power from release 1.0 with the RTL, port budgets, uncertainties, derates and the flow's margins unchanged:
+
+- Hold repair may use the kit's hold buffers HB1xp67 to HB4xp67, and the ECO repairs slew around its hold repair.
+- The scan chains are linked again in the order of the clock tree behind the tree, so that a link joins flops of one clock net wherever it can; only SI pins move.
+- The scan ends are timed in functional mode on the clock of the chain they reach, and shift mode leaves the D pins of the scan flops untimed, since `scan_en` high keeps them from being sampled; `scripts/check_scan_enable.py` proves the two facts that this stands on, on every final netlist.
+- The SRAMs of the D2H buffer and the tracker are clocked a buffer's delay early; the H2D SRAMs are not, since they launch into the divided clocks and the crossing skew would pass 80 ps.
+- Setup slack beyond the margin is given back as smaller cells behind the tree.
+
+| figure | 1.0 (F8) | 1.1 (F9) | target of 1.1 |
+|---|---|---|---|
+| hold buffers | 10,874 | 5,164 | at most 5,400 |
+| final cells, cell area | 108,515, 17,403.3 um2 | 102,560, 16,784.5 um2 | area at most 16,900 um2 |
+| sign-off `power_mw` | 119.357 mW | 118.84 mW | at most 119.3 mW |
+| full-load standard-cell power, TT | 40.83 mW | 40.31 mW (open) | at most 40.0 mW |
+| setup / hold WNS at SS, sign-off | +41.3 / +34.9 ps | +100.8 / +45.7 ps | at least 0 |
+
+Open, in [signoff/pending](signoff/pending):
+
+- `power_full_load`: full-load standard-cell power is 40.31 mW against 40.0 mW. Registers take 16.34 mW and the clock tree 10.82 mW, which the frozen RTL and the tree targets fix; three attempts (hold and power recovery, ICGx3 leaf gates, early clocks on all SRAMs) missed it, and standard-cell leakage is 0.10 mW in all.
+- `overflow_before_route`: one track of global-route overflow on one edge, at the south mouth of agent 0's channel between its SRAMs, was left before detailed routing, which then finished with no violation.
 
 ### Release 1.0
 
-Release 1.0 is the layout of run F8 and the figures below, from commit bcfb449. Signed off: every sign-off check and every own check of `make signoff`. Open, in [signoff/pending](signoff/pending):
-
-- `overflow_before_route`: one track of global-route overflow on one edge, under agent 2's first SRAM on the south edge, was left before detailed routing, which then finished with no violation.
+Release 1.0 is the layout of run F8, from commit bcfb449. Layout F8, built from a clean checkout at that commit with `make signoff SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS in the whole sign-off run W2 (28 checks passed) and every own check passed; the release run R1 (`signoff run signoff/dcoh.toml --release`) on the same layout gave SIGNOFF PASS with 29 checks, `record` included ([runs/signoff_w2.rst](runs/signoff_w2.rst)). Open then, in `signoff/pending`: one track of global-route overflow under agent 2's first SRAM. Its figures are in the first column above and in [runs/runs.rst](runs/runs.rst).
 
 Two mutants of sign-off's draw survive the bench within its bar; each only moves an owed poisoned line by one cycle, which the interface allows ([doc/verification.rst](doc/verification.rst)). The cell estimate of about 48,000 in the requirements was low: the design as planned is about 96,000 placed cells, the locked `cells` figure ([doc/spec.rst](doc/spec.rst), Size).
 
 ## Targets and results
 
-Each row comes from run F8 (commit bcfb449) and names the check that made it.
+Each row comes from run F9 (commit 71e6374), release 1.1, and names the check that made it; release 1.0's figures are in the Status section.
 
 | target | limit | result | from |
 |---|---|---|---|
-| setup, func, SS / TT / FF | at least 0 | +41.3 / +194.2 / +273.7 ps | sign-off slack, W2 |
-| hold, func and shift, SS / TT / FF | at least 0 | +34.9 / +22.0 / +14.3 ps | sign-off slack, W2 |
-| setup, shift, SS / FF | at least 0 | +734.8 / +866.2 ps | sign-off slack, W2 |
-| insertion delay, clk_link, SS | at most 350 ps | 298.8 to 337.3 ps | `scripts/check_clocks.tcl` on W2's parasitics |
-| insertion delay, clk_div2 / clk_div4, SS | at most 420 ps | 366.6 / 355.7 ps | `scripts/check_clocks.tcl` |
-| skew within clk_link / clk_div2 / clk_div4, SS | at most 80 ps | 38.6 / 29.9 / 19.8 ps | `scripts/check_clocks.tcl` |
-| skew clk_link to clk_div2 / clk_div4 at crossing flops, SS | at most 80 ps | 67.5 / 55.5 ps | `scripts/check_clocks.tcl` |
-| snoop latency to agents 0-1 / 2-3 | at most 8 / 12 link cycles | 5 / 8 | bench `test=workload`, W2 |
-| H2D and D2H link cycles per line, all agents / agent 0 stalled | at most 2.0 | 2.0 / 2.0 in each direction | bench `test=workload`, W2 |
-| idle to full standard-cell power | at most 15% | 5.03% (2.06 mW idle, 40.83 mW full, TT) | `scripts/power_ratio.tcl` |
-| SLVT share | at most 25% of cells | 2.47% | `scripts/check_vt.py` |
+| setup, func, SS / TT / FF | at least 0 | +100.8 / +263.5 / +340.9 ps | sign-off slack, W3 |
+| hold, func and shift, SS / TT / FF | at least 0 | +41.7 / +26.6 / +14.6 ps | sign-off slack, W3 |
+| setup, shift, SS / FF | at least 0 | +7,239.3 / +7,485.7 ps (D pins untimed in shift) | sign-off slack, W3 |
+| insertion delay, clk_link, SS | at most 350 ps | 293.6 to 341.3 ps | `scripts/check_clocks.tcl` on W3's parasitics |
+| insertion delay, clk_div2 / clk_div4, SS | at most 420 ps | 364.6 / 360.9 ps | `scripts/check_clocks.tcl` |
+| skew within clk_link / clk_div2 / clk_div4, SS | at most 80 ps | 47.7 / 27.7 / 26.3 ps | `scripts/check_clocks.tcl` |
+| skew clk_link to clk_div2 / clk_div4 at crossing flops, SS | at most 80 ps | 65.8 / 62.1 ps | `scripts/check_clocks.tcl` |
+| snoop latency to agents 0-1 / 2-3 | at most 8 / 12 link cycles | 5 / 8 | bench `test=workload`, W3 |
+| H2D and D2H link cycles per line, all agents / agent 0 stalled | at most 2.0 | 2.0 / 2.0 in each direction | bench `test=workload`, W3 |
+| idle to full standard-cell power | at most 15% | 5.02% (2.02 mW idle, 40.31 mW full, TT) | `scripts/power_ratio.tcl` |
+| full-load standard-cell power, TT | at most 40.0 mW (release 1.1) | 40.31 mW (open) | `scripts/power_ratio.tcl` |
+| sign-off power | at most 119.3 mW (release 1.1) | 118.84 mW | sign-off goals, W3 |
+| cell area | at most 16,900 um2 (release 1.1) | 16,784.5 um2 | sign-off goals, W3 |
+| SLVT share | at most 25% of cells | 2.72% | `scripts/check_vt.py` |
 | utilization at placement | 53% (outline fixed since RTL freeze) | 54.6% | `scripts/check_util.py` |
-| static IR drop per rail | at most 3% | VDD 0.83%, VSS 0.64% | sign-off ir, W2 |
-| layers | M1 to M7 | signals on M2 to M7, supply pins on M7 | sign-off routing, W2 |
-| DRC and LVS | no error beyond a stock block's | pass | sign-off drc and lvs, W2 |
-| global-route overflow before detailed routing | none | 1 track on 1 edge (open) | route log of F8 |
-| hold buffers | | 10,874 | final netlist of F8 |
+| static IR drop per rail | at most 3% | VDD 0.83%, VSS 0.81% | sign-off ir, W3 |
+| layers | M1 to M7 | signals on M2 to M7, supply pins on M7 | sign-off routing, W3 |
+| DRC and LVS | no error beyond a stock block's | pass | sign-off drc and lvs, W3 |
+| global-route overflow before detailed routing | none | 1 track on 1 edge (open) | route report of F9 |
+| hold buffers | at most 5,400 (release 1.1) | 5,164 | final DEF of F9 |
 | macros | 13, at least 18,400 um2 | 13, 18,428 um2 | floorplan |
-| cells | about 96,000 placed (corrected from 48,000) | 83,909 synthesized, 95,542 placed, 108,515 final | synthesis, F8 |
+| cells | about 96,000 placed (corrected from 48,000) | 83,909 synthesized, 95,542 placed, 102,560 final | synthesis, F9 |
 | outline | 1.6:1, die at most 65,900 um2 | die 323.136 x 203.850 um (65,871 um2), core 319.14 x 199.53 um | floorplan, sign-off goals |
 
 ## Using it
