@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the engineer who places Pukeko-DCOH in the chip top, once per CXL port. Every figure below comes from a script run on the layout of run F8 (``build/dcoh/6_final.def``, SHA-256 e99f8b947930, see ``runs/runs.rst``), or from the whole sign-off run W2 on that layout, and names the script and the run. ``make handoff HANDOFF_RUN=F8`` writes the views and the figure files into ``build/handoff/``; run it again on a new layout, with that layout's run name, and the same files give the new figures. ``build/handoff/layout.txt`` names the run and holds the hashes of the DEF, GDS and netlist that the views were made from.
+These notes are for the engineer who places Pukeko-DCOH in the chip top, once per CXL port. Release 1.1 (layout F9) changed the layout: ``make handoff HANDOFF_RUN=F9`` built its views and its timing-model check passed, and :doc:`crossings` is regenerated from it, but the figures in the sections below are still those of run F8 (release 1.0) and have not yet been regenerated from F9; the constraint changes of 1.1 are described where they apply. Every figure below comes from a script run on the layout of run F8 (``build/dcoh/6_final.def``, SHA-256 e99f8b947930, see ``runs/runs.rst``), or from the whole sign-off run W2 on that layout, and names the script and the run. ``make handoff HANDOFF_RUN=F8`` writes the views and the figure files into ``build/handoff/``; run it again on a new layout, with that layout's run name, and the same files give the new figures. ``build/handoff/layout.txt`` names the run and holds the hashes of the DEF, GDS and netlist that the views were made from.
 
 The block is signed off. The whole sign-off run W2 on the layout of run F8 gave SIGNOFF PASS with 28 checks passed, and the project's own checks passed in the same ``make signoff``. The one row still open is given in `Known limits`_.
 
@@ -57,7 +57,8 @@ Each model is written by ``write_timing_model`` from the flat block on its extra
 - **Propagated clocks**: time the top with its clocks propagated. The model's arcs hold the block's own clock tree from the pin; with ideal clocks, the timer takes that tree back out of the arcs (it counts minus the model's ``min_clock_tree_path`` or ``max_clock_tree_path`` as the ideal clock network delay).
 - **Derates**: the model's delay arcs (clock to output) are written without the 5% on-chip-variation derate, and the top's derate applies to them; its setup and hold arcs already hold the block's derates. Time the top with the derates that sign-off requires, early 0.95 and late 1.05 on cells and nets, and the model gives the block's figures. Do not derate the model's checks again.
 - **Resets**: ``rst_link_n``, ``rst_agtN_n`` and ``presetn`` have setup arcs and no hold arcs, because the block bounds them with ``set_max_delay 1000 -ignore_clock_latency`` and a hold false path. Drive them asynchronously and bound them the same way at the top.
-- ``write_timing_model`` leaves out exceptions with ``-through`` or ``-to`` (the timer warns of this). In this block those are only the exceptions between ``pclk`` and the link-side clocks. They cover paths between registers inside the block and, in functional mode, the pclk chain's scan pins ``scan_in[6]`` and ``scan_out[6]``, which functional use neither drives nor reads; no other pin's arc is affected.
+- ``write_timing_model`` leaves out exceptions with ``-through`` or ``-to`` (the timer warns of this). In this block those are the exceptions between ``pclk`` and the link-side clocks, which cover paths between registers inside the block alone, and the shift mode's false path into the scan flops' D pins. ``flow/handoff_timing.tcl`` takes the flops' CLK to D arcs out of the shift models instead, so that those models, like the block, give the link, agent and APB inputs no arcs in shift mode: in shift only ``scan_in`` is captured.
+- **Scan ends in functional mode**: the block times each ``scan_in[N]`` and ``scan_out[N]`` against the clock of its own chain (``clk_link``, a divided clock or ``pclk``) with the link budgets, so the ends of the divided chains appear in the models against ``clk_link`` as the agent pins do, and those of the ``pclk`` chain against ``pclk``. Functional use neither drives nor reads them.
 
 Timing model validation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -248,7 +249,7 @@ Hold ``scan_mode`` and ``scan_en`` low in functional use. In test, ``scan_mode``
      - 6
      - 79
 
-A full load therefore takes 1,849 ``scan_clk`` cycles. The scan flops have only an inverted output, so a chain of odd length returns its input inverted. Chains 4, 8 and 9 (even lengths) do not invert, and the other thirteen do. Time the test with the shift models (``dcoh_shift_*.lib``). In functional mode the scan ports are timed against clk_link with the link budgets, and ``scan_out`` shows the last flop of its chain.
+A full load therefore takes 1,849 ``scan_clk`` cycles. The scan flops have only an inverted output, so a chain of odd length returns its input inverted. Chains 4, 8 and 9 (even lengths) do not invert, and the other thirteen do. Time the test with the shift models (``dcoh_shift_*.lib``). In functional mode each scan port is timed against the clock of its chain with the link budgets, and ``scan_out`` shows the last flop of its chain. Shift mode leaves the D pins of the scan flops untimed, since ``scan_en`` high keeps them from being sampled (:doc:`scan`).
 
 Known limits
 ------------
