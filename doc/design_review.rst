@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements alone and working concrete cases through it. A second read added the cases S1 to S6, and a read of the changed specification for S2 and S3 added S7 to S15. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run of this project that covers it. The run names are those of ``tb/runs.txt``.
+The plan was reviewed before design work by reading it against the requirements alone and working concrete cases through it. A second read added the cases S1 to S6, and a read of the changed specification for S2 and S3 added S7 to S15. For release 1.2, T0 is the scan capture cycle that no timing mode of release 1.1 timed, and a read of the written test procedure (``doc/scan.rst``, "Test procedure") and of the plan of the capture mode, against the specification, the RTL and the last final netlist, before the capture constraints were written, added T1 to T11. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run of this project that covers it. The run names are those of ``tb/runs.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,63 @@ The plan was reviewed before design work by reading it against the requirements 
      - low
      - The texts were made exact. The order counts are realigned at the reset, as before, and each snoop returns exactly one credit.
      - document fix; run ``test=reset_open`` checks credits
+   * - T0
+     - A scan test loads its response by one ``scan_clk`` pulse with ``scan_en`` low, which samples every D pin across all four trees on one clock. Release 1.1 times D pins only in the functional mode, on the functional clocks, where the ``pclk`` crossings have no hold check, and the shift mode leaves them untimed; ``scan_en``'s tree to the SE pins is timed in no mode. A capture that misses hold loads a wrong bit, and good parts fail their patterns.
+     - high
+     - A capture mode (``constraints/dcoh_capture.sdc``) holds ``scan_mode`` high, clocks every tree from ``scan_clk``, times every D pin at setup and hold and leaves ``scan_en`` free, timed from the procedure's window. The flow repairs its scenes at the tree, at global route and in the ECO, and the ECO trims the scan legs on the extracted wires.
+     - sign-off timing in mode ``capture`` at SS, TT and FF; ``scripts/capture_hold.tcl`` before and after repair (``runs/release_1_2.rst``)
+   * - T1
+     - The procedure counted times from the ``scan_clk`` edge at the pin, while the constraints count port budgets from the mean arrival at the registers, 417.5 ps later at SS on layout F9. A tester that changes ``scan_in`` at 0 ns at the pin would load the new bit on the same edge, and every chain would be off by one.
+     - high
+     - The procedure now counts from the mean arrival at the registers and tells the tester to add the insertion delay that ``doc/integration.rst`` gives for each mode and corner.
+     - document fix; the hand-off's clock latency table gives ``scan_clk`` for shift and capture at each corner
+   * - T2
+     - The procedure gave 1,723 shift edges and 24,542 SE pins, figures of the first full netlist; the chains of the final layout are longer (link chains of 1,848 to 1,849 flops on F9), so a shorter load would leave bits unloaded.
+     - medium
+     - The procedure takes the load length from the chain list that ``make signoff`` writes.
+     - document fix; ``make check-scan`` writes the chain list and shifts every chain
+   * - T3
+     - Every clock gate is open in test, and most leaf gates' enables come from logic that reaches only gate enable pins (903 of 1,011 gates in F9's netlist), so a stuck-at fault on a register's load enable is not observed. The procedure said that the enable logic was tested.
+     - medium
+     - No fix: the RTL and the scan insertion are frozen for this release. The procedure now lists those faults as untestable. Moving the leaf gates' test enable onto ``scan_en`` would observe them, since the capture mode times ``scan_en``.
+     - listed as untestable in ``doc/scan.rst``; not tested
+   * - T4
+     - A limit of 80 ps on ``scan_clk`` skew over every register and macro fails on layout F9: 112.2 ps at SS, the 79 ``pclk`` flops arriving latest (534 to 536 ps) and the other trees by 472 ps.
+     - medium
+     - The ECO measures each tree's mean scan arrival on the extracted wires and trims the legs there; the scan legs' delay cells take the tree buffers' threshold, so that a leg matches the link tree at both corners.
+     - ``make check-clocks`` (``scan_clk`` in shift and capture, 80 ps at every corner)
+   * - T5
+     - The procedure called the gated reset nets untestable; only their stuck-at fault at the inactive value is, while the active value forces a reset and is seen. The reset pins' own stuck-at-1 faults, with the pins held at 1, were not listed.
+     - low
+     - The text was made exact.
+     - document fix
+   * - T6
+     - The procedure said that the primary inputs change only from 4.0 to 5.0 ns in shift as well, while the shift constraints time every input from 0 to 2.0 ns.
+     - low
+     - The text now says that shift times the inputs over the wider window, where only scan data paths matter.
+     - document fix
+   * - T7
+     - Step 5 said that the first shift edge after the capture shifts out the first bit of the response; a tester that strobes after each of the load's edges misses that bit.
+     - low
+     - ``scan_out`` is strobed 8.0 ns after the capture edge and after every edge of the load but the last.
+     - document fix; ``make check-scan`` compares every bit from the first edge on
+   * - T8
+     - The procedure gave no ``scan_clk`` waveform, no wait after ``scan_mode`` rises, whose tree no mode times, and no way out of test; it asked for ``clk_link`` and ``pclk`` to stop for the whole test where the multiplexers need it only while ``scan_mode`` changes.
+     - low
+     - The waveform (high for the first 5.0 ns), a wait of 100 ns after ``scan_mode`` rises, and an exit through the power-up resets were added, and the clocks need stop only while ``scan_mode`` changes.
+     - document fix
+   * - T9
+     - The plan gave a live clock multiplexer as the reason why the reset crossing might need the scheme ``other`` in capture; ``scan_mode`` is constant there, and the real risk is a synchroniser's first stage feeding a live scan input.
+     - low
+     - The crossing check was run with the capture constraints on layout F9: it takes ``scan_en`` as 0 when it searches, and the capture entry with the scheme ``reset`` passed.
+     - sign-off crossings, mode ``capture``
+   * - T10
+     - The procedure called the link reset state's synchroniser an ordinary single-clock path in test; it samples ``link_rst``, which ``scan_mode`` holds at 0.
+     - low
+     - The text now puts it with the resets.
+     - document fix
+   * - T11
+     - The project's copy of the limits still gave ``scan_clk`` the shift mode alone, where the locked limits give shift and capture.
+     - low
+     - The locked limits were copied.
+     - sign-off lock

@@ -63,17 +63,68 @@ Scan enable and clock gates
 
 The root gates in ``u_clkgen`` take ``scan_mode`` on their test enable in the RTL. The leaf gates that synthesis infers from register enables come with SE tied low, so the swap moves each of them onto ``scan_mode``. Without that, the registers behind a closed leaf gate would hold still during shift, and the shift simulation fails on their chains.
 
+Test procedure
+--------------
+
+The block is tested for stuck-at faults by full scan, one pattern at a time: load the chains, apply one capture pulse, unload the chains while the next pattern loads. ``scan_clk`` runs at 100 MHz (a 10 ns cycle) in shift and in capture, high for the first 5.0 ns of each cycle and low for the second. There is no at-speed capture: the block has no mode that launches and captures on its functional clocks, or on two ``scan_clk`` pulses at link speed, so transition and small-delay faults are not tested through scan.
+
+Every flop of the block takes the rising edge of ``scan_clk`` in test, and the clock gates' latches are open while it is low. The times below count from that edge as it reaches the registers: the rising edge at the ``scan_clk`` pin plus the block's mean ``scan_clk`` insertion delay at the corner, which ``doc/integration.rst`` gives for each mode and corner (on layout F9 of release 1.1, 417.5 ps at SS in capture). This is the reference that the constraints use for every port budget. A tester that places its edges against the pin adds the insertion delay: an input that may change 4.0 ns after the edge may change 4.0 ns plus the insertion delay after the pin's edge.
+
+Set-up, once for the whole test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Hold ``rst_link_n``, ``rst_agt0_n`` to ``rst_agt3_n`` and ``presetn`` high (released) for the whole test. The reset synchronisers' first stages sample them in capture; held still, they give a known 1 and no timing path.
+2. Stop ``clk_link`` and ``pclk`` low, with ``scan_clk`` low, and raise ``scan_mode``. The clock multiplexers are AND-OR cells, so ``scan_mode`` may change only while all three clocks at their inputs are low. Once it is high, ``clk_link`` and ``pclk`` reach nothing and may run or stop.
+3. Wait at least 100 ns (ten ``scan_clk`` cycles) before the first ``scan_clk`` edge. ``scan_mode`` is constant in every timing mode, so no mode times its tree to the four clock multiplexers, the clock gates' test enables, the SRAM chip-enable gates and the reset gates; the wait stands in for that timing.
+
+With ``scan_mode`` high the four clock multiplexers in ``u_clkgen`` give ``scan_clk`` to all four trees, every clock gate passes the clock through its test enable, the reset synchronisers' outputs are gated off, and the chip enables of all 13 SRAMs are low.
+
+Each pattern
+~~~~~~~~~~~~
+
+1. **Load and unload.** ``scan_en`` is high. Each ``scan_clk`` edge shifts every chain by one flop, and a load takes as many edges as the longest chain has flops (the chain list of ``make signoff``, ``build/dcoh/checks/scan_chains.txt``, gives each chain's length). ``scan_in[N]`` may change only from 0 ns to 2.0 ns after an edge. ``scan_out[N]`` is strobed at 8.0 ns after each edge of the load but the last, and at 8.0 ns after the capture edge; the first strobe of a load, after the capture edge, gives the first bit of the previous pattern's response.
+2. **Capture set-up.** After the last shift edge, ``scan_en`` falls and the primary inputs take the pattern's values, all between 4.0 ns and 5.0 ns after that edge. The primary inputs are the ``lnk_*``, ``agt0_*`` to ``agt3_*`` and ``apb_*`` inputs.
+3. **Output strobe.** The primary outputs, the ``lnk_*``, ``agt0_*`` to ``agt3_*`` and ``apb_*`` outputs and ``div_sync``, are strobed at 8.0 ns after the last shift edge, before the capture edge. No output depends on an input through logic alone, so the strobe sees the state that the load left.
+4. **Capture.** One rising edge of ``scan_clk``, 10 ns after the last shift edge, loads every flop's D. ``scan_clk`` may instead stay low for whole extra cycles before it; the timing only gets looser.
+5. **Capture hold.** ``scan_en`` and the primary inputs stay still for at least 4.0 ns after the capture edge. ``scan_en`` then rises between 4.0 ns and 5.0 ns after the capture edge, and the next load starts with the edge 10 ns after the capture edge.
+
+So in capture each primary input and ``scan_en`` changes only in the window from 4.0 ns to 5.0 ns after an edge, and each output is strobed 8.0 ns after an edge: the capture constraints time those inputs with a minimum input delay of 4.0 ns and a maximum of 5.0 ns, and the outputs with a maximum output delay of 2.0 ns. Outputs get a minimum output delay of 0 ns, which asks more than the strobe does: a response must not change before the edge that launches it. The shift constraints time every input, primary inputs included, over the wider window of 0 ns to 2.0 ns, and every output at 2.0 ns; there only the scan data paths matter.
+
+Ending the test
+~~~~~~~~~~~~~~~
+
+Stop ``scan_clk`` low, stop ``clk_link`` and ``pclk`` low, and lower ``scan_mode``. The flops then hold chain data, the reset synchronisers' outputs included, and the divider is cleared only at the start of a link reset. So start the clocks and apply the resets as at power-up: ``rst_link_n`` low for at least 16 link cycles, ``presetn`` low for at least 4 ``pclk`` cycles, and each agent reset low for at least its minimum (8 link cycles for agents 0 and 1, 16 for agents 2 and 3).
+
+What the ATPG must model
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **SRAMs.** All 13 macros are disabled in test (``ce & ~scan_mode`` in each wrapper of ``rtl/dcoh_sram_*.sv``): they neither read nor write, and their read data holds the last word read in functional use, unknown after power-up. Treat every macro's read data as unknown, so a flop whose D depends on it captures X and must be masked in the unload. Faults on the macros' address, write data and enable nets are not observed.
+- **Clock gates.** Every gate, root and leaf, is open in test: the layout puts each gate's test enable on ``scan_mode`` (``flow/scan_swap.tcl``). The 17 root gates of ``u_clkgen`` take their enables from registers, whose D logic is tested at those registers. Most leaf gates, which synthesis infers from register enables, take theirs from logic that reaches only gate enable pins (903 of the 1,011 gates in layout F9's final netlist), so a stuck-at fault there (such as a queue register's load enable stuck at 1) is not observed: the ATPG must class those faults as untestable in this procedure.
+- **Resets.** The synchronisers' outputs are gated off by ``~scan_mode`` in ``rtl/dcoh_reset.sv``, so no register is reset in test. On the gated reset nets (``link_rst``, ``link_rst_early``, ``div_clear``, ``agt_rst_*``, ``preset`` and ``preset_link``) the stuck-at fault at the inactive value cannot be seen, while a stuck-at fault at the active value forces a reset and is detected. The reset pins are held at 1, so their own stuck-at-1 faults are untestable. The synchroniser flops are on the chains and capture the held reset pins (1).
+- **Divider.** The divider's count and enable flops are on the link tree's chains and capture like any other flop. ``clk_div2`` and ``clk_div4`` are bypassed by their multiplexers, so the divider gates, the generated clocks and the functional legs of the four clock multiplexers are not tested by scan.
+- **Test controls.** ``scan_mode`` is a constant 1. ``scan_en`` is 1 in shift and 0 in capture, so the SE pins' stuck-at-1 faults show as a wrong capture and stuck-at-0 faults as a broken chain.
+- **Crossings.** In test the APB handshake's synchronisers and the held words that they qualify run on ``scan_clk`` like every other flop, so their paths are ordinary single-clock paths. The synchroniser of the link reset state (``u_regs.u_link_rst_sync``) samples ``link_rst``, which ``scan_mode`` holds at 0, so it captures a constant.
+
+How the constraints follow it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift mode (``constraints/dcoh_shift.sdc``) covers step 1: ``scan_en`` is held at 1, and only scan data paths are timed. The capture mode (``constraints/dcoh_capture.sdc``) covers steps 2 to 5: ``scan_mode`` is held at 1, ``scan_clk`` clocks every tree, every D pin is timed at setup and hold, and ``scan_en`` is left free and timed from the window of step 2, so that its buffer tree to every SE pin must settle between its change and the capture edge and hold after it. Leaving ``scan_en`` free also times the SI pins in capture, which the shift mode already times on the same clock, so nothing is lost. The resets stay asynchronous in capture, as in every mode, because step 1 of the set-up holds them still.
+
 Timing of scan paths
 --------------------
 
 Functional mode (``constraints/dcoh_func.sdc``) times each scan end against the clock of the chain that it reaches: ``scan_in[N]`` and ``scan_out[N]`` keep the link interface's figures (0 ps minimum, 400 ps maximum), counted from the mean arrival of that chain's clock. The SDC finds the clock by following the port's net through buffers and inverters to the first or last flop of the chain. Before the stitch the ports reach no flop and are held to ``clk_link``. Release 1.0 held every scan end to ``clk_link``, so the ``pclk`` chain's ends crossed clocks: ``scan_in[6]`` met the 1 ns bound of the ``clk_link`` to ``pclk`` crossing through its hold buffers, and was the worst functional setup path at SS (+39.7 ps in the flow, +41.3 ps in sign-off run W2). No chain crosses from one tree to another, so no chain link crosses clocks in either mode.
 
-Shift mode (``constraints/dcoh_shift.sdc``) leaves the D pins of the scan flops untimed by a false path. In shift ``scan_en`` is held high, so every flop loads SI and its D pin is not sampled; functional mode times every path into D. Release 1.0 timed those paths in shift against ``scan_clk``, and on its tree they made about 980 of the 5,808 hold misses before repair, most of them from agent and link input ports. The exception stands on two facts that ``scripts/check_scan_enable.py`` proves on the final netlist in ``make signoff``:
+Shift mode (``constraints/dcoh_shift.sdc``) leaves the D pins of the scan flops untimed by a false path. In shift ``scan_en`` is held high, so every flop loads SI and its D pin is not sampled; the functional and capture modes time every path into D. Release 1.0 timed those paths in shift against ``scan_clk``, and on its tree they made about 980 of the 5,808 hold misses before repair, most of them from agent and link input ports. The exception stands on two facts that ``scripts/check_scan_enable.py`` proves on the final netlist in ``make signoff``:
 
 - the SE pin of every scan flop is driven from the port ``scan_en`` through buffers and an even number of inverters alone;
 - for every scan flop master in the netlist, the next state in the kit's Liberty depends on SI alone while SE is high.
 
 The check fails on any other cell on an SE path, on an inverted SE, on a net with no driver or several, and on a master whose next state still depends on D. Its cases ``tests/cases/scan_enable_gated.v`` (an SE through an AND gate) and ``tests/cases/scan_enable_inverted.v`` (an inverted SE) fail, and ``tests/cases/scan_enable_good.v`` passes, in ``tests/cases/run_cases.sh quick``.
+
+Capture mode (``constraints/dcoh_capture.sdc``) times the capture cycle of the test procedure above. ``scan_mode`` is held at 1, so ``scan_clk`` clocks all four trees, and every register's D pin is timed at setup and hold on that one clock: the paths between the trees, the synchronisers and held words of the ``pclk`` crossings (``u_regs.ack_q`` and ``u_reset.link_rst_q`` into their ``pclk`` synchronisers, ``resp_data_q`` and ``resp_err_q`` into the ``pclk`` read registers, and the held access words back), which the functional mode bounds by a maximum delay without a hold check, and the input ports into D. The primary inputs and ``scan_en`` take a minimum input delay of 4.0 ns and a maximum of 5.0 ns, and the primary outputs and ``div_sync`` a maximum output delay of 2.0 ns and a minimum of 0 ns, from the mean ``scan_clk`` arrival at the registers ("Each pattern", steps 2, 3 and 5); the scan ends keep the shift figures (step 1). ``scan_en`` is left free, so its buffer tree to the SE pins is timed from its window to the capture edge, and SI pins are timed as in shift. The resets stay asynchronous, with the bound of ``constraints/dcoh_common.sdc``, since the procedure holds them high. The mode has no false path and no multicycle path of its own.
+
+In capture ``scan_clk`` carries data between the trees, so their scan arrivals must agree. The tree stage sizes a chain of delay cells on the scan input of the ``pclk``, ``clk_div2`` and ``clk_div4`` multiplexers on placement estimates, and the ECO measures each tree's mean scan arrival again on the extracted wires and trims each leg there by whole cells (``flow/scan_legs.tcl``). ``make check-clocks`` holds ``scan_clk`` in shift and capture to the 80 ps skew of every clock, over all registers and macros of the four trees.
 
 Flow
 ----
