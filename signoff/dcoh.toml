@@ -20,6 +20,10 @@ sdc = ["constraints/dcoh_func.sdc"]
 name = "shift"
 sdc = ["constraints/dcoh_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/dcoh_capture.sdc"]
+
 # Macros with the project's own models
 [[macro]]
 name = "fakeram7_64x256"
@@ -44,6 +48,47 @@ reason = "the scan chains are swapped and stitched in the layout; functional mod
 workload = "+test=workload +seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Capture mode: the ports' figures follow the test procedure (doc/scan.rst, "Test procedure", "Each pattern"):
+# primary inputs and scan_en change only from 4.0 to 5.0 ns after a scan_clk edge (steps 2 and 5), and primary
+# outputs are strobed 8.0 ns after an edge (step 3). The locked port entries hold in func alone.
+[[timing.port]]
+name = "lnk_*"
+modes = ["capture"]
+input_ns = [4.0, 5.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "agt*_*"
+modes = ["capture"]
+input_ns = [4.0, 5.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["capture"]
+input_ns = [4.0, 5.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "div_sync"
+modes = ["capture"]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [4.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
 
 # Ports that the locked limits do not name: scan, div_sync, clocks and resets
 [[timing.port]]
@@ -75,6 +120,16 @@ scheme = "reset"
 from = ["rst_link_n", "rst_agt*_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins; each feeds only the first stage of a two-stage synchroniser in each domain"
+
+# The same pins in capture mode, where every register runs on scan_clk, the synchronisers' outputs are gated off
+# by scan_mode and the scan multiplexers are live, since scan_en is left free. The test procedure holds every
+# reset pin high for the whole test (doc/scan.rst, "Test procedure", "Set-up, once for the whole test", step 2),
+# so the first stages capture a constant.
+[[crossing]]
+scheme = "reset"
+from = ["rst_link_n", "rst_agt*_n", "presetn"]
+modes = ["capture"]
+reason = "asynchronous reset pins, held released through the whole test; each feeds only the first stage of a synchroniser, whose output scan_mode gates off"
 
 # APB handshake between pclk and clk_link: a level request and its acknowledge, each through two stages
 [[crossing]]
