@@ -13,6 +13,8 @@ STAMP := $(PYTHON) scripts/stamp.py
 RTL_FILES := $(shell test -f $(FILE_LIST) && grep -v -e '^\s*\#' -e '^\s*//' -e '^\s*$$' $(FILE_LIST))
 SDC_FILES := constraints/dcoh_func.sdc constraints/dcoh_shift.sdc constraints/dcoh_common.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
+# The capture mode is timed behind the clock tree alone, so only those stages read it
+TREE_COMMON := flow/corners.tcl constraints/dcoh_capture.sdc flow/scan_legs.tcl
 NETLIST := $(BUILD)/1_synth.v
 
 export DCOH_BUILD := $(BUILD)
@@ -55,19 +57,19 @@ $(STAMPS)/detail_place: $(STAMPS)/global_place FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/detail_place.tcl
 
 $(STAMPS)/cts: $(STAMPS)/detail_place FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl flow/scan_restitch.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) $(TREE_COMMON) flow/cts.tcl flow/scan_restitch.tcl
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/corners.tcl flow/route.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) $(TREE_COMMON) flow/route.tcl
 
 $(STAMPS)/eco: $(STAMPS)/route FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/corners.tcl flow/eco.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) $(TREE_COMMON) flow/eco.tcl
 
 $(STAMPS)/fill: $(STAMPS)/eco FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/fill.tcl
 
 $(STAMPS)/final: $(STAMPS)/fill FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/corners.tcl flow/final.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) $(TREE_COMMON) flow/final.tcl
 
 # Synthesis
 synth: $(NETLIST)

@@ -23,21 +23,25 @@ proc corner_libraries {corner} {
 foreach file [lrange [corner_libraries FF] 0 end-[llength $macro_cells]] {
   read_liberty $file
 }
-# Time both modes at both corners: the functional mode, and scan shift with every register on scan_clk
+# Time the three modes at both corners: the functional mode, scan shift and scan capture, both with every
+# register on scan_clk
 set_mode func
 set_mode shift
+set_mode capture
 define_scene SS -mode func -liberty [corner_libraries SS]
 define_scene FF -mode func -liberty [corner_libraries FF]
 define_scene SS_shift -mode shift -liberty [corner_libraries SS]
 define_scene FF_shift -mode shift -liberty [corner_libraries FF]
+define_scene SS_capture -mode capture -liberty [corner_libraries SS]
+define_scene FF_capture -mode capture -liberty [corner_libraries FF]
 set_mode func
-set shift_sdc_file constraints/dcoh_shift.sdc
+set test_sdc_files {shift constraints/dcoh_shift.sdc capture constraints/dcoh_capture.sdc}
 
 # Report setup and hold at each corner by clock, and the clock arrivals at the slow corner
 proc report_corners {stage} {
   global report_dir
   set channel [open $report_dir/${stage}_corners.txt w]
-  foreach scene {SS FF SS_shift FF_shift} {
+  foreach scene {SS FF SS_shift FF_shift SS_capture FF_capture} {
     with_output_to_variable table { report_check_types -scenes $scene -max_delay -min_delay -digits 1 }
     puts $channel "corner $scene"
     puts $channel $table
@@ -62,9 +66,10 @@ proc report_corners {stage} {
 # Read the functional constraints and leave the test controls without hold checks there.
 # scan_mode and scan_en are static in use and sign-off holds them by case analysis in every mode, so hold
 # checks from them to the clock gates and multiplexers would only pad their nets with buffers.
-# Behind the tree the shift constraints are read as well, so that repair sees every register on scan_clk.
+# Behind the tree the shift and capture constraints are read as well, so that repair sees every register on
+# scan_clk, with the chains' links in shift and every D pin in capture.
 proc read_layout_constraints {} {
-  global shift_sdc_file
+  global test_sdc_files
   set_mode func
   # The clock multiplexers' select is scan_mode, static in use, and sign-off holds it by case analysis. Left free,
   # its input delay on clk_link reaches every register clock pin through the multiplexers' select arcs as a late
@@ -75,11 +80,13 @@ proc read_layout_constraints {} {
   read_constraints
   set_false_path -hold -from [get_ports {scan_mode scan_en}]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    with_output_to_variable messages { read_sdc -mode shift $shift_sdc_file }
-    puts -nonewline $messages
-    if {[regexp -line {^\[WARNING STA-\d+\] .* not found\.$} $messages]} {
-      flow_fail "names in $shift_sdc_file match nothing"
+    foreach {mode file} $test_sdc_files {
+      with_output_to_variable messages { read_sdc -mode $mode $file }
+      puts -nonewline $messages
+      if {[regexp -line {^\[WARNING STA-\d+\] .* not found\.$} $messages]} {
+        flow_fail "names in $file match nothing"
+      }
+      puts "flow: $mode constraints read"
     }
-    puts "flow: shift constraints read"
   }
 }

@@ -273,66 +273,8 @@ source flow/scan_restitch.tcl
 ::restitch::run
 estimate_parasitics -placement
 
-# Root multiplexer of the tree that a register clock pin hangs on, through the tree's buffers and clock gates
-proc tree_root {iterm} {
-  global tree_of_net
-  set seen {}
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    set name [$net getName]
-    if {[info exists tree_of_net($name)]} { set root $tree_of_net($name); break }
-    lappend seen $name
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} { set root ""; break }
-    set inst [$driver getInst]
-    if {[string match u_clkgen.u_*_mux.u_cell [$inst getName]]} { set root [$inst getName]; break }
-    set iterm ""
-    foreach input {A CLK} {
-      set term [$inst findITerm $input]
-      if {$term ne "NULL" && $term ne ""} { set iterm $term; break }
-    }
-    if {$iterm eq ""} { set root ""; break }
-  }
-  foreach name $seen { set tree_of_net($name) $root }
-  return $root
-}
-
-# Register clock pins of each tree's root multiplexer
-proc tree_clock_pins {} {
-  set pins [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || $clock eq ""} continue
-    set root [tree_root $clock]
-    if {$root ne ""} { dict lappend pins $root [$inst getName]/CLK }
-  }
-  return $pins
-}
-
-# Mean scan_clk arrival in scan shift at a list of register clock pins, midway between early and late, in ps
-proc shift_arrival {pins scene} {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    with_output_to_variable text { report_arrival -scene $scene -digits 3 [get_pins $pin] }
-    if {[regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      set sum [expr {$sum + ($early + $late) / 2.0}]
-      incr count
-    }
-  }
-  if {$count == 0} { flow_fail "no scan_clk arrival at [lindex $pins 0] in $scene" }
-  return [expr {$sum / $count}]
-}
-
-# Every pin of a list, or an even sample of at most limit of them
-proc sample_of {pins limit} {
-  set step [expr {max(1, [llength $pins] / $limit)}]
-  set picked {}
-  for {set i 0} {$i < [llength $pins]} {incr i $step} { lappend picked [lindex $pins $i] }
-  return $picked
-}
+# Trees, their register clock pins and their mean scan arrivals (flow/scan_legs.tcl)
+source flow/scan_legs.tcl
 
 # Delay the scan legs of the trees that scan_clk reaches early. In shift every register runs on scan_clk, which
 # enters each tree through its own multiplexer: the APB side's tree of 79 registers, fed from the scan_clk pin,
@@ -342,13 +284,6 @@ proc sample_of {pins limit} {
 # cells on each early multiplexer's scan input, which only scan mode selects, brings that tree's mean arrival to
 # the link tree's; the chain stops at the length that leaves the larger of the two corners' mismatches least.
 # The link tree's own scan leg needs none: scan_clk reaches its multiplexer on the long wire from the pin.
-
-# How far a tree's mean shift arrival lies before the target at SS and FF, and the larger of the two in size
-proc mismatch {pins target} {
-  set ss [expr {[lindex $target 0] - [shift_arrival $pins SS_shift]}]
-  set ff [expr {[lindex $target 1] - [shift_arrival $pins FF_shift]}]
-  return [list [expr {max(abs($ss), abs($ff))}] $ss $ff]
-}
 
 set tree_pins [tree_clock_pins]
 set link_pins [sample_of [dict get $tree_pins u_clkgen.u_link_mux.u_cell] 500]

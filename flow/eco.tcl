@@ -32,7 +32,25 @@ set hold [worst_slack min]
 set electrical [electrical_violations]
 puts [format "flow: extracted worst setup %.1f ps, worst hold %.1f ps, %d pins over slew or capacitance limits" \
   $setup $hold $electrical]
-if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $electrical == 0} {
+
+# Mean scan_clk arrival of each tree on the extracted wires (flow/scan_legs.tcl). In capture scan_clk carries data
+# between all four trees, and the tree stage sized the scan legs of the pclk and divided trees on placement
+# estimates, which left them about 20 ps long once routed. A leg whose tree is late or early at both corners
+# by more than the trim step is trimmed below.
+source flow/scan_legs.tcl
+set tree_pins [tree_clock_pins]
+set link_pins [sample_of [dict get $tree_pins u_clkgen.u_link_mux.u_cell] 500]
+set link_shift [list [shift_arrival $link_pins SS_shift] [shift_arrival $link_pins FF_shift]]
+set legs_off 0
+foreach name {u_pclk_mux u_div2_mux u_div4_mux} {
+  set leg_pins($name) [sample_of [dict get $tree_pins u_clkgen.$name.u_cell] 500]
+  lassign [mismatch $leg_pins($name) $link_shift] worst ss ff
+  puts [format "flow: extracted %s scan leg %.1f/%.1f ps early at SS/FF" $name $ss $ff]
+  if {($ss > $scan_leg_step && $ff > $scan_leg_step) || ($ss < -$scan_leg_step && $ff < -$scan_leg_step)} {
+    set legs_off 1
+  }
+}
+if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $electrical == 0 && !$legs_off} {
   puts "flow: no ECO needed"
   save_stage 5_3_eco
   exit
@@ -46,6 +64,19 @@ foreach inst [$block getInsts] {
 
 # Repair hold, then setup, inside an incremental routing session
 global_route -start_incremental
+
+# Trim the scan legs to the link tree's mean arrival first, since the capture mode's hold between the trees
+# follows from them (flow/scan_legs.tcl)
+set trim_nets {}
+foreach name {u_pclk_mux u_div2_mux u_div4_mux} {
+  trim_scan_leg $name $leg_pins($name) $link_shift $scan_delay_cell trim_nets
+}
+set shift_means {}
+foreach root [lsort [dict keys $tree_pins]] {
+  set pins [sample_of [dict get $tree_pins $root] 500]
+  lappend shift_means [format "%s %.1f/%.1f" [lindex [split $root .] 1] [shift_arrival $pins SS_shift] [shift_arrival $pins FF_shift]]
+}
+puts "flow: extracted shift arrival at SS/FF after the trim (ps): [join $shift_means {, }]"
 # The kit's hold buffers are weak: where one drives a long routed wire its edge can pass the library's slew limit,
 # which placement estimates did not show. Slew and capacitance are repaired with a margin for sign-off's
 # extraction, before hold repair and again after it, and hold is repaired once more for the cells that the second
@@ -85,6 +116,10 @@ foreach inst $changed {
       dict set nets [$net getName] $net
     }
   }
+}
+foreach name $trim_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set nets $name $net }
 }
 dict for {name net} $nets {
   set wire [$net getWire]

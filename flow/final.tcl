@@ -18,7 +18,8 @@ set ::clock_tree_built 1
 read_layout_constraints
 write_sdc -mode func $build_dir/6_final.sdc
 write_sdc -mode shift $build_dir/6_final_shift.sdc
-puts "flow: wrote $build_dir/6_final.sdc and 6_final_shift.sdc"
+write_sdc -mode capture $build_dir/6_final_capture.sdc
+puts "flow: wrote $build_dir/6_final.sdc, 6_final_shift.sdc and 6_final_capture.sdc"
 
 # Time the extracted wires at both corners
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
