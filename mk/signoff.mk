@@ -6,7 +6,7 @@ FINAL := $(BUILD)/6_final
 CHECKS := $(BUILD)/checks
 EQUIV_DIR := build/equiv
 HANDOFF_DIR := build/handoff
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := SS TT FF
 
 # Sign-off groups that CI runs on the sources alone; coverage and mutants both repeat the bench runs
@@ -129,7 +129,7 @@ handoff: $(FINAL).gds
 check-timing-model:
 	CHECK_MODELS=$(HANDOFF_DIR) CHECK_LAYOUT=$(FINAL).odb CHECK_OUT=$(HANDOFF_DIR)/validation \
 	  tools/run_pnr.sh scripts/check_timing_model.tcl > $(HANDOFF_DIR)/logs/validation.log 2>&1; \
-	  status=$$?; grep -hE "FAIL|^(func|shift|mode) |^TIMING MODEL" $(HANDOFF_DIR)/logs/validation.log; exit $$status
+	  status=$$?; grep -hE "FAIL|^(func|shift|capture|mode) |^TIMING MODEL" $(HANDOFF_DIR)/logs/validation.log; exit $$status
 
 # The table of cross-domain path groups in doc/, from the last hand-off
 doc-crossings:

@@ -16,10 +16,14 @@ source [file join [file dirname $script] check_session.tcl]
 # Limits in ps
 set insertion_limits {clk_link 350 clk_div2 420 clk_div4 420}
 set insertion_corner SS
-set skew_limits {clk_link 80 clk_div2 80 clk_div4 80 pclk 80}
+set skew_limits {clk_link 80 clk_div2 80 clk_div4 80 pclk 80 scan_clk 80}
 set crossing_limit 80
 set crossing_pairs {{clk_link clk_div2} {clk_link clk_div4}}
-set expected_clocks {func {clk_link clk_div2 clk_div4 pclk} shift {scan_clk}}
+set expected_clocks {func {clk_link clk_div2 clk_div4 pclk} shift {scan_clk} capture {scan_clk}}
+
+# In the scan modes scan_clk reaches all four trees through the clock multiplexers, so its skew is taken over
+# every register of the block
+set whole_block_clocks {shift scan_clk capture scan_clk}
 
 # Scan pins of the kit's flops carry no functional crossing
 set scan_pins {SI SE}
@@ -79,8 +83,9 @@ if {![info exists ::env(CHECK_SCENE)]} {
           set key "insertion_${name}_ps"
           if {![dict exists $figures $key] || $latest_ps > [dict get $figures $key]} { dict set figures $key $latest_ps }
         }
-        set key "skew_${name}_ps"
-        if {![dict exists $figures $key] || $skew_ps > [dict get $figures $key]} { dict set figures $key $skew_ps }
+        foreach key [list "skew_${name}_ps" "skew_${name}_${corner}_ps"] {
+          if {![dict exists $figures $key] || $skew_ps > [dict get $figures $key]} { dict set figures $key $skew_ps }
+        }
       }
     }
     set crossings {}
@@ -200,6 +205,17 @@ foreach clock [all_clocks] {
 
 foreach name [dict get $expected_clocks $mode] {
   if {$name ni $defined} { lappend failures "clock $name is not defined in mode $mode" }
+}
+
+# Require the whole-block clock at every register and macro of the block
+if {[dict exists $whole_block_clocks $mode] && [dict get $whole_block_clocks $mode] in $defined} {
+  set name [dict get $whole_block_clocks $mode]
+  set all_cells [lsort -unique [lmap pin [all_registers -edge_triggered -clock_pins] { check::cell_name $pin }]]
+  set missed [lmap cell $all_cells { expr {[dict exists $sinks $name $cell] ? [continue] : $cell} }]
+  check::note "clock $name: [dict size [dict get $sinks $name]] of [llength $all_cells] edge-triggered cells are its sinks"
+  if {[llength $missed]} {
+    lappend failures "clock $name misses [llength $missed] of [llength $all_cells] registers in mode $mode, first [lindex $missed 0]"
+  }
 }
 
 # Registers of one clock whose data pins are reached from registers of the other

@@ -6,7 +6,7 @@ namespace eval check {
   variable layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "build/dcoh/6_final.odb"}]
   variable spef_dir [expr {[info exists ::env(CHECK_SPEF_DIR)] ? $::env(CHECK_SPEF_DIR) : "build/signoff/dcoh/parasitics"}]
   variable out [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/dcoh/checks"}]
-  variable modes [expr {[info exists ::env(CHECK_MODES)] ? $::env(CHECK_MODES) : "func=constraints/dcoh_func.sdc shift=constraints/dcoh_shift.sdc"}]
+  variable modes [expr {[info exists ::env(CHECK_MODES)] ? $::env(CHECK_MODES) : "func=constraints/dcoh_func.sdc shift=constraints/dcoh_shift.sdc capture=constraints/dcoh_capture.sdc"}]
   variable corners [expr {[info exists ::env(CHECK_CORNERS)] ? $::env(CHECK_CORNERS) : "SS FF"}]
   variable threads [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
   variable clock_slew_limits [dict create]

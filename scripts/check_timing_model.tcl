@@ -9,7 +9,8 @@
 #   output_late   latest arrival at the pin after the launching clock edge
 #   output_early  earliest arrival at the pin after the launching clock edge
 # The scan_in group is the only one with input figures in shift mode, whose constraints leave the
-# scan flops' D pins untimed.
+# scan flops' D pins untimed. The capture mode times every D pin and leaves scan_en free, so there every group
+# has its figures, scan_en included.
 # The check fails where the worst figure of a port group differs between the two by more than the tolerance, where
 # a port has a figure in one and not in the other, and where anything cannot be read.
 #
@@ -24,8 +25,15 @@ set models [expr {[info exists ::env(CHECK_MODELS)] ? $::env(CHECK_MODELS) : "bu
 set tolerance_ps [expr {[info exists ::env(CHECK_TOLERANCE_PS)] ? $::env(CHECK_TOLERANCE_PS) : 2.0}]
 set tolerance_pct [expr {[info exists ::env(CHECK_TOLERANCE_PCT)] ? $::env(CHECK_TOLERANCE_PCT) : 0.5}]
 if {![info exists ::env(CHECK_SPEF_DIR)]} { set check::spef_dir [file join $check::out timing_model none] }
-set groups {lnk lnk_* agt0 agt0_* agt1 agt1_* agt2 agt2_* agt3 agt3_* apb apb_* scan_in scan_in* scan_out scan_out*}
+set groups {lnk lnk_* agt0 agt0_* agt1 agt1_* agt2 agt2_* agt3 agt3_* apb apb_* scan_in scan_in* scan_out scan_out* scan_en scan_en}
 set figures {input_setup max input_hold max output_late max output_early min}
+
+# Figures that the block must give in the capture mode, by group
+set both {input_setup input_hold output_late output_early}
+set inputs {input_setup input_hold}
+set outputs {output_late output_early}
+set required [dict create capture [dict create lnk $both agt0 $both agt1 $both agt2 $both agt3 $both apb $both \
+    scan_in $inputs scan_out $outputs scan_en $inputs]]
 
 proc model_file {mode corner} {
   return [file join $::models dcoh_${mode}_$corner.lib]
@@ -153,6 +161,18 @@ if {![info exists ::env(CHECK_SCENE)]} {
       if {[llength $missing]} {
         set failed 1
         puts "  FAIL: mode $mode corner $corner: [llength $missing] port figures are in one view only, first: [lindex $missing 0]"
+      }
+
+      # Every figure that the mode requires, in the block's view
+      if {[dict exists $required $mode]} {
+        dict for {group names} [dict get $required $mode] {
+          foreach figure $names {
+            if {[worst_of $block $group $figure] eq ""} {
+              set failed 1
+              puts "  FAIL: mode $mode corner $corner group $group: the block gives no $figure"
+            }
+          }
+        }
       }
 
       # The worst figure of each group in both views, and the largest difference at any one port
