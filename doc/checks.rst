@@ -114,7 +114,9 @@ because they sit on the divided clocks' own source path and are early by design.
 of its active edge, counted from the clock's port, so a divided clock includes the path through clk_link, the divider,
 its buffer and its mux. Insertion delay is the latest sink arrival and is judged at SS. Skew is the latest arrival less
 the earliest, over every sink of the clock, macros included, and is judged at both corners. pclk is held to the skew
-limit only, and scan_clk is reported without a limit.
+limit only. scan_clk, in shift and capture, reaches all four trees through the clock multiplexers and carries data
+between them in capture, so its sinks are every register and macro of the block, and it is held to the same 80 ps of
+skew at both corners; the check also fails where a register of the block is not a scan_clk sink in those modes.
 
 The crossing flops of clk_link and a divided clock are the registers (macros included) of either clock that launch
 into, or capture from, a register of the other. Scan pins (``SI``, ``SE``) do not count. The skew between the two
@@ -122,9 +124,11 @@ clocks is the widest gap between any crossing flop of one and any crossing flop 
 every crossing path. Finding no crossing flops between two defined clocks is a failure.
 
 The check fails where a clock that the mode must have is not defined (clk_link, clk_div2, clk_div4 and pclk in func,
-scan_clk in shift) or reaches no register. A table for each mode and corner gives the sink counts, earliest and latest
+scan_clk in shift and capture) or reaches no register. A table for each mode and corner gives the sink counts, earliest and latest
 arrival, skew, the pins where they occur, and the crossing figures. The JSON keeps these with the worst of each as
-figures (``insertion_clk_link_ps``, ``skew_clk_div2_ps``, ``skew_clk_link_clk_div4_ps`` and so on).
+figures (``insertion_clk_link_ps``, ``skew_clk_div2_ps``, ``skew_clk_link_clk_div4_ps`` and so on), and each
+clock's skew for each corner as well (``skew_scan_clk_SS_ps``, the worse of shift and capture). On layout F9 of
+release 1.1 the check fails at SS, with scan_clk at 112.2 ps.
 
 Clock-path slew
 ---------------
