@@ -2,7 +2,9 @@
 #
 # A report for the run records, not a check: it lists every hold endpoint of constraints/dcoh_capture.sdc below
 # the flow's hold margin, and sorts them by the tree of the launching and the capturing register (link, div2,
-# div4, pclk), by SRAM or port, and by the pin they end on (D, SI, SE). It runs one session a corner.
+# div4, pclk), by SRAM or port, and by the pin they end on (D, SI, SE). It runs one session a mode and corner,
+# and times the functional and shift modes as well, so that it can give apart the endpoints that only the
+# capture mode puts under the margin: those are the misses that the capture scenes add.
 #
 #   CHECK_LAYOUT=build/dcoh/4_1_tree.odb CHECK_ESTIMATE=placement tools/run_pnr.sh scripts/capture_hold.tcl
 #   CHECK_LAYOUT=build/dcoh/6_final.odb CHECK_SPEF_DIR=build/signoff/dcoh/parasitics tools/run_pnr.sh scripts/capture_hold.tcl
@@ -11,7 +13,9 @@
 # stage does; otherwise the extracted parasitics of CHECK_SPEF_DIR are read. CHECK_OUT names the output folder.
 
 set script [file normalize [info script]]
-if {![info exists ::env(CHECK_MODES)]} { set ::env(CHECK_MODES) capture=constraints/dcoh_capture.sdc }
+if {![info exists ::env(CHECK_MODES)]} {
+  set ::env(CHECK_MODES) "func=constraints/dcoh_func.sdc shift=constraints/dcoh_shift.sdc capture=constraints/dcoh_capture.sdc"
+}
 if {![info exists ::env(CHECK_CORNERS)]} { set ::env(CHECK_CORNERS) "SS FF" }
 source [file join [file dirname $script] check_session.tcl]
 
@@ -22,18 +26,47 @@ set estimate [expr {[info exists ::env(CHECK_ESTIMATE)] ? $::env(CHECK_ESTIMATE)
 if {![info exists ::env(CHECK_SCENE)]} {
   if {$estimate eq ""} { check::extract_if_needed }
   set results [check::each_scene $script capture_hold]
-  set lines {}
   set failed 0
+  # Endpoints under the margin in the other modes, by corner
+  set others [dict create]
   foreach result $results {
     lassign $result mode corner code scene
     if {$code} { set failed 1 }
-    lappend lines "" "Hold in mode $mode, corner $corner, [dict get $scene parasitics]: [dict get $scene endpoints] endpoints under $margin ps, [dict get $scene misses] under 0 ps"
-    lappend lines [format "  %-40s %7s %7s %9s  %s" class "<$margin" "<0" worst "worst endpoint"]
-    foreach row [dict get $scene classes] {
-      lassign $row class under misses worst endpoint
-      lappend lines [format "  %-40s %7d %7d %9.1f  %s" $class $under $misses $worst $endpoint]
+    if {$mode eq "capture"} continue
+    foreach item [dict get $scene items] { dict set others $corner [lindex $item 0] 1 }
+  }
+  set captured 0
+  set lines {}
+  foreach result $results {
+    lassign $result mode corner code scene
+    if {$mode ne "capture"} continue
+    incr captured
+    foreach {title only} {"all capture endpoints" 0 "endpoints that only the capture mode puts under the margin" 1} {
+      set classes [dict create]
+      set under 0
+      set below 0
+      foreach item [dict get $scene items] {
+        lassign $item endpoint slack class
+        if {$only && [dict exists $others $corner $endpoint]} continue
+        if {![dict exists $classes $class]} { dict set classes $class [list 0 0 1e9 ""] }
+        lassign [dict get $classes $class] n m worst at
+        incr n
+        incr under
+        if {$slack < 0} { incr m; incr below }
+        if {$slack < $worst} { set worst $slack; set at $endpoint }
+        dict set classes $class [list $n $m $worst $at]
+      }
+      lappend lines "" "Hold in mode capture, corner $corner, [dict get $scene parasitics], $title: $under under $margin ps, $below under 0 ps"
+      lappend lines [format "  %-40s %7s %7s %9s  %s" class "<$margin" "<0" worst "worst endpoint"]
+      set rows {}
+      dict for {class entry} $classes { lappend rows [concat [list $class] $entry] }
+      foreach row [lsort -integer -decreasing -index 1 $rows] {
+        lassign $row class n m worst at
+        lappend lines [format "  %-40s %7d %7d %9.1f  %s" $class $n $m $worst $at]
+      }
     }
   }
+  if {!$captured} { check::fail "no capture mode among the modes $check::modes" }
   set text [join $lines "\n"]
   puts $text
   check::write_file [file join $check::out capture_hold.txt] $text
@@ -105,23 +138,12 @@ proc start_class {pin} {
 
 set paths [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
   -slack_max [expr {$margin / $ps}]]
-set classes [dict create]
-set misses 0
+set items {}
 foreach path $paths {
   set slack [expr {[get_property $path slack] * $ps}]
+  set endpoint [get_full_name [get_property $path endpoint]]
   set class "[start_class [get_property $path startpoint]] -> [end_class [get_property $path endpoint]]"
-  if {![dict exists $classes $class]} { dict set classes $class [list 0 0 1e9 ""] }
-  lassign [dict get $classes $class] under below worst endpoint
-  incr under
-  if {$slack < 0} { incr below; incr misses }
-  if {$slack < $worst} {
-    set worst $slack
-    set endpoint [get_full_name [get_property $path endpoint]]
-  }
-  dict set classes $class [list $under $below $worst $endpoint]
+  lappend items [list $endpoint $slack $class]
 }
-set rows {}
-dict for {class entry} $classes { lappend rows [concat [list $class] $entry] }
-set rows [lsort -integer -decreasing -index 1 $rows]
-set scene [dict create mode $mode corner $corner parasitics $parasitics endpoints [llength $paths] misses $misses classes $rows]
+set scene [dict create mode $mode corner $corner parasitics $parasitics items $items]
 check::write_file [file join $check::out capture_hold "${mode}_$corner.tcl"] $scene
