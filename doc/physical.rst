@@ -223,7 +223,9 @@ Each SRAM clock pin gets a BUFx16f of its own beside the pin before the tree is 
 
 The wire from the clk_link pin to the link multiplexer, which the builder moves beside the divider gates, is rebuilt once the tree stands: one BUFx16f at the pin, and one more for each further 200 um (``clock_pin_reach``). Every link and divided sink is behind it, so it sets their insertion delays and none of their skews, and the builder had given the same 190 um one buffer on one run and two on another, 22 ps apart.
 
-In scan shift every register runs on scan_clk, which enters each tree through its own multiplexer. The scan inputs of the pclk and divided multiplexers take a chain of BUFx2 cells (``scan_delay_*``), sized once the tree stands so that each tree's mean shift arrival meets the link tree's at SS and FF: the chain stops at the length that leaves the worse of the two corners least off, about half a cell. Without the chains scan_clk reached the pclk tree about 330 ps, and the divided trees about 70 ps, before the link tree at SS, and repair added about 4,500 hold buffers for the shift paths between the trees and for the ports, which shift times against the mean arrival of all registers. The chains are on scan paths alone; the functional mode never selects them.
+In scan shift and capture every register runs on scan_clk, which enters each tree through its own multiplexer. The scan inputs of the pclk and divided multiplexers take a chain of BUFx2 cells of the tree buffers' super-low threshold (``scan_delay_*``), sized once the tree stands so that each tree's mean scan arrival meets the link tree's at SS and FF: the chain stops at the length that leaves the worse of the two corners least off, about half a cell. Without the chains scan_clk reached the pclk tree about 330 ps, and the divided trees about 70 ps, before the link tree at SS, and repair added about 4,500 hold buffers for the shift paths between the trees and for the ports, which shift times against the mean arrival of all registers. The chains are on scan paths alone; the functional mode never selects them. Sized on placement estimates, the pclk leg came out 80 ps late at SS once routed (trial C2), so the ECO measures each tree's mean arrival again on the extracted wires and takes cells off a leg, or adds them, while the leg is off at both corners (``flow/scan_legs.tcl``); on C2 five cells came off the pclk leg, which left it 6.4 ps late at SS and 1.1 ps late at FF. Cells of the low threshold, as up to release 1.1, slow down more from FF to SS than the trees do, and left the pclk leg 14.8 ps late at SS and 29.3 ps early at FF on placement estimates.
+
+In capture the trees share only the part of scan_clk's path ahead of the point where the legs to the multiplexers part, and the 5% derate weighs on the rest, early on the launching side and late on the capturing one. The wire from the scan_clk pin is therefore rebuilt once the tree stands, like clk_link's: strong buffers, one for each 200 um, to one BUFx16f at the centre of the link and divided multiplexers' scan inputs, which drives those three. Placement's repair had left one BUFx3 there that fed all three multiplexers up to 130 um away, 92 ps to the link multiplexer at FF.
 
 Once the tree stands, the scan chains are linked again in the order of the tree, so that each link runs between flops of one clock net wherever it can (``flow/scan_restitch.tcl``, :doc:`scan`). The SRAMs of the D2H buffer and of the tracker, which meet clk_link registers alone, are clocked a BUFx2's delay (about 17 ps at FF) ahead of the registers that launch into them: a BUFx2 stands ahead of each one's own clock buffer while the tree is built, so that the builder balances it, and is unhooked behind the tree (``macro_clock_lead_macros``). Their inputs then need fewer hold cells. The H2D SRAMs keep balanced clocks: they launch into the divided registers, and on trial H3, with all 13 SRAMs clocked early, the crossing skew to clk_div2 reached 90.4 ps at SS against the 80 ps target (``runs/release_1_1.rst``).
 

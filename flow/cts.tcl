@@ -242,6 +242,75 @@ detailed_placement
 puts [format "flow: clk_link pin wire of %.0f um to its multiplexer on %d %s in place of the builder's %d buffers" \
   $length $cells $clock_root_buffer [llength $builder_buffers]]
 
+# Rebuild scan_clk's wire from its pin to the multiplexers. In capture scan_clk carries data between the trees,
+# which share only the part of its path ahead of the point where the legs to the multiplexers part, and the 5%
+# derate weighs on all the rest, early on the launching side and late on the capturing one. Placement's repair
+# buffered the wire with one weak cell that fed three multiplexers up to 130 um away (92 ps at FF to the link
+# multiplexer on trial C2). The wire now runs on strong buffers, one for each clock_pin_reach of length, to one
+# strong buffer at the centre of the link and divided multiplexers' scan inputs, which drives those three; the
+# pclk multiplexer, 68 um from the pin, stays on the pin's buffer.
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_port_buffer ""
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm isInputSignal]} { set scan_port_buffer [$iterm getInst] }
+}
+if {$scan_port_buffer eq "" || [llength [$scan_net getITerms]] != 1} { flow_fail "scan_clk does not reach one port buffer" }
+set scan_muxes {}
+foreach name {u_link_mux u_div2_mux u_div4_mux u_pclk_mux} { lappend scan_muxes [$block findInst u_clkgen.$name.u_cell] }
+# Take out the buffers between the port buffer and the multiplexers' scan inputs
+set scan_buffers {}
+set queue [list [[$scan_port_buffer findITerm Y] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {$inst in $scan_muxes} {
+      if {[[$iterm getMTerm] getName] ne "B1"} { flow_fail "scan_clk reaches [$inst getName] on [[$iterm getMTerm] getName]" }
+      continue
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} { flow_fail "scan_clk passes [$inst getName] before the multiplexers" }
+    lappend scan_buffers [$inst getName]
+    lappend queue [[$inst findITerm Y] getNet]
+  }
+}
+if {[llength $scan_buffers]} {
+  foreach name $scan_buffers { unset_dont_touch [get_cells $name] }
+  remove_buffers $scan_buffers
+}
+set scan_mux_net [[$scan_port_buffer findITerm Y] getNet]
+foreach mux $scan_muxes {
+  if {[[$mux findITerm B1] getNet] ne $scan_mux_net} { flow_fail "[$mux getName] B1 is not on the scan port buffer's net" }
+}
+# The centre of the link and divided multiplexers' scan inputs, and the wire to it from the port buffer
+set sum_x 0
+set sum_y 0
+set loads {}
+foreach mux [lrange $scan_muxes 0 2] {
+  lassign [[$mux findITerm B1] getAvgXY] - x y
+  incr sum_x $x
+  incr sum_y $y
+  lappend loads [$mux getName]/B1
+}
+set centre_x [expr {round($sum_x / 3.0)}]
+set centre_y [expr {round($sum_y / 3.0)}]
+lassign [$scan_port_buffer getLocation] start_x start_y
+set length [ord::dbu_to_microns [expr {abs($centre_x - $start_x) + abs($centre_y - $start_y)}]]
+set cells [expr {max(1, int(ceil($length / $clock_pin_reach)))}]
+# The last cell first, at the centre, then each earlier one ahead of it towards the pin
+for {set i $cells} {$i >= 1} {incr i -1} {
+  set x [expr {round($start_x + ($centre_x - $start_x) * $i / double($cells))}]
+  set y [expr {round($start_y + ($centre_y - $start_y) * $i / double($cells))}]
+  set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_scan_pin -net_name clknet_scan_pin]
+  set_dont_touch $buffer
+  set loads [list [$buffer getName]/A]
+}
+detailed_placement
+puts [format "flow: scan_clk wire of %.0f um to its multiplexers on %d %s in place of %d buffers" \
+  $length $cells $clock_root_buffer [llength $scan_buffers]]
+
 # Route the trunks, the clock nets that reach no register, on the upper layers at double spacing
 # The router keeps wide wires on M5 and M6 only as tapers, since their cuts would have to be as wide, so the
 # rule doubles the spacing alone.
@@ -282,16 +351,17 @@ source flow/scan_legs.tcl
 # buffer in shift, 50 to 120 ps before it. Same-clock shift paths between the trees, and the ports, which are
 # timed against the mean arrival of all registers, would then take thousands of hold buffers. A chain of delay
 # cells on each early multiplexer's scan input, which only scan mode selects, brings that tree's mean arrival to
-# the link tree's; the chain stops at the length that leaves the larger of the two corners' mismatches least.
+# the link tree's (flow/scan_legs.tcl). The chain stops at the length that leaves the larger of the two corners'
+# mismatches least.
 # The link tree's own scan leg needs none: scan_clk reaches its multiplexer on the long wire from the pin.
 
 set tree_pins [tree_clock_pins]
-set link_pins [sample_of [dict get $tree_pins u_clkgen.u_link_mux.u_cell] 500]
-set link_shift [list [shift_arrival $link_pins SS_shift] [shift_arrival $link_pins FF_shift]]
+set targets [scan_leg_targets $tree_pins]
 foreach name {u_pclk_mux u_div2_mux u_div4_mux} {
   set mux u_clkgen.$name.u_cell
   set pins [sample_of [dict get $tree_pins $mux] 500]
-  lassign [mismatch $pins $link_shift] worst ss ff
+  set target [dict get $targets $name]
+  lassign [mismatch $pins $target] worst ss ff
   set early_ss $ss
   set early_ff $ff
   set cells 0
@@ -299,13 +369,13 @@ foreach name {u_pclk_mux u_div2_mux u_div4_mux} {
     set buffer [insert_buffer -buffer_cell $scan_delay_cell -load_pins [list $mux/B1] \
       -buffer_name scan_delay_$name -net_name scan_delay_$name]
     estimate_parasitics -placement
-    lassign [mismatch $pins $link_shift] now ss ff
+    lassign [mismatch $pins $target] now ss ff
     incr cells
     # Take the last cell back if it left the worse corner further off than before
     if {$now > $worst} {
       remove_buffers [list [$buffer getName]]
       estimate_parasitics -placement
-      lassign [mismatch $pins $link_shift] now ss ff
+      lassign [mismatch $pins $target] now ss ff
       incr cells -1
       break
     }

@@ -39,13 +39,13 @@ puts [format "flow: extracted worst setup %.1f ps, worst hold %.1f ps, %d pins o
 # by more than the trim step is trimmed below.
 source flow/scan_legs.tcl
 set tree_pins [tree_clock_pins]
-set link_pins [sample_of [dict get $tree_pins u_clkgen.u_link_mux.u_cell] 500]
-set link_shift [list [shift_arrival $link_pins SS_shift] [shift_arrival $link_pins FF_shift]]
+set targets [scan_leg_targets $tree_pins]
 set legs_off 0
 foreach name {u_pclk_mux u_div2_mux u_div4_mux} {
   set leg_pins($name) [sample_of [dict get $tree_pins u_clkgen.$name.u_cell] 500]
-  lassign [mismatch $leg_pins($name) $link_shift] worst ss ff
-  puts [format "flow: extracted %s scan leg %.1f/%.1f ps early at SS/FF" $name $ss $ff]
+  lassign [mismatch $leg_pins($name) [dict get $targets $name]] worst ss ff
+  puts [format "flow: extracted %s scan leg %.1f/%.1f ps early at SS/FF against its target of %.1f/%.1f ps" \
+    $name $ss $ff {*}[dict get $targets $name]]
   if {($ss > $scan_leg_step && $ff > $scan_leg_step) || ($ss < -$scan_leg_step && $ff < -$scan_leg_step)} {
     set legs_off 1
   }
@@ -69,7 +69,7 @@ global_route -start_incremental
 # follows from them (flow/scan_legs.tcl)
 set trim_nets {}
 foreach name {u_pclk_mux u_div2_mux u_div4_mux} {
-  trim_scan_leg $name $leg_pins($name) $link_shift $scan_delay_cell trim_nets
+  trim_scan_leg $name $leg_pins($name) [dict get $targets $name] $scan_delay_cell trim_nets
 }
 set shift_means {}
 foreach root [lsort [dict keys $tree_pins]] {

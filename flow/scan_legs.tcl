@@ -42,19 +42,36 @@ proc tree_clock_pins {} {
   return $pins
 }
 
-# Mean scan_clk arrival in scan shift at a list of register clock pins, midway between early and late, in ps
-proc shift_arrival {pins scene} {
+# Mean arrival of a clock at a list of register clock pins in a scene, midway between early and late, in ps
+proc tree_arrival {pins scene clock} {
   set sum 0.0
   set count 0
   foreach pin $pins {
     with_output_to_variable text { report_arrival -scene $scene -digits 3 [get_pins $pin] }
-    if {[regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
       set sum [expr {$sum + ($early + $late) / 2.0}]
       incr count
     }
   }
-  if {$count == 0} { flow_fail "no scan_clk arrival at [lindex $pins 0] in $scene" }
+  if {$count == 0} { flow_fail "no $clock arrival at [lindex $pins 0] in $scene" }
   return [expr {$sum / $count}]
+}
+
+# Mean scan_clk arrival in scan shift at a list of register clock pins, in ps
+proc shift_arrival {pins scene} {
+  return [tree_arrival $pins $scene scan_clk]
+}
+
+# Target of each tree's mean scan arrival at SS and FF, in ps: the link tree's. Holding each divided tree as far
+# behind the link tree as in the functional mode was tried (trial C3, runs/release_1_2.rst): it cleared the
+# capture misses from the divided trees into the link tree but made more from the link tree into them, since in
+# capture the trees share only the scan clock's wire from its pin, and the derate on the rest weighs on both.
+proc scan_leg_targets {tree_pins} {
+  set link_pins [sample_of [dict get $tree_pins u_clkgen.u_link_mux.u_cell] 500]
+  set link_scan [list [shift_arrival $link_pins SS_shift] [shift_arrival $link_pins FF_shift]]
+  set targets [dict create]
+  foreach name {u_pclk_mux u_div2_mux u_div4_mux} { dict set targets $name $link_scan }
+  return $targets
 }
 
 # Every pin of a list, or an even sample of at most limit of them

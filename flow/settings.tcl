@@ -82,9 +82,12 @@ set leaf_clock_gate ICGx4
 # clocks' registers, and an earlier clock there breaks the 80 ps crossing skew (runs/release_1_1.rst).
 set macro_clock_lead_cell BUFx2_ASAP7_75t_R
 set macro_clock_lead_macros {u_d2hbuf.* u_tracker.*}
-# Delay cells on the scan legs of the pclk and divided trees, which bring their shift arrival to the link tree's
-set scan_delay_cell BUFx2_ASAP7_75t_L
-set scan_delay_max_cells 40
+# Delay cells on the scan legs of the pclk and divided trees, which bring their scan arrival to its target.
+# They take the tree buffers' threshold, so that a leg's delay moves with the trees' from SS to FF: with the
+# low-threshold cell the pclk leg came out 14.8 ps late at SS and 29.3 ps early at FF on placement estimates
+# (layout F9), with the super-low-threshold cell 11.3 ps late and 13.6 ps early (trial C2).
+set scan_delay_cell BUFx2_ASAP7_75t_SL
+set scan_delay_max_cells 60
 
 # Port buffers
 set port_buffer BUFx4_ASAP7_75t_R
