@@ -124,7 +124,7 @@ The check fails on any other cell on an SE path, on an inverted SE, on a net wit
 
 Capture mode (``constraints/dcoh_capture.sdc``) times the capture cycle of the test procedure above. ``scan_mode`` is held at 1, so ``scan_clk`` clocks all four trees, and every register's D pin is timed at setup and hold on that one clock: the paths between the trees, the synchronisers and held words of the ``pclk`` crossings (``u_regs.ack_q`` and ``u_reset.link_rst_q`` into their ``pclk`` synchronisers, ``resp_data_q`` and ``resp_err_q`` into the ``pclk`` read registers, and the held access words back), which the functional mode bounds by a maximum delay without a hold check, and the input ports into D. The primary inputs and ``scan_en`` take a minimum input delay of 4.0 ns and a maximum of 5.0 ns, and the primary outputs and ``div_sync`` a maximum output delay of 2.0 ns and a minimum of 0 ns, from the mean ``scan_clk`` arrival at the registers ("Each pattern", steps 2, 3 and 5); the scan ends keep the shift figures (step 1). ``scan_en`` is left free, so its buffer tree to the SE pins is timed from its window to the capture edge, and SI pins are timed as in shift. The resets stay asynchronous, with the bound of ``constraints/dcoh_common.sdc``, since the procedure holds them high. The mode has no false path and no multicycle path of its own.
 
-In capture ``scan_clk`` carries data between the trees, so their scan arrivals must agree. The tree stage sizes a chain of delay cells on the scan input of the ``pclk``, ``clk_div2`` and ``clk_div4`` multiplexers on placement estimates, and the ECO measures each tree's mean scan arrival again on the extracted wires and trims each leg there by whole cells (``flow/scan_legs.tcl``). ``make check-clocks`` holds ``scan_clk`` in shift and capture to the 80 ps skew of every clock, over all registers and macros of the four trees.
+In capture ``scan_clk`` carries data between the trees, so their scan arrivals must agree. The tree stage sizes a chain of delay cells on the scan input of the ``pclk``, ``clk_div2`` and ``clk_div4`` multiplexers on placement estimates, and the ECO measures each tree's mean scan arrival again on the extracted wires and trims each leg there by whole cells (``flow/scan_legs.tcl``). Two trees share only scan_clk's path up to the point where the legs part, and the 5% derate weighs on the rest, so the tree stage runs scan_clk from its pin on strong buffers to one BUFx16f at the centre of the link and divided multiplexers' scan inputs (``doc/physical.rst``); on trial C4 that cut the capture hold misses that no other mode has, at FF on the tree before repair, from 256 to 46 endpoints (``runs/release_1_2.rst``). ``make check-clocks`` holds ``scan_clk`` in shift and capture to the 80 ps skew of every clock, over all registers and macros of the four trees.
 
 Flow
 ----
