@@ -247,9 +247,59 @@ Each row is one run of the layout flow at REQ_QUEUE_DEPTH 4, on a netlist of 85,
      - 95,542 placed, 54.6% at placement; 102,560 final, 16,785 um2; 5,164 hold cells
      - ``release_1_1.rst``, ``signoff_w3.rst``
 
+   * - C1 of release 1.2, F9's placement with capture scenes at the tree, global route and ECO, and the ECO's trim of the scan legs
+     - final database
+     - +56.1 / 0 (ECO)
+     - +15.3 FF func, shift and capture
+     - 
+     - 2 on 2 edges
+     - 0
+     - 103,079 final, 16,829 um2; 5,780 hold cells
+     - ``release_1_2.rst``
+
+   * - C2 of release 1.2, C1 with super-low-threshold delay cells on the scan legs
+     - final database
+     - +54.9 / 0
+     - +15.3 FF func, shift and capture
+     - 
+     - 1 on 1 edge
+     - 0
+     - 102,993 final, 16,809 um2; 5,603 hold cells
+     - ``release_1_2.rst``
+
+   * - C3 of release 1.2, C2 with the divided trees' scan arrival held at their functional offset
+     - tree (stopped in routing)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 314 capture-only endpoints under the hold margin at FF on the tree, against 256
+     - ``release_1_2.rst``
+
+   * - C4 of release 1.2, C2 with scan_clk's wire rebuilt to the multiplexers' centre
+     - GDS, parasitics, slack and electrical [passed]
+     - +104.7 / 0
+     - +15.3 FF func, shift and capture
+     - 
+     - 1 on 1 edge
+     - 0
+     - 102,756 final, 16,787 um2; 5,407 hold cells
+     - ``release_1_2.rst``
+
 Two trials of the tree alone followed F3, on its placement: a buffer list without BUFx6f (builder's latency 316 to 368 ps against 320 to 372 ps), taken into F5, and a leaf slew aim of 75 ps (341 to 392 ps), not kept.
 
-C1 and C2 have F5's netlist and placement; their trials, each a layout from the tree to the final database on that
+   * - F10, release 1.2: C4's flow from a clean checkout at 970ee20
+     - GDS, whole sign-off W4 (SIGNOFF PASS, three modes)
+     - +104.7 / 0 [+115.0]
+     - +15.3 FF func, shift and capture [+14.8]
+     - 293.6 to 340.2 (sign-off parasitics); scan_clk skew 46.7 ps at SS
+     - 1 on 1 edge
+     - 0
+     - 95,542 placed, 54.6% at placement; 102,756 final, 16,787 um2; 5,407 hold cells
+     - ``release_1_2.rst``, ``signoff_w4.rst``
+
+The trials C1 to C4 of release 1.2 (above) share their names with the clock trials C1 and C2 of release 1.0; they are recorded in ``release_1_2.rst``. C1 and C2 of release 1.0 have F5's netlist and placement; their trials, each a layout from the tree to the final database on that
 placement, are in their two records.
 
 The whole sign-off run W1 read the F4 layout and is recorded in ``signoff_w1.rst``.
