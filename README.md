@@ -8,11 +8,35 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-The block is **signed off** as release 1.1. Layout F9, built from a clean checkout at commit 71e6374 (RTL last changed at f6748a7) with `make signoff SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS in the whole sign-off run W3 (28 checks passed in both modes at SS, TT and FF) and every own check passed. The release run R2 (`signoff run signoff/dcoh.toml --release`) on the same layout was started after W3 and had not finished when this README was written; its verdict is not claimed here. The records are in [runs/signoff_w3.rst](runs/signoff_w3.rst), [runs/release_1_1.rst](runs/release_1_1.rst) and [runs/runs.rst](runs/runs.rst).
+The block is **signed off** as release 1.2. Layout F10, built from a clean checkout at commit 970ee20 (RTL last changed at f6748a7) with `make signoff SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS in the whole sign-off run W4 (28 checks passed in the functional, shift and capture modes at SS, TT and FF) and every own check passed. The release run R3 (`signoff run signoff/dcoh.toml --release`) on the same layout was started after W4 and had not finished when this README was written; its verdict is not claimed here. `make handoff HANDOFF_RUN=F10` built the views for the top and its timing-model check passed. The records are in [runs/signoff_w4.rst](runs/signoff_w4.rst), [runs/release_1_2.rst](runs/release_1_2.rst) and [runs/runs.rst](runs/runs.rst).
+
+### Release 1.2
+
+Release 1.2 is the layout of run F10 and the figures below, from commit 970ee20; the commits after it change documents and records only. The RTL is frozen. It times the capture cycle of a scan test, which no mode of 1.1 timed:
+
+- The test procedure is written in [doc/scan.rst](doc/scan.rst) ("Test procedure"), and its review is rows T0 to T11 of [doc/design_review.rst](doc/design_review.rst).
+- A capture mode (`constraints/dcoh_capture.sdc`) holds `scan_mode` high, clocks every tree from `scan_clk` and times every D pin at setup and hold, the `pclk` crossings included; primary inputs and `scan_en` change 4.0 to 5.0 ns after an edge and outputs are strobed at 8.0 ns, from the mean `scan_clk` arrival, as the procedure gives them. `scan_en` is left free, so its tree to the SE pins is timed.
+- The flow repairs capture at the tree, at global route and in the ECO, runs `scan_clk` from its pin on strong buffers to the multiplexers' centre, builds the scan legs of the tree buffers' threshold, and trims them on the extracted wires in the ECO.
+- `scripts/check_clocks.tcl` holds `scan_clk` in shift and capture to 80 ps of skew over every register and macro; F9 had 112.2 ps at SS.
+
+| figure | 1.1 (F9) | 1.2 (F10) | target of 1.2 |
+|---|---|---|---|
+| hold cells | 5,164 | 5,407 (open) | at most 5,400 |
+| final cells, cell area | 102,560, 16,784.5 um2 | 102,756, 16,786.7 um2 | area at most 16,900 um2 |
+| sign-off `power_mw` | 118.84 mW | 118.84 mW | at most 119.3 mW |
+| full-load standard-cell power, TT | 40.31 mW (open) | 40.32 mW (open) | at most 40.0 mW |
+| hold WNS, capture, SS / FF | not timed (-17.5 / -11.1 ps in an `--only` run) | +45.1 / +14.8 ps | at least 0 |
+| `scan_clk` skew, shift and capture, SS | 112.2 ps | 46.7 ps | at most 80 ps |
+
+Open, in [signoff/pending](signoff/pending):
+
+- `hold_cells`: 5,407 hold cells against 5,400. On the tree before repair the capture scenes put 46 endpoints under the hold margin that no other mode has (clk_div2 and pclk registers into clk_link D pins), where the trees share `scan_clk`'s path only up to the multiplexers and the derate weighs on the rest; three attempts reached 5,780, 5,603 and 5,407 ([runs/release_1_2.rst](runs/release_1_2.rst)).
+- `power_full_load`: full-load standard-cell power is 40.32 mW against 40.0 mW, for the reasons given under release 1.1.
+- `overflow_before_route`: one track of global-route overflow on one edge was left before detailed routing, which then finished with no violation.
 
 ### Release 1.1
 
-Release 1.1 is the layout of run F9 and the figures below, from commit 71e6374; the commits after it change documents, records and the hand-off scripts only, and none of the layout's inputs. It recovers area and power from release 1.0 with the RTL, port budgets, uncertainties, derates and the flow's margins unchanged:
+Release 1.1 is the layout of run F9 and the figures below, from commit 71e6374. Layout F9 gave SIGNOFF PASS in the whole sign-off run W3 (28 checks, functional and shift modes); its release run R2 was started but never completed, and release 1.2 supersedes it. It recovers area and power from release 1.0 with the RTL, port budgets, uncertainties, derates and the flow's margins unchanged:
 
 - Hold repair may use the kit's hold buffers HB1xp67 to HB4xp67, and the ECO repairs slew around its hold repair.
 - The scan chains are linked again in the order of the clock tree behind the tree, so that a link joins flops of one clock net wherever it can; only SI pins move.
@@ -28,7 +52,7 @@ Release 1.1 is the layout of run F9 and the figures below, from commit 71e6374; 
 | full-load standard-cell power, TT | 40.83 mW | 40.31 mW (open) | at most 40.0 mW |
 | setup / hold WNS at SS, sign-off | +41.3 / +34.9 ps | +100.8 / +45.7 ps | at least 0 |
 
-Open, in [signoff/pending](signoff/pending):
+Open then, in [signoff/pending](signoff/pending):
 
 - `power_full_load`: full-load standard-cell power is 40.31 mW against 40.0 mW. Registers take 16.34 mW and the clock tree 10.82 mW, which the frozen RTL and the tree targets fix; three attempts (hold and power recovery, ICGx3 leaf gates, early clocks on all SRAMs) missed it, and standard-cell leakage is 0.10 mW in all.
 - `overflow_before_route`: one track of global-route overflow on one edge, at the south mouth of agent 0's channel between its SRAMs, was left before detailed routing, which then finished with no violation.
@@ -41,32 +65,35 @@ Two mutants of sign-off's draw survive the bench within its bar; each only moves
 
 ## Targets and results
 
-Each row comes from run F9 (commit 71e6374), release 1.1, and names the check that made it; release 1.0's figures are in the Status section.
+Each row comes from run F10 (commit 970ee20), release 1.2, and names the check that made it; releases 1.1 and 1.0 are in the Status section.
 
 | target | limit | result | from |
 |---|---|---|---|
-| setup, func, SS / TT / FF | at least 0 | +100.8 / +263.5 / +340.9 ps | sign-off slack, W3 |
-| hold, func and shift, SS / TT / FF | at least 0 | +41.7 / +26.6 / +14.6 ps | sign-off slack, W3 |
-| setup, shift, SS / FF | at least 0 | +7,239.3 / +7,485.7 ps (D pins untimed in shift) | sign-off slack, W3 |
-| insertion delay, clk_link, SS | at most 350 ps | 293.6 to 341.3 ps | `scripts/check_clocks.tcl` on W3's parasitics |
-| insertion delay, clk_div2 / clk_div4, SS | at most 420 ps | 364.6 / 360.9 ps | `scripts/check_clocks.tcl` |
-| skew within clk_link / clk_div2 / clk_div4, SS | at most 80 ps | 47.7 / 27.7 / 26.3 ps | `scripts/check_clocks.tcl` |
-| skew clk_link to clk_div2 / clk_div4 at crossing flops, SS | at most 80 ps | 65.8 / 62.1 ps | `scripts/check_clocks.tcl` |
-| snoop latency to agents 0-1 / 2-3 | at most 8 / 12 link cycles | 5 / 8 | bench `test=workload`, W3 |
-| H2D and D2H link cycles per line, all agents / agent 0 stalled | at most 2.0 | 2.0 / 2.0 in each direction | bench `test=workload`, W3 |
-| idle to full standard-cell power | at most 15% | 5.02% (2.02 mW idle, 40.31 mW full, TT) | `scripts/power_ratio.tcl` |
-| full-load standard-cell power, TT | at most 40.0 mW (release 1.1) | 40.31 mW (open) | `scripts/power_ratio.tcl` |
-| sign-off power | at most 119.3 mW (release 1.1) | 118.84 mW | sign-off goals, W3 |
-| cell area | at most 16,900 um2 (release 1.1) | 16,784.5 um2 | sign-off goals, W3 |
-| SLVT share | at most 25% of cells | 2.72% | `scripts/check_vt.py` |
+| setup, func, SS / TT / FF | at least 0 | +115.0 / +254.7 / +330.4 ps | sign-off slack, W4 |
+| hold, func, SS / TT / FF | at least 0 | +45.1 / +25.8 / +14.8 ps | sign-off slack, W4 |
+| hold, shift and capture, SS / TT / FF | at least 0 | +45.1 / +26.8 / +14.8 ps | sign-off slack, W4 |
+| setup, shift, SS / FF | at least 0 | +7,229.6 / +7,476.2 ps (D pins untimed in shift) | sign-off slack, W4 |
+| setup, capture, SS / FF | at least 0 | +725.6 / +867.1 ps | sign-off slack, W4 |
+| insertion delay, clk_link, SS | at most 350 ps | 293.6 to 340.2 ps | `scripts/check_clocks.tcl` on W4's parasitics |
+| insertion delay, clk_div2 / clk_div4, SS | at most 420 ps | 365.3 / 360.7 ps | `scripts/check_clocks.tcl` |
+| skew within clk_link / clk_div2 / clk_div4, SS | at most 80 ps | 46.7 / 28.2 / 24.6 ps | `scripts/check_clocks.tcl` |
+| skew clk_link to clk_div2 / clk_div4 at crossing flops, SS | at most 80 ps | 67.3 / 62.8 ps | `scripts/check_clocks.tcl` |
+| skew of scan_clk over all registers and macros, shift and capture, SS / FF | at most 80 ps (release 1.2) | 46.7 / 37.5 ps | `scripts/check_clocks.tcl` |
+| snoop latency to agents 0-1 / 2-3 | at most 8 / 12 link cycles | 5 / 8 | bench `test=workload`, W4 |
+| H2D and D2H link cycles per line, all agents / agent 0 stalled | at most 2.0 | 2.0 / 2.0 in each direction | bench `test=workload`, W4 |
+| idle to full standard-cell power | at most 15% | 5.03% (2.03 mW idle, 40.32 mW full, TT) | `scripts/power_ratio.tcl` |
+| full-load standard-cell power, TT | at most 40.0 mW (release 1.1) | 40.32 mW (open) | `scripts/power_ratio.tcl` |
+| sign-off power | at most 119.3 mW (release 1.1) | 118.84 mW | sign-off goals, W4 |
+| cell area | at most 16,900 um2 (release 1.1) | 16,786.7 um2 | sign-off goals, W4 |
+| SLVT share | at most 25% of cells | 2.85% | `scripts/check_vt.py` |
 | utilization at placement | 53% (outline fixed since RTL freeze) | 54.6% | `scripts/check_util.py` |
-| static IR drop per rail | at most 3% | VDD 0.83%, VSS 0.81% | sign-off ir, W3 |
-| layers | M1 to M7 | signals on M2 to M7, supply pins on M7 | sign-off routing, W3 |
-| DRC and LVS | no error beyond a stock block's | pass | sign-off drc and lvs, W3 |
-| global-route overflow before detailed routing | none | 1 track on 1 edge (open) | route report of F9 |
-| hold buffers | at most 5,400 (release 1.1) | 5,164 | final DEF of F9 |
+| static IR drop per rail | at most 3% | VDD 0.77%, VSS 0.79% | sign-off ir, W4 |
+| layers | M1 to M7 | signals on M2 to M7, supply pins on M7 | sign-off routing, W4 |
+| DRC and LVS | no error beyond a stock block's | pass | sign-off drc and lvs, W4 |
+| global-route overflow before detailed routing | none | 1 track on 1 edge (open) | route log of F10 |
+| hold cells | at most 5,400 (release 1.1) | 5,407 (open) | final DEF of F10 |
 | macros | 13, at least 18,400 um2 | 13, 18,428 um2 | floorplan |
-| cells | about 96,000 placed (corrected from 48,000) | 83,909 synthesized, 95,542 placed, 102,560 final | synthesis, F9 |
+| cells | about 96,000 placed (corrected from 48,000) | 83,909 synthesized, 95,542 placed, 102,756 final | synthesis, F10 |
 | outline | 1.6:1, die at most 65,900 um2 | die 323.136 x 203.850 um (65,871 um2), core 319.14 x 199.53 um | floorplan, sign-off goals |
 
 ## Using it
