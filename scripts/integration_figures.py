@@ -108,6 +108,7 @@ def report(figures, path):
     slack_items = {item["name"]: item["text"] for item in key(data, path, "checks", "slack", "items")}
     modes = sorted({name.split("/")[1] for name in slack_items})
     figures.add("status", "modes timed by sign-off", " ".join(modes), f"{path}: checks.slack.items names")
+    slack_list(figures, path, key(data, path, "checks", "slack", "items"))
     width = key(data, path, "figures", "die_width_um")
     height = key(data, path, "figures", "die_height_um")
     figures.add("views", "LEF size (um)", f"{width:g} by {height:g}", f"{path}: figures.die_width_um, die_height_um")
@@ -129,6 +130,32 @@ def report(figures, path):
                 f"{number(found.group(1), path) * 1000:+.1f} ps, {found.group(2)} to {found.group(3)}",
                 f"{path}: checks.slack.items {name}")
     return found.group(2), found.group(3)
+
+
+# List setup and hold of every mode and corner that sign-off timed
+def slack_list(figures, path, items):
+    for item in items:
+        parts = item["name"].split("/")
+        if len(parts) != 3 or parts[0] not in ("setup", "hold", "output_setup", "output_hold"):
+            continue
+        found = match(r"([-0-9.e]+) ns .*?\), (\S+) to (\S+)", item["text"], f"{path}: checks.slack {item['name']}")
+        figures.add("sign-off slack", item["name"],
+                    f"{number(found.group(1), path) * 1000:+.1f} ps, {item['status']}, {found.group(2)} to {found.group(3)}",
+                    f"{path}: checks.slack.items {item['name']}")
+
+
+# Count the hold cells of the hand-off netlist by master
+def hold_cells(figures, handoff):
+    path = existing(handoff / "dcoh.v")
+    masters = {}
+    for line in path.open():
+        found = re.match(r"\s*(\S+)\s+hold\d+\s*\(", line)
+        if found:
+            masters[found.group(1)] = masters.get(found.group(1), 0) + 1
+    note(f"read {path}")
+    figures.add("known limits", "hold cells", f"{sum(masters.values()):,} ("
+                + ", ".join(f"{count:,} {master}" for master, count in sorted(masters.items())) + ")",
+                f"{path}: instances named hold<N>")
 
 
 # List the pins by group
@@ -362,6 +389,7 @@ def main():
         latencies(figures, handoff)
         crossings(figures, handoff, signoff_path)
         validation(figures, handoff)
+        hold_cells(figures, handoff)
         bad_model_case(figures, checks)
         clocks(figures, clocks_path)
         chains(figures, checks)
