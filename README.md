@@ -12,7 +12,7 @@ The block is **signed off** as release 1.2. Layout F10, built from a clean check
 
 ### Release 1.2
 
-Release 1.2 is the layout of run F10 and the figures below, from commit 970ee20; the commits after it change documents and records only. The RTL is frozen. It times the capture cycle of a scan test, which no mode of 1.1 timed:
+Release 1.2 is the layout of run F10 and the figures below, from commit 970ee20; the commits after it change documents, records, `signoff/pending` and the script that gathers the integration notes' figures, and none of the layout's inputs. The RTL is frozen. It times the capture cycle of a scan test, which no mode of 1.1 timed:
 
 - The test procedure is written in [doc/scan.rst](doc/scan.rst) ("Test procedure"), and its review is rows T0 to T11 of [doc/design_review.rst](doc/design_review.rst).
 - A capture mode (`constraints/dcoh_capture.sdc`) holds `scan_mode` high, clocks every tree from `scan_clk` and times every D pin at setup and hold, the `pclk` crossings included; primary inputs and `scan_en` change 4.0 to 5.0 ns after an edge and outputs are strobed at 8.0 ns, from the mean `scan_clk` arrival, as the procedure gives them. `scan_en` is left free, so its tree to the SE pins is timed.
