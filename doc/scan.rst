@@ -110,6 +110,53 @@ How the constraints follow it
 
 The shift mode (``constraints/dcoh_shift.sdc``) covers step 1: ``scan_en`` is held at 1, and only scan data paths are timed. The capture mode (``constraints/dcoh_capture.sdc``) covers steps 2 to 5: ``scan_mode`` is held at 1, ``scan_clk`` clocks every tree, every D pin is timed at setup and hold, and ``scan_en`` is left free and timed from the window of step 2, so that its buffer tree to every SE pin must settle between its change and the capture edge and hold after it. Leaving ``scan_en`` free also times the SI pins in capture, which the shift mode already times on the same clock, so nothing is lost. The resets stay asynchronous in capture, as in every mode, because step 1 of the set-up holds them still.
 
+Leaf clock gates on ``scan_en``: the plan of release 1.3
+--------------------------------------------------------
+
+This is the plan of an engineering change on the final layout of release 1.2 (layout F10), written before its script. It closes finding T3 of ``doc/design_review.rst``: with every gate's test enable on ``scan_mode`` every gate is open at the capture pulse, so the logic that makes the leaf gates' enables is never observed. The RTL, the flow that builds F10 and F10's configuration stay as they are; the change is a stage of its own on F10's final database (``eco/``).
+
+Which gates move
+~~~~~~~~~~~~~~~~
+
+F10's final netlist has 1,011 clock gates, all ICGx4 cells.
+
+- **Leaf gates, 993 of them, move.** These are the gates that synthesis infers from register enables (every ICG outside ``u_clkgen``). Synthesis ties their SE low, and the scan swap (``flow/scan_swap.tcl``) put them on ``scan_mode``. Each one's SE moves to the ``scan_en`` net that drives the SE pins of the most of its own registers, found by following its GCLK down through the clock tree's buffers and inverters to the scan flops; where two nets drive equally many, the one with an SE pin nearest the gate. On F10 that puts the 993 gates on 406 nets of the ``scan_en`` tree, 1 to 8 gates a net, and the busiest net then drives 40 loads, against the chain list check's 64. The gate and its registers then take their scan enable from one net, so they cannot differ through the tree's buffers.
+- **Root gates, 18 of them, stay on ``scan_mode``.** These are the 16 branch gates of ``u_clkgen`` (``u_gate_*``) and the two divider gates (``u_div2_gate``, ``u_div4_gate``), whose test enable is ``scan_mode`` in the frozen RTL (``rtl/dcoh_clkgen.sv``). Earlier text here and in the review's T3 counted 17 root gates; F10's netlist has 18. Their enables come from registers, so their enable logic is already observed at those registers' D pins.
+
+``scan_mode``'s buffer tree then keeps the root gates, the clock multiplexers, the SRAM enables and the reset gates. Of its 61 nets, 44 lose loads, and 16 of those are left driving nothing: their 16 buffers stay where they are, unloaded, because the change is meant to be metal-only (no cell added, removed, resized or moved, fill included). ``scan_mode`` is static, so they draw leakage alone.
+
+What each mode does at a gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **Functional** (``scan_mode`` and ``scan_en`` low): a leaf gate's SE is 0, as it was on ``scan_mode``, so nothing changes. Equivalence in the functional mode is proved against the unchanged synthesized netlist, which ties the leaf gates' SE low.
+- **Shift** (both high): SE is 1 at every gate, root and leaf, so every register shifts on every edge, as before. The shift constraints hold ``scan_en`` at 1 by case analysis, so the shift timing is unchanged.
+- **Capture** (``scan_mode`` high, ``scan_en`` low from 4.0 to 5.0 ns after the last shift edge until 4.0 to 5.0 ns after the capture edge): the root gates stay open; a leaf gate passes the capture edge only if its functional enable, computed from the loaded state and the primary inputs, is 1. The registers behind a closed gate hold the bits that were loaded, and those behind an open gate load D. The gate's latch is transparent while ``scan_clk`` is low, from 5.0 ns after an edge, so ``scan_en`` changes while the latch is closed (``scan_clk`` high, "Each pattern", steps 2 and 5) and only its value at the capture edge counts.
+
+What capture timing gains
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In capture ``scan_en`` stops being a constant 1 at the gates, so two kinds of clock gating check appear in that mode on ``scan_clk``:
+
+- ``scan_en`` to the 993 leaf gates' SE pins, from its input window of 4.0 to 5.0 ns (``constraints/dcoh_capture.sdc``), through the tree that already reaches their registers: setup to the capture edge at the gate's CLK pin, and hold after it. The gate's clock arrives ahead of its registers' (it sits above its leaf buffers), which makes setup a little tighter and hold a little easier than at the registers' SE pins, which capture already times. Setup has about 4 ns to spare.
+- The 993 functional enables into the gates' ENA pins, which were idle in capture while SE was held at 1. They are launched from registers on any of the four trees, all on ``scan_clk`` in capture, so they cross between the trees as the D paths do. In the functional mode the same pins are timed on the functional clocks and met on F10. Setup in capture has a 10 ns cycle; hold rests on the trees' scan arrivals, which the ECO of the flow trims to the link tree's mean (``flow/scan_legs.tcl``), and on the gate's clock being earlier than its registers'.
+
+Before any repair, the change's own report gives the new paths' worst setup and hold at SS and FF in capture on the extracted wires, by class: the tree of launch and capture, and the pin kind (SE or ENA). Misses, if any, are repaired where they arise, with the flow's margins, uncertainties, the 5% derate, the tree targets and the capture port figures unchanged, and any cell that the repair needs is listed with the report that showed it.
+
+What the procedure and the ATPG's model change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The procedure's times do not change: ``scan_en`` already changes only in its capture window. What changes is the model: each leaf gate is an ICG whose test enable is ``scan_en``, 1 in shift and 0 in capture, so at the capture edge it passes the clock only where its enable is 1. The ATPG must simulate the enable logic, and the registers behind a closed gate capture their own loaded bit. The enable logic's stuck-at faults become observable through those registers (a load enable stuck at 1 loads D where it should hold), and are no longer classed as untestable. A leaf gate's SE stuck-at-1 shows in a capture where its enable is 0; stuck-at-0 shows in a shift where its enable is 0, as a chain that drops bits. The root gates, the SRAMs, the resets and the divider stay as "What the ATPG must model" above describes.
+
+No ATPG is installed, so fault coverage is not measured. The change reports instead, by structure, how many cells lie in the leaf gates' enable cones and reach no register D pin or output, the cells that become observable.
+
+How it is checked
+~~~~~~~~~~~~~~~~~
+
+- The chain list check (``scripts/scan_chains.py``) requires every leaf gate's SE on the ``scan_en`` tree and every root gate's on ``scan_mode``, and fails on a leaf gate left on ``scan_mode``. The scan enable proof (``scripts/check_scan_enable.py``) adds that in shift every gate's SE is high, through buffers and an even number of inverters from ``scan_en`` or ``scan_mode``.
+- A capture simulation on the final netlist loads every chain with a random pattern, gives one capture pulse with ``scan_en`` low and unloads, and compares every bit with the synthesized netlist before scan insertion (leaf gates' SE tied low) with ``scan_mode`` high, the loaded state forced into its registers by name and one ``scan_clk`` pulse. Its bad input is the change's netlist with one leaf gate's enable stuck at 1.
+- Sign-off of the change has its own configuration, ``signoff/dcoh_eco.toml``, with a frozen check against F10's final database (ports, pins, pin order, outline, clock tree and base layers) and goals set from this plan: no cell added, removed, resized or moved, and at most 450 nets rerouted, the 406 ``scan_en`` nets that gain gates and the 44 ``scan_mode`` nets that lose them.
+- The changed nets are routed again incrementally, at a pinned thread count of 8.
+
 Timing of scan paths
 --------------------
 
