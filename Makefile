@@ -135,5 +135,8 @@ early: $(BUILD)/3_2_detail_place.odb
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(STAMPS)
 
+# The change of release 1.3 on the final layout
+include eco/eco.mk
+
 # Sign-off, equivalence, hand-off views and continuous integration
 include mk/signoff.mk
