@@ -21,6 +21,7 @@ SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|ASYNC)")
 LOCKUP = re.compile(r"^DLL")
 CLOCK_GATE = re.compile(r"^ICG")
+ROOT_GATE = "u_clkgen."
 
 
 def read_lef(paths):
@@ -266,13 +267,16 @@ def trace_chain(design, index, faults, reached):
 
 
 def check_scan_enable(design, scan_flops, faults, fanout_limit):
-    """Follow scan_en through its buffers and inverter pairs to every SE pin."""
+    """Follow scan_en through its buffers and inverter pairs to every SE pin of a flop or clock gate."""
     net = design.net_of.get(("PIN", "scan_en"))
     if net is None:
         faults.append("scan_en is not connected")
         return {}
     reached = set()
     inverted = set()
+    gates = set()
+    inverted_gates = set()
+    gates_on_net = {}
     buffers = 0
     depth = 0
     widest = 0
@@ -289,6 +293,12 @@ def check_scan_enable(design, scan_flops, faults, fanout_limit):
                         inverted.add(inst)
                     else:
                         reached.add(inst)
+                elif CLOCK_GATE.match(master) and pin == "SE":
+                    if inversions % 2:
+                        inverted_gates.add(inst)
+                    else:
+                        gates.add(inst)
+                        gates_on_net[current] = gates_on_net.get(current, 0) + 1
                 elif BUFFER.match(master) or INVERTER.match(master):
                     buffers += 1
                     output = design.net_of.get((inst, "Y"))
@@ -306,7 +316,10 @@ def check_scan_enable(design, scan_flops, faults, fanout_limit):
         faults.append("%d more SE pins are not on scan_en" % (len(missing) - 20))
     if widest > fanout_limit:
         faults.append("a net of the scan_en tree drives %d loads (limit %d)" % (widest, fanout_limit))
-    return {"buffers": buffers, "depth": depth, "widest": widest, "reached": len(reached)}
+    busiest = max((len(design.loads[current]) for current in gates_on_net), default=0)
+    return {"buffers": buffers, "depth": depth, "widest": widest, "reached": len(reached), "gates": gates,
+            "inverted_gates": inverted_gates, "gate_nets": len(gates_on_net),
+            "most_gates": max(gates_on_net.values(), default=0), "busiest_gate_net": busiest}
 
 
 def reaches_port(design, net, port):
@@ -409,17 +422,52 @@ def main():
     # Check the scan enable tree
     enable = check_scan_enable(design, scan_flops, faults, arguments.fanout_limit)
     if enable:
-        print("scan chains: scan_en reaches %d SE pins through %d buffers, %d levels, widest net %d loads" % (
-            enable["reached"], enable["buffers"], enable["depth"], enable["widest"]), flush=True)
+        print("scan chains: scan_en reaches %d flop and %d clock gate SE pins through %d buffers, %d levels, "
+              "widest net %d loads" % (enable["reached"], len(enable["gates"]), enable["buffers"], enable["depth"],
+                                       enable["widest"]), flush=True)
+        print("scan chains: %d nets of the scan_en tree drive clock gates, up to %d gates and %d loads a net" % (
+            enable["gate_nets"], enable["most_gates"], enable["busiest_gate_net"]), flush=True)
 
-    # Check that scan_mode opens every clock gate
+    # Check the clock gates' test enables
+    # Leaf gates take scan_en, so that in capture they pass the clock only where their enables are 1. Root gates
+    # take scan_mode and stay open in capture.
     gates = sorted(inst for inst, master in design.masters.items() if CLOCK_GATE.match(master))
-    closed = [inst for inst in gates if not reaches_port(design, design.net_of.get((inst, "SE")), "scan_mode")]
-    for inst in closed[:20]:
-        faults.append("clock gate %s does not take scan_mode on SE" % inst)
-    if len(closed) > 20:
-        faults.append("%d more clock gates do not take scan_mode on SE" % (len(closed) - 20))
-    print("scan chains: %d clock gates, %d open in scan mode" % (len(gates), len(gates) - len(closed)), flush=True)
+    leaves = [inst for inst in gates if not inst.startswith(ROOT_GATE)]
+    roots = [inst for inst in gates if inst.startswith(ROOT_GATE)]
+    on_enable = enable.get("gates", set())
+    misplaced = {
+        "leaf on mode": ("leaf gate %s takes scan_mode on SE, not scan_en", "%d more leaf gates take scan_mode"),
+        "leaf inverted": ("leaf gate %s takes the inverse of scan_en on SE", "%d more leaf gates are inverted"),
+        "leaf elsewhere": ("leaf gate %s takes neither scan_en nor scan_mode on SE", "%d more leaf gates are off"),
+        "root on enable": ("root gate %s takes scan_en on SE, not scan_mode", "%d more root gates take scan_en"),
+        "root elsewhere": ("root gate %s does not take scan_mode on SE", "%d more root gates are off"),
+    }
+    found = {reason: [] for reason in misplaced}
+    for inst in leaves:
+        if inst in on_enable:
+            continue
+        if reaches_port(design, design.net_of.get((inst, "SE")), "scan_mode"):
+            found["leaf on mode"].append(inst)
+        elif inst in enable.get("inverted_gates", set()):
+            found["leaf inverted"].append(inst)
+        else:
+            found["leaf elsewhere"].append(inst)
+    for inst in roots:
+        if inst in on_enable:
+            found["root on enable"].append(inst)
+        elif not reaches_port(design, design.net_of.get((inst, "SE")), "scan_mode"):
+            found["root elsewhere"].append(inst)
+    for reason, (each, more) in misplaced.items():
+        names = found[reason]
+        for inst in names[:10]:
+            faults.append(each % inst)
+        if len(names) > 10:
+            faults.append(more % (len(names) - 10))
+    leaf_count = len(leaves) - sum(len(names) for reason, names in found.items() if reason.startswith("leaf"))
+    root_count = len(roots) - sum(len(names) for reason, names in found.items() if reason.startswith("root"))
+    print("scan chains: %d clock gates: %d leaf gates, %d on scan_en and %d on scan_mode; %d root gates, %d on "
+          "scan_mode" % (len(gates), len(leaves), leaf_count, len(found["leaf on mode"]), len(roots), root_count),
+          flush=True)
 
     # Write the chain list
     directory = os.path.dirname(arguments.out)
@@ -434,11 +482,13 @@ def main():
     print("scan chains: wrote %s" % arguments.out, flush=True)
 
     for fault in faults:
-        print("scan chains: FAIL %s" % fault)
+        print("FAIL: %s" % fault)
     if faults or len(chains) != arguments.chains:
-        print("scan chains: FAIL, %d faults" % len(faults))
+        print("scan chains: %d faults, %d of %d chains traced" % (len(faults), len(chains), arguments.chains))
+        print("SCAN CHAINS FAIL")
         return 1
-    print("scan chains: PASS, %d chains, %d flops" % (len(chains), len(scan_flops)))
+    print("scan chains: %d chains, %d flops" % (len(chains), len(scan_flops)))
+    print("SCAN CHAINS PASS")
     return 0
 
 
