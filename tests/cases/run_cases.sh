@@ -40,6 +40,16 @@ if [ "$group" = quick ] || [ "$group" = all ]; then
   expect scan_enable_gated fail python3 scripts/check_scan_enable.py --netlist tests/cases/scan_enable_gated.v --json "$out/scan_enable_gated.json"
   expect scan_enable_inverted fail python3 scripts/check_scan_enable.py --netlist tests/cases/scan_enable_inverted.v --json "$out/scan_enable_inverted.json"
 
+  # Clock gates: a leaf gate left on scan_mode, and a gate cell whose test pin does not open it
+  expect scan_enable_leaf_on_mode fail python3 scripts/check_scan_enable.py --netlist tests/cases/scan_enable_leaf_on_mode.v --json "$out/scan_enable_leaf_on_mode.json"
+  kit_liberty="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_TT_nldm_*.lib*"
+  expect scan_enable_gate_ignores_test fail python3 scripts/check_scan_enable.py --netlist tests/cases/scan_enable_good.v \
+    --liberty tests/cases/scan_enable_gate_ignores_test.lib --liberty "$kit_liberty" --json "$out/scan_enable_gate_ignores_test.json"
+
+  # Chain list with a root gate on scan_mode and a leaf gate on scan_en, and with the leaf gate left on scan_mode
+  expect scan_chains_gates pass python3 scripts/scan_chains.py --def tests/cases/scan_chains_gates.def --chains 1 --out "$out/scan_chains_gates.txt"
+  expect scan_chains_leaf_on_mode fail python3 scripts/scan_chains.py --def tests/cases/scan_chains_leaf_on_mode.def --chains 1 --out "$out/scan_chains_leaf_on_mode.txt"
+
   # The frozen outline, and the outline that solving for a netlist 740 um2 larger would give
   expect floorplan_frozen pass python3 scripts/check_floorplan.py --only outline tests/cases/floorplan_frozen.def
   expect floorplan_outline fail python3 scripts/check_floorplan.py --only outline tests/cases/floorplan_outline.def
@@ -67,6 +77,24 @@ if [ "$group" = layout ] || [ "$group" = all ]; then
     echo "case timing_model_no_parasitics: the model was not written; see $out/timing_model_no_parasitics_build.log"
     failed=$((failed + 1))
   fi
+
+  # The final layout before the change of release 1.3, with every leaf gate still on scan_mode
+  pre_eco=${PRE_ECO:-build/dcoh/6_final}
+  if [ -f "$pre_eco.v" ] && [ -f "$pre_eco.def" ]; then
+    expect scan_enable_pre_eco fail python3 scripts/check_scan_enable.py --netlist "$pre_eco.v" --json "$out/scan_enable_pre_eco.json"
+    expect scan_chains_pre_eco fail python3 scripts/scan_chains.py --def "$pre_eco.def" --out "$out/scan_chains_pre_eco.txt"
+  else
+    echo "case scan_enable_pre_eco and scan_chains_pre_eco: $pre_eco.v or $pre_eco.def is missing"
+    failed=$((failed + 2))
+  fi
+
+  # One leaf gate's enable stuck at 1 on the changed netlist, and on F10's, whose open gates hide it
+  eco=${ECO_LAYOUT:-build/dcoh/7_eco}
+  chains=${SCAN_CHAINS:-build/dcoh/checks/scan_chains.txt}
+  expect capture_stuck_enable fail python3 tests/capture/run_capture.py --netlist "$eco.v" --chains "$chains" \
+    --case tests/cases/capture_stuck_enable.txt --work "$out/capture_stuck_enable"
+  expect capture_pre_eco_stuck_enable fail python3 tests/capture/run_capture.py --netlist "$pre_eco.v" --chains "$chains" \
+    --case tests/cases/capture_stuck_enable.txt --compare-plain --work "$out/capture_pre_eco_stuck_enable"
 
   # The workload's dump read in place of the idle one
   power_dir=${POWER_DIR:-build/dcoh/checks/power}
