@@ -1,8 +1,11 @@
 # Sign-off, equivalence, hand-off views and continuous integration
 
-SIGNOFF_CONFIG := signoff/dcoh.toml
+# Release 1.3 signs off the change on layout F10 (eco/eco.mk)
+SIGNOFF_CONFIG := signoff/dcoh_eco.toml
+SIGNOFF_OUT := build/signoff/dcoh_eco
 PLACED := $(BUILD)/3_2_detail_place
-FINAL := $(BUILD)/6_final
+FINAL := $(ECO)
+PRE_ECO := $(BUILD)/6_final
 CHECKS := $(BUILD)/checks
 EQUIV_DIR := build/equiv
 HANDOFF_DIR := build/handoff
@@ -13,7 +16,7 @@ HANDOFF_CORNERS := SS TT FF
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci-steps ci-signoff equiv cases-quick signoff signoff-run check-clocks check-clock-slew check-util check-vt \
-  check-scan check-scan-enable check-reset4 check-power cases-layout handoff check-timing-model doc-crossings model
+  check-scan check-scan-enable check-capture check-reset4 check-power cases-layout handoff check-timing-model doc-crossings model
 
 # Continuous integration: sign-off's source checks (lock, design, bench, coverage and mutants), the flow through
 # placement with the early and floorplan checks, equivalence of the placed netlist and the bad-input cases of the
@@ -39,9 +42,12 @@ $(EQUIV_DIR)/placed.v: $(PLACED).odb
 	@NETLIST_DB=$< NETLIST_OUT=$@ $(PNR) flow/netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 || { tail -5 $(EQUIV_DIR)/netlist.log; exit 1; }
 	@grep -h "^netlist:" $(EQUIV_DIR)/netlist.log
 
+# The own checks read the changed layout and sign-off's parasitics of it
+CHECK_ENV := CHECK_LAYOUT=$(FINAL).odb CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+
 # Whole sign-off on the final layout, then every own check; each step runs even after another fails
-SIGNOFF_STEPS := signoff-run check-clocks check-clock-slew check-util check-vt check-scan check-scan-enable check-reset4 check-power \
-  cases-layout
+SIGNOFF_STEPS := signoff-run check-clocks check-clock-slew check-util check-vt check-scan check-scan-enable check-capture \
+  check-reset4 check-power cases-layout
 signoff: $(FINAL).gds
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -58,10 +64,10 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 check-clocks:
-	tools/run_pnr.sh scripts/check_clocks.tcl
+	$(CHECK_ENV) tools/run_pnr.sh scripts/check_clocks.tcl
 
 check-clock-slew:
-	tools/run_pnr.sh scripts/check_clock_slew.tcl
+	$(CHECK_ENV) tools/run_pnr.sh scripts/check_clock_slew.tcl
 
 check-util:
 	$(PYTHON) scripts/check_util.py --def $(PLACED).def
@@ -77,17 +83,21 @@ check-scan:
 check-scan-enable:
 	$(PYTHON) scripts/check_scan_enable.py --netlist $(FINAL).v --json $(CHECKS)/scan_enable.json
 
+# One capture pulse on the final netlist, against the synthesized netlist before scan insertion
+check-capture:
+	$(PYTHON) tests/capture/run_capture.py --netlist $(FINAL).v --chains $(CHECKS)/scan_chains.txt --work $(CHECKS)/capture
+
 check-reset4: $(NETLIST)
 	$(PYTHON) tests/reset4/run_reset4.py --work $(CHECKS)/reset4_rtl
 	$(PYTHON) tests/reset4/run_reset4.py --netlist $(NETLIST) --work $(CHECKS)/reset4_synth
 
 check-power:
-	tools/gate_vcd.sh idle
-	tools/gate_vcd.sh workload
-	tools/run_pnr.sh scripts/power_ratio.tcl
+	NETLIST=$(FINAL).v tools/gate_vcd.sh idle
+	NETLIST=$(FINAL).v tools/gate_vcd.sh workload
+	$(CHECK_ENV) tools/run_pnr.sh scripts/power_ratio.tcl
 
 cases-layout:
-	tests/cases/run_cases.sh layout
+	$(CHECK_ENV) ECO_LAYOUT=$(FINAL) PRE_ECO=$(PRE_ECO) tests/cases/run_cases.sh layout
 
 # Views for the top: GDS, abstract, netlist, parasitics, constraints, a timing model for each mode and corner, the
 # clock latencies and the cross-domain slacks, each mode and corner in sessions of its own; then the models are
