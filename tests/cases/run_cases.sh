@@ -50,6 +50,12 @@ if [ "$group" = quick ] || [ "$group" = all ]; then
   expect scan_chains_gates pass python3 scripts/scan_chains.py --def tests/cases/scan_chains_gates.def --chains 1 --out "$out/scan_chains_gates.txt"
   expect scan_chains_leaf_on_mode fail python3 scripts/scan_chains.py --def tests/cases/scan_chains_leaf_on_mode.def --chains 1 --out "$out/scan_chains_leaf_on_mode.txt"
 
+  # The leaf gate change: the gate's SE moved alone, and with a flop's D moved too
+  expect eco_netlist_moved pass python3 scripts/check_eco_netlist.py --start tests/cases/scan_enable_leaf_on_mode.v \
+    --changed tests/cases/scan_enable_good.v --json "$out/eco_netlist_moved.json"
+  expect eco_netlist_extra_change fail python3 scripts/check_eco_netlist.py --start tests/cases/scan_enable_leaf_on_mode.v \
+    --changed tests/cases/eco_netlist_extra_change.v --json "$out/eco_netlist_extra_change.json"
+
   # The frozen outline, and the outline that solving for a netlist 740 um2 larger would give
   expect floorplan_frozen pass python3 scripts/check_floorplan.py --only outline tests/cases/floorplan_frozen.def
   expect floorplan_outline fail python3 scripts/check_floorplan.py --only outline tests/cases/floorplan_outline.def
