@@ -67,7 +67,7 @@ The count is cleared to 0 in the first cycle of the link reset and runs freely o
 Scan
 ----
 
-With ``scan_mode`` high the four multiplexers select ``scan_clk``, so the divider, the reset synchronisers, the enable registers and every other flip-flop shift on the one clock. Every gate, the two divider gates included, has ``scan_mode`` on its test enable and passes the clock. The reset outputs of ``dcoh_reset`` and the divider clear are forced released, and the memory wrappers hold their chip enables low. ``scan_out`` is driven low in the RTL and is connected when the chains are stitched in the layout. In the layout the pclk and divided multiplexers take scan_clk through a short chain of delay cells on their scan inputs, so that in shift every tree delivers the edge at about the link tree's time (``doc/physical.rst``).
+With ``scan_mode`` high the four multiplexers select ``scan_clk``, so the divider, the reset synchronisers, the enable registers and every other flip-flop shift on the one clock. The 18 gates of ``u_clkgen``, the two divider gates included, have ``scan_mode`` on their test enable and pass the clock. The 993 leaf gates that synthesis infers take ``scan_en`` on their test enable since release 1.3 (``doc/scan.rst``), so they pass the clock in shift and, at the capture pulse, only where their enable is 1. The reset outputs of ``dcoh_reset`` and the divider clear are forced released, and the memory wrappers hold their chip enables low. ``scan_out`` is driven low in the RTL and is connected when the chains are stitched in the layout. In the layout the pclk and divided multiplexers take scan_clk through a short chain of delay cells on their scan inputs, so that in shift every tree delivers the edge at about the link tree's time (``doc/physical.rst``).
 
 Root gates
 ----------

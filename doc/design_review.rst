@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements alone and working concrete cases through it. A second read added the cases S1 to S6, and a read of the changed specification for S2 and S3 added S7 to S15. For release 1.2, T0 is the scan capture cycle that no timing mode of release 1.1 timed, and a read of the written test procedure (``doc/scan.rst``, "Test procedure") and of the plan of the capture mode, against the specification, the RTL and the last final netlist, before the capture constraints were written, added T1 to T11. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run of this project that covers it. The run names are those of ``tb/runs.txt``.
+The plan was reviewed before design work by reading it against the requirements alone and working concrete cases through it. A second read added the cases S1 to S6, and a read of the changed specification for S2 and S3 added S7 to S15. For release 1.2, T0 is the scan capture cycle that no timing mode of release 1.1 timed, and a read of the written test procedure (``doc/scan.rst``, "Test procedure") and of the plan of the capture mode, against the specification, the RTL and the last final netlist, before the capture constraints were written, added T1 to T11. For release 1.3, U0 is the change that moves the leaf clock gates' test enable onto ``scan_en`` on layout F10, and a read of its plan (``doc/scan.rst``, "Leaf clock gates on ``scan_en``: the plan of release 1.3") against the specification, the RTL, the change's script and its netlist before routing added U1 to U13. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run of this project that covers it. The run names are those of ``tb/runs.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -165,8 +165,8 @@ The plan was reviewed before design work by reading it against the requirements 
    * - T3
      - Every clock gate is open in test, and most leaf gates' enables come from logic that reaches only gate enable pins (903 of 1,011 gates in F9's netlist), so a stuck-at fault on a register's load enable is not observed. The procedure said that the enable logic was tested.
      - medium
-     - No fix: the RTL and the scan insertion are frozen for this release. The procedure now lists those faults as untestable. Moving the leaf gates' test enable onto ``scan_en`` would observe them, since the capture mode times ``scan_en``.
-     - listed as untestable in ``doc/scan.rst``; not tested
+     - Release 1.2 listed those faults as untestable. Release 1.3 moves the 993 leaf gates' test enable onto ``scan_en`` (U0), so the registers behind a closed gate hold at the capture pulse and the enable logic is observed through them.
+     - closed in release 1.3: the capture simulation (``make check-capture``) passes on layout E1 and fails with one leaf gate's enable stuck at 1, which F10 unloads unchanged
    * - T4
      - A limit of 80 ps on ``scan_clk`` skew over every register and macro fails on layout F9: 112.2 ps at SS, the 79 ``pclk`` flops arriving latest (534 to 536 ps) and the other trees by 472 ps.
      - medium
@@ -207,3 +207,73 @@ The plan was reviewed before design work by reading it against the requirements 
      - low
      - The locked limits were copied.
      - sign-off lock
+   * - U0
+     - The leaf clock gates are open at every capture pulse (T3), so 972 cells that reach only their enables are never observed, and the registers behind them load D whatever their enable holds.
+     - medium
+     - Each leaf gate's SE moves from ``scan_mode`` to the ``scan_en`` net of one of its own registers, as a metal-only change on F10's final database (``eco/scan_enable.tcl``). The router moved 38 routed neighbours to make way (488 nets changed, against 450), so the change holds every other net's wire as special wiring while it routes.
+     - ``make check-capture``; sign-off ``frozen`` (0 cells changed, 450 nets rerouted) and the whole run of ``signoff/dcoh_eco.toml``
+   * - U1
+     - The scan, clock and interface documents still said that every gate is open in test, counted 17 root gates and called the leaf gates' enable faults untestable. An ATPG set up from them would expect D to load behind the 93% of leaf gates that a random pattern closes, and good parts would fail.
+     - medium
+     - ``doc/scan.rst``, ``doc/clocks.rst`` and ``doc/interface.rst`` describe the leaf gates on ``scan_en`` and the 18 root gates.
+     - document fix; the capture simulation shows the behaviour
+   * - U2
+     - The plan called the change metal-only on M2 to M7, but the SE pins are on M1 and all 450 nets are routed again whole, so their pin vias on M1 change too (3,411 new, 3,298 gone). A first frozen check that held M1 failed on 453 nets.
+     - medium
+     - The plan says that the 450 nets are routed again whole, pin vias included, and the frozen check keeps base layers (cells, places and fill) rather than M1.
+     - sign-off ``frozen``
+   * - U3
+     - A bound of 450 rerouted nets says nothing about which pins moved, and equivalence cannot see the change, since it holds ``scan_en`` and ``scan_mode`` at 0.
+     - medium
+     - ``scripts/check_eco_netlist.py`` compares the change's netlist with F10's and fails unless exactly the 993 leaf gates' SE pins moved, each from ``scan_mode``'s tree to a net carrying ``scan_en`` with even parity.
+     - ``make check-eco-netlist``; cases ``eco_netlist_moved`` and ``eco_netlist_extra_change`` in ``tests/cases/run_cases.sh quick``
+   * - U4
+     - The plan said that a gate and its registers take their scan enable from one net; that holds for 33 gates, since registers hang on a median of 4 nets. The rule of the most registers leaves 34 gates more than 10 um from the nearest pin of their net (``clockgate$_110`` 87.9 um, about 3.2 mm of stubs), where the nearest net of the tree is never more than 5.3 um away.
+     - low
+     - The text was corrected. The rule was kept on layout E1: every gate stays on a net of its own registers, the stubs meet the slew and capacitance limits, and the SE pins have about 3.7 ns of setup slack. Taking the nearest of a gate's own registers' nets would shorten the stubs; that was not tried.
+     - the change's electrical report and sign-off ``electrical``; not otherwise tested
+   * - U5
+     - The plan called the ENA checks new in capture; the kit's ICG times ENA whatever SE holds, so F10 timed them already, and only the 993 SE checks are new. The change's report defined a tree class that it never printed.
+     - low
+     - The text was corrected, and the report gives the paths by pin kind alone, since none missed.
+     - ``scripts/capture_gates.tcl`` on F10 and on E1
+   * - U6
+     - The plan said that ``scan_en`` changes while the gates' latches are closed; at the end of its window it reaches some gates about 0.4 ns after their clock has fallen, while the latch is open. GCLK stays low through the low phase, so only the rising edge counts.
+     - low
+     - The text was corrected.
+     - capture timing, SE setup and hold at SS, TT and FF
+   * - U7
+     - The set-up did not raise ``scan_en`` before the first load, so the leaf gates' latches could hold an unknown enable for the first edge and the first load would lose bits; the end of the test did not lower it.
+     - low
+     - Set-up step 3 raises ``scan_en`` before the 100 ns wait, and the end of the test lowers it with ``scan_mode``.
+     - document fix; the shift simulation starts from an unknown state with ``scan_en`` high
+   * - U8
+     - The plan counted 16 cells left without a function; 4 inverters drive only those 16 buffers, so there are 20.
+     - low
+     - The text was corrected. The 20 cells stay in place, since the change is metal-only.
+     - sign-off ``structure``
+   * - U9
+     - The root gates' 18 ENA pins and the 22 cells between the ``en_*_q`` registers and them reach nothing else, and stay untestable with the root gates open.
+     - low
+     - Listed as untestable in "What the ATPG must model". The root gates' test enable is ``scan_mode`` in the frozen RTL.
+     - document fix; not tested
+   * - U10
+     - The capture simulation runs one pattern in zero delay with ``scan_en`` at 4.5 ns. About 93% of leaf gates are closed in a pattern, so one gate left on ``scan_mode`` would slip through one pattern about 7 to 10% of the time.
+     - low
+     - ``make check-capture`` runs four seeds. The structural checks catch a gate left on ``scan_mode`` on their own, and the window's ends rest on the capture timing.
+     - ``make check-capture``, ``make check-scan``, ``make check-scan-enable``
+   * - U11
+     - A leaf gate's SE stuck at 0 shows only in shift, where the chain repeats one bit and loses another, not as dropped bits.
+     - low
+     - The ATPG model says so, and that the enables must be simulated in shift too.
+     - document fix; not tested
+   * - U12
+     - The hand-off's capture models time ``scan_en`` into the gates' SE pins after the change, so views of F10 no longer describe the block.
+     - low
+     - The hand-off is rebuilt from the change's layout, and ``doc/integration.rst`` and ``doc/crossings.rst`` are regenerated from it.
+     - ``make handoff`` and ``make check-timing-model`` on E1
+   * - U13
+     - With the kit's Liberty, a plain timer saw SE and ENA paths for only 7 of the 993 leaf gates, because root gates with SE held at 1 pass no edge under the cell's condition; the router's timer shows 993.
+     - low
+     - The change's stage stops unless every moved gate's SE pin is timed in capture at SS and FF, and ``scripts/capture_gates.tcl`` prints the count for any layout.
+     - ``make eco-scan-enable``; ``scripts/capture_gates.tcl`` on F10 (0 SE pins timed) and E1

@@ -390,7 +390,7 @@ Configuration (map, credits, weights and ``DBG_INDEX``) lives in the clk_link do
 Scan ports
 ----------
 
-``scan_mode``, ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` serve the 16 scan chains. In functional use ``scan_mode`` and ``scan_en`` are held low. With ``scan_mode`` high every functional flip-flop, the divider and the reset synchronisers included, is clocked by ``scan_clk``, resets are held released and the memories are disabled. With ``scan_en`` high the chains shift on ``scan_clk``.
+``scan_mode``, ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` serve the 16 scan chains. In functional use ``scan_mode`` and ``scan_en`` are held low. With ``scan_mode`` high every functional flip-flop, the divider and the reset synchronisers included, is clocked by ``scan_clk``, resets are held released and the memories are disabled. With ``scan_en`` high the chains shift on ``scan_clk``. With ``scan_en`` low one ``scan_clk`` edge captures, and a flip-flop behind a clock gate that synthesis inferred from a register enable loads only where that enable is 1, as in functional use.
 
 Behaviour
 ---------
