@@ -16,7 +16,7 @@ HANDOFF_CORNERS := SS TT FF
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci-steps ci-signoff equiv cases-quick signoff signoff-run check-clocks check-clock-slew check-util check-vt \
-  check-scan check-scan-enable check-capture check-reset4 check-power cases-layout handoff check-timing-model doc-crossings model
+  check-scan check-scan-enable check-eco-netlist check-capture check-reset4 check-power cases-layout handoff check-timing-model doc-crossings model
 
 # Continuous integration: sign-off's source checks (lock, design, bench, coverage and mutants), the flow through
 # placement with the early and floorplan checks, equivalence of the placed netlist and the bad-input cases of the
@@ -46,8 +46,8 @@ $(EQUIV_DIR)/placed.v: $(PLACED).odb
 CHECK_ENV := CHECK_LAYOUT=$(FINAL).odb CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 
 # Whole sign-off on the final layout, then every own check; each step runs even after another fails
-SIGNOFF_STEPS := signoff-run check-clocks check-clock-slew check-util check-vt check-scan check-scan-enable check-capture \
-  check-reset4 check-power cases-layout
+SIGNOFF_STEPS := signoff-run check-clocks check-clock-slew check-util check-vt check-scan check-scan-enable check-eco-netlist \
+  check-capture check-reset4 check-power cases-layout
 signoff: $(FINAL).gds
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -83,9 +83,17 @@ check-scan:
 check-scan-enable:
 	$(PYTHON) scripts/check_scan_enable.py --netlist $(FINAL).v --json $(CHECKS)/scan_enable.json
 
+# The change's netlist against F10's: only the leaf gates' SE pins moved, each from scan_mode to scan_en
+check-eco-netlist:
+	$(PYTHON) scripts/check_eco_netlist.py --start $(PRE_ECO).v --changed $(FINAL).v --json $(CHECKS)/eco_netlist.json
+
 # One capture pulse on the final netlist, against the synthesized netlist before scan insertion
+CAPTURE_SEEDS := 1 2 3 4
 check-capture:
-	$(PYTHON) tests/capture/run_capture.py --netlist $(FINAL).v --chains $(CHECKS)/scan_chains.txt --work $(CHECKS)/capture
+	@for seed in $(CAPTURE_SEEDS); do \
+	  $(PYTHON) tests/capture/run_capture.py --netlist $(FINAL).v --chains $(CHECKS)/scan_chains.txt --seed $$seed \
+	    --work $(CHECKS)/capture/seed_$$seed || exit 1; \
+	done
 
 check-reset4: $(NETLIST)
 	$(PYTHON) tests/reset4/run_reset4.py --work $(CHECKS)/reset4_rtl
