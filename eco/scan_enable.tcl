@@ -290,22 +290,15 @@ report_check_types -violators -max_slew -max_capacitance -max_fanout -digits 1 >
 with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 puts "eco: [regexp -all {\(VIOLATED\)} $text] pins over slew, capacitance or fanout limits"
 
-# Report the new capture paths by class
-# The class of a path is the pin kind at the gate (SE or ENA), the tree of the gate and the tree of the launch.
-proc tree_of {pin} {
-  set clocks {}
-  foreach clock [get_property $pin clocks] {
-    lappend clocks [get_name $clock]
-  }
-  return [join [lsort -unique $clocks] +]
-}
+# Report the capture paths into the moved gates by pin kind
+# Only the SE checks are new: the kit's ICG times ENA whatever SE holds, so F10 timed those already.
 set gate_pins {}
 foreach move $moves {
   set name [[lindex $move 0] getName]
   lappend gate_pins $name/SE $name/ENA
 }
 set channel [open $report_dir/7_eco_capture_gates.txt w]
-puts $channel [format "%-11s %-4s %-8s %8s %8s" scene pin paths worst violated]
+puts $channel [format "%-11s %-4s %-6s %8s %8s %8s" scene pin check paths worst violated]
 foreach scene {SS_capture FF_capture} {
   foreach {side name} {max setup min hold} {
     set worst [dict create]
@@ -324,9 +317,10 @@ foreach scene {SS_capture FF_capture} {
     }
     foreach kind {SE ENA} {
       if {![dict exists $count $kind]} {
-        puts $channel [format "%-11s %-4s %-6s no timed path" $scene $kind $name]
-        puts "eco: $scene $name to $kind: no timed path"
-        continue
+        flow_fail "$scene times $name on no moved gate's $kind pin"
+      }
+      if {$kind eq "SE" && [dict get $count $kind] < [llength $moves]} {
+        flow_fail "$scene times $name on [dict get $count $kind] of [llength $moves] moved gates' SE pins"
       }
       set misses [expr {[dict exists $violated $kind] ? [dict get $violated $kind] : 0}]
       puts $channel [format "%-11s %-4s %-6s %8d %8.1f %8d" $scene $kind $name [dict get $count $kind] [dict get $worst $kind] $misses]
