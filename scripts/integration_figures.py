@@ -91,11 +91,12 @@ def layout(figures, handoff):
             run = fields[1]
         elif fields[0] == "sha256" and len(fields) == 3:
             hashes[pathlib.Path(fields[2]).name] = fields[1]
-    if run is None or "6_final.def" not in hashes:
-        fail(f"{path} names no run or no 6_final.def hash")
+    defs = [name for name in hashes if name.endswith(".def")]
+    if run is None or len(defs) != 1:
+        fail(f"{path} names no run or not exactly one DEF hash")
     note(f"read {path}")
     figures.add("intro", "layout run", run, f"{path}: run")
-    figures.add("intro", "6_final.def SHA-256 (first 12)", hashes["6_final.def"][:12], f"{path}: sha256 6_final.def")
+    figures.add("intro", f"{defs[0]} SHA-256 (first 12)", hashes[defs[0]][:12], f"{path}: sha256 {defs[0]}")
 
 
 # Read the verdict, checks, die, IR drop and worst functional setup path of sign-off
@@ -373,7 +374,7 @@ def chains(figures, checks):
 def main():
     parser = argparse.ArgumentParser(description="Print the figures of doc/integration.rst with their sources.")
     parser.add_argument("--handoff", default="build/handoff", help="folder that make handoff wrote")
-    parser.add_argument("--report", default="build/signoff/dcoh/report.json", help="report.json of the whole sign-off run")
+    parser.add_argument("--report", default="build/signoff/dcoh_eco/report.json", help="report.json of the whole sign-off run")
     parser.add_argument("--checks", default="build/dcoh/checks", help="own checks of make signoff")
     parser.add_argument("--clocks", help="clocks.json of the clock check (default: CHECKS/clocks.json)")
     args = parser.parse_args()
