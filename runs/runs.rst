@@ -299,6 +299,16 @@ Two trials of the tree alone followed F3, on its placement: a buffer list withou
      - 95,542 placed, 54.6% at placement; 102,756 final, 16,787 um2; 5,407 hold cells
      - ``release_1_2.rst``, ``signoff_w4.rst``
 
+   * - E1, release 1.3: F10 with the 993 leaf clock gates' SE on scan_en (``eco/scan_enable.tcl``)
+     - GDS, whole sign-off W5 of ``signoff/dcoh_eco.toml`` (SIGNOFF PASS, frozen 0 cells changed, 450 nets rerouted)
+     - +105.1 / 0 [+114.7]
+     - +15.3 FF func, shift and capture [+14.8]
+     - 294.6 to 340.7 (sign-off parasitics); scan_clk skew 46.2 ps at SS
+     - no overflow printed by the incremental route
+     - 0
+     - 102,756 final, 16,787 um2; 5,407 hold cells
+     - ``release_1_3.rst``, ``signoff_w5.rst``
+
 The trials C1 to C4 of release 1.2 (above) share their names with the clock trials C1 and C2 of release 1.0; they are recorded in ``release_1_2.rst``. C1 and C2 of release 1.0 have F5's netlist and placement; their trials, each a layout from the tree to the final database on that
 placement, are in their two records.
 

@@ -8,11 +8,34 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-The block is **signed off** as release 1.2. Layout F10, built from a clean checkout at commit 970ee20 (RTL last changed at f6748a7) with `make signoff SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS in the whole sign-off run W4 (28 checks passed in the functional, shift and capture modes at SS, TT and FF) and every own check passed. The release run R3 (`signoff run signoff/dcoh.toml --release`) on the same layout was started after W4 and had not finished when this README was written; its verdict is not claimed here. `make handoff HANDOFF_RUN=F10` built the views for the top and its timing-model check passed. The records are in [runs/signoff_w4.rst](runs/signoff_w4.rst), [runs/release_1_2.rst](runs/release_1_2.rst) and [runs/runs.rst](runs/runs.rst).
+The block is **signed off** as release 1.3, layout E1: F10 of release 1.2 with the 993 leaf clock gates' test enable moved from `scan_mode` to `scan_en` by a metal-only change on its final database (`eco/scan_enable.tcl`). E1 gave SIGNOFF PASS in the whole sign-off run W5 of `signoff/dcoh_eco.toml` (29 checks passed in the functional, shift and capture modes at SS, TT and FF, the frozen check against F10 and its goals included), recorded with `--record` at commit d1105d6, and every own check of that `make signoff` passed. The release run R4 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout) had not finished when this was written, and its verdict is not claimed. The records are in [runs/signoff_w5.rst](runs/signoff_w5.rst), [runs/release_1_3.rst](runs/release_1_3.rst) and [runs/runs.rst](runs/runs.rst).
+
+### Release 1.3
+
+Release 1.3 is layout E1 and the figures below, from run W5 (commit d1105d6; the commits after it change documents, records, checks' cases and reports, and none of the layout's inputs). The RTL and the flow up to F10 are frozen. It closes finding T3 of [doc/design_review.rst](doc/design_review.rst): with every clock gate open at the capture pulse, the logic that makes the leaf gates' enables was never observed.
+
+- The plan, the procedure's changes and the ATPG's model are in [doc/scan.rst](doc/scan.rst), and its review is rows U0 to U13 of [doc/design_review.rst](doc/design_review.rst).
+- The change moves each leaf gate's SE onto the `scan_en` net of one of its own registers (406 nets, at most 40 loads) and keeps the 18 root gates of `u_clkgen` on `scan_mode`. It routes only the 450 changed nets again, holding every other net's wire while the router runs: no cell is added, removed, resized or moved, and sign-off's frozen check counts 450 rerouted nets.
+- A capture simulation (`tests/capture/run_capture.py`) loads a random pattern, captures once and unloads, and compares every bit with the synthesized netlist before scan insertion; it passes on E1 on four seeds, fails with one leaf gate's enable stuck at 1, and shows that F10 unloads the same response with and without that fault. 972 cells that only the leaf gates' enables observe become observable (`scripts/enable_cones.py`); fault coverage was not measured, since no ATPG is installed.
+- `scripts/scan_chains.py` and `scripts/check_scan_enable.py` require the leaf gates on `scan_en`, and `scripts/check_eco_netlist.py` requires that E1's netlist differs from F10's in those 993 SE pins alone; each fails on F10.
+
+| figure | 1.2 (F10, W4) | 1.3 (E1, W5) | target of 1.3 |
+|---|---|---|---|
+| cells added, removed, resized, moved | - | 0, 0, 0, 0 | 0 each |
+| nets rerouted | - | 450 | at most 450 |
+| hold cells | 5,407 (open) | 5,407 (open) | no more than F10's; at most 5,400 |
+| final cells, cell area | 102,756, 16,786.7 um2 | 102,756, 16,786.7 um2 | area at most 16,900 um2 |
+| sign-off `power_mw` | 118.835 mW | 118.859 mW | at most 119.3 mW |
+| full-load standard-cell power, TT (registers, logic, clock) | 40.32 mW (16.34, 13.17, 10.81, open) | 40.34 mW (16.34, 13.17, 10.83, open) | at most 40.0 mW |
+| leaf gates' SE timed in capture, worst setup / hold at SS | not timed (0 of 993) | +3,697.8 / +4,186.9 ps | at least 0 |
+| `scan_clk` skew, shift and capture, SS / FF | 46.7 / 37.5 ps | 46.2 / 37.7 ps | at most 80 ps |
+| global-route overflow | 1 track on 1 edge (open) | unchanged (no global route of the whole layout) | none |
+
+Open, in [signoff/pending](signoff/pending): `hold_cells` (5,407 against 5,400; the change adds none), `power_full_load` and `overflow_before_route`, as under release 1.2.
 
 ### Release 1.2
 
-Release 1.2 is the layout of run F10 and the figures below, from commit 970ee20; the commits after it change documents, records, `signoff/pending` and the script that gathers the integration notes' figures, and none of the layout's inputs. The RTL is frozen. It times the capture cycle of a scan test, which no mode of 1.1 timed:
+Release 1.2 gave SIGNOFF PASS in the whole sign-off run W4 on layout F10 (commit 970ee20). Its release run R3 (`signoff run signoff/dcoh.toml --release`) was started after W4 and did not finish; release 1.3 supersedes it. Release 1.2 is the layout of run F10 and the figures below, from commit 970ee20; the commits after it change documents, records, `signoff/pending` and the script that gathers the integration notes' figures, and none of the layout's inputs. The RTL is frozen. It times the capture cycle of a scan test, which no mode of 1.1 timed:
 
 - The test procedure is written in [doc/scan.rst](doc/scan.rst) ("Test procedure"), and its review is rows T0 to T11 of [doc/design_review.rst](doc/design_review.rst).
 - A capture mode (`constraints/dcoh_capture.sdc`) holds `scan_mode` high, clocks every tree from `scan_clk` and times every D pin at setup and hold, the `pclk` crossings included; primary inputs and `scan_en` change 4.0 to 5.0 ns after an edge and outputs are strobed at 8.0 ns, from the mean `scan_clk` arrival, as the procedure gives them. `scan_en` is left free, so its tree to the SE pins is timed.
@@ -65,35 +88,38 @@ Two mutants of sign-off's draw survive the bench within its bar; each only moves
 
 ## Targets and results
 
-Each row comes from run F10 (commit 970ee20), release 1.2, and names the check that made it; releases 1.1 and 1.0 are in the Status section.
+Each row comes from layout E1 (run W5, commit d1105d6), release 1.3, and names the check that made it; releases 1.2, 1.1 and 1.0 are in the Status section.
 
 | target | limit | result | from |
 |---|---|---|---|
-| setup, func, SS / TT / FF | at least 0 | +115.0 / +254.7 / +330.4 ps | sign-off slack, W4 |
-| hold, func, SS / TT / FF | at least 0 | +45.1 / +25.8 / +14.8 ps | sign-off slack, W4 |
-| hold, shift and capture, SS / TT / FF | at least 0 | +45.1 / +26.8 / +14.8 ps | sign-off slack, W4 |
-| setup, shift, SS / FF | at least 0 | +7,229.6 / +7,476.2 ps (D pins untimed in shift) | sign-off slack, W4 |
-| setup, capture, SS / FF | at least 0 | +725.6 / +867.1 ps | sign-off slack, W4 |
-| insertion delay, clk_link, SS | at most 350 ps | 293.6 to 340.2 ps | `scripts/check_clocks.tcl` on W4's parasitics |
+| setup, func, SS / TT / FF | at least 0 | +114.7 / +258.0 / +331.1 ps | sign-off slack, W5 |
+| hold, func, SS / TT / FF | at least 0 | +45.1 / +25.4 / +14.8 ps | sign-off slack, W5 |
+| hold, shift and capture, SS / TT / FF | at least 0 | +45.1 / +26.8 / +14.8 ps | sign-off slack, W5 |
+| setup, shift, SS / FF | at least 0 | +7,226.0 / +7,476.1 ps (D pins untimed in shift) | sign-off slack, W5 |
+| setup, capture, SS / FF | at least 0 | +724.4 / +866.5 ps | sign-off slack, W5 |
+| leaf clock gates' SE and ENA in capture, setup / hold, SS | at least 0 | SE +3,697.8 / +4,186.9 ps, ENA +8,894.3 / +151.6 ps | `scripts/capture_gates.tcl` on E1 |
+| frozen against F10: cells added, removed, resized, moved; nets rerouted | 0 each; at most 450 (release 1.3) | 0, 0, 0, 0; 450 | sign-off frozen and goals, W5 |
+| capture simulation against the synthesized netlist | every bit matches | 24,783 to 25,295 bits compared, 0 mismatched, on each of 4 seeds | `tests/capture/run_capture.py`, W5 |
+| insertion delay, clk_link, SS | at most 350 ps | 294.6 to 340.7 ps | `scripts/check_clocks.tcl` on W5's parasitics |
 | insertion delay, clk_div2 / clk_div4, SS | at most 420 ps | 365.3 / 360.7 ps | `scripts/check_clocks.tcl` |
-| skew within clk_link / clk_div2 / clk_div4, SS | at most 80 ps | 46.7 / 28.2 / 24.6 ps | `scripts/check_clocks.tcl` |
-| skew clk_link to clk_div2 / clk_div4 at crossing flops, SS | at most 80 ps | 67.3 / 62.8 ps | `scripts/check_clocks.tcl` |
-| skew of scan_clk over all registers and macros, shift and capture, SS / FF | at most 80 ps (release 1.2) | 46.7 / 37.5 ps | `scripts/check_clocks.tcl` |
-| snoop latency to agents 0-1 / 2-3 | at most 8 / 12 link cycles | 5 / 8 | bench `test=workload`, W4 |
-| H2D and D2H link cycles per line, all agents / agent 0 stalled | at most 2.0 | 2.0 / 2.0 in each direction | bench `test=workload`, W4 |
-| idle to full standard-cell power | at most 15% | 5.03% (2.03 mW idle, 40.32 mW full, TT) | `scripts/power_ratio.tcl` |
-| full-load standard-cell power, TT | at most 40.0 mW (release 1.1) | 40.32 mW (open) | `scripts/power_ratio.tcl` |
-| sign-off power | at most 119.3 mW (release 1.1) | 118.84 mW | sign-off goals, W4 |
-| cell area | at most 16,900 um2 (release 1.1) | 16,786.7 um2 | sign-off goals, W4 |
+| skew within clk_link / clk_div2 / clk_div4, SS | at most 80 ps | 46.2 / 28.3 / 24.6 ps | `scripts/check_clocks.tcl` |
+| skew clk_link to clk_div2 / clk_div4 at crossing flops, SS | at most 80 ps | 67.2 / 62.7 ps | `scripts/check_clocks.tcl` |
+| skew of scan_clk over all registers and macros, shift and capture, SS / FF | at most 80 ps (release 1.2) | 46.2 / 37.7 ps | `scripts/check_clocks.tcl` |
+| snoop latency to agents 0-1 / 2-3 | at most 8 / 12 link cycles | 5 / 8 | bench `test=workload`, W5 |
+| H2D and D2H link cycles per line, all agents / agent 0 stalled | at most 2.0 | 2.0 / 2.0 in each direction | bench `test=workload`, W5 |
+| idle to full standard-cell power | at most 15% | 5.03% (2.03 mW idle, 40.34 mW full, TT) | `scripts/power_ratio.tcl` |
+| full-load standard-cell power, TT | at most 40.0 mW (release 1.1) | 40.34 mW (open) | `scripts/power_ratio.tcl` |
+| sign-off power | at most 119.3 mW (release 1.1) | 118.86 mW | sign-off goals, W5 |
+| cell area | at most 16,900 um2 (release 1.1) | 16,786.7 um2 | sign-off goals, W5 |
 | SLVT share | at most 25% of cells | 2.85% | `scripts/check_vt.py` |
 | utilization at placement | 53% (outline fixed since RTL freeze) | 54.6% | `scripts/check_util.py` |
-| static IR drop per rail | at most 3% | VDD 0.77%, VSS 0.79% | sign-off ir, W4 |
-| layers | M1 to M7 | signals on M2 to M7, supply pins on M7 | sign-off routing, W4 |
-| DRC and LVS | no error beyond a stock block's | pass | sign-off drc and lvs, W4 |
-| global-route overflow before detailed routing | none | 1 track on 1 edge (open) | route log of F10 |
-| hold cells | at most 5,400 (release 1.1) | 5,407 (open) | final DEF of F10 |
+| static IR drop per rail | at most 3% | VDD 0.78%, VSS 0.80% | sign-off ir, W5 |
+| layers | M1 to M7 | signals on M2 to M7, supply pins on M7 | sign-off routing, W5 |
+| DRC and LVS | no error beyond a stock block's | pass | sign-off drc and lvs, W5 |
+| global-route overflow before detailed routing | none | 1 track on 1 edge on F10 (open); the change's incremental route printed no overflow | route logs of F10 and E1 |
+| hold cells | at most 5,400 (release 1.1), no more than F10's (release 1.3) | 5,407 (open) | final DEF of E1 |
 | macros | 13, at least 18,400 um2 | 13, 18,428 um2 | floorplan |
-| cells | about 96,000 placed (corrected from 48,000) | 83,909 synthesized, 95,542 placed, 102,756 final | synthesis, F10 |
+| cells | about 96,000 placed (corrected from 48,000) | 83,909 synthesized, 95,542 placed, 102,756 final | synthesis, F10, E1 |
 | outline | 1.6:1, die at most 65,900 um2 | die 323.136 x 203.850 um (65,871 um2), core 319.14 x 199.53 um | floorplan, sign-off goals |
 
 ## Using it
@@ -103,8 +129,9 @@ You need the installed sign-off command `signoff`, the synthesis, place-and-rout
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off check and the floorplan check |
-| `make signoff` | rebuilds everything from a clean checkout to GDS, runs the whole sign-off and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC and clock latencies for the top, in `build/handoff/` |
+| `make signoff` | rebuilds everything from a clean checkout to F10's GDS, makes the change of release 1.3 on it (E1), runs the whole sign-off of `signoff/dcoh_eco.toml` and the project's own checks on E1 |
+| `make eco-scan-enable eco-gds` | the change of release 1.3 alone, on a built F10, in `build/dcoh/7_eco.*` |
+| `make handoff` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC and clock latencies of E1 for the top, in `build/handoff/` |
 | `make model` | the Murphi protocol models (outside CI, needs the `rumur` package) |
 
 The cross-domain path groups with their worst slack at SS and FF are in [doc/crossings.rst](doc/crossings.rst). What is not met stands in [signoff/pending](signoff/pending) with its figure.
