@@ -230,7 +230,7 @@ The plan was reviewed before design work by reading it against the requirements 
    * - U4
      - The plan said that a gate and its registers take their scan enable from one net; that holds for 33 gates, since registers hang on a median of 4 nets. The rule of the most registers leaves 34 gates more than 10 um from the nearest pin of their net (``clockgate$_110`` 87.9 um, about 3.2 mm of stubs), where the nearest net of the tree is never more than 5.3 um away.
      - low
-     - The text was corrected. The rule was kept on layout E1: every gate stays on a net of its own registers, the stubs meet the slew and capacitance limits, and the SE pins have about 3.7 ns of setup slack. Taking the nearest of a gate's own registers' nets would shorten the stubs; that was not tried.
+     - The text was corrected. The rule was kept on layout E1: every gate stays on a net of its own registers, the stubs meet the slew and capacitance limits, and the SE pins have about 3.7 ns of setup slack. The worst ``scan_en`` slew at an SE pin rose from 179.6 to 276.6 ps against 320 ps (``runs/release_1_3.rst``). Taking the nearest of a gate's own registers' nets would shorten the stubs; that was not tried.
      - the change's electrical report and sign-off ``electrical``; not otherwise tested
    * - U5
      - The plan called the ENA checks new in capture; the kit's ICG times ENA whatever SE holds, so F10 timed them already, and only the 993 SE checks are new. The change's report defined a tree class that it never printed.
