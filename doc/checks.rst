@@ -3,7 +3,9 @@ Layout checks
 
 Sign-off judges timing, layout, power and the decks, but six of the block's targets are measured by the project's own
 scripts: insertion delay and clock skew, clock-path slew, utilization at placement, the SLVT share and the idle-to-full
-power ratio. One more script proves what a timing exception of the shift mode stands on. Each script prints its progress and a result table, writes its figures as JSON under
+power ratio. One more script proves what a timing exception of the shift mode stands on, and from release 1.3 two
+more hold the change of the leaf clock gates' test enable to what it must be: the change's netlist against F10's, and
+a capture simulation against the synthesized netlist (:doc:`scan`). Each script prints its progress and a result table, writes its figures as JSON under
 ``build/dcoh/checks/``, and exits non-zero on a miss. A script that cannot run (a missing file, a missing report line,
 a cell without a timing view, a net without parasitics) fails in the same way, so a check never passes by default.
 
@@ -44,9 +46,20 @@ a cell without a timing view, a net without parasitics) fails in the same way, s
    * - scan enable (the proof behind the shift mode's false path into D pins, :doc:`scan`)
      - ``scripts/check_scan_enable.py``
      - final netlist and the kit's sequential Liberty at TT
-     - every scan flop's SE driven from ``scan_en`` through buffers and an even number of inverters; each scan flop
-       master's next state SI's alone while SE is high
+     - every scan flop's SE and every leaf clock gate's SE driven from ``scan_en`` through buffers and an even number
+       of inverters, every root gate's from ``scan_mode``; each scan flop master's next state SI's alone while SE is
+       high; each clock gate master passes CLK while SE is high
      - ``scan_enable.json``
+   * - the change's netlist
+     - ``scripts/check_eco_netlist.py``
+     - F10's final netlist and the change's (``6_final.v``, ``7_eco.v``)
+     - the same cells, and no connection changed but the 993 leaf gates' SE, each from ``scan_mode`` to ``scan_en``
+     - ``eco_netlist.json``
+   * - scan capture
+     - ``tests/capture/run_capture.py``
+     - final netlist, the chain list and the synthesized netlist
+     - every unloaded bit and output equal to the synthesized netlist's capture, on four seeds
+     - the run's log
 
 Running the checks
 ------------------
@@ -70,13 +83,15 @@ The defaults point at the build. You can point a script elsewhere with these var
    * - variable
      - default
    * - ``CHECK_LAYOUT``
-     - ``build/dcoh/6_final.odb`` (the ``.def`` of the same name if the database is missing)
+     - ``build/dcoh/6_final.odb`` (the ``.def`` of the same name if the database is missing); ``make signoff`` gives
+       the change's ``build/dcoh/7_eco.odb``
    * - ``CHECK_MODES``
-     - ``func=constraints/dcoh_func.sdc shift=constraints/dcoh_shift.sdc``
+     - ``func=constraints/dcoh_func.sdc shift=constraints/dcoh_shift.sdc capture=constraints/dcoh_capture.sdc``
    * - ``CHECK_CORNERS``
      - ``SS FF``
    * - ``CHECK_SPEF_DIR``
-     - ``build/signoff/dcoh/parasitics`` (sign-off's ``SS.spef``, ``FF.spef`` and ``TT.spef``)
+     - ``build/signoff/dcoh/parasitics`` (sign-off's ``SS.spef``, ``FF.spef`` and ``TT.spef``); ``make signoff``
+       gives ``build/signoff/dcoh_eco/parasitics``
    * - ``CHECK_OUT``
      - ``build/dcoh/checks``
    * - ``CHECK_MACRO_LIBS``
