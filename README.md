@@ -12,7 +12,7 @@ The block is **signed off** as release 1.3, layout E1: F10 of release 1.2 with t
 
 ### Release 1.3
 
-Release 1.3 is layout E1 and the figures below, from run W5 (commit d1105d6; the commits after it change documents, records, checks' cases and reports, and none of the layout's inputs). The RTL and the flow up to F10 are frozen. It closes finding T3 of [doc/design_review.rst](doc/design_review.rst): with every clock gate open at the capture pulse, the logic that makes the leaf gates' enables was never observed.
+Release 1.3 is layout E1 and the figures below, from run W5 (commit d1105d6). Of the commits after it, 2c0dc3c changes the change's stage only after it writes the layout (its reports, and a stop unless every moved gate's SE is timed), and E1 built again from a clean checkout at 2c0dc3c has the same final DEF (SHA-256 b080f9f3c5e1); the others change documents, records, checks and their cases. The RTL and the flow up to F10 are frozen. It closes finding T3 of [doc/design_review.rst](doc/design_review.rst): with every clock gate open at the capture pulse, the logic that makes the leaf gates' enables was never observed.
 
 - The plan, the procedure's changes and the ATPG's model are in [doc/scan.rst](doc/scan.rst), and its review is rows U0 to U13 of [doc/design_review.rst](doc/design_review.rst).
 - The change moves each leaf gate's SE onto the `scan_en` net of one of its own registers (406 nets, at most 40 loads) and keeps the 18 root gates of `u_clkgen` on `scan_mode`. It routes only the 450 changed nets again, holding every other net's wire while the router runs: no cell is added, removed, resized or moved, and sign-off's frozen check counts 450 rerouted nets.
@@ -29,6 +29,7 @@ Release 1.3 is layout E1 and the figures below, from run W5 (commit d1105d6; the
 | full-load standard-cell power, TT (registers, logic, clock) | 40.32 mW (16.34, 13.17, 10.81, open) | 40.34 mW (16.34, 13.17, 10.83, open) | at most 40.0 mW |
 | leaf gates' SE timed in capture, worst setup / hold at SS | not timed (0 of 993) | +3,697.8 / +4,186.9 ps | at least 0 |
 | `scan_clk` skew, shift and capture, SS / FF | 46.7 / 37.5 ps | 46.2 / 37.7 ps | at most 80 ps |
+| worst `scan_en` slew at an SE pin | 179.6 ps | 276.6 ps | at most 320 ps (library) |
 | global-route overflow | 1 track on 1 edge (open) | unchanged (no global route of the whole layout) | none |
 
 Open, in [signoff/pending](signoff/pending): `hold_cells` (5,407 against 5,400; the change adds none), `power_full_load` and `overflow_before_route`, as under release 1.2.
