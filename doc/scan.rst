@@ -68,7 +68,7 @@ Test procedure
 
 The block is tested for stuck-at faults by full scan, one pattern at a time: load the chains, apply one capture pulse, unload the chains while the next pattern loads. ``scan_clk`` runs at 100 MHz (a 10 ns cycle) in shift and in capture, high for the first 5.0 ns of each cycle and low for the second. There is no at-speed capture: the block has no mode that launches and captures on its functional clocks, or on two ``scan_clk`` pulses at link speed, so transition and small-delay faults are not tested through scan.
 
-Every flop of the block takes the rising edge of ``scan_clk`` in test, and the clock gates' latches are open while it is low. The times below count from that edge as it reaches the registers: the rising edge at the ``scan_clk`` pin plus the block's mean ``scan_clk`` insertion delay at the corner, which ``doc/integration.rst`` gives for each mode and corner (on layout F10 of release 1.2, 373.3 ps at SS in capture, from the hand-off's clock latency table). This is the reference that the constraints use for every port budget. A tester that places its edges against the pin adds the insertion delay: an input that may change 4.0 ns after the edge may change 4.0 ns plus the insertion delay after the pin's edge.
+Every flop of the block takes the rising edge of ``scan_clk`` in test, and the clock gates' latches are open while it is low. The times below count from that edge as it reaches the registers: the rising edge at the ``scan_clk`` pin plus the block's mean ``scan_clk`` insertion delay at the corner, which ``doc/integration.rst`` gives for each mode and corner (on layout E1 of release 1.3, 372.9 ps at SS in capture, from the hand-off's clock latency table). This is the reference that the constraints use for every port budget. A tester that places its edges against the pin adds the insertion delay: an input that may change 4.0 ns after the edge may change 4.0 ns plus the insertion delay after the pin's edge.
 
 Set-up, once for the whole test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
