@@ -140,7 +140,7 @@ In capture ``scan_en`` stops being a constant 1 at the gates, so the gates' cloc
 - ``scan_en`` to the 993 leaf gates' SE pins, from its input window of 4.0 to 5.0 ns (``constraints/dcoh_capture.sdc``), through the tree that already reaches their registers: setup to the capture edge at the gate's CLK pin, and hold after it. The gate's clock arrives ahead of its registers' (it sits above its leaf buffers), which makes setup a little tighter and hold a little easier than at the registers' SE pins, which capture already times. Setup has about 4 ns to spare.
 - The 993 functional enables into the gates' ENA pins. These were timed in capture on F10 too, since the kit's ICG times ENA whatever SE holds, but they now decide what is captured. They are launched from registers on any of the four trees, all on ``scan_clk`` in capture, so they cross between the trees as the D paths do. Setup has a 10 ns cycle; hold rests on the trees' scan arrivals, which the ECO of the flow trims to the link tree's mean (``flow/scan_legs.tcl``), and on the gate's clock being earlier than its registers'.
 
-Before any repair, the change's own report gives the new paths' worst setup and hold at SS and FF in capture on the extracted wires, by class: the tree of launch and capture, and the pin kind (SE or ENA). Misses, if any, are repaired where they arise, with the flow's margins, uncertainties, the 5% derate, the tree targets and the capture port figures unchanged, and any cell that the repair needs is listed with the report that showed it.
+Before any repair, the change's own report gives the worst setup and hold into the gates' SE and ENA pins at SS and FF in capture on the extracted wires. Misses, if any, are reported by class (the tree of launch and capture, and the pin kind) and repaired where they arise, with the flow's margins, uncertainties, the 5% derate, the tree targets and the capture port figures unchanged, and any cell that the repair needs is listed with the report that showed it. On E1 no path missed (``runs/release_1_3.rst``), so none was repaired.
 
 What the procedure and the ATPG's model change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
