@@ -8,7 +8,7 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-The block is **signed off** as release 1.3, layout E1: F10 of release 1.2 with the 993 leaf clock gates' test enable moved from `scan_mode` to `scan_en` by a metal-only change on its final database (`eco/scan_enable.tcl`). E1 gave SIGNOFF PASS in the whole sign-off run W5 of `signoff/dcoh_eco.toml` (29 checks passed in the functional, shift and capture modes at SS, TT and FF, the frozen check against F10 and its goals included), recorded with `--record` at commit d1105d6, and every own check of that `make signoff` passed. The release run R4 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout) had not finished when this was written, and its verdict is not claimed. The records are in [runs/signoff_w5.rst](runs/signoff_w5.rst), [runs/release_1_3.rst](runs/release_1_3.rst) and [runs/runs.rst](runs/runs.rst).
+The block is **signed off** as release 1.3, layout E1: F10 of release 1.2 with the 993 leaf clock gates' test enable moved from `scan_mode` to `scan_en` by a metal-only change on its final database (`eco/scan_enable.tcl`). E1 gave SIGNOFF PASS in the whole sign-off run W5 of `signoff/dcoh_eco.toml` (29 checks passed in the functional, shift and capture modes at SS, TT and FF, the frozen check against F10 and its goals included), recorded with `--record` at commit d1105d6, and every own check of that `make signoff` passed. The release run R4 gave SIGNOFF PASS with the release bars (30 checks, W5's record included) and every own check passed: a clean checkout at 2c0dc3c with an empty build folder built F10 and E1 with `make`, and `make signoff SIGNOFF_FLAGS=--release` then ran in it at 054bbd8, which adds W5's record and documents and rebuilt nothing ([runs/signoff_r4.rst](runs/signoff_r4.rst)). The records are in [runs/signoff_w5.rst](runs/signoff_w5.rst), [runs/signoff_r4.rst](runs/signoff_r4.rst), [runs/release_1_3.rst](runs/release_1_3.rst) and [runs/runs.rst](runs/runs.rst).
 
 ### Release 1.3
 
