@@ -234,3 +234,10 @@ Not done or not checked
   (review finding U4); it was not tried, and E1 keeps the rule of the most registers.
 - The 20 cells that the change leaves without a load stay in place, since the change is metal-only.
 - The release run of release 1.2 (R3) never finished.
+
+Hand-off and release
+--------------------
+
+``make handoff HANDOFF_RUN=E1`` wrote the views of E1 and passed its timing model check (TIMING MODEL PASS, three
+modes at SS, TT and FF); ``doc/crossings.rst`` and ``doc/integration.rst`` were regenerated from it and from W5. The
+release run R4 passed (``signoff_r4.rst``).
