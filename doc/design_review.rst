@@ -131,7 +131,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - An open write record does not keep the agent from being quiescent, so a map write can change the cache ID of a line still owed.
      - medium
      - Open write records count as live for quiescence.
-     - no directed case yet; ``test=registers`` checks quiescence with every pull answered
+     - run ``test=registers`` ("S12 write record": a map write refused while a taken GO_WritePull's line is held back, none of it or beat 0 only, and accepted once the line has left)
    * - S13
      - The D2H queue's reset text said that it resets its read toggles, which would show consumed response entries as full again.
      - medium

@@ -106,7 +106,7 @@ The runs take about 5 s together in the two-state simulator after a 2 minute bui
    * - ``test=ordering``
      - Three GOs released in consecutive cycles and a snoop to the third GO's line in the next cycle or in the same cycle as the third GO, on agents 2, 3 and 0. A GO held at the pins of agents 1 and 3 by a low response ready while a snoop to its line waits. Random response readiness with snoops and reads mixed. Weights of 2 (requests, agent 0), 3 (responses, agent 1) and 3 (data, agent 2) with every agent kept waiting.
    * - ``test=registers``
-     - Reset values, writes with unlisted bits, credit fields out of range, unlisted addresses, a map write refused while a read is outstanding, the debug registers, responses and data with no live entry, unmapped and disabled-agent messages with their counters and error log, counters cleared by a write, two agents with one cache ID, a CQID made live twice, every request opcode, and a read closed by GO_Err and a write closed by GO_WritePull_Drop, after which the host's usual answers find no entry.
+     - Reset values, writes with unlisted bits, credit fields out of range, unlisted addresses, a map write refused while a read is outstanding, the debug registers, responses and data with no live entry, unmapped and disabled-agent messages with their counters and error log, counters cleared by a write, two agents with one cache ID, a CQID made live twice, every request opcode, and a read closed by GO_Err and a write closed by GO_WritePull_Drop, after which the host's usual answers find no entry. Then the write record of S12: agent 1 takes a DirtyEvict's GO_WritePull, so that its entry is no longer live, and holds its line back, first all of it and then beat 1. A map write is refused meanwhile, with the map read back unchanged and ``STATUS`` showing the agent not quiescent, and the same write is accepted once the line has left.
    * - ``test=reset_link``
      - ``rst_link_n`` alone in mid-traffic with non-default credits, map and weights, an unmapped message waiting through the reset and taken in its first ready cycle, APB accesses refused during a long link reset, an access cut by ``rst_link_n`` at five offsets and the next access served, and ``rst_link_n`` with ``presetn`` loading the reset values.
    * - ``test=reset_agent``
@@ -248,6 +248,8 @@ Review findings and cases
      - ``test=reset_open``
    * - second review, case 6
      - ``test=reset_link``, ``test=reset_apb``, ``test=reset_sweep`` (configuration kept by either reset alone, reset values with both)
+   * - S12
+     - ``test=registers`` (map write refused while a write record is open)
 
 Assumptions
 -----------

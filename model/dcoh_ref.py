@@ -454,7 +454,7 @@ class Block:
     # Registers
     def quiescent(self, agent):
         return not (self.tracker.has_live(agent) or self.tracker.has_orphan(agent)
-                    or self.open[agent].owes_lines() or self.busy[agent])
+                    or self.open[agent].owes_lines() or self.open[agent].pulls or self.busy[agent])
 
     def status(self):
         word = 0
