@@ -13,6 +13,7 @@ Running the bench
    tb/run.sh                          # every run, two-state simulation
    tb/run.sh test=workload,seed=1 3   # one run by name, one by its line number
    tb/run.sh --four-state             # every run in the four-state simulator
+   tb/run.sh --list tb/runs_more.txt  # the further runs, on the RTL only
 
 A run passes when its last line is ``BENCH PASS``. Every failure prints ``BENCH FAIL`` with the reason and the link cycle, then stops. The plusarg ``+verbose`` prints every link message and every snoop taken by an agent, and ``+trace=N`` prints the block's valids, readies, credit returns and ``div_sync`` for the first N link cycles. After a change to the model or to the top's ``REQ_QUEUE_DEPTH`` default, run ``python3 tb/gen_vectors.py`` and commit the vectors with the change.
 
@@ -38,6 +39,9 @@ APB master
 
 Directed D2H commands
    A test can hold every agent's snoop data lines and release them from a common agent edge, agent N offering from its edge a given number of link cycles later, lines back to back. Each released beat must be taken at the first edge after its offer, so the link cycle in which the staging first sees it is known. The test then names the agent order of the next data lines at the link, which ``tb/gen_vectors.py`` (``write_schedule``) works out from the write schedule of :doc:`d2h`: a beat 0 in cycles with ``div_phase[0]`` high and a beat 1 in the others, the oldest staging head of that kind first, the lower agent on a tie, ages counted from the cycle in which the beat is first seen and saturating at 7. The bench also counts the data beats taken at each agent's pins, and can follow the D2H readies of each port over idle agent cycles.
+
+Floods
+   For the counters, the link layer can send long runs of one H2D message that the bench makes itself (a SnpCur, a GO or a data line to one cache ID), kept a few messages ahead of it, several runs at once on different channels.
 
 Checks
 ------
@@ -112,7 +116,7 @@ The runs take about 5 s together in the two-state simulator after a 2 minute bui
    * - ``test=reset_agent``
      - Each agent's reset alone in mid-traffic at its minimum length, longer resets of every agent, snoops sent during a reset, and reads outstanding at a reset whose answers the orphans absorb while the agent reuses their CQIDs.
    * - ``test=reset_apb``
-     - ``presetn`` alone in mid-traffic at three offsets with an access abandoned, an access in the first cycle after it, the configuration in use unchanged, and a write cut by the reset.
+     - ``presetn`` alone in mid-traffic at three offsets with an access abandoned, an access in the first cycle after it, the configuration in use unchanged, and a write cut by the reset. Then a few unmapped, disabled-agent and no-entry errors, whose counts and error log read unchanged after ``presetn`` alone and zero after ``rst_link_n`` alone.
    * - ``test=reset_sweep``
      - From a random start, each reset at its minimum length asserted in each of the four link cycles of the 250 MHz period in mid-traffic, then the resets in six combinations and ``presetn`` alone.
    * - ``test=buffer``
@@ -121,6 +125,8 @@ The runs take about 5 s together in the two-state simulator after a 2 minute bui
      - Random map, credits and weights, all request and snoop opcodes, random readiness, gaps and host latency, and in each of three rounds one agent reset, a disabled agent and an unmapped message.
    * - ``test=reset_open``
      - First a DirtyEvict on each of the 128 tracker entries while the host holds its GO_WritePull, with ``DBG_STATE`` of every entry read (0x0B: live, expects GO, expects a write pull). For each agent, a reset at its minimum length after random traffic, at a random offset of 0 to 7 link cycles from an event at the agent pins: a SnpInv taken and not answered, an answer taken while the link holds its response ready low, a RspIFwdM with none of its line or with beat 0 only, and eight RspIFwdM taken at once with none of their lines, so that every open-snoop entry owes a poisoned line. Then ten SnpCur per agent answered with RspIHitSE, which promises no line, eight of them open at once, and a reset that must make no poisoned line. Then a DirtyEvict whose GO_WritePull is queued in the block, presented at the port, taken with no line, or answered with beat 0 only at the reset, and a GO_WritePull that arrives for an orphan entry while the link holds its data ready low. Last, agent 3 takes 32 pulls, one on each CQID, each with the UQID of a line of agent 2 that the buffer completed just before, and is reset with all 32 lines owed.
+   * - ``test=counters`` (``tb/runs_more.txt``, RTL only)
+     - Every counter to 0xFFFE, then one event to 0xFFFF and more that leave it there. Agents 0 to 2 are disabled and take, with an unmapped cache ID, 32,767 snoops and 32,767 responses each, while agent 3 takes 32,767 data lines that match no entry, two beats each. Agent 3 is then disabled and takes its own snoops and responses, while the full counters take 4,000 more data lines each. The counts and the error log then read unchanged after ``presetn`` alone and zero after ``rst_link_n`` alone, with the configuration kept. The run takes about 212,000 link cycles, too many for the gate-level runs.
 
 Figures
 -------
@@ -258,7 +264,7 @@ Where the interface leaves a choice, the bench takes these readings:
 
 - ``CNT_NO_ENTRY`` counts both beats of a data line that matches no entry. ``CNT_UNMAPPED`` and ``CNT_DISABLED_N`` count a data line as one message or as two beats, and the bench accepts either.
 - ``DBG_STATE`` bit 0 is not checked for an orphan, which may or may not count as live, and ``DBG_HI`` bits 31 to 19 are not checked.
-- A write to a read-only register is not checked for ``apb_slverr``. The counters are not read after ``presetn`` alone.
+- A write to a read-only register is not checked for ``apb_slverr``. The counters and ``ERR_LOG`` must read unchanged after ``presetn`` alone, since only ``rst_link_n`` is said to clear them.
 - The order of RspIHitI among the agent's own responses is free.
 - An agent reset's effect starts a few cycles after its pin falls, which the bench takes as at most 8 agent cycles. Before that, a high D2H request ready is accepted even where the reset owes a poisoned line, because an idle port lowers its readies by itself and can wake again before the reset reaches it.
 - A line whose second beat was taken at the agent pins within 8 agent cycles of the reset pin falling may still be in the port's staging, so the bench accepts either that line or a poisoned line in its place, and for a snoop without a response either RspIFwdM with the line or RspIHitI without it.
