@@ -430,9 +430,18 @@ Messages on one channel to one agent are delivered in the order in which they we
 D2H merging
 ~~~~~~~~~~~
 
-Each D2H channel has one weighted round-robin arbiter over the four agents. When several agents have a message, the grant passes in agent order from the last winner, and the winner keeps it for up to its weight in consecutive messages (lines for data) while it has more. Messages of one agent on one channel leave in the order in which the agent sent them. A request leaves only once its tracker entry is written. A data line leaves once both of its beats are in the line buffer, and its two beats go out as consecutive transfers. Responses and data never wait for requests. An agent whose D2H traffic is stalled, or whose H2D readies are held low, never lowers the rate of another.
+Each D2H channel has one weighted round-robin arbiter over the four agents, with the grant rule below. Messages of one agent on one channel leave in the order in which the agent sent them. A request leaves only once its tracker entry is written. A data line leaves once both of its beats are in the line buffer, and its two beats go out as consecutive transfers. Responses and data never wait for requests. An agent whose D2H traffic is stalled, or whose H2D readies are held low, never lowers the rate of another.
 
 Each agent may hold at most 32 reserved lines plus any free shared lines of the 128 in the line buffer. When an agent holds all its reserved lines and no shared line is free, its ``d2h_dat_ready`` stays low.
+
+The arbiter grants one message (one line on the data channel) whenever its channel's egress has room, and messages leave the link in the order of their grants. The egress holds two granted messages, or two lines on the data channel, so while the link holds its ready low two messages are granted and the rest wait. An agent has a message for the arbiter from a few link cycles after the block has taken it at the agent's pins, and a data line once both of its beats are in the line buffer.
+
+The arbiter keeps its last winner and that agent's run, the number of messages granted to it in a row. ``rst_link_n`` sets the last winner to agent 3 with a run of 0. Each grant follows this rule:
+
+1. If the last winner has a message and its run is below its weight (``WEIGHT_REQ``, ``WEIGHT_RSP`` or ``WEIGHT_DAT``, where 0 acts as 1), it is granted again and its run grows by 1.
+2. Otherwise the grant goes to the first agent with a message in the order after the last winner, in which the last winner itself comes last (after agent 1: agents 2, 3, 0 and 1). That agent becomes the last winner with a run of 1.
+
+Only the agents that have a message at the grant take part. An agent that joins while another holds the grant therefore waits until that run ends, and an agent that had nothing at a grant is passed over and keeps no turn. The last winner and its run change only at a grant, so a winner that runs out of messages and has one again before another agent is granted goes on with its run. A last winner that is alone with messages after reaching its weight starts a new run. For example, with request weights of 3, 0, 2 and 1 for agents 0 to 3, agent 1 granted twice alone, and then 4, 3 and 2 requests waiting from agents 0, 2 and 3, the requests leave from agents 2, 2, 3, 0, 0, 0, 2, 3 and 0.
 
 Request tracking
 ~~~~~~~~~~~~~~~~
@@ -591,7 +600,7 @@ Where requests meet
    * - a GO and its read's data
      - The order at the agent is free.
    * - two agents on one D2H channel in the same cycle
-     - The arbiter's round-robin order decides. Each agent's messages keep their own order.
+     - The grant rule under D2H merging decides. Each agent's messages keep their own order.
    * - a D2H response and the data line that it promises
      - The order at the link is free.
    * - a map write while traffic for that agent is outstanding
