@@ -40,6 +40,9 @@ APB master
 Directed D2H commands
    A test can hold every agent's snoop data lines and release them from a common agent edge, agent N offering from its edge a given number of link cycles later, lines back to back. Each released beat must be taken at the first edge after its offer, so the link cycle in which the staging first sees it is known. The test then names the agent order of the next data lines at the link, which ``tb/gen_vectors.py`` (``write_schedule``) works out from the write schedule of :doc:`d2h`: a beat 0 in cycles with ``div_phase[0]`` high and a beat 1 in the others, the oldest staging head of that kind first, the lower agent on a tie, ages counted from the cycle in which the beat is first seen and saturating at 7. The bench also counts the data beats taken at each agent's pins, and can follow the D2H readies of each port over idle agent cycles.
 
+Grant order
+   A test can name the agent order of the next messages on each D2H channel at the link. ``tb/gen_vectors.py`` works it out with the arbiters' grant rule of :doc:`interface` (``Arbiter`` in the model), for bursts that the link holds with its D2H readies low: one agent's two messages fill a channel's egress first, the other messages then all wait, and the arbiters' last winner and run carry over from one burst to the next.
+
 Floods
    For the counters, the link layer can send long runs of one H2D message that the bench makes itself (a SnpCur, a GO or a data line to one cache ID), kept a few messages ahead of it, several runs at once on different channels.
 
@@ -70,6 +73,8 @@ The checks run in every cycle in which the interface defines the output.
      - H2D readies are high whenever the link side is out of reset, once they have risen within 32 cycles of ``rst_link_n`` rising.
    * - idle readies
      - Where a test asks for it, an agent's three D2H readies are high at its second to fourth edge after the last agent cycle in which one of its D2H valids was high, and low from the sixth until a valid rises again: :doc:`d2h` has the port lower them after four agent cycles with no valid and an empty staging, and the readies seen at an edge were loaded at the edge before. The fifth edge is left free for a staging that empties one agent cycle late.
+   * - grant order
+     - The messages of each burst of ``test=ordering``'s grant-order case leave each D2H channel in the agent order that the grant rule gives, and every one of them leaves.
    * - write order
      - The data lines released by a directed offer reach the link in the agent order that the write schedule gives, and each released beat is taken at the first edge after its offer.
    * - line buffer capacity
@@ -95,7 +100,7 @@ Reference model
 Runs
 ----
 
-The runs take about 5 s together in the two-state simulator after a 2 minute build, and about 6 s in the four-state simulator.
+The runs of ``tb/runs.txt`` take about 4 s together in the two-state simulator after a 2 minute build, and about 5 s in the four-state simulator. ``test=counters`` takes about 6 s and 1 s more.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +113,7 @@ The runs take about 5 s together in the two-state simulator after a 2 minute bui
    * - ``test=idle``
      - 2,000 cycles with the link up and nothing sent, then for each agent a request, a GO, a data line, a snoop, its response and its data line, each from full idle and each delivered within 64 cycles. Then the idle readies of every port after a response alone, after a response and a data line, and after four snoop answers in a row. Then each agent disabled in turn and sent one snoop after 300 idle cycles, with every gate closed, which the block must answer with exactly one RspIHitI.
    * - ``test=ordering``
-     - Three GOs released in consecutive cycles and a snoop to the third GO's line in the next cycle or in the same cycle as the third GO, on agents 2, 3 and 0. A GO held at the pins of agents 1 and 3 by a low response ready while a snoop to its line waits. Random response readiness with snoops and reads mixed. Weights of 2 (requests, agent 0), 3 (responses, agent 1) and 3 (data, agent 2) with every agent kept waiting.
+     - Three GOs released in consecutive cycles and a snoop to the third GO's line in the next cycle or in the same cycle as the third GO, on agents 2, 3 and 0. A GO held at the pins of agents 1 and 3 by a low response ready while a snoop to its line waits. Random response readiness with snoops and reads mixed. Weights of 2 (requests, agent 0), 3 (responses, agent 1) and 3 (data, agent 2) with every agent kept waiting. Grant order: weights of 0 to 3 on each channel and four bursts held by low D2H readies, in which agents join and leave between bursts, a winner comes back to its unfinished run, and a lone agent goes past its weight, each burst's order checked on the request, response and data channels.
    * - ``test=registers``
      - Reset values, writes with unlisted bits, credit fields out of range, unlisted addresses, a map write refused while a read is outstanding, the debug registers, responses and data with no live entry, unmapped and disabled-agent messages with their counters and error log, counters cleared by a write, two agents with one cache ID, a CQID made live twice, every request opcode, and a read closed by GO_Err and a write closed by GO_WritePull_Drop, after which the host's usual answers find no entry. Then the write record of S12: agent 1 takes a DirtyEvict's GO_WritePull, so that its entry is no longer live, and holds its line back, first all of it and then beat 1. A map write is refused meanwhile, with the map read back unchanged and ``STATUS`` showing the agent not quiescent, and the same write is accepted once the line has left.
    * - ``test=reset_link``

@@ -592,6 +592,41 @@ def round_robin_grants(word, backlog, last_winner, count):
     return grants
 
 
+class Arbiter:
+    """One D2H channel's weighted round-robin arbiter, as the interface states its grant rule.
+
+    It keeps the last winner and its run, the messages granted to it in a row. The link reset leaves
+    agent 3 as the last winner with a run of 0.
+    """
+
+    def __init__(self):
+        self.last = AGENTS - 1
+        self.run = 0
+
+    def grant(self, word, waiting):
+        """Grants one message among the agents with waiting[agent] > 0 and returns the winner."""
+        if waiting[self.last] and self.run < weight_of(word, self.last):
+            self.run += 1
+            return self.last
+        for step in range(1, AGENTS + 1):
+            agent = (self.last + step) % AGENTS
+            if waiting[agent]:
+                self.last = agent
+                self.run = 1
+                return agent
+        raise ValueError("Arbiter.grant: no agent has a message")
+
+    def drain(self, word, waiting):
+        """Grant order of every waiting message when no other message joins."""
+        left = list(waiting)
+        order = []
+        while any(left):
+            agent = self.grant(word, left)
+            left[agent] -= 1
+            order.append(agent)
+        return order
+
+
 class CreditLedger:
     """Credits of one agent and channel as the link layer sees them."""
 
@@ -730,6 +765,15 @@ def self_test():
     block.steer_response(0, 7, 3)
     block.steer_response(0, 8, 3)
     assert not block.status() >> 12 & 1
+
+    # The arbiter from the link reset, a winner that runs out and comes back, and a lone agent
+    arbiter = Arbiter()
+    assert arbiter.drain(0x1203, [4, 2, 0, 1]) == [3, 0, 0, 0, 1, 0, 1]
+    assert (arbiter.last, arbiter.run) == (1, 1)
+    assert arbiter.drain(0x1203, [1, 0, 0, 0]) == [0]
+    assert arbiter.drain(0x1203, [2, 3, 0, 0]) == [0, 0, 1, 1, 1]
+    assert arbiter.drain(0x1203, [0, 3, 0, 0]) == [1, 1, 1]
+    assert (arbiter.last, arbiter.run) == (1, 1)
 
 
 if __name__ == "__main__":
