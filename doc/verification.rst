@@ -13,6 +13,7 @@ Running the bench
    tb/run.sh                          # every run, two-state simulation
    tb/run.sh test=workload,seed=1 3   # one run by name, one by its line number
    tb/run.sh --four-state             # every run in the four-state simulator
+   tb/run.sh --list tb/runs_more.txt  # the further runs, on the RTL only
 
 A run passes when its last line is ``BENCH PASS``. Every failure prints ``BENCH FAIL`` with the reason and the link cycle, then stops. The plusarg ``+verbose`` prints every link message and every snoop taken by an agent, and ``+trace=N`` prints the block's valids, readies, credit returns and ``div_sync`` for the first N link cycles. After a change to the model or to the top's ``REQ_QUEUE_DEPTH`` default, run ``python3 tb/gen_vectors.py`` and commit the vectors with the change.
 
@@ -38,6 +39,12 @@ APB master
 
 Directed D2H commands
    A test can hold every agent's snoop data lines and release them from a common agent edge, agent N offering from its edge a given number of link cycles later, lines back to back. Each released beat must be taken at the first edge after its offer, so the link cycle in which the staging first sees it is known. The test then names the agent order of the next data lines at the link, which ``tb/gen_vectors.py`` (``write_schedule``) works out from the write schedule of :doc:`d2h`: a beat 0 in cycles with ``div_phase[0]`` high and a beat 1 in the others, the oldest staging head of that kind first, the lower agent on a tie, ages counted from the cycle in which the beat is first seen and saturating at 7. The bench also counts the data beats taken at each agent's pins, and can follow the D2H readies of each port over idle agent cycles.
+
+Grant order
+   A test can name the agent order of the next messages on each D2H channel at the link. ``tb/gen_vectors.py`` works it out with the arbiters' grant rule of :doc:`interface` (``Arbiter`` in the model), for bursts that the link holds with its D2H readies low: one agent's two messages fill a channel's egress first, the other messages then all wait, and the arbiters' last winner and run carry over from one burst to the next.
+
+Floods
+   For the counters, the link layer can send long runs of one H2D message that the bench makes itself (a SnpCur, a GO or a data line to one cache ID), kept a few messages ahead of it, several runs at once on different channels.
 
 Checks
 ------
@@ -66,6 +73,8 @@ The checks run in every cycle in which the interface defines the output.
      - H2D readies are high whenever the link side is out of reset, once they have risen within 32 cycles of ``rst_link_n`` rising.
    * - idle readies
      - Where a test asks for it, an agent's three D2H readies are high at its second to fourth edge after the last agent cycle in which one of its D2H valids was high, and low from the sixth until a valid rises again: :doc:`d2h` has the port lower them after four agent cycles with no valid and an empty staging, and the readies seen at an edge were loaded at the edge before. The fifth edge is left free for a staging that empties one agent cycle late.
+   * - grant order
+     - The messages of each burst of ``test=ordering``'s grant-order case leave each D2H channel in the agent order that the grant rule gives, and every one of them leaves.
    * - write order
      - The data lines released by a directed offer reach the link in the agent order that the write schedule gives, and each released beat is taken at the first edge after its offer.
    * - line buffer capacity
@@ -91,7 +100,7 @@ Reference model
 Runs
 ----
 
-The runs take about 5 s together in the two-state simulator after a 2 minute build, and about 6 s in the four-state simulator.
+The runs of ``tb/runs.txt`` take about 4 s together in the two-state simulator after a 2 minute build, and about 5 s in the four-state simulator. ``test=counters`` takes about 6 s and 1 s more.
 
 .. list-table::
    :header-rows: 1
@@ -104,15 +113,15 @@ The runs take about 5 s together in the two-state simulator after a 2 minute bui
    * - ``test=idle``
      - 2,000 cycles with the link up and nothing sent, then for each agent a request, a GO, a data line, a snoop, its response and its data line, each from full idle and each delivered within 64 cycles. Then the idle readies of every port after a response alone, after a response and a data line, and after four snoop answers in a row. Then each agent disabled in turn and sent one snoop after 300 idle cycles, with every gate closed, which the block must answer with exactly one RspIHitI.
    * - ``test=ordering``
-     - Three GOs released in consecutive cycles and a snoop to the third GO's line in the next cycle or in the same cycle as the third GO, on agents 2, 3 and 0. A GO held at the pins of agents 1 and 3 by a low response ready while a snoop to its line waits. Random response readiness with snoops and reads mixed. Weights of 2 (requests, agent 0), 3 (responses, agent 1) and 3 (data, agent 2) with every agent kept waiting.
+     - Three GOs released in consecutive cycles and a snoop to the third GO's line in the next cycle or in the same cycle as the third GO, on agents 2, 3 and 0. A GO held at the pins of agents 1 and 3 by a low response ready while a snoop to its line waits. Random response readiness with snoops and reads mixed. Weights of 2 (requests, agent 0), 3 (responses, agent 1) and 3 (data, agent 2) with every agent kept waiting. Grant order: weights of 0 to 3 on each channel and four bursts held by low D2H readies, in which agents join and leave between bursts, a winner comes back to its unfinished run, and a lone agent goes past its weight, each burst's order checked on the request, response and data channels.
    * - ``test=registers``
-     - Reset values, writes with unlisted bits, credit fields out of range, unlisted addresses, a map write refused while a read is outstanding, the debug registers, responses and data with no live entry, unmapped and disabled-agent messages with their counters and error log, counters cleared by a write, two agents with one cache ID, a CQID made live twice, every request opcode, and a read closed by GO_Err and a write closed by GO_WritePull_Drop, after which the host's usual answers find no entry.
+     - Reset values, writes with unlisted bits, credit fields out of range, unlisted addresses, a map write refused while a read is outstanding, the debug registers, responses and data with no live entry, unmapped and disabled-agent messages with their counters and error log, counters cleared by a write, two agents with one cache ID, a CQID made live twice, every request opcode, and a read closed by GO_Err and a write closed by GO_WritePull_Drop, after which the host's usual answers find no entry. Then the write record of S12: agent 1 takes a DirtyEvict's GO_WritePull, so that its entry is no longer live, and holds its line back, first all of it and then beat 1. A map write is refused meanwhile, with the map read back unchanged and ``STATUS`` showing the agent not quiescent, and the same write is accepted once the line has left.
    * - ``test=reset_link``
      - ``rst_link_n`` alone in mid-traffic with non-default credits, map and weights, an unmapped message waiting through the reset and taken in its first ready cycle, APB accesses refused during a long link reset, an access cut by ``rst_link_n`` at five offsets and the next access served, and ``rst_link_n`` with ``presetn`` loading the reset values.
    * - ``test=reset_agent``
      - Each agent's reset alone in mid-traffic at its minimum length, longer resets of every agent, snoops sent during a reset, and reads outstanding at a reset whose answers the orphans absorb while the agent reuses their CQIDs.
    * - ``test=reset_apb``
-     - ``presetn`` alone in mid-traffic at three offsets with an access abandoned, an access in the first cycle after it, the configuration in use unchanged, and a write cut by the reset.
+     - ``presetn`` alone in mid-traffic at three offsets with an access abandoned, an access in the first cycle after it, the configuration in use unchanged, and a write cut by the reset. Then a few unmapped, disabled-agent and no-entry errors, whose counts and error log read unchanged after ``presetn`` alone and zero after ``rst_link_n`` alone.
    * - ``test=reset_sweep``
      - From a random start, each reset at its minimum length asserted in each of the four link cycles of the 250 MHz period in mid-traffic, then the resets in six combinations and ``presetn`` alone.
    * - ``test=buffer``
@@ -121,6 +130,8 @@ The runs take about 5 s together in the two-state simulator after a 2 minute bui
      - Random map, credits and weights, all request and snoop opcodes, random readiness, gaps and host latency, and in each of three rounds one agent reset, a disabled agent and an unmapped message.
    * - ``test=reset_open``
      - First a DirtyEvict on each of the 128 tracker entries while the host holds its GO_WritePull, with ``DBG_STATE`` of every entry read (0x0B: live, expects GO, expects a write pull). For each agent, a reset at its minimum length after random traffic, at a random offset of 0 to 7 link cycles from an event at the agent pins: a SnpInv taken and not answered, an answer taken while the link holds its response ready low, a RspIFwdM with none of its line or with beat 0 only, and eight RspIFwdM taken at once with none of their lines, so that every open-snoop entry owes a poisoned line. Then ten SnpCur per agent answered with RspIHitSE, which promises no line, eight of them open at once, and a reset that must make no poisoned line. Then a DirtyEvict whose GO_WritePull is queued in the block, presented at the port, taken with no line, or answered with beat 0 only at the reset, and a GO_WritePull that arrives for an orphan entry while the link holds its data ready low. Last, agent 3 takes 32 pulls, one on each CQID, each with the UQID of a line of agent 2 that the buffer completed just before, and is reset with all 32 lines owed.
+   * - ``test=counters`` (``tb/runs_more.txt``, RTL only)
+     - Every counter to 0xFFFE, then one event to 0xFFFF and more that leave it there. Agents 0 to 2 are disabled and take, with an unmapped cache ID, 32,767 snoops and 32,767 responses each, while agent 3 takes 32,767 data lines that match no entry, two beats each. Agent 3 is then disabled and takes its own snoops and responses, while the full counters take 4,000 more data lines each. The counts and the error log then read unchanged after ``presetn`` alone and zero after ``rst_link_n`` alone, with the configuration kept. The run takes about 212,000 link cycles, too many for the gate-level runs.
 
 Figures
 -------
@@ -248,6 +259,8 @@ Review findings and cases
      - ``test=reset_open``
    * - second review, case 6
      - ``test=reset_link``, ``test=reset_apb``, ``test=reset_sweep`` (configuration kept by either reset alone, reset values with both)
+   * - S12
+     - ``test=registers`` (map write refused while a write record is open)
 
 Assumptions
 -----------
@@ -256,7 +269,7 @@ Where the interface leaves a choice, the bench takes these readings:
 
 - ``CNT_NO_ENTRY`` counts both beats of a data line that matches no entry. ``CNT_UNMAPPED`` and ``CNT_DISABLED_N`` count a data line as one message or as two beats, and the bench accepts either.
 - ``DBG_STATE`` bit 0 is not checked for an orphan, which may or may not count as live, and ``DBG_HI`` bits 31 to 19 are not checked.
-- A write to a read-only register is not checked for ``apb_slverr``. The counters are not read after ``presetn`` alone.
+- A write to a read-only register is not checked for ``apb_slverr``. The counters and ``ERR_LOG`` must read unchanged after ``presetn`` alone, since only ``rst_link_n`` is said to clear them.
 - The order of RspIHitI among the agent's own responses is free.
 - An agent reset's effect starts a few cycles after its pin falls, which the bench takes as at most 8 agent cycles. Before that, a high D2H request ready is accepted even where the reset owes a poisoned line, because an idle port lowers its readies by itself and can wake again before the reset reaches it.
 - A line whose second beat was taken at the agent pins within 8 agent cycles of the reset pin falling may still be in the port's staging, so the bench accepts either that line or a poisoned line in its place, and for a snoop without a response either RspIFwdM with the line or RspIHitI without it.
