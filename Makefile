@@ -140,3 +140,6 @@ include eco/eco.mk
 
 # Sign-off, equivalence, hand-off views and continuous integration
 include mk/signoff.mk
+
+# The request-queue depths that the requirements accept, on copies of the RTL
+include mk/depth.mk
