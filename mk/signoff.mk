@@ -47,7 +47,7 @@ CHECK_ENV := CHECK_LAYOUT=$(FINAL).odb CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 
 # Whole sign-off on the final layout, then every own check; each step runs even after another fails
 SIGNOFF_STEPS := signoff-run check-clocks check-clock-slew check-util check-vt check-scan check-scan-enable check-eco-netlist \
-  check-capture check-reset4 check-power cases-layout
+  check-capture check-reset4 depths check-power cases-layout
 signoff: $(FINAL).gds
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
