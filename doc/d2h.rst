@@ -165,7 +165,7 @@ A line that the block owes after an agent reset is sent by the link egress (``dc
 Arbiters
 --------
 
-Each channel has its own weighted round-robin arbiter over the four agents, with a last-winner register and a run counter. The last winner keeps the grant while it has a message and its run is below its weight (``cfg_weight_*``, where 0 acts as 1). Otherwise the grant passes to the first agent with a message in the order after the last winner. Data is counted in lines. A request is granted only when the request skid has a free entry, and the grant writes the tracker at the same edge. A response is granted when the response skid has a free entry. A line is granted when the line buffer reports space, as described above. The three channels share no state, so responses and data never wait for requests.
+Each channel has its own weighted round-robin arbiter over the four agents, with a last-winner register and a run counter. The last winner keeps the grant while it has a message and its run is below its weight (``cfg_weight_*``, where 0 acts as 1). Otherwise the grant passes to the first agent with a message in the order after the last winner, in which the last winner comes last, and that agent starts a run of 1. Both registers change only at a grant, and ``rst_link_n`` sets them to agent 3 and a run of 0. Data is counted in lines. A request is granted only when the request skid has a free entry, and the grant writes the tracker at the same edge. A response is granted when the response skid has a free entry. A line is granted when the line buffer reports space, as described above. The three channels share no state, so responses and data never wait for requests.
 
 Egress
 ------

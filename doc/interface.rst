@@ -62,7 +62,7 @@ Each reset pin is synchronised inside the block in every domain that it reaches,
      - Resets agent N's port and flushes its H2D queues, its D2H request staging and queue and its incomplete buffer lines, while the other agents and the link side keep running. The link-side credit counters are left alone: every flushed H2D entry returns its credit. H2D responses and data for the agent are accepted, discarded and credited. D2H responses and complete data lines that the block has already taken from the agent are kept and still leave on the link. Every snoop and write pull that the agent leaves open is closed by the block, as Agent reset and open transactions describes. The agent's outstanding requests become orphans (see Request tracking). Agent N's H2D valids and D2H readies are low while it acts.
    * - ``presetn``
      - 4 pclk cycles
-     - Resets the APB side of the registers. An access in progress is abandoned. It never changes the configuration in use.
+     - Resets the APB side of the registers. An access in progress is abandoned. It never changes the configuration in use, the counters or the error log.
    * - ``rst_link_n`` and ``presetn`` together
      - both low together for 16 clk_link cycles
      - Loads the configuration's reset values, as at power-up.
