@@ -574,6 +574,49 @@ Snoop latency and throughput
 
 Without contention a snoop is presented at agent 0 or 1 at most 8 link cycles after it was accepted at the link, and at agent 2 or 3 at most 12, counted over every divider phase and from full idle. Each direction carries one line every two link cycles with all agents active, and still does so for the other three agents while one agent holds its H2D readies low. The testbench's sustained workload measures both.
 
+Snoop rate and request queue depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top parameter ``REQ_QUEUE_DEPTH`` (4 to 12) sets how many snoops each agent's request queue holds. It moves the first three figures below and none of the rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - depth 4
+     - depth 8
+     - depth 12
+   * - ``CREDIT_N`` after reset
+     - 0x00400804
+     - 0x00400808
+     - 0x0040080C
+   * - highest request credit count that a ``CREDIT_N`` write accepts
+     - 4
+     - 8
+     - 12
+   * - snoops that agent N absorbs while its request ready is held low, with the request credits at their reset value
+     - 4
+     - 8
+     - 12
+   * - snoops per link cycle taken at the pins of agent 0 or 1, when the link offers them that fast
+     - 0.5
+     - 0.5
+     - 0.5
+   * - snoops per link cycle taken at the pins of agent 2 or 3, when the link offers them that fast
+     - 0.25
+     - 0.25
+     - 0.25
+   * - snoops per link cycle accepted at the link with every agent snooped
+     - 1
+     - 1
+     - 1
+
+A snoop holds its queue entry, and with it one request credit, from its transfer at the link until the agent takes it. While it is presented, the port's output register and skid entry hold copies of queued snoops, not further entries, and a snoop that the agent has taken moves to the open-snoop table, which holds no credit (see :doc:`h2d`). No other register holds a snoop. When you hold agent N's request ready low, the block therefore ends up holding exactly as many snoops for it as agent N has programmed request credits, however many were in flight when the ready fell. The link layer then has no request credit for agent N and is owed none, until the agent takes snoops again.
+
+An agent takes at most one snoop at each of its agent edges, and the link carries at most one snoop per link cycle. An agent whose request ready is high, which answers each snoop within 8 of its snoops and which the link offers snoops at least that fast, takes one snoop at every agent edge, at every depth. The four ports together can take 1.5 snoops per link cycle, so with all four agents snooped the link sets the rate at one snoop per link cycle. Every snoop's response leaves on ``lnk_d2h_rsp``, which carries one response per link cycle, so the responses keep up at that rate. While agent 0 or 1 holds its request ready low, the other three take 0.5 + 0.25 + 0.25 = 1 snoop per link cycle, exactly the link's rate, so each of them still takes one snoop at every agent edge. While agent 2 or 3 holds it low, the other three could take 1.25 and the link sets the rate again.
+
+A rate that does not depend on the depth needs each agent's request credits to cover its credit loop: the link cycles from the agent edge at which a snoop is taken until the snoop that its returned credit pays for is taken. At one snoop every two link cycles, 4 credits cover a loop of 8 link cycles, and at one every four link cycles they cover 16.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
