@@ -141,7 +141,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - Returning a snoop's credit only when the snoop is closed limits the snoop rate at a queue depth of 4 to about one in 3 to 5 link cycles, so depth would change the rate.
      - medium
      - The credit returns when the agent takes the snoop, and open snoops move to a separate 8-entry table that holds loading only when full.
-     - no run drives snoops at the full rate; the 8-entry limit is stated in the interface
+     - run ``test=snoop_rate`` in ``tb/runs_more.txt``, at depths 4, 8 and 12; at depth 4 it fails, because agents 0 and 1 take 4 snoops in every 12 link cycles
    * - S15
      - Three statements were unclear: whether the snoop order counts are realigned at an agent reset, whether a marked snoop answered on ``lrsp`` returns one credit or two, and the reset row's word for what happens to snoops.
      - low

@@ -16,6 +16,8 @@ Running the bench
 
 A run passes when its last line is ``BENCH PASS``. Every failure prints ``BENCH FAIL`` with the reason and the link cycle, then stops. The plusarg ``+verbose`` prints every link message and every snoop taken by an agent, and ``+trace=N`` prints the block's valids, readies, credit returns and ``div_sync`` for the first N link cycles. After a change to the model or to the top's ``REQ_QUEUE_DEPTH`` default, run ``python3 tb/gen_vectors.py`` and commit the vectors with the change.
 
+``tb/runs.txt`` holds the twelve runs of the sign-off bench. ``tb/runs_more.txt`` lists the runs that it leaves out, in the same format, and ``make signoff`` runs them with ``tb/run.sh --list tb/runs_more.txt``. For a run at another ``REQ_QUEUE_DEPTH``, copy ``rtl/`` into your build folder with only that default changed, give the copy a ``files.f`` that lists its own files and a copy of ``rtl/models.f``, write its vectors with ``python3 tb/gen_vectors.py --rtl COPY --out DIR snoop_rate`` and add ``--rtl COPY --vectors DIR`` to ``tb/run.sh``.
+
 Structure
 ---------
 
@@ -122,6 +124,9 @@ The runs take about 5 s together in the two-state simulator after a 2 minute bui
    * - ``test=reset_open``
      - First a DirtyEvict on each of the 128 tracker entries while the host holds its GO_WritePull, with ``DBG_STATE`` of every entry read (0x0B: live, expects GO, expects a write pull). For each agent, a reset at its minimum length after random traffic, at a random offset of 0 to 7 link cycles from an event at the agent pins: a SnpInv taken and not answered, an answer taken while the link holds its response ready low, a RspIFwdM with none of its line or with beat 0 only, and eight RspIFwdM taken at once with none of their lines, so that every open-snoop entry owes a poisoned line. Then ten SnpCur per agent answered with RspIHitSE, which promises no line, eight of them open at once, and a reset that must make no poisoned line. Then a DirtyEvict whose GO_WritePull is queued in the block, presented at the port, taken with no line, or answered with beat 0 only at the reset, and a GO_WritePull that arrives for an orphan entry while the link holds its data ready low. Last, agent 3 takes 32 pulls, one on each CQID, each with the UQID of a line of agent 2 that the buffer completed just before, and is reset with all 32 lines owed.
 
+   * - ``test=snoop_rate`` (``tb/runs_more.txt``)
+     - Snoops at the full rate, each a SnpCur that the agent answers at once with RspIHitSE. Each agent alone, then all four together, then agent 0 with its request ready held low until its request credits are spent while the other three run on, then agent 0 released. Made at depths 4, 8 and 12.
+
 Figures
 -------
 
@@ -143,6 +148,87 @@ The workload run prints the figures that the sign-off limits hold as goals.
      - The sustained window, both phases, for the full-load power figure.
    * - ``idle_start_ns``, ``idle_end_ns``
      - The idle window of ``test=idle``, for the idle power figure.
+
+``test=snoop_rate`` prints the snoop figures. Each rate is the number of snoops counted in a window of 400 link cycles, divided by 400.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - FIGURE
+     - how it is measured
+   * - ``snoop_rate_alone_agent0`` to ``3``
+     - Snoops taken at the agent's pins while only that agent is snooped.
+   * - ``snoop_rate_link_all``, ``snoop_rate_all_agent0`` to ``3``
+     - Snoops accepted at the link, and taken at each agent's pins, while all four agents are snooped.
+   * - ``snoop_absorbed``
+     - Snoops accepted at the link for agent 0 and not taken by it, once its request ready has been held low until the link holds no credit for it and has seen none come back for 40 cycles.
+   * - ``snoop_rate_link_stalled``, ``snoop_rate_stalled_agent1`` to ``3``
+     - The same as with all four agents, while agent 0 holds its request ready low.
+   * - ``snoop_rate_kept``
+     - 1 when none of agents 1 to 3 took fewer snoops in the stalled window than with all four agents running, else 0.
+   * - ``snoop_rate_link_released``, ``snoop_rate_released_agent0``
+     - Snoops at the link, and at agent 0's pins, after agent 0 raises its request ready again.
+
+Snoop rate
+----------
+
+``test=snoop_rate`` holds the block to the figures of Snoop rate and request queue depth in :doc:`interface`, and measures each limit where it binds. Each agent is first snooped alone, so that only its port and its request credits can slow it, and it must take a snoop at every agent edge: 200 for agents 0 and 1 and 100 for agents 2 and 3 in a window. All four agents are then snooped together, so that the link's one snoop per cycle binds and the D2H response channel carries one RspIHitSE per cycle, and the link must carry 400 snoops in the window. The bench's link layer sends the oldest snoop among the agents with a credit, so the split among the agents in this window is the link layer's choice and is printed but not checked. Agent 0 then holds its request ready low. Once the link has spent agent 0's credits with a snoop for it still waiting, the snoops accepted for agent 0 and not taken must equal its programmed request credits. In the stalled window agents 1 to 3 must each take a snoop at every agent edge, the link must still carry 400 snoops, and none of them may take fewer than it did with agent 0 running. After agent 0 raises its ready, the link must again carry one snoop per cycle.
+
+Each window lasts 400 link cycles, a whole number of 250 MHz periods, so every agent has exactly 200 or 100 edges in it and the counts are exact. A window starts 300 link cycles after the change before it. That covers the longest change of state, at depth 12, where the link layer gives agents 2 and 3, whose waiting snoops are older, a third of the link each until the block holds 12 snoops for each of them. A window fails when the link has run out of snoops for an agent that it measures, because it would then measure no limit. The agents answer at the edge at which they take a snoop and may hold up to 16 answers, so that only the block can slow them.
+
+In both simulators the run takes under a second and passes at depths 8 and 12 with the same rates, and fails at depth 4 in its first window:
+
+.. code-block:: text
+
+   BENCH FAIL agent 0 took 133 snoops in the 400 link cycles of the alone window, where one at every agent edge is 200 (link cycle 800, test snoop_rate)
+
+At depth 4 agents 0 and 1 take 4 snoops in every 12 link cycles. A snoop taken at agent edge T returns its credit on ``lnk_h2d_req_crd_rtn`` in the link cycle that starts at T+3, the link layer's next snoop is accepted at T+5, written into the queue at T+8, loaded into the port at the agent edge T+10 and taken at T+12. That credit loop of 12 link cycles needs 6 credits at one snoop every two cycles, where 4 cover 8. Agents 2 and 3 have a loop of 16 link cycles, which 4 credits cover. The figures below come from the runs at each depth, and for depth 4 from a run with the window checks taken out of its vectors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - FIGURE
+     - depth 4
+     - depth 8
+     - depth 12
+   * - ``snoop_rate_alone_agent0``, ``1``
+     - 0.333, 0.333
+     - 0.500, 0.500
+     - 0.500, 0.500
+   * - ``snoop_rate_alone_agent2``, ``3``
+     - 0.250, 0.250
+     - 0.250, 0.250
+     - 0.250, 0.250
+   * - ``snoop_rate_link_all``
+     - 1.000
+     - 1.000
+     - 1.000
+   * - ``snoop_rate_all_agent0`` to ``3``
+     - 0.250 each
+     - 0.250 each
+     - 0.250 each
+   * - ``snoop_absorbed``
+     - 4
+     - 8
+     - 12
+   * - ``snoop_rate_link_stalled``
+     - 0.812
+     - 1.000
+     - 1.000
+   * - ``snoop_rate_stalled_agent1``, ``2``, ``3``
+     - 0.312, 0.250, 0.250
+     - 0.500, 0.250, 0.250
+     - 0.500, 0.250, 0.250
+   * - ``snoop_rate_kept``
+     - 1
+     - 1
+     - 1
+   * - ``snoop_rate_link_released``, ``snoop_rate_released_agent0``
+     - 1.000, 0.333
+     - 1.000, 0.395
+     - 1.000, 0.395
 
 Mutants
 -------
@@ -248,6 +334,8 @@ Review findings and cases
      - ``test=reset_open``
    * - second review, case 6
      - ``test=reset_link``, ``test=reset_apb``, ``test=reset_sweep`` (configuration kept by either reset alone, reset values with both)
+   * - second review, case S14
+     - ``test=snoop_rate`` in ``tb/runs_more.txt``, at depths 4, 8 and 12
 
 Assumptions
 -----------
