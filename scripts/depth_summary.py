@@ -60,14 +60,14 @@ def main():
 
     missing = 0
     print(f"depth-summary: {'depth':<5}  {'sign-off runs':<20}  {args.more + ' runs':<26}  "
-          f"{'coverage, lines/branches':<44}  cells and flops")
+          f"{'coverage, lines/branches':<54}  cells and flops")
     for entry in args.depth:
         depth, folder, synth = entry.split(":")
         folder = pathlib.Path(folder)
         figures = [bench_runs(folder), more_runs(folder), coverage(folder), cells(pathlib.Path(synth))]
         missing += figures.count(None)
         print(f"depth-summary: {depth:<5}  {pair(figures[0], ('passed', 'failed')):<20}  "
-              f"{pair(figures[1], ('passed', 'failed')):<26}  {figures[2] or 'missing':<44}  "
+              f"{pair(figures[1], ('passed', 'failed')):<26}  {figures[2] or 'missing':<54}  "
               f"{pair(figures[3], ('cells', 'flops'))}")
     if missing:
         print(f"depth-summary: FAIL {missing} results are missing")
