@@ -24,8 +24,11 @@ def more_runs(folder):
     log = folder / "more.log"
     if not log.is_file():
         return None
-    found = re.findall(r"^(\d+) passed, (\d+) failed$", log.read_text(), re.M)
-    return tuple(int(value) for value in found[-1]) if found else None
+    found = re.findall(r"^(\d+) passed, (\d+) failed(?:, (\d+) listed misses.*)?$", log.read_text(), re.M)
+    if not found:
+        return None
+    passed, failed, listed = found[-1]
+    return int(passed), int(failed) + int(listed or 0)
 
 
 def coverage(folder):
