@@ -125,6 +125,26 @@ Size
 
 The requirements estimate about 48,000 placed cells. The design as planned is about twice that, and its planned size is therefore about 96,000 placed cells, which is the ``cells`` figure of the sign-off limits. With ``REQ_QUEUE_DEPTH`` at 4, the smallest accepted value, synthesis gave 85,506 cells (23,446 flops) and placement 95,816 cells (run F5). With the closing of open snoops and write pulls at an agent reset (review cases S2 and S3), synthesis gives 83,909 cells and 25,807 flops, which is 2,361 more flops and 1,597 fewer cells than before. The cell area grew from 12,639 to 13,374 um2. The design was neither padded nor cut to reach either figure.
 
+The requirements accept ``REQ_QUEUE_DEPTH`` from 4 to 12, with 8 planned. ``make depth-synth`` synthesizes the top at 8 and 12 from copies of the RTL with only that default changed (Queue depths in :doc:`verification`), and depth 4 is the block's own netlist of the same RTL. The figures below are from synthesis at commit ``b4a81ef``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REQ_QUEUE_DEPTH``
+     - cells
+     - flops
+   * - 4
+     - 83,909
+     - 25,807
+   * - 8
+     - 85,911
+     - 26,891
+   * - 12
+     - 87,185
+     - 27,975
+
+Each step of four entries adds 1,084 flops. A snoop queue entry holds 67 bits (opcode, address, UQID, order tag and two flags), which gives 1,072 for four entries in each of the four agents, and the three queue pointers of each agent grow by one bit, which gives 12 more.
+
 Snoop latency
 -------------
 
