@@ -241,6 +241,72 @@ At depth 4 agents 0 and 1 take 4 snoops in every 12 link cycles. A snoop taken a
      - 1.000, 0.395
      - 1.000, 0.395
 
+Queue depths
+------------
+
+The block is built with ``REQ_QUEUE_DEPTH`` at 4, and the requirements accept 4 to 12 with 8 planned. The bench cannot override parameters, so every other depth runs on a copy of ``rtl/`` that ``scripts/depth_rtl.py`` writes under ``build/depth/dN/``. The copy differs from ``rtl/`` only in the top's default, and the script fails if any other line differs. It then applies the depth's patches from ``eco/`` in the order that ``DEPTH_PATCHES_N`` in ``mk/depth.mk`` gives (none at present), and fails if one does not apply. Beside the copy it writes ``files.f`` and ``models.f``, a design file that names the copy and gives the runs of ``tb/runs.txt`` with ``+vectors=build/depth/dN/vectors``, a sign-off configuration for the design, bench and coverage groups, and the vectors, which ``tb/gen_vectors.py --rtl`` writes for the copy's depth. Depth 4 uses ``design.json``, ``tb/vectors`` and the block's own sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - target
+     - what it does
+   * - ``make depth-rtl``
+     - The copies, design files, configurations and vectors at 8 and 12, written again when the content of their inputs changes.
+   * - ``make depth-bench``
+     - At 4, 8 and 12, ``signoff run CONFIG --only design,bench,coverage --out build/depth/dN/signoff``, the coverage of ``dcoh_h2d_queue.sv`` and ``dcoh_regs.sv`` from its output, and the runs of ``tb/runs_more.txt`` in Verilator (``tb/run.sh --list``). Every depth and list runs even after another fails, and the target fails at the end.
+   * - ``make depth-synth``
+     - Synthesis of the top at 8 and 12, one depth after the other, each redone only when the content of the copy's sources changes. The cells and flops are in :doc:`spec`, section Size.
+   * - ``make depths``
+     - All three, then a table of runs passed and failed, coverage, cells and flops for each depth. ``make signoff`` runs it after the reset check.
+
+A run passes as in sign-off, when its last line is ``BENCH PASS`` and no line holds ``BENCH FAIL``. A missing ``tb/runs_more.txt`` fails the step. Sign-off takes a design file whose RTL lies in the build folder, and judges the copy as it judges the block.
+
+Sign-off reports coverage over the whole RTL. ``scripts/depth_coverage.py`` counts single files from the same run data (the ``.dat`` file of each run in sign-off's coverage folder). It counts lines and branches as sign-off does, leaves out the points that sign-off leaves out, and fails unless its totals over every file equal sign-off's. The figures below are from sign-off's runs at commit ``de6d11f``, and ``tb/runs_more.txt`` was run at ``b4a81ef``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - ``REQ_QUEUE_DEPTH``
+     - ``tb/runs.txt`` under sign-off
+     - ``tb/runs_more.txt``
+     - coverage of the whole RTL, lines and branches
+   * - 4
+     - 12 of 12 pass
+     - ``test=counters`` passes, ``test=snoop_rate`` fails (Snoop rate above)
+     - 1,419 of 1,425, 576 of 582
+   * - 8
+     - 12 of 12 pass
+     - both pass
+     - 1,419 of 1,425, 576 of 582
+   * - 12
+     - 12 of 12 pass
+     - both pass
+     - 1,419 of 1,425, 577 of 582
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - file, at 4, 8 and 12
+     - lines
+     - branches
+     - not reached
+   * - ``dcoh_h2d_queue.sv``
+     - 194 of 194
+     - 97 of 97
+     - none
+   * - ``dcoh_regs.sv``
+     - 222 of 226
+     - 89 of 93
+     - the ``default`` items of the pclk and clk_link state machines (lines 171 and 265), which no state code reaches, the settle state held while the request is still up (line 235), and the saturation of ``count_next`` (line 520)
+
+None of the points not reached depends on the depth, and ``test=counters``, outside sign-off's runs, drives every counter to 0xFFFF and past it. Sign-off does not count the wrap branch of ``req_step`` (line 620 of ``dcoh_h2d_queue.sv``), which Verilator records as never taken although the queue pointers wrap in every run with traffic. Line and branch coverage cannot show whether a queue fills. A count of occupancy, added to a copy of the queue for one trial, showed every agent's snoop queue full at each of the three depths in ``test=ordering``, ``test=reset_agent`` and ``test=reset_link``. A copy at 12 whose queue wraps one entry early fails 7 of the 12 runs. At 12 no run writes a request credit count above 12 to ``CREDIT_N``, and only ``test=random`` seed 3 writes exactly 12, so a copy that refuses 12 fails that run alone.
+
+The copies and vectors take under 2 s. Each depth's sign-off step takes 1.5 to 2 minutes, and ``tb/runs_more.txt`` 3 to 3.5 minutes, almost all of it the simulator's build. Synthesis takes about 15 s per depth with 8 threads, and ``make depths`` about 15 minutes in all.
+
 Mutants
 -------
 
@@ -368,7 +434,7 @@ Not covered
 -----------
 
 - Counters stopping at 0xFFFF, which takes 65,535 events.
-- A REQ_QUEUE_DEPTH other than the top's default, since the bench cannot override parameters.
+- A ``REQ_QUEUE_DEPTH`` other than 4, 8 and 12, since the bench cannot override parameters and runs other depths only on copies of the RTL (Queue depths above).
 - Scan shift and ``scan_mode``, which a separate simulation covers.
 - A transfer at the agent pins in the cycles between a reset pin falling and the reset acting, since the agents take nothing during their reset.
 - The weighted order when some agents have nothing queued, since the bench cannot see when the arbiter decides.
