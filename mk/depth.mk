@@ -6,6 +6,8 @@ DEPTH_DIR := build/depth
 DEPTHS := 4 8 12
 DEPTH_COPIES := 8 12
 DEPTH_MORE := tb/runs_more.txt
+# Runs that fail on a listed fault of the block
+DEPTH_PENDING := signoff/pending
 DEPTH_REPORTED := dcoh_h2d_queue.sv dcoh_regs.sv
 
 # Patches of eco/ for each depth, applied to its copy in this order
@@ -77,6 +79,7 @@ depth-more-$(1):
 	@mkdir -p $(DEPTH_DIR)/d$(1)
 	@echo "depth-more: $(DEPTH_MORE) at depth $(1), log in $(DEPTH_DIR)/d$(1)/more.log"
 	@TB_BUILD=$(DEPTH_DIR)/d$(1)/tb tb/run.sh --list $(DEPTH_MORE) --rtl $(DEPTH_RTL_$(1)) --vectors $(DEPTH_VECTORS_$(1)) \
+	    --pending $(DEPTH_PENDING) \
 	  > $(DEPTH_DIR)/d$(1)/more.log 2>&1; status=$$$$?; \
 	  grep -hE "FAIL|passed, " $(DEPTH_DIR)/d$(1)/more.log; exit $$$$status
 endef
