@@ -19,7 +19,14 @@ def fail(message):
     sys.exit(1)
 
 
+# The design's names of its RTL files, by real path, since sign-off reports paths through links resolved
+NAMES = {}
+
+
 def relative(path):
+    name = NAMES.get(os.path.realpath(path))
+    if name:
+        return name
     return os.path.relpath(path) if os.path.isabs(path) else os.path.normpath(path)
 
 
@@ -128,7 +135,9 @@ def main():
     args = parser.parse_args()
 
     folder = pathlib.Path(args.coverage)
-    rtl_files = {relative(name) for name in json.loads(pathlib.Path(args.design).read_text())["files"]}
+    design_files = json.loads(pathlib.Path(args.design).read_text())["files"]
+    NAMES.update((os.path.realpath(name), os.path.normpath(name)) for name in design_files)
+    rtl_files = {relative(name) for name in design_files}
     for name in args.files:
         if relative(name) not in rtl_files:
             fail(f"{name} is not a file of {args.design}")
