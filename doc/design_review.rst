@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements alone and working concrete cases through it. A second read added the cases S1 to S6, and a read of the changed specification for S2 and S3 added S7 to S15. For release 1.2, T0 is the scan capture cycle that no timing mode of release 1.1 timed, and a read of the written test procedure (``doc/scan.rst``, "Test procedure") and of the plan of the capture mode, against the specification, the RTL and the last final netlist, before the capture constraints were written, added T1 to T11. For release 1.3, U0 is the change that moves the leaf clock gates' test enable onto ``scan_en`` on layout F10, and a read of its plan (``doc/scan.rst``, "Leaf clock gates on ``scan_en``: the plan of release 1.3") against the specification, the RTL, the change's script and its netlist before routing added U1 to U13. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run of this project that covers it. The run names are those of ``tb/runs.txt``.
+The plan was reviewed before design work by reading it against the requirements alone and working concrete cases through it. A second read added the cases S1 to S6, and a read of the changed specification for S2 and S3 added S7 to S15. For release 1.2, T0 is the scan capture cycle that no timing mode of release 1.1 timed, and a read of the written test procedure (``doc/scan.rst``, "Test procedure") and of the plan of the capture mode, against the specification, the RTL and the last final netlist, before the capture constraints were written, added T1 to T11. For release 1.3, U0 is the change that moves the leaf clock gates' test enable onto ``scan_en`` on layout F10, and a read of its plan (``doc/scan.rst``, "Leaf clock gates on ``scan_en``: the plan of release 1.3") against the specification, the RTL, the change's script and its netlist before routing added U1 to U13. For release 1.4, the runs at ``REQ_QUEUE_DEPTH`` 4, 8 and 12 and the full-rate snoop run found V1 and V2, and a read of the snoop queue's load logic added V3. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run of this project that covers it. The run names are those of ``tb/runs.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +277,13 @@ The plan was reviewed before design work by reading it against the requirements 
      - low
      - The change's stage stops unless every moved gate's SE pin is timed in capture at SS and FF, and ``scripts/capture_gates.tcl`` prints the count for any layout.
      - ``make eco-scan-enable``; ``scripts/capture_gates.tcl`` on F10 (0 SE pins timed) and E1
+   * - V1
+     - At ``REQ_QUEUE_DEPTH`` 4, the released build, agents 0 and 1 take 0.333 snoops per link cycle alone (133 of 200 in 400 link cycles), and agent 1 0.312 while agent 0 holds its request ready low, where the interface states one snoop at every agent edge (0.5) at every depth; 8 and 12 give 0.5. A snoop taken at agent edge T returns its credit on ``lnk_h2d_req_crd_rtn`` at link cycle T+3, the link's next snoop is accepted at T+5, written into the queue at T+8 after the splitter's two stages, loaded into the port at T+10 and taken at T+12. The credit loop of 12 link cycles needs 6 credits at one snoop every two cycles. Agents 2 and 3 have a loop of 16 link cycles, which 4 credits just cover.
+     - medium
+     - Not fixed in release 1.4, whose RTL stays frozen. Proposed for the next release: ``eco/proposed/snoop_credit_at_load.patch`` returns a snoop's credit when it is loaded into the port (the queue gets two more entries and a loaded flag per entry), loads a snoop straight from the splitter when none waits, and passes a freed credit straight to the return register. On copies of the RTL it gave 0.5 at 4, 8 and 12, with 6, 10 and 14 snoops absorbed (the programmed credits plus the port's two registers) and about 560 more flops at depth 4. The interface's credit rule and absorbed count change with it, and the bench's strict credit rule in ``test=reset_open`` fails on it as written. A patch that keeps the credit at the take reached 0.5 alone but 0.415 with agent 0 stalled, because a loop of 8 link cycles leaves no slack for the link layer's send order.
+     - run ``test=snoop_rate`` in ``tb/runs_more.txt`` (fails at depth 4, listed in ``signoff/pending``; passes at 8 and 12)
+   * - V3
+     - Read in ``rtl/dcoh_h2d_queue.sv``: the load pointer steps over snoops marked for a block answer, while a take retires the head entry. If an agent is disabled and enabled again while snoops are queued, so that a marked snoop lies behind an unmarked head, a later take could retire the wrong entry.
+     - low
+     - Not tested and not fixed in release 1.4. A directed case would disable an agent with two snoops queued behind a loaded one, enable it, and check every answer at the link.
+     - none; listed under Not covered in :doc:`verification`
