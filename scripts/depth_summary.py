@@ -28,7 +28,7 @@ def more_runs(folder):
     if not found:
         return None
     passed, failed, listed = found[-1]
-    return int(passed), int(failed) + int(listed or 0)
+    return int(passed), int(failed), int(listed or 0)
 
 
 def coverage(folder):
@@ -52,7 +52,9 @@ def cells(path):
 
 
 def pair(value, words):
-    return f"{value[0]} {words[0]}, {value[1]} {words[1]}" if value else "missing"
+    if not value:
+        return "missing"
+    return ", ".join(f"{count} {word}" for count, word in zip(value, words) if count or word != "listed")
 
 
 def main():
@@ -62,7 +64,7 @@ def main():
     args = parser.parse_args()
 
     missing = 0
-    print(f"depth-summary: {'depth':<5}  {'sign-off runs':<20}  {args.more + ' runs':<26}  "
+    print(f"depth-summary: {'depth':<5}  {'sign-off runs':<20}  {args.more + ' runs':<30}  "
           f"{'coverage, lines/branches':<54}  cells and flops")
     for entry in args.depth:
         depth, folder, synth = entry.split(":")
@@ -70,7 +72,7 @@ def main():
         figures = [bench_runs(folder), more_runs(folder), coverage(folder), cells(pathlib.Path(synth))]
         missing += figures.count(None)
         print(f"depth-summary: {depth:<5}  {pair(figures[0], ('passed', 'failed')):<20}  "
-              f"{pair(figures[1], ('passed', 'failed')):<26}  {figures[2] or 'missing':<54}  "
+              f"{pair(figures[1], ('passed', 'failed', 'listed')):<30}  {figures[2] or 'missing':<54}  "
               f"{pair(figures[3], ('cells', 'flops'))}")
     if missing:
         print(f"depth-summary: FAIL {missing} results are missing")
