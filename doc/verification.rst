@@ -433,8 +433,10 @@ Where the interface leaves a choice, the bench takes these readings:
 Not covered
 -----------
 
-- Counters stopping at 0xFFFF, which takes 65,535 events.
 - A ``REQ_QUEUE_DEPTH`` other than 4, 8 and 12, since the bench cannot override parameters and runs other depths only on copies of the RTL (Queue depths above).
+- The runs of ``tb/runs_more.txt`` on the gate netlists, since ``test=counters`` takes 212,179 link cycles. Both run on the RTL at every depth, and the counts after ``presetn`` alone and ``rst_link_n`` alone are also checked in ``test=reset_apb``, which runs on the netlists.
 - Scan shift and ``scan_mode``, which a separate simulation covers.
 - A transfer at the agent pins in the cycles between a reset pin falling and the reset acting, since the agents take nothing during their reset.
-- The weighted order when some agents have nothing queued, since the bench cannot see when the arbiter decides.
+- The arbiters' state after ``rst_link_n`` (last winner agent 3, run 0), which shows only when two agents reach an arbiter in the same cycle after the reset, a cycle that the bench cannot choose from the pins.
+- How ``CNT_UNMAPPED`` and ``CNT_DISABLED_N`` count a data line, which the interface leaves open (Assumptions below).
+- A snoop marked for a block answer queued behind one for the agent after the agent is disabled and enabled again (review row V3).

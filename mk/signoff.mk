@@ -19,9 +19,10 @@ CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
   check-scan check-scan-enable check-eco-netlist check-capture check-reset4 check-power cases-layout handoff check-timing-model doc-crossings model
 
 # Continuous integration: sign-off's source checks (lock, design, bench, coverage and mutants), the flow through
-# placement with the early and floorplan checks, equivalence of the placed netlist and the bad-input cases of the
-# own checks
-CI_STEPS := ci-signoff ci-flow equiv cases-quick
+# placement with the early and floorplan checks, equivalence of the placed netlist, the bad-input cases of the
+# own checks and synthesis at queue depths 8 and 12. The bench at 8 and 12 and the second run list, which
+# make signoff runs, do not fit in CI's time.
+CI_STEPS := ci-signoff ci-flow equiv cases-quick depth-synth
 ci: $(CI_STEPS)
 
 ci-steps:
