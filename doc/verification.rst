@@ -117,7 +117,7 @@ The runs of ``tb/runs.txt`` take about 4 s together in the two-state simulator a
    * - ``test=ordering``
      - Three GOs released in consecutive cycles and a snoop to the third GO's line in the next cycle or in the same cycle as the third GO, on agents 2, 3 and 0. A GO held at the pins of agents 1 and 3 by a low response ready while a snoop to its line waits. Random response readiness with snoops and reads mixed. Weights of 2 (requests, agent 0), 3 (responses, agent 1) and 3 (data, agent 2) with every agent kept waiting. Grant order: weights of 0 to 3 on each channel and four bursts held by low D2H readies, in which agents join and leave between bursts, a winner comes back to its unfinished run, and a lone agent goes past its weight, each burst's order checked on the request, response and data channels.
    * - ``test=registers``
-     - Reset values, writes with unlisted bits, credit fields out of range, unlisted addresses, a map write refused while a read is outstanding, the debug registers, responses and data with no live entry, unmapped and disabled-agent messages with their counters and error log, counters cleared by a write, two agents with one cache ID, a CQID made live twice, every request opcode, and a read closed by GO_Err and a write closed by GO_WritePull_Drop, after which the host's usual answers find no entry. Then the write record of S12: agent 1 takes a DirtyEvict's GO_WritePull, so that its entry is no longer live, and holds its line back, first all of it and then beat 1. A map write is refused meanwhile, with the map read back unchanged and ``STATUS`` showing the agent not quiescent, and the same write is accepted once the line has left.
+     - Reset values, writes with unlisted bits, credit fields out of range, unlisted addresses, a map write refused while a read is outstanding, the debug registers, responses and data with no live entry, unmapped and disabled-agent messages with their counters and error log, counters cleared by a write, two agents with one cache ID, a CQID made live twice, every request opcode, and a read closed by GO_Err and a write closed by GO_WritePull_Drop, after which the host's usual answers find no entry. Then the write record of S12: agent 1 takes a DirtyEvict's GO_WritePull, so that its entry is no longer live, and holds its line back, first all of it and then beat 1. A map write is refused meanwhile, with the map read back unchanged and ``STATUS`` showing the agent not quiescent, and the same write is accepted once the line has left. Last, with agent 1's request ready held low, a disable is refused while two snoops wait for the agent, a disable accepted while the agent is quiescent makes the block answer the next two snoops with RspIHitI, and after the enable a disable is refused again with two snoops waiting, and every snoop that found the agent enabled is delivered once its ready rises.
    * - ``test=reset_link``
      - ``rst_link_n`` alone in mid-traffic with non-default credits, map and weights, an unmapped message waiting through the reset and taken in its first ready cycle, APB accesses refused during a long link reset, an access cut by ``rst_link_n`` at five offsets and the next access served, and ``rst_link_n`` with ``presetn`` loading the reset values.
    * - ``test=reset_agent``
