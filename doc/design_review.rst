@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements alone and working concrete cases through it. A second read added the cases S1 to S6, and a read of the changed specification for S2 and S3 added S7 to S15. For release 1.2, T0 is the scan capture cycle that no timing mode of release 1.1 timed, and a read of the written test procedure (``doc/scan.rst``, "Test procedure") and of the plan of the capture mode, against the specification, the RTL and the last final netlist, before the capture constraints were written, added T1 to T11. For release 1.3, U0 is the change that moves the leaf clock gates' test enable onto ``scan_en`` on layout F10, and a read of its plan (``doc/scan.rst``, "Leaf clock gates on ``scan_en``: the plan of release 1.3") against the specification, the RTL, the change's script and its netlist before routing added U1 to U13. For release 1.4, the runs at ``REQ_QUEUE_DEPTH`` 4, 8 and 12 and the full-rate snoop run found V1 and V2, and a read of the snoop queue's load logic added V3. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run of this project that covers it. The run names are those of ``tb/runs.txt``.
+The plan was reviewed before design work by reading it against the requirements alone and working concrete cases through it. A second read added the cases S1 to S6, and a read of the changed specification for S2 and S3 added S7 to S15. For release 1.2, T0 is the scan capture cycle that no timing mode of release 1.1 timed, and a read of the written test procedure (``doc/scan.rst``, "Test procedure") and of the plan of the capture mode, against the specification, the RTL and the last final netlist, before the capture constraints were written, added T1 to T11. For release 1.3, U0 is the change that moves the leaf clock gates' test enable onto ``scan_en`` on layout F10, and a read of its plan (``doc/scan.rst``, "Leaf clock gates on ``scan_en``: the plan of release 1.3") against the specification, the RTL, the change's script and its netlist before routing added U1 to U13. For release 1.4, the runs at ``REQ_QUEUE_DEPTH`` 4, 8 and 12 and the full-rate snoop run found V1 and V2, and a read of the snoop queue's load logic added V3, which a directed case then showed the pins cannot reach. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run of this project that covers it. The run names are those of ``tb/runs.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -285,5 +285,5 @@ The plan was reviewed before design work by reading it against the requirements 
    * - V3
      - Read in ``rtl/dcoh_h2d_queue.sv``: the load pointer steps over snoops marked for a block answer, while a take retires the head entry. If an agent is disabled and enabled again while snoops are queued, so that a marked snoop lies behind an unmarked head, a later take could retire the wrong entry.
      - low
-     - Not tested and not fixed in release 1.4. A directed case would disable an agent with two snoops queued behind a loaded one, enable it, and check every answer at the link.
-     - none; listed under Not covered in :doc:`verification`
+     - No fix needed as far as the pins can reach it. A map write is refused unless the agent is quiescent, which needs its H2D queues empty, and an agent reset marks every queued snoop, so a marked snoop never lies behind an unmarked one. An enable written while the block's RspIHitI answers still wait for ``lnk_d2h_rsp`` is the one sequence that could, and the interface does not say whether those answers count as queued.
+     - run ``test=registers`` ("V3 map, queued": a disable refused with snoops queued, a disabled agent's snoops answered with RspIHitI while its request ready is low, and snoops after the enable delivered in order); the enable with answers waiting is listed under Not covered in :doc:`verification`

@@ -439,4 +439,4 @@ Not covered
 - A transfer at the agent pins in the cycles between a reset pin falling and the reset acting, since the agents take nothing during their reset.
 - The arbiters' state after ``rst_link_n`` (last winner agent 3, run 0), which shows only when two agents reach an arbiter in the same cycle after the reset, a cycle that the bench cannot choose from the pins.
 - How ``CNT_UNMAPPED`` and ``CNT_DISABLED_N`` count a data line, which the interface leaves open (Assumptions below).
-- A snoop marked for a block answer queued behind one for the agent after the agent is disabled and enabled again (review row V3).
+- A map write that enables an agent while the block's RspIHitI answers for it still wait for ``lnk_d2h_rsp``, since the interface does not say whether those answers count as queued for quiescence (review row V3).
