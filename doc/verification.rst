@@ -136,7 +136,7 @@ The runs of ``tb/runs.txt`` take about 4 s together in the two-state simulator a
      - Every counter to 0xFFFE, then one event to 0xFFFF and more that leave it there. Agents 0 to 2 are disabled and take, with an unmapped cache ID, 32,767 snoops and 32,767 responses each, while agent 3 takes 32,767 data lines that match no entry, two beats each. Agent 3 is then disabled and takes its own snoops and responses, while the full counters take 4,000 more data lines each. The counts and the error log then read unchanged after ``presetn`` alone and zero after ``rst_link_n`` alone, with the configuration kept. The run takes about 212,000 link cycles, too many for the gate-level runs.
 
    * - ``test=snoop_rate`` (``tb/runs_more.txt``)
-     - Snoops at the full rate, each a SnpCur that the agent answers at once with RspIHitSE. Each agent alone, then all four together, then agent 0 with its request ready held low until its request credits are spent while the other three run on, then agent 0 released. Made at depths 4, 8 and 12.
+     - Snoops at the full rate, each a SnpCur that the agent answers at once with RspIHitSE. Each agent alone, then all four together, then agent 0 with its request ready held low until its request credits are spent while the other three run on, then agent 0 released. Last, agents 0 and 2 alone again, each answering every snoop 6 agent cycles after taking it, which keeps 8 snoops open. Made at depths 4, 8 and 12.
 
 Figures
 -------
@@ -180,6 +180,14 @@ The workload run prints the figures that the sign-off limits hold as goals.
      - 1 when none of agents 1 to 3 took fewer snoops in the stalled window than with all four agents running, else 0.
    * - ``snoop_rate_link_released``, ``snoop_rate_released_agent0``
      - Snoops at the link, and at agent 0's pins, after agent 0 raises its request ready again.
+   * - ``snoop_rate_late_agent0``, ``2``
+     - Snoops taken at the agent's pins while only that agent is snooped and it answers late.
+   * - ``snoop_late_delay_agent0``, ``2``
+     - Agent cycles from the edge at which the agent takes a snoop to the edge after which it offers the answer, in the late window.
+   * - ``snoop_late_answer_agent0``, ``2``
+     - The most agent cycles from the take of a snoop to the take of its answer at the agent's pins, in the late window.
+   * - ``snoop_late_open_agent0``, ``2``
+     - The most open snoops that the agent held ahead of an edge in the late window, counted as the interface counts them: taken and not yet answered at the pins, plus the one presented.
 
 Snoop rate
 ----------
@@ -188,13 +196,21 @@ Snoop rate
 
 Each window lasts 400 link cycles, a whole number of 250 MHz periods, so every agent has exactly 200 or 100 edges in it and the counts are exact. A window starts 300 link cycles after the change before it. That covers the longest change of state, at depth 12, where the link layer gives agents 2 and 3, whose waiting snoops are older, a third of the link each until the block holds 12 snoops for each of them. A window fails when the link has run out of snoops for an agent that it measures, because it would then measure no limit. The agents answer at the edge at which they take a snoop and may hold up to 16 answers, so that only the block can slow them.
 
-In both simulators the run takes under a second and passes at depths 8 and 12 with the same rates, and fails at depth 4 in its first window:
+Last, agents 0 and 2 are each snooped alone once more and answer late. This holds the block to the open-snoop limit of Agent reset and open transactions in :doc:`interface`, under which an agent that never holds more than 8 open snoops, counting the one presented, is not slowed. The bench's agent offers each answer d agent cycles after the edge at which it takes the snoop, and the block takes it at the next edge, d + 1 edges after the snoop. With one snoop taken at every edge, the agent then holds open, ahead of each edge, the d + 1 snoops taken at the last d + 1 edges, plus the one presented, so d + 2 in all. The largest delay within the limit is d = 6, for both agents, since it is counted in the agent's own cycles. The first answer of the backlog waits an edge for the port's D2H readies to wake, and at one answer an edge every later answer would then stay an edge late, so the agent skips one snoop edge 100 link cycles into the backlog and its answers catch up. The bench times every answer in the window and stops the run when one was taken more than 7 agent cycles after its snoop, because the window would then measure no limit. The agent must take a snoop at every agent edge.
+
+A missed window, count or rate is recorded and the run goes on, so every window is measured, and the run then fails with the number of misses and the first of them. In both simulators the run takes under a second and fails at every depth, with the same figures. At depths 4, 8 and 12 in turn:
 
 .. code-block:: text
 
-   BENCH FAIL agent 0 took 133 snoops in the 400 link cycles of the alone window, where one at every agent edge is 200 (link cycle 800, test snoop_rate)
+   BENCH FAIL snoop rate checks missed (6), the first: agent 0 took 133 snoops in the 400 link cycles of the alone window, where one at every agent edge is 200 (link cycle 6701, test snoop_rate)
+   BENCH FAIL snoop rate checks missed (2), the first: agent 0 took 160 snoops in the 400 link cycles of the late window, where one at every agent edge is 200 (link cycle 6785, test snoop_rate)
+   BENCH FAIL snoop rate checks missed (2), the first: agent 0 took 160 snoops in the 400 link cycles of the late window, where one at every agent edge is 200 (link cycle 6873, test snoop_rate)
 
-At depth 4 agents 0 and 1 take 4 snoops in every 12 link cycles. A snoop taken at agent edge T returns its credit on ``lnk_h2d_req_crd_rtn`` in the link cycle that starts at T+3, the link layer's next snoop is accepted at T+5, written into the queue at T+8, loaded into the port at the agent edge T+10 and taken at T+12. That credit loop of 12 link cycles needs 6 credits at one snoop every two cycles, where 4 cover 8. Agents 2 and 3 have a loop of 16 link cycles, which 4 credits cover. The figures below come from the runs at each depth, and for depth 4 from a run with the window checks taken out of its vectors.
+At depth 4 agents 0 and 1 take 4 snoops in every 12 link cycles. A snoop taken at agent edge T returns its credit on ``lnk_h2d_req_crd_rtn`` in the link cycle that starts at T+3, the link layer's next snoop is accepted at T+5, written into the queue at T+8, loaded into the port at the agent edge T+10 and taken at T+12. That credit loop of 12 link cycles needs 6 credits at one snoop every two cycles, where 4 cover 8. Agents 2 and 3 have a loop of 16 link cycles, which 4 credits cover. This accounts for the four misses of depth 4 outside the late windows: agents 0 and 1 alone, agent 1 in the stalled window and the link in that window.
+
+The two late windows miss at every depth, with figures that do not depend on the depth, apart from agent 0 at depth 4, which its credit loop already holds to a third. Agent 0 takes 4 snoops in every 5 edges (160 of 200) and agent 2 89 of 100, so the block withholds snoops at edges where the agent holds fewer than 8 open. With the answers one agent cycle earlier (d = 5, 7 open) agent 0 still takes only 177 of 200 while agent 2 takes all 100, and at d = 4 both take one at every edge. The block therefore keeps agents 0 and 1 at 6 open snoops by the interface's count and agents 2 and 3 at 7. :doc:`h2d` loads a snoop only while the open-snoop entries plus the snoops loaded and not yet taken number fewer than 8. An entry is closed three link cycles after the edge at which the agent's answer is taken (the D2H queue's report of the answer, the answered flag, then the entry), and the load is decided in the link cycle before the agent edge, before the answer taken at that edge is known. An answer taken at one edge therefore makes room for a snoop presented two agent edges later for agents 0 and 1, and one edge later for agents 2 and 3. With the answers 7 agent cycles late (9 open) the bench stops the run at the late window of agent 0, whose answers were taken 8 agent cycles after their snoops.
+
+The figures below come from the runs at each depth.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +256,22 @@ At depth 4 agents 0 and 1 take 4 snoops in every 12 link cycles. A snoop taken a
      - 1.000, 0.333
      - 1.000, 0.395
      - 1.000, 0.395
+   * - ``snoop_rate_late_agent0``, ``2``
+     - 0.335, 0.223
+     - 0.400, 0.223
+     - 0.400, 0.223
+   * - ``snoop_late_delay_agent0``, ``2``
+     - 6, 6
+     - 6, 6
+     - 6, 6
+   * - ``snoop_late_answer_agent0``, ``2``
+     - 7, 7
+     - 7, 7
+     - 7, 7
+   * - ``snoop_late_open_agent0``, ``2``
+     - 6, 8
+     - 7, 8
+     - 7, 8
 
 Mutants
 -------
