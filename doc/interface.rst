@@ -626,6 +626,8 @@ An agent takes at most one snoop at each of its agent edges, and the link carrie
 
 A rate that does not depend on the depth needs each agent's request credits to cover its credit loop: the link cycles from the agent edge at which a snoop is taken until the snoop that its returned credit pays for is taken. At one snoop every two link cycles, 4 credits cover a loop of 8 link cycles, and at one every four link cycles they cover 16.
 
+Two known faults of this release break these figures, and the next release is to correct them (:doc:`design_review`). At depth 4 the credit loop of agents 0 and 1 is 12 link cycles, so each of them takes 0.333 snoops per link cycle alone (row V1). At every depth the block frees an open-snoop entry late, so an agent that answers each snoop more than 4 agent cycles (agents 0 and 1) or 5 agent cycles (agents 2 and 3) after taking it is slowed before it holds 8 open (row V2).
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 

@@ -100,10 +100,10 @@ A line is 64 bytes, so one line every two link cycles at 1.0 GHz is 32 GB/s. An 
      - derivation
    * - H2D snoop queue
      - ``REQ_QUEUE_DEPTH`` entries per agent, 8 planned, 4 to 12 accepted, 4 built (the nearest to the planned cell count, see the README)
-     - the sizing parameter; it changes how many snoops an agent absorbs before backpressure, not the rate
+     - the sizing parameter; it changes how many snoops an agent absorbs before backpressure (its request credits, 4, 8 or 12 at reset), not the rate, as :doc:`interface` gives under Snoop rate and request queue depth. At 4 the block misses the rate for agents 0 and 1 (review row V1 of :doc:`design_review`)
    * - open-snoop table
      - 8 entries per agent, each a UQID and three flags
-     - a snoop taken by the agent stays here until its response and any promised line are taken, so an agent reset can close it; 8 covers a response loop of 16 link cycles at one snoop every two
+     - a snoop taken by the agent stays here until its response and any promised line are taken, so an agent reset can close it; 8 covers a response loop of 16 link cycles at one snoop every two. The block frees an entry late enough to hold agents 0 and 1 to 6 open snoops and agents 2 and 3 to 7 (review row V2)
    * - H2D response queue
      - 8 entries per agent
      - covers a burst of GOs while the agent's response ready is low for a few agent cycles
