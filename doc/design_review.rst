@@ -285,7 +285,7 @@ The plan was reviewed before design work by reading it against the requirements 
    * - V2
      - An agent that answers each snoop 6 agent cycles after taking it holds 8 open snoops, counting the one presented, and the interface promises it one snoop at every agent edge. At every depth agent 0 takes 160 of 200 snoops in 400 link cycles and agent 2 89 of 100 (with a delay of 5, 177 and 100). The H2D queue counts an entry as open until the third link cycle after the edge at which the answer is taken (the D2H queue's seen register, then the answered flag, then the valid flag), and decides each load in the link cycle before the agent edge, so an answer frees room for a snoop two agent edges later at 500 MHz and one later at 250 MHz. Agents 0 and 1 are held to 6 open snoops by the interface's count and agents 2 and 3 to 7.
      - low
-     - Not fixed in release 1.4. Either the interface's promise becomes 6 open snoops for agents 0 and 1 and 7 for agents 2 and 3, or the RTL closes an entry in the cycle that the answer leaves the staging and lets the load decision count an answer being taken at the coming edge. The RTL change passed the late windows with exactly 8 open and every run at depth 8 on a copy, and was not tried at 4 and 12 or timed; it adds a path from the agent pins into the load decision.
+     - Not fixed in release 1.4. Either the interface's promise becomes 6 open snoops for agents 0 and 1 and 7 for agents 2 and 3, or the RTL closes an entry in the cycle that the answer leaves the staging and lets the load decision count an answer being taken at the coming edge (``eco/proposed/open_snoop_close.patch``). The RTL change passed the late windows with exactly 8 open and every run at depth 8 on a copy, and was not tried at 4 and 12 or timed; it adds a path from the agent pins into the load decision.
      - run ``test=snoop_rate`` in ``tb/runs_more.txt`` (late windows, fail at 4, 8 and 12, listed in ``signoff/pending``)
    * - V3
      - Read in ``rtl/dcoh_h2d_queue.sv``: the load pointer steps over snoops marked for a block answer, while a take retires the head entry. If an agent is disabled and enabled again while snoops are queued, so that a marked snoop lies behind an unmarked head, a later take could retire the wrong entry.

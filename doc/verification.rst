@@ -102,7 +102,7 @@ Reference model
 Runs
 ----
 
-The runs of ``tb/runs.txt`` take about 4 s together in the two-state simulator after a 2 minute build, and about 5 s in the four-state simulator. ``test=counters`` takes about 6 s and 1 s more.
+The runs of ``tb/runs.txt`` take about 4 s together in the two-state simulator after a 2 minute build, and about 5 s in the four-state simulator. Counting each counter to 0xFFFF takes 212,179 link cycles, which would not fit sign-off's limit on the gate netlists, so ``test=counters`` is a run of ``tb/runs_more.txt`` on the RTL alone, which ``make signoff`` runs at every depth. It takes about 6 s in the two-state simulator and 1 s in the four-state one.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +210,7 @@ At depth 4 agents 0 and 1 take 4 snoops in every 12 link cycles. A snoop taken a
 
 The two late windows miss at every depth, with figures that do not depend on the depth, apart from agent 0 at depth 4, which its credit loop already holds to a third. Agent 0 takes 4 snoops in every 5 edges (160 of 200) and agent 2 89 of 100, so the block withholds snoops at edges where the agent holds fewer than 8 open. With the answers one agent cycle earlier (d = 5, 7 open) agent 0 still takes only 177 of 200 while agent 2 takes all 100, and at d = 4 both take one at every edge. The block therefore keeps agents 0 and 1 at 6 open snoops by the interface's count and agents 2 and 3 at 7. :doc:`h2d` loads a snoop only while the open-snoop entries plus the snoops loaded and not yet taken number fewer than 8. An entry is closed three link cycles after the edge at which the agent's answer is taken (the D2H queue's report of the answer, the answered flag, then the entry), and the load is decided in the link cycle before the agent edge, before the answer taken at that edge is known. An answer taken at one edge therefore makes room for a snoop presented two agent edges later for agents 0 and 1, and one edge later for agents 2 and 3. With the answers 7 agent cycles late (9 open) the bench stops the run at the late window of agent 0, whose answers were taken 8 agent cycles after their snoops.
 
-The figures below come from the runs at each depth.
+The figures below come from the runs of ``make depths`` in run W6, at commit ``8b72fa0``.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +295,7 @@ The block is built with ``REQ_QUEUE_DEPTH`` at 4, and the requirements accept 4 
 
 A run passes as in sign-off, when its last line is ``BENCH PASS`` and no line holds ``BENCH FAIL``. A missing ``tb/runs_more.txt`` fails the step. Sign-off takes a design file whose RTL lies in the build folder, and judges the copy as it judges the block.
 
-Sign-off reports coverage over the whole RTL. ``scripts/depth_coverage.py`` counts single files from the same run data (the ``.dat`` file of each run in sign-off's coverage folder). It counts lines and branches as sign-off does, leaves out the points that sign-off leaves out, and fails unless its totals over every file equal sign-off's. The figures below are from sign-off's runs at commit ``de6d11f``, and ``tb/runs_more.txt`` was run at ``b4a81ef``.
+Sign-off reports coverage over the whole RTL. ``scripts/depth_coverage.py`` counts single files from the same run data (the ``.dat`` file of each run in sign-off's coverage folder). It counts lines and branches as sign-off does, leaves out the points that sign-off leaves out, and fails unless its totals over every file equal sign-off's. The figures below are from ``make depths`` in run W6, at commit ``8b72fa0``. The runs of ``tb/runs_more.txt`` that fail are listed in ``signoff/pending``, and ``tb/run.sh --pending`` counts such a run as a listed miss only when its BENCH FAIL line starts with the listed text.
 
 .. list-table::
    :header-rows: 1
@@ -307,15 +307,15 @@ Sign-off reports coverage over the whole RTL. ``scripts/depth_coverage.py`` coun
      - coverage of the whole RTL, lines and branches
    * - 4
      - 12 of 12 pass
-     - ``test=counters`` passes, ``test=snoop_rate`` fails (Snoop rate above)
+     - ``test=counters`` passes, ``test=snoop_rate`` fails, listed (V1 and V2)
      - 1,419 of 1,425, 576 of 582
    * - 8
      - 12 of 12 pass
-     - both pass
+     - ``test=counters`` passes, ``test=snoop_rate`` fails, listed (V2)
      - 1,419 of 1,425, 576 of 582
    * - 12
      - 12 of 12 pass
-     - both pass
+     - ``test=counters`` passes, ``test=snoop_rate`` fails, listed (V2)
      - 1,419 of 1,425, 577 of 582
 
 .. list-table::
@@ -335,7 +335,7 @@ Sign-off reports coverage over the whole RTL. ``scripts/depth_coverage.py`` coun
      - 89 of 93
      - the ``default`` items of the pclk and clk_link state machines (lines 171 and 265), which no state code reaches, the settle state held while the request is still up (line 235), and the saturation of ``count_next`` (line 520)
 
-None of the points not reached depends on the depth, and ``test=counters``, outside sign-off's runs, drives every counter to 0xFFFF and past it. Sign-off does not count the wrap branch of ``req_step`` (line 620 of ``dcoh_h2d_queue.sv``), which Verilator records as never taken although the queue pointers wrap in every run with traffic. Line and branch coverage cannot show whether a queue fills. A count of occupancy, added to a copy of the queue for one trial, showed every agent's snoop queue full at each of the three depths in ``test=ordering``, ``test=reset_agent`` and ``test=reset_link``. A copy at 12 whose queue wraps one entry early fails 7 of the 12 runs. At 12 no run writes a request credit count above 12 to ``CREDIT_N``, and only ``test=random`` seed 3 writes exactly 12, so a copy that refuses 12 fails that run alone.
+None of the points not reached depends on the depth, and ``test=counters``, outside sign-off's runs, drives every counter to 0xFFFF and past it. Sign-off does not count the wrap branch of ``req_step`` (line 620 of ``dcoh_h2d_queue.sv``), which Verilator records as never taken although the queue pointers wrap in every run with traffic. Line and branch coverage cannot show whether a queue fills. A count of occupancy, added to a copy of the queue for one trial, showed every agent's snoop queue full at each of the three depths in ``test=ordering``, ``test=reset_agent`` and ``test=reset_link``. A copy at 12 whose queue wraps one entry early fails 7 of the 12 runs. ``test=registers`` writes ``CREDIT_N`` with the depth's request credit count, which must be accepted, and with one more, which must be refused, and a copy at 12 that refuses 12 fails it.
 
 The copies and vectors take under 2 s. Each depth's sign-off step takes 1.5 to 2 minutes, and ``tb/runs_more.txt`` 3 to 3.5 minutes, almost all of it the simulator's build. Synthesis takes about 15 s per depth with 8 threads, and ``make depths`` about 15 minutes in all.
 
@@ -447,6 +447,10 @@ Review findings and cases
      - ``test=registers`` (map write refused while a write record is open)
    * - second review, case S14
      - ``test=snoop_rate`` in ``tb/runs_more.txt``, at depths 4, 8 and 12
+   * - V1, V2
+     - ``test=snoop_rate`` (the alone and stalled windows at depth 4, and the late windows at every depth), failing and listed in ``signoff/pending``
+   * - V3
+     - ``test=registers`` (map writes with snoops queued)
 
 Assumptions
 -----------
