@@ -103,8 +103,11 @@ $(eval $(call stage,final,6_final,final,$(BUILD)/5_4_fill.odb))
 
 # Stream the final layout with the kit's cell layouts, each cell kept as an instance
 KLAYOUT ?= klayout
+$(STAMPS)/gds: $(STAMPS)/final FORCE
+	@$(STAMP) $@ $< flow/gds_merge.py
+
 gds: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds_merge.py
+$(BUILD)/6_final.gds: $(STAMPS)/gds | $(BUILD)/6_final.odb
 	@echo "gds: running, log in $(LOGS)/gds.log"
 	@LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_GDS=$@ $(KLAYOUT) -zz -r flow/gds_merge.py > $(LOGS)/gds.log 2>&1 || { tail -5 $(LOGS)/gds.log; exit 1; }
 	@grep -h "^gds:" $(LOGS)/gds.log

@@ -15,9 +15,12 @@ $(ECO).odb: $(STAMPS)/eco_scan_enable | $(BUILD)/6_final.odb
 	@$(PNR) eco/scan_enable.tcl > $(LOGS)/eco_scan_enable.log 2>&1 || { grep -hE "^(eco|flow):" $(LOGS)/eco_scan_enable.log | tail -20; tail -5 $(LOGS)/eco_scan_enable.log; exit 1; }
 	@grep -hE "^(eco|flow):" $(LOGS)/eco_scan_enable.log
 
-# Stream the changed layout
+# Stream the changed layout, again only when the layout or the merge script changes in content
+$(STAMPS)/eco_gds: $(STAMPS)/eco_scan_enable FORCE
+	@$(STAMP) $@ $< flow/gds_merge.py
+
 eco-gds: $(ECO).gds
-$(ECO).gds: $(ECO).odb flow/gds_merge.py
+$(ECO).gds: $(STAMPS)/eco_gds | $(ECO).odb
 	@echo "gds: running, log in $(LOGS)/eco_gds.log"
 	@LAYOUT_DEF=$(ECO).def LAYOUT_GDS=$@ $(KLAYOUT) -zz -r flow/gds_merge.py > $(LOGS)/eco_gds.log 2>&1 || { tail -5 $(LOGS)/eco_gds.log; exit 1; }
 	@grep -h "^gds:" $(LOGS)/eco_gds.log

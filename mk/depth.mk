@@ -119,4 +119,4 @@ depths:
 	done; \
 	$(MAKE) --no-print-directory depth-summary || failed="$$failed depth-summary"; \
 	if [ -n "$$failed" ]; then echo "depths: failed:$$failed"; exit 1; fi; \
-	echo "depths: every depth passed"
+	echo "depths: every run passed at every depth, or failed as signoff/pending lists it"
