@@ -3,7 +3,7 @@ Whole sign-off of layout E1 with the bench of release 1.4 (run W6)
 
 Run W6 signs off layout E1, unchanged since W5, with the testbench of release 1.4 (``release_1_4.rst``). At commit
 8b72fa0, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt no stage of the flow (every stamp unchanged); it streamed
-E1's GDS again from the same DEF, because make judges that step by file dates and the checkout was new. It then ran
+E1's GDS again from the same DEF, because make then judged that step by file dates and the checkout was new (it judges it by content since commit da33ef0). It then ran
 the whole sign-off of ``signoff/dcoh_eco.toml`` (81 minutes, most of it the timing audit of the three modes) and
 every own check, the queue depths among them.
 
