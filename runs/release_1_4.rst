@@ -157,3 +157,5 @@ What failed or went unchecked
   the one for V2 was run at depth 8 alone.
 - CI synthesizes the copies at 8 and 12, but runs neither their bench nor ``tb/runs_more.txt``, which take about
   2 and 3 minutes a depth; ``make signoff`` runs both.
+  ``.ci/run`` from a clean clone at 50aab08 with an empty HOME passed its 6 steps in 18 min 50 s on this machine
+  (sign-off's source checks 254 s, the flow through placement 817 s, synthesis at 8 and 12 26 s).
