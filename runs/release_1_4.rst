@@ -17,7 +17,8 @@ The full-rate run found two faults, both at the released depth of 4, which this 
 Results by depth
 ----------------
 
-The table comes from ``make depths`` in run W6, at commit 8b72fa0 (``signoff_w6.rst``).
+The table comes from ``make depths`` in run W6, at commit 8b72fa0 (``signoff_w6.rst``). The release run R5, at
+commit f3c13bf, gave the same table and the same FIGURE lines at every depth (``signoff_r5.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +140,10 @@ its figures with ``--record``. They equal W5's, so ``runs/signoff.csv`` did not 
 ``tb/runs.txt`` passed on the RTL and, in sign-off's gate simulation, on the synthesized and the final netlist from
 three random starts and from all ones. Line and branch coverage at depth 4 stayed at 99.58% and 98.97%, and the
 mutant draw caught 30 of 30 over all modules and 18 of 20 in control logic, as in W5. The release run, from a clean
-checkout at one commit with an empty build folder, has not been made yet.
+checkout at one commit with an empty build folder, is R5 (``signoff_r5.rst``): at commit f3c13bf, one
+``make signoff SIGNOFF_FLAGS=--release`` built synthesis, F10 and E1 (the same DEFs as W4 and W5) and gave SIGNOFF
+PASS with the release bars (30 checks, the record of ``runs/signoff.csv`` included), and every own check passed, the
+queue depths among them. Release 1.4 is claimed on R5.
 
 Sign-off's mutant draw is unchanged by the bench (the RTL is the same), and its two survivors, 106 and 108, are not
 killed by the new runs: ``test=counters`` passes and ``test=snoop_rate`` prints the same figures with either mutant

@@ -307,7 +307,7 @@ Two trials of the tree alone followed F3, on its placement: a buffer list withou
      - no overflow printed by the incremental route
      - 0
      - 102,756 final, 16,787 um2; 5,407 hold cells
-     - ``release_1_3.rst``, ``signoff_w5.rst``; with the bench of release 1.4, ``release_1_4.rst``, ``signoff_w6.rst`` (SIGNOFF PASS)
+     - ``release_1_3.rst``, ``signoff_w5.rst``; with the bench of release 1.4, ``release_1_4.rst``, ``signoff_w6.rst`` (SIGNOFF PASS) and the release run ``signoff_r5.rst`` (SIGNOFF PASS with the release bars, rebuilt from an empty build folder to the same DEF)
 
 The trials C1 to C4 of release 1.2 (above) share their names with the clock trials C1 and C2 of release 1.0; they are recorded in ``release_1_2.rst``. C1 and C2 of release 1.0 have F5's netlist and placement; their trials, each a layout from the tree to the final database on that
 placement, are in their two records.

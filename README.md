@@ -8,11 +8,11 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-The block is **signed off** as release 1.3, layout E1: F10 of release 1.2 with the 993 leaf clock gates' test enable moved from `scan_mode` to `scan_en` by a metal-only change on its final database (`eco/scan_enable.tcl`). E1 gave SIGNOFF PASS in the whole sign-off run W5 of `signoff/dcoh_eco.toml` (29 checks passed in the functional, shift and capture modes at SS, TT and FF, the frozen check against F10 and its goals included), recorded with `--record` at commit d1105d6, and every own check of that `make signoff` passed. The release run R4 gave SIGNOFF PASS with the release bars (30 checks, W5's record included) and every own check passed: a clean checkout at 2c0dc3c with an empty build folder built F10 and E1 with `make`, and `make signoff SIGNOFF_FLAGS=--release` then ran in it at 054bbd8, which adds W5's record and documents and rebuilt nothing ([runs/signoff_r4.rst](runs/signoff_r4.rst)). Release 1.4 adds tests alone: its whole sign-off run W6 on E1 with the new bench gave SIGNOFF PASS (29 checks) at commit 8b72fa0, and its release run has not been made, so 1.3 stays the signed-off release. The records are in [runs/signoff_w5.rst](runs/signoff_w5.rst), [runs/signoff_r4.rst](runs/signoff_r4.rst), [runs/release_1_3.rst](runs/release_1_3.rst) and [runs/runs.rst](runs/runs.rst).
+The block is **signed off** as release 1.4: layout E1 of release 1.3, unchanged, with the testbench run at queue depths 4, 8 and 12 and the new cases below. Its release run R5 gave SIGNOFF PASS of `signoff/dcoh_eco.toml` with the release bars (30 checks in the functional, shift and capture modes at SS, TT and FF, the frozen check against F10, its goals and the record of `runs/signoff.csv` included), and every own check of that `make signoff` passed, the queue depths among them: one `make signoff SIGNOFF_FLAGS=--release` in a clean checkout at commit f3c13bf with an empty build folder built synthesis, F10 and E1 (the same DEFs as W4 and W5) and signed them off ([runs/signoff_r5.rst](runs/signoff_r5.rst)). Its figures were recorded in the whole sign-off run W6 at commit 8b72fa0, and R5's equal them. E1 was first signed off in release 1.3 (W5 and the release run R4). Two faults of the RTL that the new tests found are open (V1 and V2 below). The records are in [runs/signoff_r5.rst](runs/signoff_r5.rst), [runs/signoff_w6.rst](runs/signoff_w6.rst), [runs/release_1_4.rst](runs/release_1_4.rst), [runs/signoff_w5.rst](runs/signoff_w5.rst), [runs/signoff_r4.rst](runs/signoff_r4.rst), [runs/release_1_3.rst](runs/release_1_3.rst) and [runs/runs.rst](runs/runs.rst).
 
-### Release 1.4, in progress
+### Release 1.4
 
-Release 1.4 keeps layout E1 and the frozen RTL, and runs the testbench at `REQ_QUEUE_DEPTH` 4, 8 and 12 on copies of the RTL (`make depths`, which `make signoff` runs). A second run list, `tb/runs_more.txt`, drives every counter to 0xFFFF and past it and drives snoops at the full rate; `test=registers` and `test=ordering` gained the map write against an open write record, the highest request credit count at each depth, map writes with snoops queued and the D2H arbiters' grant order with agents joining and leaving. Its figures were recorded in the whole sign-off run W6 at commit 8b72fa0 ([runs/signoff_w6.rst](runs/signoff_w6.rst), [runs/release_1_4.rst](runs/release_1_4.rst)). The release run from an empty build folder has not been made yet, so release 1.4 is not claimed.
+Release 1.4 keeps layout E1 and the frozen RTL, and runs the testbench at `REQ_QUEUE_DEPTH` 4, 8 and 12 on copies of the RTL (`make depths`, which `make signoff` runs). A second run list, `tb/runs_more.txt`, drives every counter to 0xFFFF and past it and drives snoops at the full rate; `test=registers` and `test=ordering` gained the map write against an open write record, the highest request credit count at each depth, map writes with snoops queued and the D2H arbiters' grant order with agents joining and leaving. Its figures were recorded in the whole sign-off run W6 at commit 8b72fa0 ([runs/signoff_w6.rst](runs/signoff_w6.rst), [runs/release_1_4.rst](runs/release_1_4.rst)), and the release run R5 at commit f3c13bf, from an empty build folder, gave SIGNOFF PASS with the release bars and the same figures ([runs/signoff_r5.rst](runs/signoff_r5.rst)).
 
 | depth | cells, flops (synthesis) | snoops absorbed | snoops per link cycle, agents 0-1 / 2-3 alone, link | sign-off runs | `tb/runs_more.txt` |
 |---|---|---|---|---|---|
@@ -106,40 +106,40 @@ Two mutants of sign-off's draw survive the bench within its bar; each only moves
 
 ## Targets and results
 
-Each row comes from layout E1 and the bench of release 1.4 (run W6, commit 8b72fa0, whose sign-off figures equal W5's of release 1.3) and names the check that made it; releases 1.3, 1.2, 1.1 and 1.0 are in the Status section.
+Each row comes from layout E1 and the bench of release 1.4, in the release run R5 at commit f3c13bf, whose figures equal those of the recorded run W6 at commit 8b72fa0 (and, for the layout, W5's of release 1.3); each names the check that made it. Releases 1.3, 1.2, 1.1 and 1.0 are in the Status section.
 
 | target | limit | result | from |
 |---|---|---|---|
-| bench runs at `REQ_QUEUE_DEPTH` 4, 8 and 12 | every run passes, or its failure is listed with its case and cause | 12 of 12 sign-off runs at each depth; `test=counters` passes and `test=snoop_rate` fails at each, listed (V1, V2) | `make depths`, W6 |
-| snoops per link cycle, agents 0-1 alone, at 4 / 8 / 12 | 0.5 at every depth (interface) | 0.333 (open, V1) / 0.5 / 0.5 | `test=snoop_rate`, W6 |
-| snoops per link cycle, agents 2-3 alone and at the link, at 4 / 8 / 12 | 0.25 and 1.0 at every depth | 0.25 and 1.0 at each | `test=snoop_rate`, W6 |
-| snoops absorbed with the request ready low, at 4 / 8 / 12 | 4 / 8 / 12 (interface) | 4 / 8 / 12 | `test=snoop_rate`, W6 |
-| an agent answering within 8 open snoops is not slowed | one snoop at every agent edge (interface) | 160 of 200 (agent 0) and 89 of 100 (agent 2) at 6 agent cycles late, every depth (open, V2) | `test=snoop_rate`, W6 |
-| counters at 0xFFFF and past it | stay at 0xFFFF; `presetn` alone keeps them, `rst_link_n` alone clears them | pass at 4, 8 and 12 | `test=counters`, `test=reset_apb`, W6 |
-| setup, func, SS / TT / FF | at least 0 | +114.7 / +258.0 / +331.1 ps | sign-off slack, W6 |
-| hold, func, SS / TT / FF | at least 0 | +45.1 / +25.4 / +14.8 ps | sign-off slack, W6 |
-| hold, shift and capture, SS / TT / FF | at least 0 | +45.1 / +26.8 / +14.8 ps | sign-off slack, W6 |
-| setup, shift, SS / FF | at least 0 | +7,226.0 / +7,476.1 ps (D pins untimed in shift) | sign-off slack, W6 |
-| setup, capture, SS / FF | at least 0 | +724.4 / +866.5 ps | sign-off slack, W6 |
+| bench runs at `REQ_QUEUE_DEPTH` 4, 8 and 12 | every run passes, or its failure is listed with its case and cause | 12 of 12 sign-off runs at each depth; `test=counters` passes and `test=snoop_rate` fails at each, listed (V1, V2) | `make depths`, R5 |
+| snoops per link cycle, agents 0-1 alone, at 4 / 8 / 12 | 0.5 at every depth (interface) | 0.333 (open, V1) / 0.5 / 0.5 | `test=snoop_rate`, R5 |
+| snoops per link cycle, agents 2-3 alone and at the link, at 4 / 8 / 12 | 0.25 and 1.0 at every depth | 0.25 and 1.0 at each | `test=snoop_rate`, R5 |
+| snoops absorbed with the request ready low, at 4 / 8 / 12 | 4 / 8 / 12 (interface) | 4 / 8 / 12 | `test=snoop_rate`, R5 |
+| an agent answering within 8 open snoops is not slowed | one snoop at every agent edge (interface) | 160 of 200 (agent 0) and 89 of 100 (agent 2) at 6 agent cycles late, every depth (open, V2) | `test=snoop_rate`, R5 |
+| counters at 0xFFFF and past it | stay at 0xFFFF; `presetn` alone keeps them, `rst_link_n` alone clears them | pass at 4, 8 and 12 | `test=counters`, `test=reset_apb`, R5 |
+| setup, func, SS / TT / FF | at least 0 | +114.7 / +258.0 / +331.1 ps | sign-off slack, R5 |
+| hold, func, SS / TT / FF | at least 0 | +45.1 / +25.4 / +14.8 ps | sign-off slack, R5 |
+| hold, shift and capture, SS / TT / FF | at least 0 | +45.1 / +26.8 / +14.8 ps | sign-off slack, R5 |
+| setup, shift, SS / FF | at least 0 | +7,226.0 / +7,476.1 ps (D pins untimed in shift) | sign-off slack, R5 |
+| setup, capture, SS / FF | at least 0 | +724.4 / +866.5 ps | sign-off slack, R5 |
 | leaf clock gates' SE and ENA in capture, setup / hold, SS | at least 0 | SE +3,697.8 / +4,186.9 ps, ENA +8,894.3 / +151.6 ps | `scripts/capture_gates.tcl` on E1 |
-| frozen against F10: cells added, removed, resized, moved; nets rerouted | 0 each; at most 450 (release 1.3) | 0, 0, 0, 0; 450 | sign-off frozen and goals, W6 |
-| capture simulation against the synthesized netlist | every bit matches | 24,783 to 25,295 bits compared, 0 mismatched, on each of 4 seeds | `tests/capture/run_capture.py`, W6 |
-| insertion delay, clk_link, SS | at most 350 ps | 294.6 to 340.7 ps | `scripts/check_clocks.tcl` on W6's parasitics |
+| frozen against F10: cells added, removed, resized, moved; nets rerouted | 0 each; at most 450 (release 1.3) | 0, 0, 0, 0; 450 | sign-off frozen and goals, R5 |
+| capture simulation against the synthesized netlist | every bit matches | 24,783 to 25,295 bits compared, 0 mismatched, on each of 4 seeds | `tests/capture/run_capture.py`, R5 |
+| insertion delay, clk_link, SS | at most 350 ps | 294.6 to 340.7 ps | `scripts/check_clocks.tcl` on R5's parasitics |
 | insertion delay, clk_div2 / clk_div4, SS | at most 420 ps | 365.3 / 360.7 ps | `scripts/check_clocks.tcl` |
 | skew within clk_link / clk_div2 / clk_div4, SS | at most 80 ps | 46.2 / 28.3 / 24.6 ps | `scripts/check_clocks.tcl` |
 | skew clk_link to clk_div2 / clk_div4 at crossing flops, SS | at most 80 ps | 67.2 / 62.7 ps | `scripts/check_clocks.tcl` |
 | skew of scan_clk over all registers and macros, shift and capture, SS / FF | at most 80 ps (release 1.2) | 46.2 / 37.7 ps | `scripts/check_clocks.tcl` |
-| snoop latency to agents 0-1 / 2-3 | at most 8 / 12 link cycles | 5 / 8 | bench `test=workload`, W6 |
-| H2D and D2H link cycles per line, all agents / agent 0 stalled | at most 2.0 | 2.0 / 2.0 in each direction | bench `test=workload`, W6 |
+| snoop latency to agents 0-1 / 2-3 | at most 8 / 12 link cycles | 5 / 8 | bench `test=workload`, R5 |
+| H2D and D2H link cycles per line, all agents / agent 0 stalled | at most 2.0 | 2.0 / 2.0 in each direction | bench `test=workload`, R5 |
 | idle to full standard-cell power | at most 15% | 5.03% (2.03 mW idle, 40.34 mW full, TT) | `scripts/power_ratio.tcl` |
 | full-load standard-cell power, TT | at most 40.0 mW (release 1.1) | 40.34 mW (open) | `scripts/power_ratio.tcl` |
-| sign-off power | at most 119.3 mW (release 1.1) | 118.86 mW | sign-off goals, W6 |
-| cell area | at most 16,900 um2 (release 1.1) | 16,786.7 um2 | sign-off goals, W6 |
+| sign-off power | at most 119.3 mW (release 1.1) | 118.86 mW | sign-off goals, R5 |
+| cell area | at most 16,900 um2 (release 1.1) | 16,786.7 um2 | sign-off goals, R5 |
 | SLVT share | at most 25% of cells | 2.85% | `scripts/check_vt.py` |
 | utilization at placement | 53% (outline fixed since RTL freeze) | 54.6% | `scripts/check_util.py` |
-| static IR drop per rail | at most 3% | VDD 0.78%, VSS 0.80% | sign-off ir, W6 |
-| layers | M1 to M7 | signals on M2 to M7, supply pins on M7 | sign-off routing, W6 |
-| DRC and LVS | no error beyond a stock block's | pass | sign-off drc and lvs, W6 |
+| static IR drop per rail | at most 3% | VDD 0.78%, VSS 0.80% | sign-off ir, R5 |
+| layers | M1 to M7 | signals on M2 to M7, supply pins on M7 | sign-off routing, R5 |
+| DRC and LVS | no error beyond a stock block's | pass | sign-off drc and lvs, R5 |
 | global-route overflow before detailed routing | none | 1 track on 1 edge on F10 (open); the change's incremental route printed no overflow | route logs of F10 and E1 |
 | hold cells | at most 5,400 (release 1.1), no more than F10's (release 1.3) | 5,407 (open) | final DEF of E1 |
 | macros | 13, at least 18,400 um2 | 13, 18,428 um2 | floorplan |
