@@ -1,8 +1,9 @@
 # Synthesis of dcoh
 #
-# Run from the repository root: gatesyn tools/synth.tcl OUT_DIR FILE_LIST [THREADS]
+# Run from the repository root: gatesyn tools/synth.tcl OUT_DIR FILE_LIST [THREADS [SDC...]]
 
 lassign $argv out_dir file_list threads
+set extra_sdc [lrange $argv 3 end]
 if {$threads eq ""} {
   set threads 8
 }
@@ -71,6 +72,9 @@ set_thread_count $threads
 
 # Time against the functional clocks
 read_sdc -read_dir /opt/signoff constraints/dcoh_func.sdc
+foreach sdc $extra_sdc {
+  read_sdc -read_dir /opt/signoff $sdc
+}
 
 # Keep the clock cells that the source places
 set_dont_touch [get_cells {u_clkgen.*.u_cell}]
