@@ -23,7 +23,7 @@ def fail(message):
     sys.exit(1)
 
 
-def copy_rtl(out, depth):
+def copy_rtl(out, depth, patched):
     target = out / "rtl"
     if target.exists():
         shutil.rmtree(target)
@@ -36,13 +36,24 @@ def copy_rtl(out, depth):
     if len(found) != 1:
         fail(f"rtl/dcoh.sv has {len(found)} REQ_QUEUE_DEPTH defaults, not one")
     if int(found[0][1]) == depth:
-        fail(f"rtl/dcoh.sv already has REQ_QUEUE_DEPTH {depth}, so the block itself runs at that depth")
+        if not patched:
+            fail(f"rtl/dcoh.sv already has REQ_QUEUE_DEPTH {depth}, so the block itself runs at that depth")
+        return target
     changed = DEFAULT.sub(lambda match: f"{match.group(1)}{depth}", text)
     top.write_text(changed)
     return target
 
 
-def check_one_change(target):
+def copy_bench(out):
+    # Take the bench and the reference model along, so that a patch can change them
+    for name in ("tb", "model"):
+        target = out / name
+        if target.exists():
+            shutil.rmtree(target)
+        shutil.copytree(name, target, ignore=shutil.ignore_patterns("vectors", "__pycache__"))
+
+
+def check_one_change(target, depth):
     differences = []
     for original in sorted(pathlib.Path("rtl").rglob("*")):
         if original.is_dir():
@@ -55,7 +66,8 @@ def check_one_change(target):
                 differences.append((original, line[0], line[1:]))
     signs = sorted(sign for _, sign, _ in differences)
     shown = [f"{path}: {sign}{text}" for path, sign, text in differences]
-    if signs != ["+", "-"] or not all(DEFAULT.search(text) for _, _, text in differences):
+    expected = [] if int(DEFAULT.findall(pathlib.Path("rtl/dcoh.sv").read_text())[0][1]) == depth else ["+", "-"]
+    if signs != expected or not all(DEFAULT.search(text) for _, _, text in differences):
         fail("the copy must differ from rtl/ in the top's REQ_QUEUE_DEPTH default alone:\n  "
              + "\n  ".join(shown or ["no difference"]))
     for line in shown:
@@ -87,14 +99,18 @@ def apply_patches(out, patches):
         print(f"depth_rtl: applied {patch}")
 
 
-def write_design(out, files, vectors):
+def write_design(out, files, vectors, bench, sdc):
     design = json.loads(pathlib.Path("design.json").read_text())
-    runs = lines("tb/runs.txt")
+    prefix = "" if bench == "." else f"{bench}/"
+    runs = lines(f"{prefix}tb/runs.txt")
     if not runs:
-        fail("tb/runs.txt lists no run")
+        fail(f"{prefix}tb/runs.txt lists no run")
     design["files"] = files
+    design["bench"]["files"] = [f"{prefix}tb/dcoh_tb.sv"]
     design["bench"]["data"] = [vectors]
     design["bench"]["plusargs"] = [f"{run} +vectors={vectors}" for run in runs]
+    design["model"] = f"{prefix}model/dcoh_ref.py"
+    design["flow"]["sdc"] = design["flow"]["sdc"] + sdc
     path = out / "design.json"
     path.write_text(json.dumps(design, indent=2) + "\n")
     print(f"depth_rtl: wrote {path}, {len(files)} RTL files, {len(runs)} runs")
@@ -123,6 +139,9 @@ def main():
     parser.add_argument("--depth", type=int, required=True)
     parser.add_argument("--out", help="default: build/depth/dDEPTH")
     parser.add_argument("--patch", action="append", default=[], help="a patch of eco/ for this depth, in order")
+    parser.add_argument("--bench-patch", action="append", default=[],
+                        help="a patch of eco/ for the copy's tb/ and model/, in order")
+    parser.add_argument("--sdc", action="append", default=[], help="a constraint file that the copy adds")
     parser.add_argument("--no-vectors", action="store_true")
     args = parser.parse_args()
 
@@ -131,32 +150,43 @@ def main():
     out = pathlib.Path(args.out or f"build/depth/d{args.depth}")
     if out.is_absolute() or ".." in out.parts:
         fail(f"{out} must be a folder below the project's root")
-    for patch in args.patch:
+    for patch in args.patch + args.bench_patch:
         if not pathlib.Path(patch).is_file():
             fail(f"no patch {patch}")
+    for sdc in args.sdc:
+        if not pathlib.Path(sdc).is_file():
+            fail(f"no constraint file {sdc}")
     out.mkdir(parents=True, exist_ok=True)
 
     # Copy the RTL at the new default
-    target = copy_rtl(out, args.depth)
-    check_one_change(target)
+    target = copy_rtl(out, args.depth, bool(args.patch))
+    check_one_change(target, args.depth)
     files, models = write_lists(target)
     print(f"depth_rtl: copied rtl/ to {target} with REQ_QUEUE_DEPTH {args.depth}")
 
     # Apply the depth's patches in order
     apply_patches(out, args.patch)
 
+    # Copy the bench when a patch changes it, else run the project's own
+    bench = "."
+    if args.bench_patch:
+        copy_bench(out)
+        apply_patches(out, args.bench_patch)
+        bench = out.as_posix()
+
     # Write the sign-off design and configuration
     vectors = (out / "vectors").as_posix()
-    design = write_design(out, files, vectors)
+    design = write_design(out, files, vectors, bench, args.sdc)
     write_config(out, design, models)
 
     # Regenerate the vectors for the copy's depth
     if not args.no_vectors:
         if (out / "vectors").exists():
             shutil.rmtree(out / "vectors")
-        result = subprocess.run([sys.executable, "tb/gen_vectors.py", "--rtl", target.as_posix(), "--out", vectors])
+        generator = f"{'' if bench == '.' else bench + '/'}tb/gen_vectors.py"
+        result = subprocess.run([sys.executable, generator, "--rtl", target.as_posix(), "--out", vectors])
         if result.returncode != 0:
-            fail(f"tb/gen_vectors.py failed for {target}")
+            fail(f"{generator} failed for {target}")
     return 0
 
 
