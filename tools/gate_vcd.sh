@@ -1,7 +1,7 @@
 #!/bin/sh
 # Testbench run on the final netlist with a dump for power
 # Usage: tools/gate_vcd.sh RUN   (RUN is idle or workload; writes build/dcoh/checks/power/RUN.vcd and RUN.log)
-# NETLIST, POWER_DIR and PLATFORM_DIR may be set to point elsewhere.
+# NETLIST, DESIGN_JSON, POWER_DIR and PLATFORM_DIR may be set to point elsewhere.
 set -e
 run=$1
 [ -n "$run" ] || { echo "usage: tools/gate_vcd.sh RUN"; exit 2; }
@@ -9,7 +9,8 @@ netlist=${NETLIST:-build/dcoh/6_final.v}
 out=${POWER_DIR:-build/dcoh/checks/power}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 [ -f "$netlist" ] || { echo "FAIL: no final netlist at $netlist"; exit 1; }
-[ -f design.json ] || { echo "FAIL: no design.json, so the bench is unknown"; exit 1; }
+design=${DESIGN_JSON:-design.json}
+[ -f "$design" ] || { echo "FAIL: no $design, so the bench is unknown"; exit 1; }
 mkdir -p "$out/models"
 
 # Make the kit's RVT cell models serve the other flavors under their names
@@ -20,10 +21,10 @@ for flavor in L SL SRAM; do
 done
 
 # List the bench, the netlist, the cell models and the macro models
-python3 - "$run" "$netlist" "$platform" "$out" <<'EOF'
+python3 - "$run" "$netlist" "$platform" "$out" "$design" <<'EOF'
 import glob, json, sys
-run, netlist, platform, out = sys.argv[1:]
-design = json.load(open("design.json"))
+run, netlist, platform, out, design_path = sys.argv[1:]
+design = json.load(open(design_path))
 bench = design["bench"]
 plusargs = [entry for entry in bench["plusargs"] if f"+test={run}" in entry.split()]
 if len(plusargs) != 1:
