@@ -30,6 +30,9 @@ expect() {
 }
 
 if [ "$group" = quick ] || [ "$group" = all ]; then
+  expect eco_diff_self_test pass python3 scripts/eco_diff.py --self-test --out "$out/eco_diff"
+  expect eco_diff_unknown_cell fail python3 scripts/eco_diff.py --base tests/cases/eco_diff/base.v \
+    --patched tests/cases/eco_diff/unknown_cell.v --final tests/cases/eco_diff/final.v --json "$out/eco_diff_unknown_cell.json"
   expect util_target pass python3 scripts/check_util.py --def tests/cases/util_target.def --json "$out/util_target.json"
   expect util_shrunk_core fail python3 scripts/check_util.py --def tests/cases/util_shrunk_core.def --json "$out/util_shrunk_core.json"
   expect vt_mix pass python3 scripts/check_vt.py --netlist tests/cases/vt_mix.v --json "$out/vt_mix.json"
