@@ -140,6 +140,7 @@ clean-flow:
 
 # The change of release 1.3 on the final layout
 include eco/eco.mk
+include eco/e2.mk
 
 # Sign-off, equivalence, hand-off views and continuous integration
 include mk/signoff.mk

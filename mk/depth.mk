@@ -1,7 +1,8 @@
 # Request-queue depths
 
 # The block is built at the top's default of 4. The other depths run on copies of rtl/ with only that default
-# changed (scripts/depth_rtl.py), since the testbench cannot override parameters.
+# changed (scripts/depth_rtl.py), since the testbench cannot override parameters. From release 1.5 every depth
+# runs the snoop path patch and its bench (eco/e2.mk), and depth 4 is the patched copy of E2 itself.
 DEPTH_DIR := build/depth
 DEPTHS := 4 8 12
 DEPTH_COPIES := 8 12
@@ -10,20 +11,21 @@ DEPTH_MORE := tb/runs_more.txt
 DEPTH_PENDING := signoff/pending
 DEPTH_REPORTED := dcoh_h2d_queue.sv dcoh_regs.sv
 
-# Patches of eco/ for each depth, applied to its copy in this order
-DEPTH_PATCHES_8 :=
-DEPTH_PATCHES_12 :=
+# Patches of eco/ for each depth's RTL and bench, applied to its copy in this order
+DEPTH_PATCHES := $(E2_PATCH)
+DEPTH_BENCH_PATCHES := $(E2_BENCH_PATCH)
 
 RTL_MODELS := $(shell test -f rtl/models.f && grep -v -e '^\s*\#' -e '^\s*//' -e '^\s*$$' rtl/models.f)
 DEPTH_INPUTS := scripts/depth_rtl.py scripts/design_json.py rtl/files.f rtl/models.f $(RTL_FILES) $(RTL_MODELS) \
   design.json tb/runs.txt tb/gen_vectors.py model/dcoh_ref.py
 
-# Depth 4 is the block itself, with sign-off's own design and vectors
+# Depth 4 is the patched block itself, with sign-off's own design and vectors
 DEPTH_CONFIG_4 := $(SIGNOFF_CONFIG)
-DEPTH_DESIGN_4 := design.json
-DEPTH_RTL_4 := rtl
-DEPTH_VECTORS_4 := tb/vectors
-DEPTH_SYNTH_4 := $(BUILD)/synth/summary.txt
+DEPTH_DESIGN_4 := $(E2_DIR)/design.json
+DEPTH_RTL_4 := $(E2_DIR)/rtl
+DEPTH_BENCH_4 := $(E2_DIR)
+DEPTH_VECTORS_4 := $(E2_DIR)/vectors
+DEPTH_SYNTH_4 := $(E2_DIR)/synth/summary.txt
 
 .PHONY: depths depth-rtl depth-bench depth-synth depth-summary $(foreach depth,$(DEPTHS),depth-bench-$(depth) depth-more-$(depth))
 
@@ -31,27 +33,29 @@ define depth_copy
 DEPTH_CONFIG_$(1) := $(DEPTH_DIR)/d$(1)/signoff.toml
 DEPTH_DESIGN_$(1) := $(DEPTH_DIR)/d$(1)/design.json
 DEPTH_RTL_$(1) := $(DEPTH_DIR)/d$(1)/rtl
+DEPTH_BENCH_$(1) := $(DEPTH_DIR)/d$(1)
 DEPTH_VECTORS_$(1) := $(DEPTH_DIR)/d$(1)/vectors
 DEPTH_SYNTH_$(1) := $(DEPTH_DIR)/d$(1)/synth/summary.txt
 
 # Copy, design file, sign-off configuration and vectors
 $(DEPTH_DIR)/d$(1)/stamps/rtl: FORCE
-	@$(STAMP) $$@ $(DEPTH_INPUTS) $(DEPTH_PATCHES_$(1))
+	@$(STAMP) $$@ $(DEPTH_INPUTS) $(wildcard tb/*.sv tb/*.py tb/*.sh tb/*.txt model/*) $(DEPTH_PATCHES) $(DEPTH_BENCH_PATCHES) $(E2_SDC)
 
 $(DEPTH_DIR)/d$(1)/rtl/files.f: $(DEPTH_DIR)/d$(1)/stamps/rtl
 	@echo "depth-rtl: writing the copy at depth $(1), log in $(DEPTH_DIR)/d$(1)/rtl.log"
-	@$(PYTHON) scripts/depth_rtl.py --depth $(1) --out $(DEPTH_DIR)/d$(1) $(addprefix --patch ,$(DEPTH_PATCHES_$(1))) \
+	@$(PYTHON) scripts/depth_rtl.py --depth $(1) --out $(DEPTH_DIR)/d$(1) $(addprefix --patch ,$(DEPTH_PATCHES)) \
+	  $(addprefix --bench-patch ,$(DEPTH_BENCH_PATCHES)) --sdc $(E2_SDC) \
 	  > $(DEPTH_DIR)/d$(1)/rtl.log 2>&1 || { cat $(DEPTH_DIR)/d$(1)/rtl.log; rm -f $$<; exit 1; }
 	@grep -h "^depth_rtl:" $(DEPTH_DIR)/d$(1)/rtl.log
 
 # Synthesis of the copy, rerun only when the content of its sources changes
 $(DEPTH_DIR)/d$(1)/stamps/synth: $(DEPTH_DIR)/d$(1)/rtl/files.f FORCE
-	@$(STAMP) $$@ tools/synth.tcl $$< $(patsubst rtl/%,$(DEPTH_DIR)/d$(1)/rtl/%,$(RTL_FILES)) $(SDC_FILES)
+	@$(STAMP) $$@ tools/synth.tcl $$< $(patsubst rtl/%,$(DEPTH_DIR)/d$(1)/rtl/%,$(RTL_FILES)) $(SDC_FILES) $(E2_SDC)
 
 $(DEPTH_DIR)/d$(1)/1_synth.v: $(DEPTH_DIR)/d$(1)/stamps/synth
 	@mkdir -p $(DEPTH_DIR)/d$(1)/synth
 	@echo "depth-synth: running at depth $(1), log in $(DEPTH_DIR)/d$(1)/synth.log"
-	@$(SYNTH) $(DEPTH_DIR)/d$(1)/synth $(DEPTH_DIR)/d$(1)/rtl/files.f $(THREADS) > $(DEPTH_DIR)/d$(1)/synth.log 2>&1 \
+	@$(SYNTH) $(DEPTH_DIR)/d$(1)/synth $(DEPTH_DIR)/d$(1)/rtl/files.f $(THREADS) $(E2_SDC) > $(DEPTH_DIR)/d$(1)/synth.log 2>&1 \
 	  || { tail -30 $(DEPTH_DIR)/d$(1)/synth.log; exit 1; }
 	@cp $(DEPTH_DIR)/d$(1)/synth/dcoh.v $$@
 	@$(PYTHON) scripts/cell_report.py $$@ | tee $(DEPTH_DIR)/d$(1)/synth/summary.txt
@@ -61,7 +65,7 @@ $(foreach depth,$(DEPTH_COPIES),$(eval $(call depth_copy,$(depth))))
 
 # Sign-off's design, bench and coverage groups on one depth, then the coverage of the depth-dependent files
 define depth_bench
-depth-bench-$(1):
+depth-bench-$(1): $(DEPTH_RTL_$(1))/files.f
 	@mkdir -p $(DEPTH_DIR)/d$(1)
 	@echo "depth-bench: sign-off bench and coverage at depth $(1), log in $(DEPTH_DIR)/d$(1)/signoff.log"
 	@rm -f $(DEPTH_DIR)/d$(1)/coverage.txt
@@ -74,11 +78,12 @@ depth-bench-$(1):
 	  exit $$$$status
 
 # The second run list on the simulator, beyond sign-off's twelve runs
-depth-more-$(1):
-	@test -f $(DEPTH_MORE) || { echo "depth-more: no $(DEPTH_MORE) to run at depth $(1)"; exit 1; }
+depth-more-$(1): $(DEPTH_RTL_$(1))/files.f
+	@test -f $(DEPTH_BENCH_$(1))/$(DEPTH_MORE) || { echo "depth-more: no $(DEPTH_BENCH_$(1))/$(DEPTH_MORE) to run at depth $(1)"; exit 1; }
 	@mkdir -p $(DEPTH_DIR)/d$(1)
 	@echo "depth-more: $(DEPTH_MORE) at depth $(1), log in $(DEPTH_DIR)/d$(1)/more.log"
-	@TB_BUILD=$(DEPTH_DIR)/d$(1)/tb tb/run.sh --list $(DEPTH_MORE) --rtl $(DEPTH_RTL_$(1)) --vectors $(DEPTH_VECTORS_$(1)) \
+	@TB_BUILD=$(DEPTH_DIR)/d$(1)/tbrun $(DEPTH_BENCH_$(1))/tb/run.sh --list $(DEPTH_BENCH_$(1))/$(DEPTH_MORE) \
+	    --rtl $(DEPTH_RTL_$(1)) --vectors $(DEPTH_VECTORS_$(1)) \
 	    --pending $(DEPTH_PENDING) \
 	  > $(DEPTH_DIR)/d$(1)/more.log 2>&1; status=$$$$?; \
 	  grep -hE "FAIL|passed, " $(DEPTH_DIR)/d$(1)/more.log; exit $$$$status
@@ -86,7 +91,7 @@ endef
 
 $(foreach depth,$(DEPTHS),$(eval $(call depth_bench,$(depth))))
 
-depth-rtl: $(foreach depth,$(DEPTH_COPIES),$(DEPTH_DIR)/d$(depth)/rtl/files.f)
+depth-rtl: $(E2_DIR)/rtl/files.f $(foreach depth,$(DEPTH_COPIES),$(DEPTH_DIR)/d$(depth)/rtl/files.f)
 
 # Every depth and list runs even after another fails
 depth-bench: depth-rtl

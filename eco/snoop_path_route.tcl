@@ -1,0 +1,440 @@
+# Snoop path change on E1: scan chains, repair and routing
+
+source flow/common.tcl
+read_db $build_dir/8_2_place.odb
+set block [ord::get_db_block]
+source flow/corners.tcl
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+source $build_dir/8_2_fill.tcl
+source $::env(E2_SCAN_MOVES)
+
+# Cells at the start of this stage, so that the repair's cells can be told apart
+set start_names [dict create]
+foreach inst [$block getInsts] {
+  dict set start_names [$inst getName] 1
+}
+set channel [open $build_dir/8_1_changed_nets.txt]
+set changed_names [split [string trim [read $channel]] "\n"]
+close $channel
+set changed [dict create]
+foreach name $changed_names {
+  dict set changed $name 1
+}
+
+# Functional constraints with the multicycle paths of the change, and the test modes
+proc read_change_constraints {} {
+  read_layout_constraints
+  set_mode func
+  with_output_to_variable messages { read_sdc constraints/dcoh_snoop_count.sdc }
+  puts -nonewline $messages
+  if {[regexp -line {^\[WARNING STA-\d+\] .* not found\.$} $messages]} {
+    flow_fail "names in constraints/dcoh_snoop_count.sdc match nothing"
+  }
+  puts "eco: multicycle paths of the change read"
+}
+
+# Close the chains' gaps and move flops between chains (scripts/scan_rebalance.py)
+foreach entry $scan_moves {
+  lassign $entry inst_name pin net_name
+  set inst [$block findInst $inst_name]
+  set net [$block findNet $net_name]
+  if {$inst eq "NULL" || $net eq "NULL"} {
+    flow_fail "scan move $entry names a missing cell or net"
+  }
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    dict set changed [[$iterm getNet] getName] 1
+  }
+  $iterm disconnect
+  $iterm connect $net
+  dict set changed $net_name 1
+}
+puts "eco: [llength $scan_moves] scan inputs moved"
+
+# Remove the buffers and inverters on changed nets that the chains no longer use
+set swept 0
+while {1} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ![dict exists $changed [$net getName]]} continue
+    set loads [llength [$net getBTerms]]
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} { incr loads }
+    }
+    if {$loads > 0} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set changed [[$iterm getNet] getName] 1
+      }
+    }
+    if {[$inst isDoNotTouch]} {
+      puts "eco: [$inst getName] ($master) was held against repair in E1 and drives nothing now"
+      $inst setDoNotTouch 0
+    }
+    odb::dbInst_destroy $inst
+    incr found
+  }
+  if {$found == 0} break
+  incr swept $found
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset changed [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco: $swept scan link buffers taken out"
+save_stage 8_3_scan
+
+# Hold every net that the change leaves alone as special wiring, so that the router only adds wires
+# The detailed router moves routed neighbours to make way for new wires, which would reroute nets outside the
+# change. Each other net's wire is detached and its shapes stand in as special wiring until the route is done.
+# Wires that pass over a new cell stay free, since held metal there can leave a pin of the cell no access point,
+# and the router moves them only where a new wire needs the room.
+proc new_cell_grid {} {
+  set block [ord::get_db_block]
+  set grid [dict create]
+  set step 5000
+  set margin 500
+  foreach inst [$block getInsts] {
+    if {![string match eco15_* [$inst getName]] && [dict exists $::start_names [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set gx [expr {$x0 / $step}]} {$gx <= $x1 / $step} {incr gx} {
+      for {set gy [expr {$y0 / $step}]} {$gy <= $y1 / $step} {incr gy} {
+        dict lappend grid $gx,$gy [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  return $grid
+}
+
+proc over_new_cell {grid x0 y0 x1 y1} {
+  set step 5000
+  for {set gx [expr {$x0 / $step}]} {$gx <= $x1 / $step} {incr gx} {
+    for {set gy [expr {$y0 / $step}]} {$gy <= $y1 / $step} {incr gy} {
+      if {![dict exists $grid $gx,$gy]} continue
+      foreach box [dict get $grid $gx,$gy] {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 <= $bx1 && $bx0 <= $x1 && $y0 <= $by1 && $by0 <= $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc hold_wires {changed} {
+  set block [ord::get_db_block]
+  set grid [new_cell_grid]
+  set held {}
+  set free 0
+  set shape [odb::dbShape]
+  set shape_iterator [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set near 0
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
+      if {[over_new_cell $grid [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      incr free
+      continue
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        if {[$shape getTechVia] ne "NULL"} {
+          odb::dbSBox_create $special [$shape getTechVia] $x $y NONE
+        } else {
+          odb::dbSBox_create $special [$shape getVia] $x $y NONE
+        }
+      } else {
+        set dx [expr {[$shape xMax] - [$shape xMin]}]
+        set dy [expr {[$shape yMax] - [$shape yMin]}]
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE [expr {$dx >= $dy ? 1 : 2}]
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $special]
+  }
+  puts "eco: $free nets over new cells left free for the router"
+  return $held
+}
+
+proc give_back_wires {held} {
+  foreach entry $held {
+    lassign $entry net wire special
+    odb::dbSWire_destroy $special
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+proc count_violations {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Route the changed nets alone, with every other wire held
+proc route_changed {changed stage} {
+  global report_dir route_bottom_layer route_top_layer route_end_iteration
+  set block [ord::get_db_block]
+  set held [hold_wires $changed]
+  puts "eco: [llength $held] nets held as special wiring"
+  global_route -start_incremental
+  set nets 0
+  dict for {name value} $changed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr nets
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -droute_end_iter $route_end_iteration -output_drc $report_dir/${stage}_drc.rpt -verbose 1
+  puts "eco: routed $nets nets, [count_violations $report_dir/${stage}_drc.rpt] routing violations"
+  give_back_wires $held
+}
+
+route_changed $changed 8_4_route
+save_stage 8_4_route
+
+# Time the extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set ::clock_tree_built 1
+read_change_constraints
+report_stage_timing 8_4_route
+report_corners 8_4_route
+
+# Repair the changed paths alone: every other cell and net is left as it is. Cells of E1 on a changed net may
+# change threshold in their own footprint, so that none of them grows or moves.
+proc repair_changed {changed stage} {
+  global eco_slew_margin eco_hold_margin eco_setup_margin start_names
+  set block [ord::get_db_block]
+  set new_cells {}
+  set e1_on_changed {}
+  set frozen_cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [$inst getName]
+    if {[string match eco15_* $name] || ![dict exists $start_names $name]} {
+      lappend new_cells $name
+      continue
+    }
+    set on_changed 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $changed [$net getName]]} {
+        set on_changed 1
+        break
+      }
+    }
+    if {$on_changed && ![regexp {^(SDF|DFF|ICG|TAP|FILLER|DECAP)} [$master getName]]} {
+      lappend e1_on_changed $name
+    } else {
+      lappend frozen_cells $name
+    }
+  }
+  set frozen_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+    lappend frozen_nets [$net getName]
+  }
+  set_dont_touch [get_cells $frozen_cells]
+  set_dont_touch [get_nets $frozen_nets]
+  puts "eco: $stage repair may change [llength $new_cells] new cells, the threshold of [llength $e1_on_changed] cells of E1 and [dict size $changed] nets"
+
+  # Buffer and size the new cells first, with E1's cells held
+  set_dont_touch [get_cells $e1_on_changed]
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+  unset_dont_touch [get_cells $e1_on_changed]
+
+  # Then let E1's cells on the changed paths change threshold too, and repair hold last
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -match_cell_footprint
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  repair_hold $eco_hold_margin
+  unset_dont_touch [get_cells $frozen_cells]
+  unset_dont_touch [get_nets $frozen_nets]
+}
+
+# Legalize the cells that the repair added or resized, every other cell held, and note their nets as changed
+proc legalize_repair {before changed_name} {
+  upvar $changed_name changed
+  set block [ord::get_db_block]
+  set held {}
+  set repaired {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    } else {
+      lappend repaired $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  connect_supplies
+  foreach inst $repaired {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  return [llength $repaired]
+}
+
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+
+# Repair, legalize and route again, twice at most, while setup or hold misses on the extracted wires
+for {set round 1} {$round <= 2} {incr round} {
+  set stage 8_5_repair_$round
+  set before [cell_places]
+  global_route -start_incremental
+  repair_changed $changed $stage
+  set count [legalize_repair $before changed]
+  global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
+  puts "eco: $stage changed $count cells"
+  route_changed $changed $stage
+  save_stage $stage
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  read_change_constraints
+  report_stage_timing $stage
+  report_corners $stage
+  set setup 1e9
+  set hold 1e9
+  foreach path [find_timing_paths -path_delay max -group_path_count 1] {
+    set setup [expr {min($setup, [get_property $path slack])}]
+  }
+  foreach path [find_timing_paths -path_delay min -group_path_count 1] {
+    set hold [expr {min($hold, [get_property $path slack])}]
+  }
+  puts [format "eco: %s worst setup %.1f ps, worst hold %.1f ps" $stage $setup $hold]
+  if {$setup >= 0 && $hold >= 0} break
+}
+
+# Put E1's fill back wherever no new cell sits, and fill the rest of the gaps
+set db [ord::get_db]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  lassign [$inst getLocation] x y
+  dict lappend rows $y [list $x [expr {$x + [$master getWidth]}]]
+}
+set restored 0
+set left_out 0
+foreach entry $e1_fill {
+  lassign $entry name master_name x y orient
+  set master [$db findMaster $master_name]
+  set right [expr {$x + [$master getWidth]}]
+  set free 1
+  if {[dict exists $rows $y]} {
+    foreach span [dict get $rows $y] {
+      lassign $span left end
+      if {$left < $right && $x < $end} {
+        set free 0
+        break
+      }
+    }
+  }
+  if {!$free} {
+    incr left_out
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+filler_placement -prefix FILLER_E2_ $fill_cells
+check_placement -verbose -report_file_name $report_dir/8_eco_check.txt
+connect_supplies
+puts "eco: $restored fill cells of E1 back in place, $left_out left out where new cells sit"
+
+# Check the whole layout's wiring once more, every net as it is
+set antennas [check_antennas -report_file $report_dir/8_eco_antennas.txt]
+puts "eco: $antennas antenna violations"
+detailed_route -check_only -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc $report_dir/8_eco_drc_check.rpt -verbose 0
+set violations [count_violations $report_dir/8_eco_drc_check.rpt]
+puts "eco: $violations routing violations on the whole layout"
+if {$violations > 0} {
+  flow_fail "the changed layout has $violations routing violations"
+}
+
+# Write the changed layout before extraction, which drops the router's patches
+save_stage 8_eco
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/8_eco.v
+puts "eco: wrote $build_dir/8_eco.v and [dict size $changed] changed nets"
+set channel [open $build_dir/8_eco_changed_nets.txt w]
+puts $channel [join [lsort [dict keys $changed]] "\n"]
+close $channel
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_change_constraints
+write_sdc -mode func $build_dir/8_eco.sdc
+write_sdc -mode shift $build_dir/8_eco_shift.sdc
+write_sdc -mode capture $build_dir/8_eco_capture.sdc
+
+# Time the extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_change_constraints
+report_stage_timing 8_eco
+report_corners 8_eco
+report_check_types -violators -max_slew -max_capacitance -max_fanout -digits 1 > $report_dir/8_eco_electrical.txt
+with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+puts "eco: [regexp -all {\(VIOLATED\)} $text] pins over slew, capacitance or fanout limits"
+
+# Count cells and area for the run table
+set cells 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match FILLER_* [$inst getName]] || [$master getName] eq $tap_cell} continue
+  incr cells
+  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+puts [format "eco: 8_eco cells %d, cell area %.1f um2" $cells $area]
