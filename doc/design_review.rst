@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements alone and working concrete cases through it. A second read added the cases S1 to S6, and a read of the changed specification for S2 and S3 added S7 to S15. For release 1.2, T0 is the scan capture cycle that no timing mode of release 1.1 timed, and a read of the written test procedure (``doc/scan.rst``, "Test procedure") and of the plan of the capture mode, against the specification, the RTL and the last final netlist, before the capture constraints were written, added T1 to T11. For release 1.3, U0 is the change that moves the leaf clock gates' test enable onto ``scan_en`` on layout F10, and a read of its plan (``doc/scan.rst``, "Leaf clock gates on ``scan_en``: the plan of release 1.3") against the specification, the RTL, the change's script and its netlist before routing added U1 to U13. For release 1.4, the runs at ``REQ_QUEUE_DEPTH`` 4, 8 and 12 and the full-rate snoop run found V1 and V2, and a read of the snoop queue's load logic added V3, which a directed case then showed the pins cannot reach. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run of this project that covers it. The run names are those of ``tb/runs.txt``.
+The plan was reviewed before design work by reading it against the requirements alone and working concrete cases through it. A second read added the cases S1 to S6, and a read of the changed specification for S2 and S3 added S7 to S15. For release 1.2, T0 is the scan capture cycle that no timing mode of release 1.1 timed, and a read of the written test procedure (``doc/scan.rst``, "Test procedure") and of the plan of the capture mode, against the specification, the RTL and the last final netlist, before the capture constraints were written, added T1 to T11. For release 1.3, U0 is the change that moves the leaf clock gates' test enable onto ``scan_en`` on layout F10, and a read of its plan (``doc/scan.rst``, "Leaf clock gates on ``scan_en``: the plan of release 1.3") against the specification, the RTL, the change's script and its netlist before routing added U1 to U13. For release 1.4, the runs at ``REQ_QUEUE_DEPTH`` 4, 8 and 12 and the full-rate snoop run found V1 and V2, and a read of the snoop queue's load logic added V3, which a directed case then showed the pins cannot reach. For release 1.5, G1 to G5 are the findings of a read of the plan's direction against the requirements, the RTL, the sign-off configuration of E1 and the scan chain check, and H1 to H10 are those of one read of the change's plan (:doc:`change_1_5`) against the requirements alone, made after the change's stage scripts were drafted and before the change was run on E1. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run of this project that covers it. The run names are those of ``tb/runs.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -280,15 +280,90 @@ The plan was reviewed before design work by reading it against the requirements 
    * - V1
      - At ``REQ_QUEUE_DEPTH`` 4, the released build, agents 0 and 1 take 0.333 snoops per link cycle alone (133 of 200 in 400 link cycles), and agent 1 0.312 while agent 0 holds its request ready low, where the interface states one snoop at every agent edge (0.5) at every depth; 8 and 12 give 0.5. A snoop taken at agent edge T returns its credit on ``lnk_h2d_req_crd_rtn`` at link cycle T+3, the link's next snoop is accepted at T+5, written into the queue at T+8 after the splitter's two stages, loaded into the port at T+10 and taken at T+12. The credit loop of 12 link cycles needs 6 credits at one snoop every two cycles. Agents 2 and 3 have a loop of 16 link cycles, which 4 credits just cover.
      - medium
-     - Not fixed in release 1.4, whose RTL stays frozen. Proposed for the next release: ``eco/proposed/snoop_credit_at_load.patch`` returns a snoop's credit when it is loaded into the port (the queue gets two more entries and a loaded flag per entry), loads a snoop straight from the splitter when none waits, and passes a freed credit straight to the return register. On copies of the RTL it gave 0.5 at 4, 8 and 12, with 6, 10 and 14 snoops absorbed (the programmed credits plus the port's two registers) and about 560 more flops at depth 4. The interface's credit rule and absorbed count change with it, and the bench's strict credit rule in ``test=reset_open`` fails on it as written. A patch that keeps the credit at the take reached 0.5 alone but 0.415 with agent 0 stalled, because a loop of 8 link cycles leaves no slack for the link layer's send order.
-     - run ``test=snoop_rate`` in ``tb/runs_more.txt`` (fails at depth 4, listed in ``signoff/pending``; passes at 8 and 12)
+     - Fixed in release 1.5 by ``eco/snoop_path.patch`` (:doc:`change_1_5`): a snoop frees its entry and credit at the load into the port, and the link receiver returns the credit at its next edge, which brings the loop to 6 link cycles. In release 1.4 it was not fixed, since its RTL stayed frozen, and the proposal of that release was ``eco/proposed/snoop_credit_at_load.patch`` returns a snoop's credit when it is loaded into the port (the queue gets two more entries and a loaded flag per entry), loads a snoop straight from the splitter when none waits, and passes a freed credit straight to the return register. On copies of the RTL it gave 0.5 at 4, 8 and 12, with 6, 10 and 14 snoops absorbed (the programmed credits plus the port's two registers) and about 560 more flops at depth 4. The interface's credit rule and absorbed count change with it, and the bench's strict credit rule in ``test=reset_open`` fails on it as written. A patch that keeps the credit at the take reached 0.5 alone but 0.415 with agent 0 stalled, because a loop of 8 link cycles leaves no slack for the link layer's send order.
+     - run ``test=snoop_rate`` of the release 1.5 bench at 4, 8 and 12 (passes; on release 1.4 it failed at 4)
    * - V2
      - An agent that answers each snoop 6 agent cycles after taking it holds 8 open snoops, counting the one presented, and the interface promises it one snoop at every agent edge. At every depth agent 0 takes 160 of 200 snoops in 400 link cycles and agent 2 89 of 100 (with a delay of 5, 177 and 100). The H2D queue counts an entry as open until the third link cycle after the edge at which the answer is taken (the D2H queue's seen register, then the answered flag, then the valid flag), and decides each load in the link cycle before the agent edge, so an answer frees room for a snoop two agent edges later at 500 MHz and one later at 250 MHz. Agents 0 and 1 are held to 6 open snoops by the interface's count and agents 2 and 3 to 7.
      - low
-     - Not fixed in release 1.4. Either the interface's promise becomes 6 open snoops for agents 0 and 1 and 7 for agents 2 and 3, or the RTL closes an entry in the cycle that the answer leaves the staging and lets the load decision count an answer being taken at the coming edge (``eco/proposed/open_snoop_close.patch``). The RTL change passed the late windows with exactly 8 open and every run at depth 8 on a copy, and was not tried at 4 and 12 or timed; it adds a path from the agent pins into the load decision.
-     - run ``test=snoop_rate`` in ``tb/runs_more.txt`` (late windows, fail at 4, 8 and 12, listed in ``signoff/pending``)
+     - Fixed in release 1.5: the queue reads the agent's D2H response pins at the agent edge and frees the entry of an answer without a promise at that edge for the snoop loaded then (G1). In release 1.4 it was not fixed, and the choices were that the interface's promise becomes 6 open snoops for agents 0 and 1 and 7 for agents 2 and 3, or the RTL closes an entry in the cycle that the answer leaves the staging and lets the load decision count an answer being taken at the coming edge (``eco/proposed/open_snoop_close.patch``). The RTL change passed the late windows with exactly 8 open and every run at depth 8 on a copy, and was not tried at 4 and 12 or timed; it adds a path from the agent pins into the load decision.
+     - run ``test=snoop_rate`` of the release 1.5 bench, late windows at 4, 8 and 12 (pass; on release 1.4 they failed)
    * - V3
      - Read in ``rtl/dcoh_h2d_queue.sv``: the load pointer steps over snoops marked for a block answer, while a take retires the head entry. If an agent is disabled and enabled again while snoops are queued, so that a marked snoop lies behind an unmarked head, a later take could retire the wrong entry.
      - low
      - No fix needed as far as the pins can reach it. A map write is refused unless the agent is quiescent, which needs its H2D queues empty, and an agent reset marks every queued snoop, so a marked snoop never lies behind an unmarked one. An enable written while the block's RspIHitI answers still wait for ``lnk_d2h_rsp`` is the one sequence that could, and the interface does not say whether those answers count as queued.
      - run ``test=registers`` ("V3 map, queued": a disable refused with snoops queued, a disabled agent's snoops answered with RspIHitI while its request ready is low, and snoops after the enable delivered in order); the enable with answers waiting is listed under Not covered in :doc:`verification`
+   * - G1
+     - Closing open snoops earlier on the link side cannot reach 8 open. Agent 2 answers each snoop 6 agent cycles after taking it. The load of snoop n+1 is decided in the link cycle before edge n, when the answer to snoop n-7, taken at edge n, can only be seen through a port register after that edge, so room comes one agent edge late and agents 2 and 3 stay at 7 open (89 of 100 in release 1.4), agents 0 and 1 rising only from 6 to 7.
+     - medium
+     - The load decision counts an answer taken at the coming edge. The queue reads ``agtN_d2h_rsp_valid``, ``_uqid`` and ``_opcode`` with the port's ``agtN_d2h_rsp_ready`` in its slot, through multicycle paths of 2 (500 MHz) or 4 (250 MHz) link cycles whose capture is the slot (``constraints/dcoh_snoop_count.sdc``, with its reason), and the bench drives random values on the pins in every other link cycle. No single-cycle path runs from an agent pin into a clk_link register.
+     - run ``test=snoop_rate`` late windows at 4, 8 and 12 (0.5 and 0.25 with 8 open); sign-off timing in func at SS, TT and FF on E2
+   * - G2
+     - Synthesis turns register enables into leaf clock gates, so a change that carries next-state logic alone makes gated flops load every cycle and leaves a gate's enable decoding the old pointer. At depth 4 with a wrap at 6 the fifth push would overwrite entry 0 while S0 is held in the port, and one open entry would leak per wrap. A new gate hung below a leaf net adds about 100 ps at SS to sinks at up to 340.7 of 350 ps.
+     - high
+     - ``scripts/eco_diff.py`` compares each register's next-state function and its gate's enable function between E1's synthesized netlist and the patched one. On this patch no gate enable changes and every changed register is clocked from a root gate or none, so no gate is carried or added. The edit list carries the changed logic and is proved on the netlists before layout.
+     - sign-off ``equiv`` of E2 against the patched synthesized netlist; ``make check-clocks`` (insertion, skew, crossings) and ``make check-scan-enable`` on E2
+   * - G3
+     - Two extra queue entries do not fit the area goal that E1 signed off with. About 560 new flops become scan flops of 0.3645 um2, 204 um2 before their logic, against 113 um2 of room under ``cell_area_um2`` 16,900 (E1: 16,786.7 um2), and leaving the goal out would drop it silently.
+     - medium
+     - ``signoff/dcoh_e2.toml`` keeps both goals of E1 (16,900 um2 and 119.3 mW). The fix that removes flops (B2) was chosen over the one that adds 520 (runs/snoop_path_choice.rst).
+     - sign-off ``goals`` of ``signoff/dcoh_e2.toml``
+   * - G4
+     - New flops stitched by location land on the two to four chains that cover the queues, and ``scripts/scan_chains.py`` fails when the chains of one tree differ by more than one flop (``clk_link``: 10 chains of 1,848 or 1,849).
+     - medium
+     - The change adds no flop. Its 56 removed flops leave chains 5, 7 and 15 short (1,821, 1,837 and 1,833), and ``scripts/scan_rebalance.py`` moves 38 flops from the long ``clk_link`` chains into those three, each next to its nearest flop of the short chain, giving 1,843 or 1,844 on every chain.
+     - ``make check-scan`` on E2 (chain list and scan shift simulation)
+   * - G5
+     - The absorbed count is not one figure. At depth 4 with 4 credits, an agent that takes 7 snoops, answers none and lowers its request ready lets the port load one more (7 open plus 1 held is 8), so it absorbs 5, not 6, and with 8 open it absorbs 4.
+     - low
+     - The interface states the count as the programmed credits plus min(2, 8 - K), and the bench computes it from its own count of open snoops.
+     - run ``test=snoop_rate`` (stalls with 6, 7 and 8 open on agents 0 and 2) and ``test=reset_open`` ("S2 port")
+   * - H1
+     - An agent reset is seen on clk_link and on the agent's clock, which release at different times. If the queue loaded a snoop while the port was still in reset, the port would drop it after its entry and credit were freed, and the entry would never be answered. An answer closed at the pins would also be lost if the reset cleared the response staging.
+     - high
+     - No change needed. The queue treats the agent as in reset while either view is high (``agt_rst_link`` or ``agt_rst_port``) and loads nothing then, so no entry opens while either view is in reset, and the response staging is cleared only by ``rst_link_n``. The plan now says both.
+     - run ``test=reset_sweep`` (every reset at its minimum length from each link cycle of the 250 MHz period) and ``test=reset_open`` ("S2 port", each snoop answered once)
+   * - H2
+     - The port load now depends on the response pins, so the path from the pins through the compare and the load decision to the port's output and skid registers is new, and the plan's timing section did not list it.
+     - high
+     - The port's registers run on the agent clock, so the path is timed in one agent cycle less the agent's input delay (about 0.94 ns at 500 MHz). The plan lists it among the changed paths, and the multicycle file names its endpoints (the agent's queue and its request credit count) instead of the whole of clk_link.
+     - sign-off timing in func at SS, TT and FF on E2
+   * - H3
+     - Held wiring can shut a new cell's pins out of access, repair made before routing does not see the routed wires, and wires still held at extraction would drop out of the parasitics.
+     - medium
+     - Wires over new cells are left free for the router, repair runs on the extracted wires after the first route and again after each reroute (two rounds at most), and every held wire is given back before any extraction.
+     - the change's stage (``make eco-snoop-path``); sign-off ``routing``, ``parasitics`` and ``slack``; ``make check-clocks`` on E2
+   * - H4
+     - The edit list is proved by random simulation, which can miss a term that acts only when all 8 entries are valid and a 12-bit UQID matches (about 2^-20 per vector).
+     - medium
+     - The simulation proof stays as a screen before layout, and the formal proofs are sign-off's: ``equiv`` of E2's netlist against the patched synthesized netlist and ``rtl`` against the patched RTL. The ceilings rest on the edit list's counts with allowances for repair.
+     - sign-off ``equiv`` and ``rtl`` on E2
+   * - H5
+     - The removal ceiling counts no buffer of the removed registers' old scan links, and the area of the change is not stated.
+     - medium
+     - The ceiling allows two buffers per changed scan link (150), which covers the old links' hold buffers, and the change's area against E1's is reported by the stage and in the run record.
+     - sign-off ``goals`` of ``signoff/dcoh_e2.toml``
+   * - H6
+     - The multicycle rests on the slot masking every pin term, which neither timing nor a weak random-pin check would show to be kept, and an exception written to the whole clock would relax other paths.
+     - medium
+     - The exception names its endpoints. Half of the bench's random UQIDs are the agent's last 8 snoop UQIDs, so a wrongly sampled pin meets an open entry, and an RTL copy whose queue samples the pins at every link edge fails 6 of the 12 runs. A timing run with the slot held at 0 was not made.
+     - the release 1.5 bench in every run; the copy without the slot (runs/snoop_path_choice.rst)
+   * - H7
+     - The record of the choice reads as if ``test=snoop_rate`` were among the 12 runs, and the bench's new checks were not listed. The bench's link always accepts a paid snoop at the same latency, so the 2 link cycles of slack that the interface grants are not exercised.
+     - medium
+     - ``test=snoop_rate`` is in ``tb/runs_more.txt``, outside the 12. The bench patch lists its checks (credit lead of at most 2, open-snoop limit at every edge, the absorbed rule). A link that accepts late is listed under Not covered in :doc:`verification`.
+     - the release 1.5 bench at 4, 8 and 12
+   * - H8
+     - The change moves where an open-snoop entry opens and closes, and the protocol models in ``model/`` were not run again with the new points.
+     - medium
+     - Not done in this release. The bench's reset and rate cases cover the same-edge close and load, and the models are listed under Not covered in :doc:`verification`.
+     - none beyond the bench; listed
+   * - H9
+     - V2 is fixed only for answers that promise no line. An agent that answers with RspIFwdM late still holds the entry until its line completes in the buffer.
+     - medium
+     - The interface already counts a promised line as part of the snoop's open time, and the late windows use answers without a promise. The case is listed under Not covered in :doc:`verification`.
+     - none; listed
+   * - H10
+     - The hand-off's constraints must carry the multicycle paths, and new loads on the response pins could sit ahead of E1's input buffers and their hold cells.
+     - low
+     - ``make handoff`` writes E2's functional constraints with the multicycle file, and ``doc/integration.rst`` states the exception. The new loads connect to the pins' own nets, and hold repair on them is confined to the changed nets.
+     - ``make handoff`` and ``make check-timing-model`` on E2

@@ -129,7 +129,7 @@ Each agent has three queues, all written on clk_link and read by the agent's por
      - 64 lines
      - headers (CQID and a poison bit per beat) in flops, beat 0 in macro ``u_beat0`` and beat 1 in macro ``u_beat1``
 
-A snoop stays in its queue until the agent has taken it at the pins, even after it has been loaded into the port, and then moves into the agent's open-snoop table, which holds 8 entries with the snoop's UQID and three flags (answered, promises a line, line taken). The D2H queue reports every response that it takes from the port staging with its UQID and whether it promises a line, and the line buffer reports every line of the agent that it completes with its UQID. Both are compared with the UQID of every valid entry, so the agent may answer in any order, and an entry is freed once answered and, for a promise, given its line. A snoop is loaded into the port only while the open entries plus the snoops loaded and not yet taken number fewer than 8. The table is what lets an agent reset answer every snoop that the agent did not answer. A response leaves its queue, and returns its credit, when it is loaded into the port. A data line leaves when its second beat is read.
+A snoop leaves its queue, and frees its entry and credit, in the link cycle that loads it into the port. In the same cycle it opens an entry in the agent's open-snoop table, which holds 8 entries with the snoop's UQID and three flags (answered, promises a line, line taken). From then on the port's output register or skid entry holds the snoop, and the table keeps its UQID for an agent reset. The queue reads the agent's D2H response pins in its slot, the link cycle that ends on the agent edge, and compares the UQID of a response taken at that edge with every valid entry that has no answer. A match that promises no line frees the entry at that edge, and a promise sets the answered and promise flags. The line buffer reports every line of the agent that it completes with its UQID, and an answered entry is freed once it has its line. The agent may answer in any order. A snoop is loaded only while a table entry is free or is being freed by the answer taken at the same edge, so the snoops presented, held behind and taken and not answered never number more than 8. The table is what lets an agent reset answer every snoop that the agent did not answer. A response leaves its queue, and returns its credit, when it is loaded into the port. A data line leaves when its second beat is read.
 
 Port loads and the macro read slot
 ----------------------------------
@@ -168,7 +168,7 @@ Each snoop is tagged with the agent's count of written responses, the current cy
 Credits
 -------
 
-``dcoh_link_rx`` keeps, for each agent and channel, a count of the credits that it owes the link layer. The count is loaded with the programmed value while ``link_rst`` is high, so the programmed credits are returned one a cycle after the reset ends. Each freed entry then adds one. Each ``lnk_h2d_*_crd_rtn`` bit is a register that pulses while the count is not zero. An agent reset never touches these counts.
+``dcoh_link_rx`` keeps, for each agent and channel, a count of the credits that it owes the link layer. The count is loaded with the programmed value while ``link_rst`` is high, so the programmed credits are returned one a cycle after the reset ends. Each freed entry then adds one. Each ``lnk_h2d_*_crd_rtn`` bit is a register that pulses while the count is not zero, and the snoop bit also pulses when an entry is freed in the same cycle, so a snoop's credit reaches the pin at the link edge after its load. An agent reset never touches these counts.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +178,7 @@ Credits
      - credits freed by
    * - snoop
      - 4 bits
-     - the agent taking the snoop at its pins, or a block answer for a queued snoop leaving on ``lrsp``
+     - the load into the port, or a block answer for a queued snoop leaving on ``lrsp``, passed on in the same cycle
    * - response
      - 4 bits
      - the load into the port, a discard in the splitter, or the flush of an agent reset (several in one cycle)
@@ -196,7 +196,7 @@ The queues treat agent N as in reset while ``agt_rst_link[N]`` or ``agt_rst_port
 - every queued snoop, and every snoop that arrives, is marked for a block answer,
 - nothing is loaded into the port.
 
-A marked snoop at the head of the snoop queue is offered on ``lrsp_valid`` and ``lrsp_uqid``, and the D2H queue sends it to the host as RspIHitI. A snoop that had already been loaded into the port is offered only after the port's snoop entries are empty, because the agent can still take it at the edge at which the port valid falls. Such a snoop moves into the open-snoop table like any other.
+A marked snoop at the head of the snoop queue is offered on ``lrsp_valid`` and ``lrsp_uqid``, and the D2H queue sends it to the host as RspIHitI, once the port's snoop entries are empty. A snoop that had already been loaded into the port is no longer in the queue. It has an open-snoop entry like a taken snoop, whether or not the agent took it at the edge at which the port valid fell, and is answered from the table.
 
 Every open-snoop entry that is valid during the reset, or is allocated during it, is marked lost. Four link cycles after the reset starts it has settled: by then the line buffer has completed every beat that it took from the port before the reset, and the line flags are final. From then on a lost entry is closed by the block:
 
@@ -226,6 +226,9 @@ Timing budgets
    * - queue to port register
      - 1 link cycle, with 80 ps of skew between the clocks
      - load decision and a 12 to 1 (snoops) or 8 to 1 (responses) read multiplexer
+   * - agent D2H response pin to the open-snoop table, the queue's pointers and the credit count
+     - 2 link cycles at 500 MHz and 4 at 250 MHz (a multicycle path), less the agent's input delay of 1.0 or 2.0 ns
+     - a 12-bit UQID compare with each of the 8 entries, the load decision and the credit count
    * - macro output to port register
      - 1 link cycle less 240 ps of macro access, 120 ps of uncertainty at 250 MHz and 80 ps of skew
      - one AND-OR level, which leaves about 450 ps for the wire, so the port's data registers sit in the channel between the agent's two macros

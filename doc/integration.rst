@@ -244,6 +244,15 @@ Skew at the crossings
 
 Every path between clk_link and a divided clock is timed at its true edges, with one link period in either direction, and pclk crosses only through the synchronisers of the registers and resets. The widest gap between any clk_link flop and any divided-clock flop of the crossings is 67.2 ps to clk_div2 and 62.6 ps to clk_div4 at SS, 46.1 and 39.5 ps at FF, against 80 ps (``scripts/check_clocks.tcl`` in the ``make signoff`` of run W5 on E1, on W5's parasitics, ``clocks.json``). The cross-domain path groups with their worst slack and their exceptions are in :doc:`crossings`. On E1 the least setup slack between registers across clocks is +105.3 ps (clk_div2 to clk_link) at SS and the least hold slack +27.6 ps (clk_link to clk_div4) at FF (``crossings_func_SS.tsv`` and ``crossings_func_FF.tsv`` of E1's hand-off, ``flow/handoff_signoff.tcl``). In capture mode every register runs on scan_clk, so ``crossings_capture_*.tsv`` have no rows.
 
+Snoop credits
+-------------
+
+From release 1.5 (layout E2) a request credit comes back when its snoop is loaded into the agent's port, not when the agent takes it, and the port holds up to two snoops behind the credits. Size the link layer's view as follows (see Snoop rate and request queue depth in :doc:`interface`):
+
+- Never take a returned request credit as a sign that the agent took the snoop. An agent whose request ready is low holds its programmed request credits' worth of snoops in the block plus up to 2 in its port, as the open-snoop limit allows.
+- Send against a returned credit promptly. At depth 4 with the reset credits, agents 0 and 1 take one snoop every two link cycles when the paid snoop is accepted within 4 link cycles after the credit pulse's edge, and the block's own loop uses 2 of them.
+- Drive the agents' D2H response pins (``agtN_d2h_rsp_valid``, ``_uqid``, ``_opcode``) within the agent budget as before. The block reads them on clk_link only at the agent's edge, through multicycle paths of 2 link cycles for agents 0 and 1 and 4 for agents 2 and 3 (``constraints/dcoh_snoop_count.sdc``), which the functional timing models carry.
+
 Resets
 ------
 

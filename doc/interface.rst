@@ -167,7 +167,7 @@ H2D credit return
      - out
      - the same for data credits, one credit a line
 
-The link layer keeps one credit counter per agent and channel, starts it at zero at ``rst_link_n`` and sends a message for agent N on a channel only against one of its credits (a data line takes one credit for both beats). In the cycles after ``rst_link_n`` ends, each bit pulses once a cycle until it has returned that queue's programmed count. After that a credit comes back each time the block frees the entry, whether the message went to the agent or was discarded. The block returns at most one credit a cycle on each bit and holds the rest in a counter, so a credit is never lost. The sum of the credits held by the link layer and the credits still to be returned never exceeds the queue's programmed count.
+The link layer keeps one credit counter per agent and channel, starts it at zero at ``rst_link_n`` and sends a message for agent N on a channel only against one of its credits (a data line takes one credit for both beats). In the cycles after ``rst_link_n`` ends, each bit pulses once a cycle until it has returned that queue's programmed count. After that a credit comes back each time the block frees the entry, whether the message went to the agent or was discarded. A snoop frees its entry when it is loaded into the agent's port or answered by the block, before the agent takes it (Snoop rate and request queue depth). The block returns at most one credit a cycle on each bit and holds the rest in a counter, so a credit is never lost. The sum of the credits held by the link layer and the credits still to be returned never exceeds the queue's programmed count.
 
 D2H request
 
@@ -548,7 +548,7 @@ Agent reset and open transactions
 
 The host gets exactly one response on ``lnk_d2h_rsp`` for every snoop that the block accepted, and exactly one data line for every line that a response or a write pull asked for, even when the agent is reset in between. UQIDs are taken to be unique among the host's open transactions.
 
-A snoop is open at the agent from the edge at which the agent takes it until the block has taken the agent's response to it (a response with the snoop's UQID) and, when that response promises data, the promised line. A response promises a line when its opcode is RspSFwdM (5'b00111), RspIFwdM (5'b01111) or RspVFwdV (5'b10110). The promised line is a line from the same agent with the snoop's UQID. An agent may answer its snoops in any order, and may send a promised line before or after the response. The block keeps up to 8 open snoops for each agent. While an agent holds 8 snoops open, counting those presented and not yet taken, the block presents it no further snoop, so an agent that answers within 8 of its snoops is never slowed by this limit. The snoop's credit returns when the agent takes it.
+A snoop is open at the agent from the edge at which the agent takes it until the block has taken the agent's response to it (a response with the snoop's UQID) and, when that response promises data, the promised line. A response promises a line when its opcode is RspSFwdM (5'b00111), RspIFwdM (5'b01111) or RspVFwdV (5'b10110). The promised line is a line from the same agent with the snoop's UQID. An agent may answer its snoops in any order, and may send a promised line before or after the response. The block keeps up to 8 open snoops for each agent, and counts a snoop from the link cycle that loads it into the agent's port, so the snoop presented at the pins and the one that the port holds behind it count too. An answer that promises no line counts as closed at the agent edge at which the block takes it, so it makes room for a snoop presented at that same edge. An agent that answers each snoop within 8 of its snoops, counting the one presented, is therefore never slowed by this limit. The snoop's credit returns when it is loaded into the port, not when the agent takes it.
 
 A write pull is open from the cycle in which the block passes WritePull or GO_WritePull to an entry that expects a write pull until the block has taken a line from that agent with the pull's UQID (the response's ``rsp_data``). GO_WritePull_Drop and GO_Err open no write pull. The agent must not reuse a CQID whose write pull it has not yet answered with both beats of its line.
 
@@ -603,10 +603,10 @@ The top parameter ``REQ_QUEUE_DEPTH`` (4 to 12) sets how many snoops each agent'
      - 4
      - 8
      - 12
-   * - snoops that agent N absorbs while its request ready is held low, with the request credits at their reset value
-     - 4
-     - 8
-     - 12
+   * - snoops that agent N absorbs while its request ready is held low, with the request credits at their reset value and no snoop open
+     - 6
+     - 10
+     - 14
    * - snoops per link cycle taken at the pins of agent 0 or 1, when the link offers them that fast
      - 0.5
      - 0.5
@@ -620,13 +620,15 @@ The top parameter ``REQ_QUEUE_DEPTH`` (4 to 12) sets how many snoops each agent'
      - 1
      - 1
 
-A snoop holds its queue entry, and with it one request credit, from its transfer at the link until the agent takes it. While it is presented, the port's output register and skid entry hold copies of queued snoops, not further entries, and a snoop that the agent has taken moves to the open-snoop table, which holds no credit (see :doc:`h2d`). No other register holds a snoop. When you hold agent N's request ready low, the block therefore ends up holding exactly as many snoops for it as agent N has programmed request credits, however many were in flight when the ready fell. The link layer then has no request credit for agent N and is owed none, until the agent takes snoops again.
+A snoop holds its queue entry, and with it one request credit, from its transfer at the link until it is loaded into the agent's port. The port's output register and the skid entry behind it then hold the snoop, and the credit goes back on ``lnk_h2d_req_crd_rtn`` at the link edge after the load (see :doc:`h2d`). The port holds at most two snoops, and loads one only while the agent has fewer than 8 open. So the request credits returned for agent N never exceed the snoops that agent N has taken, or that the block has answered or discarded, by more than 2.
+
+When you hold agent N's request ready low, the block ends up holding its programmed request credits' worth of snoops in the queue plus what the port can still load under the open-snoop limit, however many were in flight when the ready fell. That is min(2, 8 - K) more, where K is the number of snoops that agent N has taken and not yet closed once its answers have settled: 2 with 6 or fewer open, 1 with 7 and none with 8. The link layer then has no request credit for agent N and is owed none, until the agent takes snoops again. The link layer must not take a returned request credit to mean that the agent took a snoop.
 
 An agent takes at most one snoop at each of its agent edges, and the link carries at most one snoop per link cycle. An agent whose request ready is high, which answers each snoop within 8 of its snoops and which the link offers snoops at least that fast, takes one snoop at every agent edge, at every depth. The four ports together can take 1.5 snoops per link cycle, so with all four agents snooped the link sets the rate at one snoop per link cycle. Every snoop's response leaves on ``lnk_d2h_rsp``, which carries one response per link cycle, so the responses keep up at that rate. While agent 0 or 1 holds its request ready low, the other three take 0.5 + 0.25 + 0.25 = 1 snoop per link cycle, exactly the link's rate, so each of them still takes one snoop at every agent edge. While agent 2 or 3 holds it low, the other three could take 1.25 and the link sets the rate again.
 
-A rate that does not depend on the depth needs each agent's request credits to cover its credit loop: the link cycles from the agent edge at which a snoop is taken until the snoop that its returned credit pays for is taken. At one snoop every two link cycles, 4 credits cover a loop of 8 link cycles, and at one every four link cycles they cover 16.
+A rate that does not depend on the depth needs each agent's request credits to cover its credit loop: the link cycles from the agent edge at which a snoop is loaded into the port until the snoop that its returned credit pays for is loaded. At one snoop every two link cycles, 4 credits cover a loop of 8 link cycles, and at one every four link cycles they cover 16. A snoop loaded at agent edge L returns its credit at L, and when the link layer sends the next snoop so that it is accepted at L+2, that snoop is written into the queue at L+5 and loaded at L+6. The link layer can therefore accept a paid snoop as late as L+4 and agents 0 and 1 still take one snoop every two link cycles at depth 4, which leaves room for the link's own send order among the agents.
 
-Two known faults of this release break these figures, and the next release is to correct them (:doc:`design_review`). At depth 4 the credit loop of agents 0 and 1 is 12 link cycles, so each of them takes 0.333 snoops per link cycle alone (row V1). At every depth the block frees an open-snoop entry late, so an agent that answers each snoop more than 4 agent cycles (agents 0 and 1) or 5 agent cycles (agents 2 and 3) after taking it is slowed before it holds 8 open (row V2).
+Release 1.4 missed two of these figures, and release 1.5 corrects both (rows V1 and V2 of :doc:`design_review`). At depth 4 its credit loop for agents 0 and 1 was 12 link cycles, so each took 0.333 snoops per link cycle alone, and at every depth it freed an open-snoop entry three link cycles after the answer was taken, so an agent answering 6 agent cycles late was held to 6 or 7 open snoops.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

@@ -1,23 +1,29 @@
 Verification
 ============
 
-The block is verified by one self-checking testbench, ``tb/dcoh_tb.sv`` (top module ``dcoh_tb``), written from :doc:`interface` alone. It instantiates the block once as ``dut``, plays the link layer, the host, all four agents and the APB master, and compares everything that the block delivers with what the interface lets it deliver. It reads its stimulus from ``tb/vectors/``, which ``tb/gen_vectors.py`` writes with the reference model ``model/dcoh_ref.py``. The bench writes no files, uses no DPI and looks at nothing but the block's ports.
+The block is verified by one self-checking testbench, ``tb/dcoh_tb.sv`` (top module ``dcoh_tb``), written from :doc:`interface` alone. It instantiates the block once as ``dut``, plays the link layer, the host, all four agents and the APB master, and compares everything that the block delivers with what the interface lets it deliver. It reads its stimulus from a folder of vectors, which ``tb/gen_vectors.py`` writes with the reference model ``model/dcoh_ref.py``. The bench writes no files, uses no DPI and looks at nothing but the block's ports.
+
+From release 1.5 the bench of the block is the copy of ``tb/`` and ``model/`` to which make applies ``eco/snoop_path_tb.patch``. Make writes it beside each patched copy of the RTL: ``build/e2/`` at the built depth of 4, and ``build/depth/d8/`` and ``build/depth/d12/`` (Queue depths below). Each such folder holds ``rtl/``, ``tb/``, ``model/``, ``vectors/`` and a design file, and make writes it again whenever the content of one of its inputs changes. File names under ``tb/`` and ``model/`` in this document are those of the copy. The copies' vectors are not committed, and a change to the bench of release 1.5 is made in the patch.
 
 Running the bench
 -----------------
 
-``tb/run.sh`` builds the bench under ``build/tb/`` (or the folder that ``TB_BUILD`` names) and makes the runs listed in ``tb/runs.txt``, printing each run's figures and verdict:
+The copy's ``tb/run.sh`` builds the bench in the copy's ``tb/`` folder (``build/e2/tb/verilator``, or the folder that ``TB_BUILD`` names) and makes the runs listed in the copy's ``tb/runs.txt``, printing each run's figures and verdict:
 
 .. code-block:: sh
 
-   tb/run.sh                          # every run, two-state simulation
-   tb/run.sh test=workload,seed=1 3   # one run by name, one by its line number
-   tb/run.sh --four-state             # every run in the four-state simulator
-   tb/run.sh --list tb/runs_more.txt  # the further runs, on the RTL only
+   make e2-copy                                           # the patched RTL, bench, model and vectors in build/e2/
+   B="--rtl build/e2/rtl --vectors build/e2/vectors"
+   build/e2/tb/run.sh $B                                  # every run, two-state simulation
+   build/e2/tb/run.sh $B test=workload,seed=1 3           # one run by name, one by its line number
+   build/e2/tb/run.sh $B --four-state                     # every run in the four-state simulator
+   build/e2/tb/run.sh $B --list build/e2/tb/runs_more.txt # the further runs, on the RTL only
 
-A run passes when its last line is ``BENCH PASS``. Every failure prints ``BENCH FAIL`` with the reason and the link cycle, then stops. The plusarg ``+verbose`` prints every link message and every snoop taken by an agent, and ``+trace=N`` prints the block's valids, readies, credit returns and ``div_sync`` for the first N link cycles. After a change to the model or to the top's ``REQ_QUEUE_DEPTH`` default, run ``python3 tb/gen_vectors.py`` and commit the vectors with the change.
+A run passes when its last line is ``BENCH PASS``. Every failure prints ``BENCH FAIL`` with the reason and the link cycle, then stops. The plusarg ``+verbose`` prints every link message and every snoop taken by an agent, ``+trace=N`` prints the block's valids, readies, credit returns and ``div_sync`` for the first N link cycles, and ``+rsp_noise=0`` holds the agents' D2H response pins between agent edges (Response pins below).
 
-``tb/runs.txt`` holds the twelve runs of the sign-off bench. ``tb/runs_more.txt`` lists the runs that it leaves out, in the same format, and ``make signoff`` runs them with ``tb/run.sh --list tb/runs_more.txt``. For a run at another ``REQ_QUEUE_DEPTH``, copy ``rtl/`` into your build folder with only that default changed, give the copy a ``files.f`` that lists its own files and a copy of ``rtl/models.f``, write its vectors with ``python3 tb/gen_vectors.py --rtl COPY --out DIR snoop_rate`` and add ``--rtl COPY --vectors DIR`` to ``tb/run.sh``.
+``tb/runs.txt`` holds the twelve runs of the sign-off bench, which sign-off's design file ``build/e2/design.json`` gives with the copy's vectors. ``tb/runs_more.txt`` lists the two runs that it leaves out, in the same format, and ``make signoff`` runs them at every depth through ``make depths``. For a run at depth 8 or 12, run ``make depth-rtl`` and use the copy's own runner, RTL and vectors in the same way (``build/depth/d8/tb/run.sh --rtl build/depth/d8/rtl --vectors build/depth/d8/vectors``).
+
+``tb/`` itself stays unpatched as the bench of release 1.4 and of layout E1. You run it with ``tb/run.sh`` and the same options but without ``--rtl`` and ``--vectors``, on ``rtl/`` and the committed vectors of ``tb/vectors``, where it still passes. Release 1.4's configuration ``signoff/dcoh_eco.toml`` runs it, in CI with its lock, design and bench groups (``make ci-signoff-e1``) and in full with ``make signoff-e1``. It holds the block to the rules of release 1.4, so on the patched RTL it fails ``test=reset_open`` and ``test=snoop_rate`` (Snoop rate below). After a change to ``model/`` or to the top's ``REQ_QUEUE_DEPTH`` default, run ``python3 tb/gen_vectors.py`` and commit ``tb/vectors`` with the change.
 
 Structure
 ---------
@@ -25,7 +31,7 @@ Structure
 Every output is sampled in the middle of the link cycle, and every input is driven 200 ps after the clock edge. No register of either clock can then see a value changed at its own edge, whichever way the simulator orders the divided clocks. The bench keeps a link cycle counter and does all its work once a cycle.
 
 Clocks
-   ``clk_link`` takes the period given by ``+period_ns`` (1.0 ns in every run) and ``pclk`` is 10 ns, with an offset so that its edges never meet those of ``clk_link``. The agents' clocks are derived from ``div_sync``: the edge that ends a cycle with ``div_sync`` high is an edge of agents 0 to 3, and agents 0 and 1 also have the edge two cycles later. The bench drives agent inputs only just after that agent's edges.
+   ``clk_link`` takes the period given by ``+period_ns`` (1.0 ns in every run) and ``pclk`` is 10 ns, with an offset so that its edges never meet those of ``clk_link``. The agents' clocks are derived from ``div_sync``: the edge that ends a cycle with ``div_sync`` high is an edge of agents 0 to 3, and agents 0 and 1 also have the edge two cycles later. The bench drives agent inputs only just after that agent's edges, apart from the values that it puts on the D2H response pins between edges (Response pins below).
 
 Link layer
    One credit counter per agent and channel, started at zero by ``rst_link_n``. A message is sent only against a credit (a data line takes one for both beats, sent back to back), except a message with an unmapped cache ID, which spends none. Among the agents with a credit, the oldest message goes first. D2H readies are random at a percentage that each test sets.
@@ -35,6 +41,9 @@ Host
 
 Agents
    Each agent issues the requests of its list with CQIDs taken in turn, waiting while the next CQID is busy. It answers every snoop with a response (opcode ``01xxx`` after the snoop's, never RspIHitI, unless the test names another) and, for SnpData, SnpInv and any response that promises a line, a data line with the snoop's UQID. It answers every write pull with a line under the pull's UQID and keeps the CQID busy until both beats of that line are sent. A test may hold beat 1 of its lines back for a number of agent cycles. Its readies are random at a percentage per channel, and it stops taking snoops while four answers are waiting. During its own reset and during a link reset an agent offers and takes nothing. After a reset it forgets its requests and starts its CQIDs at 0 again, so it reuses the CQIDs of its orphans.
+
+Response pins
+   In every link cycle of an agent cycle but the last, the bench drives random values on that agent's ``agtN_d2h_rsp_valid``, ``agtN_d2h_rsp_opcode`` and ``agtN_d2h_rsp_uqid``, and puts the agent's real values back for the last link cycle before the edge. Half of the random UQIDs are those of the agent's last eight snoops, so that they meet open snoops. The block may read these pins only at the agent's own edge, through the multicycle paths of ``constraints/dcoh_snoop_count.sdc``. The random values are the testbench's check behind those paths, since every other check must still hold with them. After a link reset the pins carry the real values until ``div_sync`` has been seen again, since the divider's phase may change at that reset. The values are on by default and ``+rsp_noise=0`` turns them off.
 
 APB master
    An APB3 master on ``pclk``. An access in progress when ``presetn`` falls is abandoned, and the next one starts in the first ``pclk`` cycle after ``presetn`` rises.
@@ -64,13 +73,19 @@ The checks run in every cycle in which the interface defines the output.
    * - snoop answers
      - Every snoop sent for a mapped agent is answered exactly once at the link, by the agent or by a RspIHitI from the block, and a RspIHitI answers only a snoop that never reached the agent or, after an agent reset, one whose response the agent had not handed over.
    * - agent reset rules
-     - In ``test=reset_open`` the bench holds the block to the table of Agent reset and open transactions in :doc:`interface`. A response taken at the agent pins must leave. A snoop taken by the agent and not answered gets RspIHitI, or RspIFwdM when its line was taken. A promised or pulled line not taken, and a pull for an orphan entry, get a poisoned line (data zero, poison on both beats, the UQID and the agent's cache ID). No beat of a partial agent line may leave. A request credit may come back only for a snoop that the agent took, that was discarded or that the reset flushed. After each case the bench compares the responses and lines that the link carried for the case's UQID with the model's outcome.
+     - In ``test=reset_open`` the bench holds the block to the table of Agent reset and open transactions in :doc:`interface`. A response taken at the agent pins must leave. A snoop taken by the agent and not answered gets RspIHitI, or RspIFwdM when its line was taken. A promised or pulled line not taken, and a pull for an orphan entry, get a poisoned line (data zero, poison on both beats, the UQID and the agent's cache ID). No beat of a partial agent line may leave. After each case the bench compares the responses and lines that the link carried for the case's UQID with the model's outcome.
    * - snoop order
      - At every agent edge at which a snoop is presented, every response for that agent accepted at the link in or before the snoop's link cycle has been transferred at an earlier agent edge.
+   * - open snoops
+     - At every agent edge, the snoops that the agent has taken and the block has not closed, plus the one presented, number at most 8. The bench closes a snoop when its response is taken at the pins and, for a response that promises a line, when beat 1 of the line is taken. The check rests while a reset pin is low, and for 24 link cycles after the agent's reset pin rises or 56 after ``rst_link_n`` rises.
+   * - stale snoops
+     - Once the reset pins are high and each reset has had time to act (16 link cycles from the fall of the reset of agent 0 or 1, 32 for agents 2 and 3 and for the link reset), every snoop presented to an agent is one accepted at the link since, or one that the resets left alone.
    * - held offers
      - A valid from the block stays high, with its fields unchanged, until it is taken, on the link and at the agent pins.
    * - credits
      - Credits held by the link layer never exceed the programmed count. After a link reset each bit pulses in consecutive cycles until the programmed count has been returned, and after traffic drains the link layer holds exactly the programmed count again.
+   * - request credits
+     - In every run, the request credits returned for an agent never exceed by more than 2 the snoops that it has taken, that the block has answered or that were discarded, because a credit comes back when its snoop is loaded into the port, which holds two.
    * - readies
      - H2D readies are high whenever the link side is out of reset, once they have risen within 32 cycles of ``rst_link_n`` rising.
    * - idle readies
@@ -97,12 +112,12 @@ The checks run in every cycle in which the interface defines the output.
 Reference model
 ---------------
 
-``model/dcoh_ref.py`` holds the interface's rules at the level of messages, with the queues taken to drain between the steps that a test makes. It gives the H2D steering (lowest agent with the cache ID, disabled agents, unmapped IDs, counters and error log), the tracker (expectations per opcode, what each response clears, orphans, a live CQID requested again), the register file (reset values, ranges, refusals, reads of unlisted addresses), the weighted round-robin order, the credit ledger, the snoop order rule as a check on a trace of events, and the snoops and write pulls that an agent holds open with the answers that its reset makes. ``tb/gen_vectors.py`` runs a test through the model and writes each command with the outcome that the model gives: each message's fate, each register's value, and each counter. It reads the ``REQ_QUEUE_DEPTH`` default from the top, since the bench cannot override it. The model runs its own self-test each time the vectors are written.
+``model/dcoh_ref.py`` holds the interface's rules at the level of messages, with the queues taken to drain between the steps that a test makes. It gives the H2D steering (lowest agent with the cache ID, disabled agents, unmapped IDs, counters and error log), the tracker (expectations per opcode, what each response clears, orphans, a live CQID requested again), the register file (reset values, ranges, refusals, reads of unlisted addresses), the weighted round-robin order, the credit ledger, the snoops absorbed behind a low request ready, the snoop order rule as a check on a trace of events, and the snoops and write pulls that an agent holds open with the answers that its reset makes. ``tb/gen_vectors.py`` runs a test through the model and writes each command with the outcome that the model gives: each message's fate, each register's value, and each counter. It reads the ``REQ_QUEUE_DEPTH`` default from the top of the RTL that ``--rtl`` names (``rtl/`` unless given), since the bench cannot override it. The model runs its own self-test each time the vectors are written.
 
 Runs
 ----
 
-The runs of ``tb/runs.txt`` take about 4 s together in the two-state simulator after a 2 minute build, and about 5 s in the four-state simulator. Counting each counter to 0xFFFF takes 212,179 link cycles, which would not fit sign-off's limit on the gate netlists, so ``test=counters`` is a run of ``tb/runs_more.txt`` on the RTL alone, which ``make signoff`` runs at every depth. It takes about 6 s in the two-state simulator and 1 s in the four-state one.
+Counting each counter to 0xFFFF would not fit sign-off's limit on the gate netlists, so ``test=counters`` is a run of ``tb/runs_more.txt`` on the RTL alone, which ``make signoff`` runs at every depth. In the bench runs of the change's choice (``runs/snoop_path_choice.rst``), made in the two-state simulator, the runs of ``tb/runs.txt`` took about 4 s together at depth 4, and ``test=counters`` took 195,799 link cycles and about 6 s at depth 4, and 171,219 link cycles at 8 and 12. With release 1.4's bench the build takes about 2 minutes, and the four-state simulator takes about 5 s for ``tb/runs.txt`` and 1 s for ``test=counters``.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +134,7 @@ The runs of ``tb/runs.txt`` take about 4 s together in the two-state simulator a
    * - ``test=registers``
      - Reset values, writes with unlisted bits, credit fields out of range, unlisted addresses, a map write refused while a read is outstanding, the debug registers, responses and data with no live entry, unmapped and disabled-agent messages with their counters and error log, counters cleared by a write, two agents with one cache ID, a CQID made live twice, every request opcode, and a read closed by GO_Err and a write closed by GO_WritePull_Drop, after which the host's usual answers find no entry. Then the write record of S12: agent 1 takes a DirtyEvict's GO_WritePull, so that its entry is no longer live, and holds its line back, first all of it and then beat 1. A map write is refused meanwhile, with the map read back unchanged and ``STATUS`` showing the agent not quiescent, and the same write is accepted once the line has left. Last, with agent 1's request ready held low, a disable is refused while two snoops wait for the agent, a disable accepted while the agent is quiescent makes the block answer the next two snoops with RspIHitI, and after the enable a disable is refused again with two snoops waiting, and every snoop that found the agent enabled is delivered once its ready rises.
    * - ``test=reset_link``
-     - ``rst_link_n`` alone in mid-traffic with non-default credits, map and weights, an unmapped message waiting through the reset and taken in its first ready cycle, APB accesses refused during a long link reset, an access cut by ``rst_link_n`` at five offsets and the next access served, and ``rst_link_n`` with ``presetn`` loading the reset values.
+     - ``rst_link_n`` alone in mid-traffic with non-default credits, map and weights, and an unmapped message waiting through the reset and taken in its first ready cycle. Then ``rst_link_n`` while agent 2's port holds two snoops that the agent has not taken and its queue is full behind them, with one more snoop waiting at the link for a credit, which the reset drops, and the block's RspIHitI for a snoop of the disabled agent 3 waiting at the link behind a low response ready. The credits must come back at the programmed counts, nothing from before the reset may be presented or answered after it, and a fresh snoop to each agent goes through. Last, APB accesses refused during a long link reset, an access cut by ``rst_link_n`` at five offsets and the next access served, and ``rst_link_n`` with ``presetn`` loading the reset values.
    * - ``test=reset_agent``
      - Each agent's reset alone in mid-traffic at its minimum length, longer resets of every agent, snoops sent during a reset, and reads outstanding at a reset whose answers the orphans absorb while the agent reuses their CQIDs.
    * - ``test=reset_apb``
@@ -131,12 +146,11 @@ The runs of ``tb/runs.txt`` take about 4 s together in the two-state simulator a
    * - ``test=random``, seeds 2 and 3
      - Random map, credits and weights, all request and snoop opcodes, random readiness, gaps and host latency, and in each of three rounds one agent reset, a disabled agent and an unmapped message.
    * - ``test=reset_open``
-     - First a DirtyEvict on each of the 128 tracker entries while the host holds its GO_WritePull, with ``DBG_STATE`` of every entry read (0x0B: live, expects GO, expects a write pull). For each agent, a reset at its minimum length after random traffic, at a random offset of 0 to 7 link cycles from an event at the agent pins: a SnpInv taken and not answered, an answer taken while the link holds its response ready low, a RspIFwdM with none of its line or with beat 0 only, and eight RspIFwdM taken at once with none of their lines, so that every open-snoop entry owes a poisoned line. Then ten SnpCur per agent answered with RspIHitSE, which promises no line, eight of them open at once, and a reset that must make no poisoned line. Then a DirtyEvict whose GO_WritePull is queued in the block, presented at the port, taken with no line, or answered with beat 0 only at the reset, and a GO_WritePull that arrives for an orphan entry while the link holds its data ready low. Last, agent 3 takes 32 pulls, one on each CQID, each with the UQID of a line of agent 2 that the buffer completed just before, and is reset with all 32 lines owed.
+     - First a DirtyEvict on each of the 128 tracker entries while the host holds its GO_WritePull, with ``DBG_STATE`` of every entry read (0x0B: live, expects GO, expects a write pull). For each agent, a reset at its minimum length after random traffic, at a random offset of 0 to 7 link cycles from an event at the agent pins: a SnpInv taken and not answered, an answer taken while the link holds its response ready low, a RspIFwdM with none of its line or with beat 0 only, and eight RspIFwdM taken at once with none of their lines, so that every open-snoop entry owes a poisoned line. Then ten SnpCur per agent answered with RspIHitSE, which promises no line, eight of them open at once, and a reset that must make no poisoned line. Then the "S2 port" case for each agent: with its request ready low, the port holds two snoops (one presented and one behind it), the queue is full and one more snoop waits at the link for a credit, and a reset of 100 link cycles starts, during which one more snoop is sent. Each of these snoops must be answered exactly once with RspIHitI, none of them may be presented after the reset, every request credit must come back, and three fresh snoops then go through. Then a DirtyEvict whose GO_WritePull is queued in the block, presented at the port, taken with no line, or answered with beat 0 only at the reset, and a GO_WritePull that arrives for an orphan entry while the link holds its data ready low. Last, agent 3 takes 32 pulls, one on each CQID, each with the UQID of a line of agent 2 that the buffer completed just before, and is reset with all 32 lines owed.
    * - ``test=counters`` (``tb/runs_more.txt``, RTL only)
-     - Every counter to 0xFFFE, then one event to 0xFFFF and more that leave it there. Agents 0 to 2 are disabled and take, with an unmapped cache ID, 32,767 snoops and 32,767 responses each, while agent 3 takes 32,767 data lines that match no entry, two beats each. Agent 3 is then disabled and takes its own snoops and responses, while the full counters take 4,000 more data lines each. The counts and the error log then read unchanged after ``presetn`` alone and zero after ``rst_link_n`` alone, with the configuration kept. The run takes about 212,000 link cycles, too many for the gate-level runs.
-
+     - Every counter to 0xFFFE, then one event to 0xFFFF and more that leave it there. Agents 0 to 2 are disabled and take, with an unmapped cache ID, 32,767 snoops and 32,767 responses each, while agent 3 takes 32,767 data lines that match no entry, two beats each. Agent 3 is then disabled and takes its own snoops and responses, while the full counters take 4,000 more data lines each. The counts and the error log then read unchanged after ``presetn`` alone and zero after ``rst_link_n`` alone, with the configuration kept.
    * - ``test=snoop_rate`` (``tb/runs_more.txt``)
-     - Snoops at the full rate, each a SnpCur that the agent answers at once with RspIHitSE. Each agent alone, then all four together, then agent 0 with its request ready held low until its request credits are spent while the other three run on, then agent 0 released. Last, agents 0 and 2 alone again, each answering every snoop 6 agent cycles after taking it, which keeps 8 snoops open. Made at depths 4, 8 and 12.
+     - Snoops at the full rate, each a SnpCur that the agent answers at once with RspIHitSE. Each agent alone, then all four together, then agent 0 with its request ready held low until its request credits are spent while the other three run on, then agent 0 released. Then agents 0 and 2 alone again, each answering every snoop 6 agent cycles after taking it, which keeps 8 snoops open. Then stalls of agents 0 and 2 with K = 6, 7 and 8 snoops taken and not answered. Last, ``CREDIT_1`` is written with 2 and then with ``REQ_QUEUE_DEPTH``, each followed by a link reset, with a stall of agent 1 after the first and its alone, all-agents, stalled and released windows again after the second. Made at depths 4, 8 and 12.
 
 Figures
 -------
@@ -173,13 +187,13 @@ The workload run prints the figures that the sign-off limits hold as goals.
    * - ``snoop_rate_link_all``, ``snoop_rate_all_agent0`` to ``3``
      - Snoops accepted at the link, and taken at each agent's pins, while all four agents are snooped.
    * - ``snoop_absorbed``
-     - Snoops accepted at the link for agent 0 and not taken by it, once its request ready has been held low until the link holds no credit for it and has seen none come back for 40 cycles.
+     - Snoops accepted at the link for agent 0 that it has not taken and the block has not answered, once its request ready has been held low until the link holds no credit for it and has seen none come back for 40 cycles.
    * - ``snoop_rate_link_stalled``, ``snoop_rate_stalled_agent1`` to ``3``
      - The same as with all four agents, while agent 0 holds its request ready low.
    * - ``snoop_rate_kept``
      - 1 when none of agents 1 to 3 took fewer snoops in the stalled window than with all four agents running, else 0.
    * - ``snoop_rate_link_released``, ``snoop_rate_released_agent0``
-     - Snoops at the link, and at agent 0's pins, after agent 0 raises its request ready again.
+     - Snoops at the link, and at agent 0's pins, after agent 0 raises its request ready again. The rate of agent 0 is printed and not checked.
    * - ``snoop_rate_late_agent0``, ``2``
      - Snoops taken at the agent's pins while only that agent is snooped and it answers late.
    * - ``snoop_late_delay_agent0``, ``2``
@@ -187,30 +201,22 @@ The workload run prints the figures that the sign-off limits hold as goals.
    * - ``snoop_late_answer_agent0``, ``2``
      - The most agent cycles from the take of a snoop to the take of its answer at the agent's pins, in the late window.
    * - ``snoop_late_open_agent0``, ``2``
-     - The most open snoops that the agent held ahead of an edge in the late window, counted as the interface counts them: taken and not yet answered at the pins, plus the one presented.
+     - The most open snoops that the agent held ahead of an edge in the late window, counted as the pins show them: taken and not yet answered, plus the one presented. The snoop that the port holds behind the presented one, which the interface also counts, does not show at the pins.
 
 Snoop rate
 ----------
 
-``test=snoop_rate`` holds the block to the figures of Snoop rate and request queue depth in :doc:`interface`, and measures each limit where it binds. Each agent is first snooped alone, so that only its port and its request credits can slow it, and it must take a snoop at every agent edge: 200 for agents 0 and 1 and 100 for agents 2 and 3 in a window. All four agents are then snooped together, so that the link's one snoop per cycle binds and the D2H response channel carries one RspIHitSE per cycle, and the link must carry 400 snoops in the window. The bench's link layer sends the oldest snoop among the agents with a credit, so the split among the agents in this window is the link layer's choice and is printed but not checked. Agent 0 then holds its request ready low. Once the link has spent agent 0's credits with a snoop for it still waiting, the snoops accepted for agent 0 and not taken must equal its programmed request credits. In the stalled window agents 1 to 3 must each take a snoop at every agent edge, the link must still carry 400 snoops, and none of them may take fewer than it did with agent 0 running. After agent 0 raises its ready, the link must again carry one snoop per cycle.
+``test=snoop_rate`` holds the block to the figures of Snoop rate and request queue depth in :doc:`interface`, and measures each limit where it binds. Each agent is first snooped alone, so that only its port and its request credits can slow it, and it must take a snoop at every agent edge: 200 for agents 0 and 1 and 100 for agents 2 and 3 in a window. All four agents are then snooped together, so that the link's one snoop per cycle binds and the D2H response channel carries one RspIHitSE per cycle, and the link must carry 400 snoops in the window. The bench's link layer sends the oldest snoop among the agents with a credit, so the split among the agents in this window is the link layer's choice and is printed but not checked. Agent 0 then holds its request ready low. Once the link has spent agent 0's credits with a snoop for it still waiting, the snoops that the block holds for agent 0 must equal its programmed request credits plus min(2, 8 - K), where K is the bench's count of agent 0's open snoops, and the model's count and its K must equal the bench's. In the stalled window agents 1 to 3 must each take a snoop at every agent edge, the link must still carry 400 snoops, and none of them may take fewer than it did with agent 0 running. After agent 0 raises its ready, the link must again carry one snoop per cycle.
 
-Each window lasts 400 link cycles, a whole number of 250 MHz periods, so every agent has exactly 200 or 100 edges in it and the counts are exact. A window starts 300 link cycles after the change before it. That covers the longest change of state, at depth 12, where the link layer gives agents 2 and 3, whose waiting snoops are older, a third of the link each until the block holds 12 snoops for each of them. A window fails when the link has run out of snoops for an agent that it measures, because it would then measure no limit. The agents answer at the edge at which they take a snoop and may hold up to 16 answers, so that only the block can slow them.
+Each window lasts 400 link cycles, a whole number of 250 MHz periods, so every agent has exactly 200 or 100 edges in it and the counts are exact. A window starts 300 link cycles after the change before it. That covers the longest change of state, at depth 12, where the link layer gives agents 2 and 3, whose waiting snoops are older, a third of the link each until each of their queues holds 12 snoops. A window fails when the link has run out of snoops for an agent that it measures, because it would then measure no limit. The agents answer at the edge at which they take a snoop and may hold up to 16 answers, so that only the block can slow them.
 
-Last, agents 0 and 2 are each snooped alone once more and answer late. This holds the block to the open-snoop limit of Agent reset and open transactions in :doc:`interface`, under which an agent that never holds more than 8 open snoops, counting the one presented, is not slowed. The bench's agent offers each answer d agent cycles after the edge at which it takes the snoop, and the block takes it at the next edge, d + 1 edges after the snoop. With one snoop taken at every edge, the agent then holds open, ahead of each edge, the d + 1 snoops taken at the last d + 1 edges, plus the one presented, so d + 2 in all. The largest delay within the limit is d = 6, for both agents, since it is counted in the agent's own cycles. The first answer of the backlog waits an edge for the port's D2H readies to wake, and at one answer an edge every later answer would then stay an edge late, so the agent skips one snoop edge 100 link cycles into the backlog and its answers catch up. The bench times every answer in the window and stops the run when one was taken more than 7 agent cycles after its snoop, because the window would then measure no limit. The agent must take a snoop at every agent edge.
+Agents 0 and 2 are then each snooped alone once more and answer late. This holds the block to the open-snoop limit of Agent reset and open transactions in :doc:`interface`, under which an agent that answers each snoop within 8 of its snoops, counting the one presented, is not slowed. The bench's agent offers each answer d agent cycles after the edge at which it takes the snoop, and the block takes it at the next edge, d + 1 edges after the snoop. With one snoop taken at every edge, the agent then holds open, ahead of each edge, the d + 1 snoops taken at the last d + 1 edges, plus the one presented, so d + 2 in all. The largest delay within the limit is d = 6, for both agents, since it is counted in the agent's own cycles. The first answer of the backlog waits an edge for the port's D2H readies to wake, and at one answer an edge every later answer would then stay an edge late, so the agent skips one snoop edge 100 link cycles into the backlog and its answers catch up. The bench times every answer in the window and stops the run when one was taken more than 7 agent cycles after its snoop, because the window would then measure no limit. The agent must take a snoop at every agent edge.
 
-A missed window, count or rate is recorded and the run goes on, so every window is measured, and the run then fails with the number of misses and the first of them. In both simulators the run takes under a second and fails at every depth, with the same figures. At depths 4, 8 and 12 in turn:
+The stalls with open snoops hold the absorbed count where the open-snoop limit binds. Agents 0 and 2 in turn take K = 6, 7 and 8 snoops, hold their answers for 400 agent cycles and lower their request ready, and the block must then hold the programmed credits plus 2, 1 and 0 snoops. Last, ``CREDIT_1`` is written with 2 and a link reset loads it, after which agent 1 must absorb 4 snoops. ``CREDIT_1`` is then written with ``REQ_QUEUE_DEPTH`` and loaded by a second link reset, after which agent 1's alone window and the windows with all agents, with agent 1 stalled and with it released are checked again, without their figures printed, and agent 1 must absorb ``REQ_QUEUE_DEPTH`` + 2.
 
-.. code-block:: text
+A missed window, count or rate is recorded and the run goes on, so every window is measured, and the run then fails with the number of misses and the first of them. Release 1.4 missed the alone and stalled figures at depth 4 and the late figures at every depth, for the causes of rows V1 and V2 of :doc:`design_review`, and the record "Choice of the snoop path fix" (``runs/snoop_path_choice.rst``) holds the runs of the change that corrects them.
 
-   BENCH FAIL snoop rate checks missed (6), the first: agent 0 took 133 snoops in the 400 link cycles of the alone window, where one at every agent edge is 200 (link cycle 6701, test snoop_rate)
-   BENCH FAIL snoop rate checks missed (2), the first: agent 0 took 160 snoops in the 400 link cycles of the late window, where one at every agent edge is 200 (link cycle 6785, test snoop_rate)
-   BENCH FAIL snoop rate checks missed (2), the first: agent 0 took 160 snoops in the 400 link cycles of the late window, where one at every agent edge is 200 (link cycle 6873, test snoop_rate)
-
-At depth 4 agents 0 and 1 take 4 snoops in every 12 link cycles. A snoop taken at agent edge T returns its credit on ``lnk_h2d_req_crd_rtn`` in the link cycle that starts at T+3, the link layer's next snoop is accepted at T+5, written into the queue at T+8, loaded into the port at the agent edge T+10 and taken at T+12. That credit loop of 12 link cycles needs 6 credits at one snoop every two cycles, where 4 cover 8. Agents 2 and 3 have a loop of 16 link cycles, which 4 credits cover. This accounts for the four misses of depth 4 outside the late windows: agents 0 and 1 alone, agent 1 in the stalled window and the link in that window.
-
-The two late windows miss at every depth, with figures that do not depend on the depth, apart from agent 0 at depth 4, which its credit loop already holds to a third. Agent 0 takes 4 snoops in every 5 edges (160 of 200) and agent 2 89 of 100, so the block withholds snoops at edges where the agent holds fewer than 8 open. With the answers one agent cycle earlier (d = 5, 7 open) agent 0 still takes only 177 of 200 while agent 2 takes all 100, and at d = 4 both take one at every edge. The block therefore keeps agents 0 and 1 at 6 open snoops by the interface's count and agents 2 and 3 at 7. :doc:`h2d` loads a snoop only while the open-snoop entries plus the snoops loaded and not yet taken number fewer than 8. An entry is closed three link cycles after the edge at which the agent's answer is taken (the D2H queue's report of the answer, the answered flag, then the entry), and the load is decided in the link cycle before the agent edge, before the answer taken at that edge is known. An answer taken at one edge therefore makes room for a snoop presented two agent edges later for agents 0 and 1, and one edge later for agents 2 and 3. With the answers 7 agent cycles late (9 open) the bench stops the run at the late window of agent 0, whose answers were taken 8 agent cycles after their snoops.
-
-The figures below come from the runs of ``make depths`` in run W6, at commit ``8b72fa0``.
+The figures below come from the bench runs of the change's choice (``runs/snoop_path_choice.rst``), in which the bench of release 1.5 ran in the two-state simulator on patched copies of the RTL at depths 4, 8 and 12, and ``test=snoop_rate`` passed at every depth in about half a second. The ``make depths`` of the sign-off run will replace them.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +227,7 @@ The figures below come from the runs of ``make depths`` in run W6, at commit ``8
      - depth 8
      - depth 12
    * - ``snoop_rate_alone_agent0``, ``1``
-     - 0.333, 0.333
+     - 0.500, 0.500
      - 0.500, 0.500
      - 0.500, 0.500
    * - ``snoop_rate_alone_agent2``, ``3``
@@ -237,15 +243,15 @@ The figures below come from the runs of ``make depths`` in run W6, at commit ``8
      - 0.250 each
      - 0.250 each
    * - ``snoop_absorbed``
-     - 4
-     - 8
-     - 12
+     - 6
+     - 10
+     - 14
    * - ``snoop_rate_link_stalled``
-     - 0.812
+     - 1.000
      - 1.000
      - 1.000
    * - ``snoop_rate_stalled_agent1``, ``2``, ``3``
-     - 0.312, 0.250, 0.250
+     - 0.500, 0.250, 0.250
      - 0.500, 0.250, 0.250
      - 0.500, 0.250, 0.250
    * - ``snoop_rate_kept``
@@ -253,13 +259,13 @@ The figures below come from the runs of ``make depths`` in run W6, at commit ``8
      - 1
      - 1
    * - ``snoop_rate_link_released``, ``snoop_rate_released_agent0``
-     - 1.000, 0.333
-     - 1.000, 0.395
-     - 1.000, 0.395
+     - 1.000, 0.500
+     - 1.000, 0.490
+     - 1.000, 0.453
    * - ``snoop_rate_late_agent0``, ``2``
-     - 0.335, 0.223
-     - 0.400, 0.223
-     - 0.400, 0.223
+     - 0.500, 0.250
+     - 0.500, 0.250
+     - 0.500, 0.250
    * - ``snoop_late_delay_agent0``, ``2``
      - 6, 6
      - 6, 6
@@ -269,14 +275,24 @@ The figures below come from the runs of ``make depths`` in run W6, at commit ``8
      - 7, 7
      - 7, 7
    * - ``snoop_late_open_agent0``, ``2``
-     - 6, 8
-     - 7, 8
-     - 7, 8
+     - 8, 8
+     - 8, 8
+     - 8, 8
+   * - absorbed by agents 0 and 2 with K = 6, 7 and 8 open (checked, not printed)
+     - 6, 5, 4
+     - 10, 9, 8
+     - 14, 13, 12
+   * - absorbed by agent 1 with ``CREDIT_1`` at 2 and at ``REQ_QUEUE_DEPTH`` (checked, not printed)
+     - 4, 6
+     - 4, 10
+     - 4, 14
+
+The same bench runs include two bad inputs that were run to see the checks fail, both at depth 4. Release 1.4's bench on the patched RTL fails ``test=reset_open`` on its rule that a request credit waits for the take, and ``test=snoop_rate`` on its absorbed count, which expects the 4 programmed credits where the block holds 6. A copy of the patched RTL whose queue samples the response pins at every link edge, so that the multicycle paths no longer hold, fails 6 of the 12 runs of ``tb/runs.txt`` and ``test=snoop_rate`` with the random response pins on, and passes all 14 with ``+rsp_noise=0``.
 
 Queue depths
 ------------
 
-The block is built with ``REQ_QUEUE_DEPTH`` at 4, and the requirements accept 4 to 12 with 8 planned. The bench cannot override parameters, so every other depth runs on a copy of ``rtl/`` that ``scripts/depth_rtl.py`` writes under ``build/depth/dN/``. The copy differs from ``rtl/`` only in the top's default, and the script fails if any other line differs. It then applies the depth's patches from ``eco/`` in the order that ``DEPTH_PATCHES_N`` in ``mk/depth.mk`` gives (none at present), and fails if one does not apply. Beside the copy it writes ``files.f`` and ``models.f``, a design file that names the copy and gives the runs of ``tb/runs.txt`` with ``+vectors=build/depth/dN/vectors``, a sign-off configuration for the design, bench and coverage groups, and the vectors, which ``tb/gen_vectors.py --rtl`` writes for the copy's depth. Depth 4 uses ``design.json``, ``tb/vectors`` and the block's own sign-off configuration.
+The block is built with ``REQ_QUEUE_DEPTH`` at 4, and the requirements accept 4 to 12 with 8 planned. The bench cannot override parameters, and from release 1.5 every depth runs on a copy of ``rtl/`` that ``scripts/depth_rtl.py`` writes, ``build/e2/`` at 4 and ``build/depth/dN/`` at 8 and 12. The copy differs from ``rtl/`` only in the top's default (at 4 not at all), and the script fails if any other line differs. It then applies the patches of ``DEPTH_PATCHES`` in ``mk/depth.mk`` (``eco/snoop_path.patch``) to the copy, copies ``tb/`` and ``model/`` beside it and applies those of ``DEPTH_BENCH_PATCHES`` (``eco/snoop_path_tb.patch``), and fails if one does not apply. Beside the copy it writes ``files.f`` and ``models.f``, a design file that names the copy, the copied bench and model, the runs of the copied ``tb/runs.txt`` with ``+vectors=DIR/vectors`` and ``constraints/dcoh_snoop_count.sdc`` after the functional constraints, a sign-off configuration for the design, bench and coverage groups, and the vectors, which the copied ``tb/gen_vectors.py --rtl`` writes for the copy's depth. Depth 4 uses ``build/e2/design.json``, ``build/e2/vectors`` and the block's own sign-off configuration, ``signoff/dcoh_e2.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -285,37 +301,50 @@ The block is built with ``REQ_QUEUE_DEPTH`` at 4, and the requirements accept 4 
    * - target
      - what it does
    * - ``make depth-rtl``
-     - The copies, design files, configurations and vectors at 8 and 12, written again when the content of their inputs changes.
+     - The copies, design files, configurations and vectors at 4 (``make e2-copy``), 8 and 12, written again when the content of their inputs changes.
    * - ``make depth-bench``
-     - At 4, 8 and 12, ``signoff run CONFIG --only design,bench,coverage --out build/depth/dN/signoff``, the coverage of ``dcoh_h2d_queue.sv`` and ``dcoh_regs.sv`` from its output, and the runs of ``tb/runs_more.txt`` in Verilator (``tb/run.sh --list``). Every depth and list runs even after another fails, and the target fails at the end.
+     - At 4, 8 and 12, ``signoff run CONFIG --only design,bench,coverage --out build/depth/dN/signoff``, the coverage of ``dcoh_h2d_queue.sv`` and ``dcoh_regs.sv`` from its output, and the runs of the copy's ``tb/runs_more.txt`` in Verilator, with the copy's own ``tb/run.sh --list``. Every depth and list runs even after another fails, and the target fails at the end.
    * - ``make depth-synth``
-     - Synthesis of the top at 8 and 12, one depth after the other, each redone only when the content of the copy's sources changes. The cells and flops are in :doc:`spec`, section Size.
+     - Synthesis of the top at 8 and 12 with the multicycle file, one depth after the other, each redone only when the content of the copy's sources changes. Depth 4 takes the patched synthesis of E2 (``make e2-synth``). The cells and flops are in :doc:`spec`, section Size.
    * - ``make depths``
      - All three, then a table of runs passed and failed, coverage, cells and flops for each depth. ``make signoff`` runs it after the reset check.
 
-A run passes as in sign-off, when its last line is ``BENCH PASS`` and no line holds ``BENCH FAIL``. A missing ``tb/runs_more.txt`` fails the step. Sign-off takes a design file whose RTL lies in the build folder, and judges the copy as it judges the block.
+A run passes as in sign-off, when its last line is ``BENCH PASS`` and no line holds ``BENCH FAIL``. A copy without ``tb/runs_more.txt`` fails the step. Sign-off takes a design file whose RTL lies in the build folder, and judges the copy as it judges the block.
 
-Sign-off reports coverage over the whole RTL. ``scripts/depth_coverage.py`` counts single files from the same run data (the ``.dat`` file of each run in sign-off's coverage folder). It counts lines and branches as sign-off does, leaves out the points that sign-off leaves out, and fails unless its totals over every file equal sign-off's. The figures below are from ``make depths`` in run W6, at commit ``8b72fa0``. The runs of ``tb/runs_more.txt`` that fail are listed in ``signoff/pending``, and ``tb/run.sh --pending`` counts such a run as a listed miss only when its BENCH FAIL line starts with the listed text.
+A run of ``tb/runs_more.txt`` that fails must be listed in ``signoff/pending`` with its depths and the start of its BENCH FAIL line. ``tb/run.sh --pending`` counts such a run as a listed miss only when its BENCH FAIL line starts with the listed text, and fails a listed run that passes.
+
+In the bench runs of the change's choice (``runs/snoop_path_choice.rst``) the bench of release 1.5 ran both lists in the two-state simulator, with ``tb/run.sh`` and not under sign-off, on patched copies of the RTL at each depth:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 24 36
+   :widths: 20 40 40
 
    * - ``REQ_QUEUE_DEPTH``
-     - ``tb/runs.txt`` under sign-off
+     - ``tb/runs.txt``
      - ``tb/runs_more.txt``
-     - coverage of the whole RTL, lines and branches
    * - 4
      - 12 of 12 pass
-     - ``test=counters`` passes, ``test=snoop_rate`` fails, listed (V1 and V2)
-     - 1,419 of 1,425, 576 of 582
+     - 2 of 2 pass
    * - 8
      - 12 of 12 pass
-     - ``test=counters`` passes, ``test=snoop_rate`` fails, listed (V2)
-     - 1,419 of 1,425, 576 of 582
+     - 2 of 2 pass
    * - 12
      - 12 of 12 pass
-     - ``test=counters`` passes, ``test=snoop_rate`` fails, listed (V2)
+     - 2 of 2 pass
+
+Sign-off reports coverage over the whole RTL. ``scripts/depth_coverage.py`` counts single files from the same run data (the ``.dat`` file of each run in sign-off's coverage folder). It counts lines and branches as sign-off does, leaves out the points that sign-off leaves out, and fails unless its totals over every file equal sign-off's. The coverage figures below are those of release 1.4, on ``rtl/`` with its own bench, from ``make depths`` in run W6 at commit ``8b72fa0``. The ``make depths`` of the sign-off run gives them for the patched RTL and the bench of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``REQ_QUEUE_DEPTH``
+     - coverage of the whole RTL, lines and branches
+   * - 4
+     - 1,419 of 1,425, 576 of 582
+   * - 8
+     - 1,419 of 1,425, 576 of 582
+   * - 12
      - 1,419 of 1,425, 577 of 582
 
 .. list-table::
@@ -335,14 +364,14 @@ Sign-off reports coverage over the whole RTL. ``scripts/depth_coverage.py`` coun
      - 89 of 93
      - the ``default`` items of the pclk and clk_link state machines (lines 171 and 265), which no state code reaches, the settle state held while the request is still up (line 235), and the saturation of ``count_next`` (line 520)
 
-None of the points not reached depends on the depth, and ``test=counters``, outside sign-off's runs, drives every counter to 0xFFFF and past it. Sign-off does not count the wrap branch of ``req_step`` (line 620 of ``dcoh_h2d_queue.sv``), which Verilator records as never taken although the queue pointers wrap in every run with traffic. Line and branch coverage cannot show whether a queue fills. A count of occupancy, added to a copy of the queue for one trial, showed every agent's snoop queue full at each of the three depths in ``test=ordering``, ``test=reset_agent`` and ``test=reset_link``. A copy at 12 whose queue wraps one entry early fails 7 of the 12 runs. ``test=registers`` writes ``CREDIT_N`` with the depth's request credit count, which must be accepted, and with one more, which must be refused, and a copy at 12 that refuses 12 fails it.
+None of the points not reached depends on the depth, and ``test=counters``, outside sign-off's runs, drives every counter to 0xFFFF and past it. Sign-off does not count the wrap branch of ``req_step`` (line 620 of release 1.4's ``dcoh_h2d_queue.sv``), which Verilator records as never taken although the queue pointers wrap in every run with traffic. Line and branch coverage cannot show whether a queue fills. On release 1.4 a count of occupancy, added to a copy of the queue for one trial, showed every agent's snoop queue full at each of the three depths in ``test=ordering``, ``test=reset_agent`` and ``test=reset_link``. A copy of that RTL at 12 whose queue wraps one entry early failed 7 of the 12 runs of its bench. ``test=registers`` writes ``CREDIT_N`` with the depth's request credit count, which must be accepted, and with one more, which must be refused, and a copy of release 1.4's RTL at 12 that refuses 12 failed it. In the bench of release 1.5, the port cases of ``test=reset_link`` and ``test=reset_open`` and the stalls of ``test=snoop_rate`` fill an agent's queue and port on purpose, and the absorbed count shows that both are full.
 
-The copies and vectors take under 2 s. Each depth's sign-off step takes 1.5 to 2 minutes, and ``tb/runs_more.txt`` 3 to 3.5 minutes, almost all of it the simulator's build. Synthesis takes about 15 s per depth with 8 threads, and ``make depths`` about 15 minutes in all.
+In run W6 the copies and vectors took under 2 s. Each depth's sign-off step took 1.5 to 2 minutes, and ``tb/runs_more.txt`` 3 to 3.5 minutes, almost all of it the simulator's build. Synthesis took about 15 s per depth with 8 threads, and ``make depths`` about 15 minutes in all.
 
 Mutants
 -------
 
-Sign-off's mutant draw (``signoff run signoff/dcoh.toml --only design,bench,coverage,mutants``) runs every bench run against each drawn mutant. On the RTL before the agent-reset change for S2 and S3 (commit ``d8c94dc``) and the bench of ten runs, four survived, all within the bars: 29 of 30 caught over all modules (96.7 %, bar 85 %) and 17 of 20 in control logic (85 %, bar 70 %). Each now has a test written from the specification, and the draw of the same RTL catches 30 of 30 and 20 of 20. Each new check fails with its mutant and passes on the RTL, in Verilator and in the four-state simulator. No survivor was left as equivalent: each changes what the ports show.
+Sign-off's mutant draw (``signoff run signoff/dcoh.toml --only design,bench,coverage,mutants``) runs every bench run against each drawn mutant. The draws below were made on ``rtl/`` with the bench of ``tb/``, and ``signoff/dcoh_e2.toml`` draws from the patched RTL and runs the bench of release 1.5 against each mutant. On the RTL before the agent-reset change for S2 and S3 (commit ``d8c94dc``) and the bench of ten runs, four survived, all within the bars: 29 of 30 caught over all modules (96.7 %, bar 85 %) and 17 of 20 in control logic (85 %, bar 70 %). Each now has a test written from the specification, and the draw of the same RTL catches 30 of 30 and 20 of 20. Each new check fails with its mutant and passes on the RTL, in Verilator and in the four-state simulator. No survivor was left as equivalent: each changes what the ports show.
 
 The agent-reset change (``5ec0ab0``) moves the draw. Its mutants at the same places, 17, 93 (the idle counter) and 94 (the age reset), are caught by the same runs, and the compare of shared line 41, no longer drawn, still fails ``test=buffer`` (326 beats) when made by hand in a copy of that RTL.
 
@@ -440,7 +469,7 @@ Review findings and cases
    * - second review, case 4
      - ``test=registers`` and ``test=random`` (snoop to a disabled agent)
    * - second review, cases S2 and S3
-     - ``test=reset_open``
+     - ``test=reset_open``, with "S2 port" for snoops held in the port at the reset
    * - second review, case 6
      - ``test=reset_link``, ``test=reset_apb``, ``test=reset_sweep`` (configuration kept by either reset alone, reset values with both)
    * - S12
@@ -448,7 +477,7 @@ Review findings and cases
    * - second review, case S14
      - ``test=snoop_rate`` in ``tb/runs_more.txt``, at depths 4, 8 and 12
    * - V1, V2
-     - ``test=snoop_rate`` (the alone and stalled windows at depth 4, and the late windows at every depth), failing and listed in ``signoff/pending``
+     - ``test=snoop_rate`` at depths 4, 8 and 12 (the alone, stalled and late windows, and the stalls with 6, 7 and 8 snoops open), the request credit bound and the open-snoop check in every run, and ``test=reset_link`` and ``test=reset_open`` for snoops in the port at a reset
    * - V3
      - ``test=registers`` (map writes with snoops queued)
 
@@ -469,10 +498,15 @@ Where the interface leaves a choice, the bench takes these readings:
 Not covered
 -----------
 
-- A ``REQ_QUEUE_DEPTH`` other than 4, 8 and 12, since the bench cannot override parameters and runs other depths only on copies of the RTL (Queue depths above).
-- The runs of ``tb/runs_more.txt`` on the gate netlists, since ``test=counters`` takes 212,179 link cycles. Both run on the RTL at every depth, and the counts after ``presetn`` alone and ``rst_link_n`` alone are also checked in ``test=reset_apb``, which runs on the netlists.
+- A ``REQ_QUEUE_DEPTH`` other than 4, 8 and 12, since the bench cannot override parameters and runs each depth on a copy of the RTL (Queue depths above).
+- The runs of ``tb/runs_more.txt`` on the gate netlists, since ``test=counters`` is too long for them (Runs above). Both run on the RTL at every depth, and the counts after ``presetn`` alone and ``rst_link_n`` alone are also checked in ``test=reset_apb``, which runs on the netlists.
 - Scan shift and ``scan_mode``, which a separate simulation covers.
 - A transfer at the agent pins in the cycles between a reset pin falling and the reset acting, since the agents take nothing during their reset.
+- When an agent reset acts. The bench cannot see it at the pins, so it counts every snoop that the block answers for the reset as answered once the pin falls, and the open-snoop check rests until the reset has settled.
+- The snoop that the port holds behind the presented one. The block counts it as open but the bench cannot see it at the pins, so the open-snoop check is one-sided. The bench's count is never above the block's, and a snoop held behind past the limit shows only once it is presented. A block that holds back snoops too early is caught only where a rate window measures it (``test=snoop_rate``).
+- A link layer that holds back a paid snoop on purpose. The bench's link sends against a returned request credit as soon as its send order allows, so the latest acceptance that keeps the rate (Snoop rate and request queue depth in :doc:`interface`) is not tried on its own.
+- Late answers that promise a line. The late windows answer with RspIHitSE, so a snoop that stays open until its promised line completes in the line buffer is checked by the open-snoop and reset checks but not against the rate.
+- The snoop path of release 1.5 in the protocol models of ``model/`` (``make model``), which the change leaves as they were in release 1.4. The message model still returns a snoop's credit when the open snoop closes, not at its load into the port.
 - The arbiters' state after ``rst_link_n`` (last winner agent 3, run 0), which shows only when two agents reach an arbiter in the same cycle after the reset, a cycle that the bench cannot choose from the pins.
-- How ``CNT_UNMAPPED`` and ``CNT_DISABLED_N`` count a data line, which the interface leaves open (Assumptions below).
+- How ``CNT_UNMAPPED`` and ``CNT_DISABLED_N`` count a data line, which the interface leaves open (Assumptions above).
 - A map write that enables an agent while the block's RspIHitI answers for it still wait for ``lnk_d2h_rsp``, since the interface does not say whether those answers count as queued for quiescence (review row V3).
