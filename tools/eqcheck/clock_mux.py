@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-MUX = re.compile(r"AO22x2_ASAP7_75t_L\s+(\\?u_clkgen\.(u_\w+_mux)\.u_cell)\s*\((.*?)\);", re.S)
+MUX = re.compile(r"AO22x2_ASAP7_75t_(?:R|L|SL)\s+(\\?u_clkgen\.(u_\w+_mux)\.u_cell)\s*\((.*?)\);", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 MUXES = {"u_link_mux", "u_div2_mux", "u_div4_mux", "u_pclk_mux"}
 

@@ -1,12 +1,14 @@
 #!/bin/sh
 # Equivalence of a layout netlist with the RTL
 # Usage: tools/eqcheck/run.sh NETLIST HINTS_DIR OUT_DIR   (from the repository root)
+# RTL_FILE_LIST names another file list, such as that of a patched copy of rtl/.
 set -eu
 netlist=$1
 hints=$2
 out=$3
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
-for file in "$netlist" "$hints/hints.lec" rtl/files.f; do
+file_list=${RTL_FILE_LIST:-rtl/files.f}
+for file in "$netlist" "$hints/hints.lec" "$file_list"; do
   [ -e "$file" ] || { echo "equiv: FAIL, $file is missing"; exit 1; }
 done
 
@@ -30,9 +32,9 @@ for macro in fakeram7_64x256 fakeram_256x128 fakeram7_128x64; do
 done
 
 # Write the reference from the RTL without the scan outputs, which the RTL ties low and the layout stitches
-sources=$(grep -v -e '^\s*#' -e '^\s*//' -e '^\s*$' rtl/files.f | grep -v '/models/')
+sources=$(grep -v -e '^\s*#' -e '^\s*//' -e '^\s*$' "$file_list" | grep -v '/models/')
 lib_flags=$(for library in $libraries; do printf -- '--lib %s ' "$library"; done)
-echo "equiv: writing the reference from rtl/files.f"
+echo "equiv: writing the reference from $file_list"
 # shellcheck disable=SC2086
 gatesyn ref --top dcoh $lib_flags --remove-port scan_out --findings "$work/findings.txt" \
   -o "$work/reference.v" $sources > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; echo "equiv: FAIL, no reference"; exit 1; }
