@@ -128,6 +128,52 @@ foreach entry $eco_moves {
   }
 }
 
+# Take the new cells' connections to a port's own net onto the other side of the port's buffer, since sign-off
+# wants a buffer between a port and any logic: an input port's loads go to its input buffer's output, and an
+# output port's readers to its output buffer's input
+set behind 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set new_pins {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match eco15_* [$inst getName]]} {
+      lappend new_pins $iterm
+    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend buffers $iterm
+    }
+  }
+  if {[llength $new_pins] == 0} continue
+  set other ""
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $buffers {
+      if {[$iterm isInputSignal]} {
+        set other [[[$iterm getInst] findITerm Y] getNet]
+        break
+      }
+    }
+  } else {
+    foreach iterm $buffers {
+      if {[$iterm isOutputSignal]} {
+        set other [[[$iterm getInst] findITerm A] getNet]
+        break
+      }
+    }
+  }
+  if {$other eq "" || $other eq "NULL"} {
+    flow_fail "port [$bterm getName] has no buffer of E1 to take the change's [llength $new_pins] loads behind"
+  }
+  foreach iterm $new_pins {
+    $iterm disconnect
+    $iterm connect $other
+    incr behind
+  }
+  dict set changed_nets [$other getName] 1
+}
+puts "eco: $behind pins of new cells taken behind the port buffers"
+
 # Remove the cells that the change leaves without a load
 foreach name $eco_removed {
   set inst [find_inst $name]

@@ -233,11 +233,51 @@ read_change_constraints
 report_stage_timing 8_4_route
 report_corners 8_4_route
 
+# Nets of the clock trees, traced back from every register, gate and macro clock pin to the clock ports
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set pending {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {CLK clk} || ([$master isBlock] && [string match -nocase *clk* $pin])} {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![dict exists $found [$net getName]]} {
+          dict set found [$net getName] 1
+          lappend pending $net
+        }
+      }
+    }
+  }
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {![regexp {^(BUF|HB|INV|CKINV|ICG|AO22)} [[$driver getMaster] getName]]} continue
+      foreach input [$driver getITerms] {
+        if {![$input isInputSignal]} continue
+        set source [$input getNet]
+        if {$source ne "NULL" && [$source getSigType] ni {POWER GROUND} && ![dict exists $found [$source getName]]} {
+          dict set found [$source getName] 1
+          lappend pending $source
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Repair the changed paths alone: every other cell and net is left as it is. Cells of E1 on a changed net may
-# change threshold in their own footprint, so that none of them grows or moves.
+# change threshold in their own footprint, so that none of them grows or moves. The clock trees stay as they are.
 proc repair_changed {changed stage} {
   global eco_slew_margin eco_hold_margin eco_setup_margin start_names
   set block [ord::get_db_block]
+  set clocks [clock_nets]
   set new_cells {}
   set e1_on_changed {}
   set frozen_cells {}
@@ -250,12 +290,20 @@ proc repair_changed {changed stage} {
       continue
     }
     set on_changed 0
+    set on_clock 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [dict exists $changed [$net getName]]} {
-        set on_changed 1
-        break
+      if {$net eq "NULL"} continue
+      if {[dict exists $clocks [$net getName]]} {
+        set on_clock 1
       }
+      if {[dict exists $changed [$net getName]]} {
+        set on_changed 1
+      }
+    }
+    if {$on_clock} {
+      lappend frozen_cells $name
+      continue
     }
     if {$on_changed && ![regexp {^(SDF|DFF|ICG|TAP|FILLER|DECAP)} [$master getName]]} {
       lappend e1_on_changed $name
@@ -265,12 +313,13 @@ proc repair_changed {changed stage} {
   }
   set frozen_nets {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+    if {[$net isSpecial]} continue
+    if {[dict exists $changed [$net getName]] && ![dict exists $clocks [$net getName]]} continue
     lappend frozen_nets [$net getName]
   }
   set_dont_touch [get_cells $frozen_cells]
   set_dont_touch [get_nets $frozen_nets]
-  puts "eco: $stage repair may change [llength $new_cells] new cells, the threshold of [llength $e1_on_changed] cells of E1 and [dict size $changed] nets"
+  puts "eco: $stage repair may change [llength $new_cells] new cells, the threshold of [llength $e1_on_changed] cells of E1 and the changed nets outside the [dict size $clocks] clock nets"
 
   # Buffer and size the new cells first, with E1's cells held
   set_dont_touch [get_cells $e1_on_changed]
