@@ -309,6 +309,28 @@ Two trials of the tree alone followed F3, on its placement: a buffer list withou
      - 102,756 final, 16,787 um2; 5,407 hold cells
      - ``release_1_3.rst``, ``signoff_w5.rst``; with the bench of release 1.4, ``release_1_4.rst``, ``signoff_w6.rst`` (SIGNOFF PASS) and the release run ``signoff_r5.rst`` (SIGNOFF PASS with the release bars, rebuilt from an empty build folder to the same DEF)
 
+   * - X3 of release 1.5, E1 with the snoop path change of the first edit list (``eco/snoop_path.tcl``, ``eco/snoop_path_route.tcl``)
+     - GDS, sign-off frozen, equiv, slack and electrical [frozen and slack passed, equiv failed, 443 registers, electrical failed, port buffers]
+     - +6.3 / 0 [+24.4]
+     - +13.4 FF [+14.5]
+     - 
+     - none printed by the incremental routes
+     - 0
+     - 103,317 final, 16,808.6 um2
+     - ``change_e2.rst``
+
+   * - X4 of release 1.5, the change by make with the edit list after the cut search
+     - GDS, sign-off equiv [failed, 608 registers, and the same on the edits alone]
+     - -58.1 (clk_div2), -45.3 (clk_link)
+     - +15.2 FF
+     - 
+     - none printed
+     - 0
+     - 103,327 final, 16,817.9 um2
+     - ``change_e2.rst``
+
+Runs X1 and X2 of the change stopped at pin access (X1) and missed setup by 210.7 ps (X2); they are in ``change_e2.rst``.
+
 The trials C1 to C4 of release 1.2 (above) share their names with the clock trials C1 and C2 of release 1.0; they are recorded in ``release_1_2.rst``. C1 and C2 of release 1.0 have F5's netlist and placement; their trials, each a layout from the tree to the final database on that
 placement, are in their two records.
 

@@ -1,0 +1,70 @@
+The snoop path change on E1 (layout E2, release 1.5)
+=====================================================
+
+The change of release 1.5 (``doc/change_1_5.rst``) was run on E1's final database by the scripted stages ``eco/snoop_path.tcl`` (edits and placement) and ``eco/snoop_path_route.tcl`` (scan links, repair and routing of the changed nets), with the edit list of ``scripts/eco_diff.py`` and the chain moves of ``scripts/scan_rebalance.py``. Four runs were made. None of them is signed off: the edit lists, proved by simulation, are not equivalent to the patched netlist by sign-off's formal check.
+
+Runs
+----
+
+X1 used the first proved edit list (1,697 cells added, 1,345 removed) with every other net held as special wiring. The router stopped before routing: ``[ERROR DRT-0073] No access point for eco15_cell_1457/B1 (AO32x1_ASAP7_75t_R). 13 pins have none [...] Fixed metal, fill, blockages, neighbours or the die's edge shut them in.`` Held E1 wires over the new cells blocked their pins, so the stage now leaves free every net whose wire passes within 0.5 um of a new cell, and the router moves those only where it needs the room. The nets ceiling of the plan gained one net per new cell for this before any change was made.
+
+X2 (E2-a) routed with 0 violations, but placement by the mean of each cell's neighbours in one pass and repair before the wires were known left long unbuffered nets: ``u_h2dq1.open_uqid_q[5][10]/QN`` at 936 ps slew into ``eco15_cell_306``, and setup at SS missed by 1,380.9 ps after the first route and by 210.7 ps at the end. The stage now settles the new cells' places in up to 30 passes with nets of more than 16 pins left out, repairs on the extracted wires after the first route and again after each reroute, and lets E1's cells on a changed net change threshold in their own footprint.
+
+X3 (E2-b), the same edit list with those changes (the stage scripts as committed in 5d155e6, run by hand before that commit), met setup at SS by the flow's extraction after one repair round. For part of that run the multicycle file named its endpoints (the agent's queue and credit count) rather than clk_link; that form made synthesis give a netlist of 87,259 cells, so the file went back to naming the clock, which the synthesis of the edit list used. Sign-off's ``--only frozen,equiv,slack,electrical`` on it (``build/v15/so_e2b``) gave frozen PASS, slack PASS (54 of 54 items, least setup +24.4 ps, least hold +14.5 ps), electrical FAIL and equiv FAIL:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 194 s
+           fail registers: 443 of 25757 registers' next states differ from the synthesised netlist: u_clkgen.en_d2hq3_q, u_clkgen.en_h2dq3_q, u_h2dq1.open_answered_q[0], u_h2dq1.open_answered_q[1], u_h2dq1.open_answered_q[2] and 438 more
+   FAIL  electrical   18 of 19 items passed, 461 s
+           fail port_buffers: 69 ports meet logic with no buffer or pad between: agt0_d2h_rsp_opcode[0], agt0_d2h_rsp_opcode[1], agt0_d2h_rsp_opcode[2], agt0_d2h_rsp_opcode[4], agt0_d2h_rsp_uqid[0] and 64 more
+   PASS  slack        54 of 54 items passed, 463 s
+
+The port buffers failed because the edit list connects the new logic to the response pins' own nets, ahead of E1's input buffers. Its repair had also changed the threshold of clock cells, the clock multiplexers among them (``u_clkgen.u_div2_mux.u_cell`` became AO22x2_ASAP7_75t_SL). The stage now takes the new cells' port connections behind the ports' buffers and keeps every cell on a clock net out of the repair. Neither fix has been run.
+
+X4 (E2-c) is the first run by make (``make eco-snoop-path``, with the stage scripts of commit fc6564d), with the edit list that the script writes after its cut search (1,355 cells added, 896 removed, 1,266 pins of E1 moved, 160 nets re-driven). It routed with 0 violations but missed setup at SS by 58.1 ps after two repair rounds. Sign-off's equivalence alone failed on it, and failed in the same way on the database after the edits alone (``build/dcoh/8_1_edit.def``), before any placement or repair:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 127 s
+           fail registers: 608 of 25757 registers' next states differ from the synthesised netlist: u_clkgen.en_d2hq0_q, u_clkgen.en_d2hq1_q, u_clkgen.en_d2hq2_q, u_clkgen.en_d2hq3_q, u_clkgen.en_h2dq0_q and 603 more
+
+The plain copy list of the same script (2,419 added, 2,889 removed), applied the same way, failed with the 443 registers of X3.
+
+The script's own check of the database's netlist against the patched netlist (61,440 vectors) found no difference, so the proof by simulation misses these. The differences lie in functions that change only in rare states, such as the queue's busy, an OR of many terms that lost ``req_release_q``, and the allocation of an entry being freed by an answer at the same edge, which acts only with all 8 entries valid and a 12-bit UQID matching. This is review finding H4 of ``doc/design_review.rst``. The edit list must rest on exact comparisons before E2 can pass sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - edit list, added / removed
+     - setup at SS, flow (ps)
+     - hold, flow (ps)
+     - cells, area (um2)
+     - sign-off
+   * - X1
+     - 1,697 / 1,345
+     - not routed
+     - 
+     - 
+     - 
+   * - X2 (E2-a)
+     - 1,697 / 1,345
+     - -210.7 (clk_link), -203.8 (clk_div2)
+     - +13.4
+     - 103,470, 16,822.2
+     - 
+   * - X3 (E2-b)
+     - 1,697 / 1,345
+     - +6.3, +11.9, +10.5
+     - +13.4
+     - 103,317, 16,808.6
+     - frozen and slack pass, equiv and electrical fail
+   * - X4 (E2-c)
+     - 1,355 / 896
+     - -45.3, -58.1, +32.7
+     - +15.2
+     - 103,327, 16,817.9
+     - equiv fails (608 registers), also after the edits alone
+
+E1 has 102,756 cells and 16,786.7 um2. Each run kept every cell of E1 in place, and the stage checks that. The logs and databases are in ``build/dcoh/`` and ``build/v15/`` of the machine that ran them and are not kept.

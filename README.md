@@ -8,7 +8,27 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-The block is **signed off** as release 1.4: layout E1 of release 1.3, unchanged, with the testbench run at queue depths 4, 8 and 12 and the new cases below. Its release run R5 gave SIGNOFF PASS of `signoff/dcoh_eco.toml` with the release bars (30 checks in the functional, shift and capture modes at SS, TT and FF, the frozen check against F10, its goals and the record of `runs/signoff.csv` included), and every own check of that `make signoff` passed, the queue depths among them: one `make signoff SIGNOFF_FLAGS=--release` in a clean checkout at commit f3c13bf with an empty build folder built synthesis, F10 and E1 (the same DEFs as W4 and W5) and signed them off ([runs/signoff_r5.rst](runs/signoff_r5.rst)). Its figures were recorded in the whole sign-off run W6 at commit 8b72fa0, and R5's equal them. E1 was first signed off in release 1.3 (W5 and the release run R4). Two faults of the RTL that the new tests found are open (V1 and V2 below). The records are in [runs/signoff_r5.rst](runs/signoff_r5.rst), [runs/signoff_w6.rst](runs/signoff_w6.rst), [runs/release_1_4.rst](runs/release_1_4.rst), [runs/signoff_w5.rst](runs/signoff_w5.rst), [runs/signoff_r4.rst](runs/signoff_r4.rst), [runs/release_1_3.rst](runs/release_1_3.rst) and [runs/runs.rst](runs/runs.rst).
+The block is **signed off** as release 1.4: layout E1 of release 1.3, unchanged, with the testbench run at queue depths 4, 8 and 12 and the new cases below. Its release run R5 gave SIGNOFF PASS of `signoff/dcoh_eco.toml` with the release bars (30 checks in the functional, shift and capture modes at SS, TT and FF, the frozen check against F10, its goals and the record of `runs/signoff.csv` included), and every own check of that `make signoff` passed, the queue depths among them: one `make signoff SIGNOFF_FLAGS=--release` in a clean checkout at commit f3c13bf with an empty build folder built synthesis, F10 and E1 (the same DEFs as W4 and W5) and signed them off ([runs/signoff_r5.rst](runs/signoff_r5.rst)). Its figures were recorded in the whole sign-off run W6 at commit 8b72fa0, and R5's equal them. E1 was first signed off in release 1.3 (W5 and the release run R4). Two faults of its RTL that the new tests found, V1 and V2, are corrected in the patched RTL of release 1.5, which is **in progress and not signed off** (Release 1.5 below): its RTL and bench changes pass every bench run at 4, 8 and 12, but its layout E2 fails sign-off's equivalence check. The records are in [runs/signoff_r5.rst](runs/signoff_r5.rst), [runs/signoff_w6.rst](runs/signoff_w6.rst), [runs/release_1_4.rst](runs/release_1_4.rst), [runs/signoff_w5.rst](runs/signoff_w5.rst), [runs/signoff_r4.rst](runs/signoff_r4.rst), [runs/release_1_3.rst](runs/release_1_3.rst) and [runs/runs.rst](runs/runs.rst).
+
+### Release 1.5 (in progress)
+
+Release 1.5 corrects V1 and V2 by a functional change on E1's routed database, giving layout E2, as [doc/change_1_5.rst](doc/change_1_5.rst) plans it. `rtl/` stays as locked and still builds E1; the change is the patch `eco/snoop_path.patch`, which make applies to a copy of `rtl/` in `build/e2/`, and the bench of the new interface is `eco/snoop_path_tb.patch` on a copy of `tb/` and `model/`. A snoop now frees its queue entry and returns its credit when it is loaded into the port, the open-snoop table opens its entry at the load, and the queue reads the agent's D2H response pins at the agent edge through multicycle paths (`constraints/dcoh_snoop_count.sdc`), so an answer frees room for the snoop presented at that edge. The choice of this fix over two extra queue entries is in [runs/snoop_path_choice.rst](runs/snoop_path_choice.rst), and the plan's review rows G1 to G5 and H1 to H10 are in [doc/design_review.rst](doc/design_review.rst).
+
+| depth | snoops per link cycle, agents 0-1 / 2-3 alone, link all, link with agent 0 stalled | snoops absorbed, none open | late windows, agent 0 / 2 | release 1.5 bench, `tb/runs.txt` / `tb/runs_more.txt` |
+|---|---|---|---|---|
+| 4 | 0.5 / 0.25, 1.0, 1.0 | 6 | 0.5 / 0.25 | 12 of 12 / 2 of 2 pass |
+| 8 | 0.5 / 0.25, 1.0, 1.0 | 10 | 0.5 / 0.25 | 12 of 12 / 2 of 2 pass |
+| 12 | 0.5 / 0.25, 1.0, 1.0 | 14 | 0.5 / 0.25 | 12 of 12 / 2 of 2 pass |
+
+These figures come from the bench runs of the choice of fix on RTL copies with the same patches (runs/snoop_path_choice.rst), not yet from `make depths` in a sign-off run. Synthesis of the patched RTL at depth 4 gives 83,346 cells and 25,751 flops (E1's: 83,909 and 25,807).
+
+The change on E1 runs as scripted stages (`make eco-snoop-path`): `scripts/eco_diff.py` writes an edit list of E1's netlist from the patched synthesis, the stage applies it with no cell of E1 moved, `scripts/scan_rebalance.py` moves 38 flops between the `clk_link` chains to keep them within one flop, and only the changed nets are repaired and routed. Four runs are recorded in [runs/change_e2.rst](runs/change_e2.rst). The best, X3, met setup and hold in sign-off's slack check (least setup +24.4 ps, hold +14.5 ps), its frozen check passed and it added 561 cells and 21.9 um2 to E1. What is open:
+
+- Equivalence: sign-off's formal check finds 443 to 608 registers whose next states differ from the patched netlist, on every edit list tried, while the script's proof by simulation finds none. The lists rest on comparisons by simulation that miss functions changing only in rare states (review row H4). Listed in [signoff/pending](signoff/pending).
+- Timing and ports: the run by make (X4) misses setup at SS by 58.1 ps in the flow, and X3 had 69 response pins meeting logic without their buffers. The stage has been changed for the second and not yet run.
+- The whole sign-off of `signoff/dcoh_e2.toml`, the hand-off views of E2 and the release run.
+
+`make signoff` now builds F10, E1 and E2 and signs off E2; `make signoff-e1` runs release 1.4's configuration on E1. CI runs lock, design and bench on the patched copy and on `rtl/` with its own bench, and leaves coverage and mutants to `make signoff`.
 
 ### Release 1.4
 
@@ -20,7 +40,7 @@ Release 1.4 keeps layout E1 and the frozen RTL, and runs the testbench at `REQ_Q
 | 8 | 85,911, 26,891 | 8 | 0.5 / 0.25, 1.0 | 12 passed | counters passed; snoop_rate fails (V2, listed) |
 | 12 | 87,185, 27,975 | 12 | 0.5 / 0.25, 1.0 | 12 passed | counters passed; snoop_rate fails (V2, listed) |
 
-Two faults of the released RTL are open, listed in [signoff/pending](signoff/pending) and in rows V1 and V2 of [doc/design_review.rst](doc/design_review.rst), and are for the next release's functional change:
+Two faults of the released RTL were found, rows V1 and V2 of [doc/design_review.rst](doc/design_review.rst), and release 1.5 corrects them:
 
 - V1: at depth 4 agents 0 and 1 take one snoop every 3 link cycles instead of every 2, because their credit loop is 12 link cycles and 4 credits cover 8. Depths 8 and 12 meet the rate, and 5 to 7 were not run. The change proposed in `eco/proposed/snoop_credit_at_load.patch` is applied by no make target and was neither synthesized nor timed.
 - V2: at every depth an agent that answers each snoop 6 agent cycles late is slowed, though it holds no more than the 8 open snoops that the interface allows; the block holds agents 0 and 1 to 6 and agents 2 and 3 to 7.
@@ -106,7 +126,7 @@ Two mutants of sign-off's draw survive the bench within its bar; each only moves
 
 ## Targets and results
 
-Each row comes from layout E1 and the bench of release 1.4, in the release run R5 at commit f3c13bf, whose figures equal those of the recorded run W6 at commit 8b72fa0 (and, for the layout, W5's of release 1.3); each names the check that made it. Releases 1.3, 1.2, 1.1 and 1.0 are in the Status section.
+Each row comes from layout E1 and the bench of release 1.4, the signed-off release, in the release run R5 at commit f3c13bf, whose figures equal those of the recorded run W6 at commit 8b72fa0 (and, for the layout, W5's of release 1.3); each names the check that made it. Releases 1.3, 1.2, 1.1 and 1.0 are in the Status section.
 
 | target | limit | result | from |
 |---|---|---|---|
@@ -152,11 +172,13 @@ You need the installed sign-off command `signoff`, the synthesis, place-and-rout
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off check, the floorplan check, the own checks' bad-input cases and synthesis at queue depths 8 and 12 |
-| `make signoff` | rebuilds everything from a clean checkout to F10's GDS, makes the change of release 1.3 on it (E1), runs the whole sign-off of `signoff/dcoh_eco.toml` and the project's own checks on E1 |
-| `make depths` | the bench and its coverage under sign-off at queue depths 4, 8 and 12, the runs of `tb/runs_more.txt` at each depth, synthesis at 8 and 12, and a table of the results (part of `make signoff`) |
+| `make ci` | the test command: sign-off's lock, design and bench checks on the patched copy of release 1.5 and on `rtl/`, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off check, the floorplan check, the own checks' bad-input cases and synthesis at queue depths 8 and 12 of the patched RTL |
+| `make signoff` | rebuilds everything from a clean checkout to F10's GDS, makes the change of release 1.3 on it (E1) and that of release 1.5 on E1 (E2), runs the whole sign-off of `signoff/dcoh_e2.toml` and the project's own checks on E2 |
+| `make signoff-e1` | the whole sign-off of release 1.4's configuration, `signoff/dcoh_eco.toml`, on E1 |
+| `make depths` | the bench and its coverage under sign-off at queue depths 4, 8 and 12 of the patched RTL, the runs of the patched `tb/runs_more.txt` at each depth, synthesis at 8 and 12, and a table of the results (part of `make signoff`) |
 | `make eco-scan-enable eco-gds` | the change of release 1.3 alone, on a built F10, in `build/dcoh/7_eco.*` |
-| `make handoff` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC and clock latencies of E1 for the top, in `build/handoff/` |
+| `make e2-copy e2-synth e2-diff eco-snoop-path e2-gds` | the change of release 1.5 step by step on a built E1: the patched copy, its synthesis, the edit list, the change's stages and E2's GDS, in `build/e2/` and `build/dcoh/8_*` |
+| `make handoff` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC and clock latencies of the signed-off layout for the top, in `build/handoff/` |
 | `make model` | the Murphi protocol models (outside CI, needs the `rumur` package) |
 
 The cross-domain path groups with their worst slack at SS and FF are in [doc/crossings.rst](doc/crossings.rst). What is not met stands in [signoff/pending](signoff/pending) with its figure.
