@@ -1730,6 +1730,7 @@ class Planner:
         self.matched = set()
         self.problems = []
         self.permutations = {}
+        self.claims = []
         self.tainted = self.find_tainted()
         self.unloaded = {cell for cell, kind in enumerate(final.kinds) if kind in ("logic", "tie")
                          and not any(final.loads[index] or index in final.outputs
@@ -1880,6 +1881,7 @@ class Planner:
         if winner is None:
             return "dead", None
         wanted = [entry[2] for entry in groups[winner] if entry[2] is not None]
+        self.claims.extend((final.net_names[index], demand) for demand in set(wanted))
         if winner == current:
             for demand in wanted:
                 self.corr.setdefault(demand, index)
@@ -2253,6 +2255,7 @@ class Planner:
                 if index in self.found_cuts and states[pin][0] == "dead":
                     del self.found_cuts[index]
                 elif index in self.found_cuts:
+                    self.claims.append((final.net_names[index], self.found_cuts[index]))
                     self.target[index] = (self.found_cuts[index], [])
                     self.corr[self.found_cuts[index]] = index
                     self.cuts.append((index, cell, pin))
@@ -2318,6 +2321,18 @@ class Builder:
         for index, (key, inverted) in self.final.boundary.items():
             if index not in planner.tainted:
                 self.boundary[key].append((index, inverted))
+
+        # Read an input port behind its buffer or hold buffer, since the layout keeps logic off the port's own net
+        final = self.final
+        for index in final.inputs:
+            key = f"port:{final.net_names[index]}"
+            for cell, _ in final.loads[index]:
+                master = final.masters[cell]
+                if master.single == "buffer":
+                    output = next(iter(final.pins_out[cell].values()), None)
+                    if output is not None and output not in self.affected and final.status[output] == 0:
+                        self.boundary[key].insert(0, (output, 0))
+                        break
 
     def reuse_index(self):
         """Final nets whose function the edits leave alone, by value, nearest the source first."""
@@ -2412,6 +2427,7 @@ class Builder:
         if found is not None:
             bound = self.rank(found) if found in self.affected else -1
             if bound < limit:
+                self.planner.claims.append((self.final.net_names[found], (net, inverted)))
                 return self.final.net_names[found], bound
         value = self.patched.values[net]
         if inverted:
@@ -2419,6 +2435,7 @@ class Builder:
         if value != 0 and value != self.mask:
             name = self.index.get(value)
             if name is not None:
+                self.planner.claims.append((name, (net, inverted)))
                 return name, -1
         return None
 
@@ -2675,7 +2692,306 @@ def plan_edits(final, patched, removed, library, rectify, arguments, mask, chain
                       arguments.vectors, arguments.cut_reach)
     planner.plan()
     builder = Builder(planner)
-    return assemble(planner, builder, library, re.compile(arguments.hold_buffer))
+    edits, figures = assemble(planner, builder, library, re.compile(arguments.hold_buffer))
+    figures["decisions"] = len(set(planner.claims))
+    return edits, figures, sorted(set(planner.claims))
+
+
+# Formal comparison
+
+class Aig:
+    """And-inverter graph with structural hashing, over named boundary inputs."""
+
+    def __init__(self, held):
+        self.held = held
+        self.keys = []
+        self.input_of = {}
+        self.nodes = []
+        self.kinds = []
+        self.table = {}
+        self.recipes = {}
+
+    def input(self, key):
+        if key in self.held:
+            return self.held[key]
+        literal = self.input_of.get(key)
+        if literal is None:
+            literal = 2 * (len(self.nodes) + 1)
+            self.nodes.append(None)
+            self.kinds.append(len(self.keys))
+            self.keys.append(key)
+            self.input_of[key] = literal
+        return literal
+
+    def conjoin(self, left, right):
+        if left > right:
+            left, right = right, left
+        if left == 0 or left == right ^ 1:
+            return 0
+        if left == 1 or left == right:
+            return right
+        found = self.table.get((left, right))
+        if found is None:
+            found = 2 * (len(self.nodes) + 1)
+            self.nodes.append((left, right))
+            self.kinds.append(None)
+            self.table[(left, right)] = found
+        return found
+
+    def choose(self, select, high, low):
+        if high == low:
+            return high
+        return self.conjoin(self.conjoin(select, high) ^ 1, self.conjoin(select ^ 1, low) ^ 1) ^ 1
+
+    def differ(self, left, right):
+        return self.choose(left, right ^ 1, right)
+
+    def recipe(self, column, count):
+        """Steps that build a truth column from its inputs, as pairs of local literals."""
+        key = (column, count)
+        if key in self.recipes:
+            return self.recipes[key]
+        local = Aig({})
+        inputs = [local.input(position) for position in range(count)]
+        memo = {}
+
+        def expand(part, position):
+            if all(bit == part[0] for bit in part):
+                return part[0]
+            if (part, position) in memo:
+                return memo[(part, position)]
+            half = len(part) // 2
+            low = expand(part[:half], position + 1)
+            high = expand(part[half:], position + 1)
+            memo[(part, position)] = local.choose(inputs[position], high, low)
+            return memo[(part, position)]
+
+        output = expand(column, 0)
+        self.recipes[key] = (local.nodes, output)
+        return self.recipes[key]
+
+    def apply(self, column, arguments):
+        nodes, output = self.recipe(column, len(arguments))
+        mapped = [None] * (len(nodes) + 1)
+        mapped[0] = 0
+        input_rank = 0
+        for number, node in enumerate(nodes, 1):
+            if node is None:
+                mapped[number] = arguments[input_rank]
+                input_rank += 1
+            else:
+                left = mapped[node[0] >> 1] ^ (node[0] & 1)
+                right = mapped[node[1] >> 1] ^ (node[1] & 1)
+                mapped[number] = self.conjoin(left, right)
+        if output < 2:
+            return output
+        return mapped[output >> 1] ^ (output & 1)
+
+    def write(self, path, outputs):
+        """Binary AIGER with the inputs first, in key order, and the given output literals."""
+        numbers = [0] * (len(self.nodes) + 1)
+        count = 0
+        for number, kind in enumerate(self.kinds, 1):
+            if kind is not None:
+                count += 1
+                numbers[number] = count
+        inputs = count
+        for number, kind in enumerate(self.kinds, 1):
+            if kind is None:
+                count += 1
+                numbers[number] = count
+
+        def mapped(literal):
+            return 2 * numbers[literal >> 1] + (literal & 1) if literal > 1 else literal
+
+        def encode(value):
+            out = bytearray()
+            while value & ~0x7f:
+                out.append((value & 0x7f) | 0x80)
+                value >>= 7
+            out.append(value)
+            return bytes(out)
+
+        with open(path, "wb") as handle:
+            handle.write(f"aig {count} {inputs} 0 {len(outputs)} {count - inputs}\n".encode())
+            for literal in outputs:
+                handle.write(f"{mapped(literal)}\n".encode())
+            chunks = []
+            for number, node in enumerate(self.nodes, 1):
+                if node is None:
+                    continue
+                left, right = mapped(node[0]), mapped(node[1])
+                if left < right:
+                    left, right = right, left
+                chunks.append(encode(2 * numbers[number] - left) + encode(left - right))
+            handle.write(b"".join(chunks))
+        return list(self.keys)
+
+
+def net_literals(design, aig, held):
+    """AIG literal of every net of a design that is not a clock or undriven, None where it is."""
+    literals = [None] * len(design.net_names)
+    literals[0] = 0
+    literals[1] = 1
+    for index, (key, inverted) in design.boundary.items():
+        literals[index] = aig.input(key) ^ inverted
+    columns = {}
+    for cell in design.order:
+        master = design.masters[cell]
+        if design.kinds[cell] == "gate":
+            gate = master.gate
+            pins = [gate["enable"]] + ([gate["test"]] if gate["test"] else [])
+            outputs = [("#enable", gate["function"], design.enable_net[cell])]
+        else:
+            pins = master.inputs
+            outputs = [(pin, master.functions[pin], design.pins_out[cell][pin])
+                       for pin in master.outputs if pin in design.pins_out[cell]]
+        arguments = [literals[design.pins_in[cell][pin]] if pin in design.pins_in[cell] else None for pin in pins]
+        if None in arguments:
+            continue
+        for pin, function, index in outputs:
+            key = (master.name, pin)
+            if key not in columns:
+                columns[key] = truth(function, len(pins))
+            literals[index] = aig.apply(columns[key], arguments)
+    return literals
+
+
+def formal_points(edited, patched, scan_ends):
+    """Pairs of nets that must compute the same function: register D pins, clock gate enables, outputs and
+    macro inputs, with problems that no function comparison can settle."""
+    points = []
+    problems = []
+    common = sorted(set(edited.registers) & set(patched.registers))
+    for register in common:
+        points.append((f"register {register} D", edited.pins_in[edited.registers[register]].get(
+            edited.masters[edited.registers[register]].flop["data"]),
+            patched.pins_in[patched.registers[register]].get(patched.masters[patched.registers[register]].flop["data"])))
+    gates = set()
+    for register in common:
+        pair = (edited.register_gate[register][0], patched.register_gate[register][0])
+        if None not in pair and pair not in gates:
+            gates.add(pair)
+            points.append((f"gate {patched.cell_names[pair[1]]} enable", edited.enable_net[pair[0]],
+                           patched.enable_net[pair[1]]))
+    for bit, index in sorted(edited.output_bits.items()):
+        if bit in scan_ends:
+            continue
+        if bit not in patched.output_bits:
+            problems.append(f"output {bit} is not in the patched netlist")
+            continue
+        points.append((f"output {bit}", index, patched.output_bits[bit]))
+    patched_cells = {name: cell for cell, name in enumerate(patched.cell_names)}
+    for cell, kind in enumerate(edited.kinds):
+        if kind != "macro":
+            continue
+        other = patched_cells.get(edited.cell_names[cell])
+        for pin, index in sorted(edited.pins_in[cell].items()):
+            source = patched.pins_in[other].get(pin) if other is not None else None
+            if source is None:
+                problems.append(f"macro pin {edited.cell_names[cell]}/{pin} is not connected in the patched netlist")
+                continue
+            points.append((f"macro pin {edited.cell_names[cell]}/{pin}", index, source))
+    return points, problems
+
+
+def run_abc(aig, outputs, folder, conflicts):
+    """Prove each output of a miter constant 0 with yosys-abc: a status and, if not, a counterexample."""
+    path = os.path.join(folder, "miter.aig")
+    keys = aig.write(path, outputs)
+    script = (f"&r {path}; &sat -a -z -C {conflicts}; &w {os.path.join(folder, 'proved.aig')}; &put; "
+              f"write_cex {os.path.join(folder, 'cex.txt')}; print_status")
+    try:
+        done = subprocess.run(["yosys-abc", "-c", script], capture_output=True, text=True, timeout=3600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise CheckError(f"yosys-abc did not run: {error}")
+    if done.returncode:
+        raise CheckError(f"yosys-abc failed: {(done.stdout + done.stderr).strip()[-400:]}")
+    with open(os.path.join(folder, "proved.aig"), "rb") as handle:
+        handle.readline()
+        proved = [handle.readline().strip() == b"0" for _ in range(len(outputs))]
+    examples = {}
+    cex_path = os.path.join(folder, "cex.txt")
+    text = open(cex_path).read() if os.path.exists(cex_path) else ""
+    for match in re.finditer(r"# CEX for output (\d+)\s*#\s*([01]+)", text):
+        examples[int(match[1])] = {key: int(bit) for key, bit in zip(keys, match[2])}
+    status = []
+    for number in range(len(outputs)):
+        if number in examples:
+            status.append("differs")
+        elif proved[number]:
+            status.append("proved")
+        else:
+            status.append("undecided")
+    summary = re.search(r"Status array contains.*", done.stdout)
+    return status, examples, summary[0] if summary else "no status line"
+
+
+def formal_compare(edited, patched, pairs, held, folder, conflicts=200000):
+    """Decide every pair (name, edited net, patched net, inverted): structurally equal literals, or by SAT.
+
+    Returns the verdict of every pair and the counterexamples, each a value per boundary key.
+    """
+    started = time.time()
+    aig = Aig({key: level for key, level in held.items()})
+    for key in sorted(edited.keys | patched.keys):
+        aig.input(key)
+    left = net_literals(edited, aig, held)
+    right = net_literals(patched, aig, held)
+    verdicts = {}
+    outputs = []
+    names = []
+    for name, edited_net, patched_net, inverted in pairs:
+        if edited_net is None or patched_net is None:
+            verdicts[name] = "unconnected"
+            continue
+        one, other = left[edited_net], right[patched_net]
+        if one is None or other is None:
+            same_status = edited.status[edited_net] == patched.status[patched_net]
+            verdicts[name] = "same clock or undriven net" if one is None and other is None and same_status \
+                else "clock or undriven in one netlist"
+            continue
+        other ^= inverted
+        if one == other:
+            verdicts[name] = "structure"
+            continue
+        if one == other ^ 1:
+            verdicts[name] = "differs"
+            outputs.append(1)
+            names.append(name)
+            continue
+        outputs.append(aig.differ(one, other))
+        names.append(name)
+    examples = {}
+    summary = "no SAT call"
+    if outputs:
+        os.makedirs(folder, exist_ok=True)
+        status, found, summary = run_abc(aig, outputs, folder, conflicts)
+        for number, name in enumerate(names):
+            verdicts[name] = "SAT proof" if status[number] == "proved" else status[number]
+            if number in found:
+                examples[name] = found[number]
+    counts = Counter(verdicts.values())
+    log(f"formal: {len(pairs)} points, {len(aig.nodes)} AIG nodes, {len(outputs)} sent to yosys-abc ({summary}): "
+        + ", ".join(f"{name} {count}" for name, count in sorted(counts.items())) + f" ({time.time() - started:.1f} s)")
+    return verdicts, examples
+
+
+class Examples:
+    """Counterexamples as simulation vectors, one per example, 0 on every key that none of them sets."""
+
+    def __init__(self, examples):
+        self.vectors = len(examples)
+        self.mask = (1 << self.vectors) - 1
+        self.values = defaultdict(int)
+        for position, example in enumerate(examples):
+            for key, bit in example.items():
+                if bit:
+                    self.values[key] |= 1 << position
+
+    def value(self, key):
+        return self.values.get(key, 0)
+
 
 
 # Tcl change file
@@ -2946,6 +3262,13 @@ def write_netlist(netlist, path):
 
 # Proof of the edits
 
+class Structural:
+    """Comparer that leaves every function to the formal proof, so that only clock structure is compared."""
+
+    def compare(self, base_net, patched_net, name):
+        return None
+
+
 def prove(label, edits, context):
     """Compare the edited final netlist with the patched one, register by register and output by output."""
     started = time.time()
@@ -2990,70 +3313,49 @@ def prove(label, edits, context):
         failures.append(f"{len(chain_problems)} scan chain problems, such as {chain_problems[0]}")
     lengths = {port: len(chain["flops"]) for port, chain in chains.items()}
 
-    # Simulate every round of the diff at once and compare
-    compared = {"registers": 0, "outputs": 0, "macro pins": 0}
+    # Prove every register, enable, output and macro pin, and every decision of the plan, by SAT
+    compared = {"registers": 0, "outputs": 0, "macro pins": 0, "decisions": 0}
     differing = []
+    examples = []
     methods = {}
     try:
         edited.clocking()
         edited.levelize()
-        one_sided = edited.keys ^ patched.keys
-        edited.simulate(context["joined"], context["key_ids"], one_sided, context["exhaustive"], context["held"])
-        key_names = {value: key for key, value in context["key_ids"].items()}
-        comparer = Comparer(edited, patched, key_names, context["exhaustive"], context["held"])
-        _, changed_data, changed_enable = compare_designs(edited, patched, comparer, lambda verdicts: None)
-        differing = [f"register {register} D ({verdict['method']}: {verdict['detail']})"
-                     for register, verdict in sorted(changed_data.items())]
+        edited.simulate(Stimulus(64, 1), {}, set(), context["exhaustive"], context["held"])
+        _, _, changed_enable = compare_designs(edited, patched, Structural(), lambda verdicts: None)
         differing += [f"register {register} clock ({', '.join(change['reasons'])})"
                       for register, change in sorted(changed_enable.items())]
-        compared["registers"] = len(set(edited.registers) & set(patched.registers))
-        for bit, index in sorted(edited.output_bits.items()):
-            if bit in context["scan_ends"]:
-                continue
-            other = patched.output_bits.get(bit)
-            if other is None:
-                failures.append(f"output {bit} is not in the patched netlist")
-                continue
-            compared["outputs"] += 1
-            if edited.status[index] or patched.status[other]:
-                if edited.status[index] != patched.status[other]:
-                    differing.append(f"output {bit} (clock or undriven in one netlist)")
-                continue
-            verdict = comparer.compare(index, other, bit)
-            if verdict:
-                differing.append(f"output {bit} ({verdict['method']}: {verdict['detail']})")
-        patched_cells = {name: cell for cell, name in enumerate(patched.cell_names)}
-        for cell, kind in enumerate(edited.kinds):
-            if kind != "macro":
-                continue
-            other = patched_cells.get(edited.cell_names[cell])
-            for pin, index in sorted(edited.pins_in[cell].items()):
-                source = patched.pins_in[other].get(pin) if other is not None else None
-                name = f"{edited.cell_names[cell]}/{pin}"
-                if source is None:
-                    differing.append(f"macro pin {name} (not connected in the patched netlist)")
-                    continue
-                compared["macro pins"] += 1
-                if edited.status[index] or patched.status[source]:
-                    if edited.status[index] != patched.status[source]:
-                        differing.append(f"macro pin {name} (clock or undriven in one netlist)")
-                    continue
-                verdict = comparer.compare(index, source, name)
-                if verdict:
-                    differing.append(f"macro pin {name} ({verdict['method']}: {verdict['detail']})")
+        points, problems = formal_points(edited, patched, context["scan_ends"])
+        failures.extend(problems)
+        pairs = [(name, one, other, 0) for name, one, other in points]
+        for name, (net, inverted) in context.get("claims", ()):
+            pairs.append((f"decision {name} = {'~' if inverted else ''}{patched.net_names[net]}",
+                          edited.net_index.get(name), net, inverted))
+        verdicts, found = formal_compare(edited, patched, pairs, context["held"],
+                                         os.path.join(os.path.dirname(context["edited_path"]) or ".",
+                                                      f"formal_{label}"))
+        for name, _, _, _ in pairs:
+            kind = "decisions" if name.startswith("decision") else "registers" if name.startswith("register") \
+                else "outputs" if name.startswith("output") else "macro pins" if name.startswith("macro") else None
+            if kind:
+                compared[kind] += 1
+            if verdicts[name] not in ("structure", "SAT proof", "same clock or undriven net"):
+                differing.append(f"{name} ({verdicts[name]})")
+        examples = list(found.values())
         if differing:
-            failures.append(f"{len(differing)} functions differ, such as {'; '.join(differing[:3])}")
-        log(f"proof {label}: compared {compared['registers']} registers, {compared['outputs']} outputs and "
-            f"{compared['macro pins']} macro pins on {context['joined'].vectors} vectors: "
-            + ", ".join(f"{name} {count}" for name, count in sorted(comparer.methods.items())))
-        methods = dict(comparer.methods)
+            failures.append(f"{len(differing)} functions differ or are undecided, such as {'; '.join(differing[:3])}")
+        log(f"proof {label}: compared {compared['registers']} registers, {compared['outputs']} outputs, "
+            f"{compared['macro pins']} macro pins and {compared['decisions']} decisions formally, "
+            f"{len(examples)} counterexamples")
+        methods = dict(Counter(verdicts.values()))
     except CheckError as error:
         failures.append(str(error))
     for failure in failures:
         log(f"proof {label}: FAIL: {failure}")
     log(f"proof {label}: {'pass' if not failures else 'fail'} ({time.time() - started:.1f} s)")
     return {"passed": not failures, "failures": failures, "differing": differing[:50], "compared": compared,
-            "methods": methods, "chain_lengths": lengths, "seconds": round(time.time() - started, 1)}
+            "methods": methods, "chain_lengths": lengths, "seconds": round(time.time() - started, 1),
+            "examples": examples}
 
 
 def report_ways(ways):
@@ -3134,38 +3436,60 @@ def make_changes(arguments, designs, final_netlist, library, stimuli, key_ids, h
         context["edited_path"] = arguments.edited
         try:
             proof = prove("file", edits, context)
+            proof.pop("examples", None)
         except CheckError as error:
             proof = {"passed": False, "failures": [str(error)]}
             log(f"proof file: FAIL: {error}")
         return {"passed": proof["passed"], "proof": proof, "file": arguments.changes}
 
-    # Plan, write and prove both ways
+    # Plan, write and prove each way, adding the counterexamples of a failed proof to the vectors and planning
+    # again, since a decision that simulation alone supports can be wrong
     ways = {}
     for way, rectify in (("copy", False), ("rectify", True)):
-        began = time.time()
-        try:
-            edits, figures = plan_edits(final, patched, removed, library, rectify, arguments, joined.mask, chains)
-        except CheckError as error:
-            log(f"changes {way}: FAIL: {error}")
-            ways[way] = {"error": str(error)}
-            continue
         path = f"{stem}.{way}.tcl"
-        write_changes(path, edits, inputs)
-        log(f"changes {way}: {figures['cells_added']} cells added, {figures['cells_removed']} removed, "
-            f"{figures['pins_moved']} pins moved, {figures['nets_redriven']} nets re-driven, wrote {path} "
-            f"({time.time() - began:.1f} s)")
-        ways[way] = {"figures": figures, "path": path}
-    report_ways({way: entry for way, entry in ways.items() if "figures" in entry})
-    for way, entry in ways.items():
-        if "figures" not in entry:
-            continue
         context["edited_path"] = f"{edited_stem}.{way}.v"
-        try:
-            entry["proof"] = prove(way, read_changes(entry["path"]), context)
-        except CheckError as error:
-            entry["proof"] = {"passed": False, "failures": [str(error)]}
-            log(f"proof {way}: FAIL: {error}")
-        entry["edited"] = context["edited_path"]
+        entry = {"path": path, "edited": context["edited_path"], "counterexamples": 0}
+        ways[way] = entry
+        for attempt in range(1, arguments.proof_rounds + 1):
+            began = time.time()
+            try:
+                edits, figures, claims = plan_edits(final, patched, removed, library, rectify, arguments,
+                                                    context["joined"].mask, chains)
+            except CheckError as error:
+                log(f"changes {way}: FAIL: {error}")
+                entry["error"] = str(error)
+                entry.pop("figures", None)
+                break
+            write_changes(path, edits, inputs)
+            entry["figures"] = figures
+            log(f"changes {way}, plan {attempt}: {figures['cells_added']} cells added, {figures['cells_removed']} "
+                f"removed, {figures['pins_moved']} pins moved, {figures['nets_redriven']} nets re-driven, "
+                f"{figures['decisions']} decisions, wrote {path} ({time.time() - began:.1f} s)")
+            context["claims"] = claims
+            try:
+                proof = prove(way, read_changes(path), context)
+            except CheckError as error:
+                proof = {"passed": False, "failures": [str(error)], "examples": []}
+                log(f"proof {way}: FAIL: {error}")
+            examples = proof.pop("examples", [])
+            entry["proof"] = proof
+            entry["plans"] = attempt
+            if proof["passed"] or not examples:
+                break
+            if attempt == arguments.proof_rounds:
+                log(f"changes {way}: still failing after {attempt} plans")
+                break
+
+            # Simulate the counterexamples with every earlier vector
+            stimuli.append(Examples(examples))
+            entry["counterexamples"] += len(examples)
+            joined = Joined(stimuli)
+            final.simulate(joined, key_ids, set(), arguments.exhaustive, held, full=False)
+            patched.simulate(joined, key_ids, set(), arguments.exhaustive, held, full=False)
+            context["joined"] = joined
+            log(f"changes {way}: added {len(examples)} counterexamples, {joined.vectors} vectors in all")
+        context.pop("claims", None)
+    report_ways({way: entry for way, entry in ways.items() if "figures" in entry})
 
     # Write the smaller way that passed
     passed = [way for way, entry in ways.items() if entry.get("proof", {}).get("passed")]
@@ -3522,6 +3846,11 @@ def self_test(arguments):
         check = (lambda r: r["changes"]["passed"]) if text is None else failed(text)
         case(name.split(".")[0], "load_base.v", "load_patched.v", "load_final.v", [(description, check)],
              changes=os.path.join(arguments.cases, name), prove_only=True)
+
+    # A wrong edit that random vectors almost never show, over more inputs than the exhaustive limit
+    case("changes_rare_term", "wide.v", "wide.v", "wide.v", [
+        ("the AND of 20 inputs tied low is found by SAT", failed("register r_all D (differs)"))],
+        changes=os.path.join(arguments.cases, "changes_rare_term.tcl"), prove_only=True)
     for failure in failures:
         print(f"FAIL: {failure}")
     print("ECO DIFF SELF-TEST PASS" if not failures else "ECO DIFF SELF-TEST FAIL")
@@ -3556,6 +3885,8 @@ def main():
     parser.add_argument("--eco-prefix", default="eco15_", help="prefix of new cell and net names")
     parser.add_argument("--cut-reach", type=int, default=4,
                         help="changed sinks that a net must reach to be tried as a cut in rectification")
+    parser.add_argument("--proof-rounds", type=int, default=12,
+                        help="plans at most per way, each after the counterexamples of the last proof")
     parser.add_argument("--hold-buffer", default=r"^HB\d", help="pattern of hold buffer cell names")
     parser.add_argument("--self-test", action="store_true", help="run the cases in --cases and check them")
     parser.add_argument("--cases", default=CASES, help="folder of the self-test netlists")
