@@ -141,7 +141,7 @@ foreach bterm [$block getBTerms] {
     set inst [$iterm getInst]
     if {[string match eco15_* [$inst getName]]} {
       lappend new_pins $iterm
-    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       lappend buffers $iterm
     }
   }
