@@ -162,6 +162,17 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
+  # Give a port that E1 buffers through an inverter or drives from logic a buffer of its own for the new loads
+  if {$other eq "" || $other eq "NULL"} {
+    set index [llength $new_cells]
+    set other [odb::dbNet_create $block eco15_port_net_$index]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco15_port_buffer_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $other
+    lappend new_cells $buffer
+    dict set changed_nets [$net getName] 1
+    puts "eco: port [$bterm getName] gets a buffer of its own for the change's [llength $new_pins] loads"
+  }
   if {$other eq "" || $other eq "NULL"} {
     flow_fail "port [$bterm getName] has no buffer of E1 to take the change's [llength $new_pins] loads behind"
   }

@@ -258,9 +258,11 @@ proc clock_nets {} {
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set driver [$iterm getInst]
-      if {![regexp {^(BUF|HB|INV|CKINV|ICG|AO22)} [[$driver getMaster] getName]]} continue
+      set master_name [[$driver getMaster] getName]
+      if {![regexp {^(BUF|HB|INV|CKINV|ICG|AO22)} $master_name]} continue
       foreach input [$driver getITerms] {
         if {![$input isInputSignal]} continue
+        if {[string match ICG* $master_name] && [[$input getMTerm] getName] ne "CLK"} continue
         set source [$input getNet]
         if {$source ne "NULL" && [$source getSigType] ni {POWER GROUND} && ![dict exists $found [$source getName]]} {
           dict set found [$source getName] 1
@@ -325,31 +327,40 @@ proc repair_changed {changed stage} {
   set_dont_touch [get_cells $e1_on_changed]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
-  unset_dont_touch [get_cells $e1_on_changed]
 
-  # Then let E1's cells on the changed paths change threshold too, and repair hold last
+  # Let E1's cells on the changed paths change threshold in their own footprint, and hold them again
+  unset_dont_touch [get_cells $e1_on_changed]
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -match_cell_footprint
+  set_dont_touch [get_cells $e1_on_changed]
+
+  # Repair slew and hold, then give the new cells' spare slack back as area, since E2 keeps E1's area goal
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   repair_hold $eco_hold_margin
+  repair_timing -recover_power 100 -setup_margin $eco_setup_margin -skip_cell_moves
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  repair_hold $eco_hold_margin
+  unset_dont_touch [get_cells $e1_on_changed]
   unset_dont_touch [get_cells $frozen_cells]
   unset_dont_touch [get_nets $frozen_nets]
 }
 
-# Legalize the cells that the repair added or resized, every other cell held, and note their nets as changed
+# Legalize the cells that the repair added or resized, every other cell held, and note their nets as changed.
+# A cell of E1 stays where it is even when the repair changed its threshold.
 proc legalize_repair {before changed_name} {
+  global start_names
   upvar $changed_name changed
   set block [ord::get_db_block]
   set held {}
   set repaired {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-      }
-    } else {
+    set same [expr {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
+    if {!$same} {
       lappend repaired $inst
+    }
+    if {($same || ([dict exists $start_names $name] && ![string match eco15_* $name])) && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
   }
   detailed_placement
