@@ -116,16 +116,16 @@ The change is made by a scripted stage on E1's final database, ``build/dcoh/7_ec
 7. Only new and changed nets are routed, with every other wire held as special wiring, as in release 1.3. Wires that pass over a new cell are left free, because held metal there can leave a pin of the new cell without an access point, and the router moves them only where a new wire needs the room.
 8. Every held wire is given back before extraction, the database is saved after each step, and the netlist, DEF, SPEF and GDS of E2 are written.
 
-The proof of step 2 is a simulation, which can miss a term that acts only when all 8 open entries are valid and a UQID matches. The formal proofs are sign-off's: ``equiv`` compares E2's netlist with the patched synthesized netlist and ``rtl`` with the patched RTL.
+The proof of step 2 is formal, since a simulation misses a term that acts only when all 8 open entries are valid and a UQID matches. Sign-off's ``equiv`` compares E2's netlist with the patched synthesized netlist and ``rtl`` with the patched RTL.
 
 Insertion delay (340.7 of 350 ps on ``clk_link`` in E1) and crossing skew (67.2 of 80 ps) are measured again on E2.
 
 Ceilings
 ~~~~~~~~
 
-The change is small in area: synthesis puts the patched netlist 52 um2 below E1's, while the edit list, which keeps E1's cells wherever their function is right, adds 1,355 cells (135.3 um2) and removes 896 (115.8 um2) before repair. The stage reports the cell area of E2 against E1's 16,786.7 um2 and the 113 um2 below the goal.
+The change is small in area: synthesis puts the patched netlist 52 um2 below E1's, while the edit list, which keeps E1's cells wherever their function is right, adds 1,545 cells (154.6 um2) and removes 907 (117.0 um2) before repair. The stage reports the cell area of E2 against E1's 16,786.7 um2 and the 113 um2 below the goal.
 
-The edit list comes from ``scripts/eco_diff.py``. It compares E1's synthesized netlist with the patched one, and for each changed register it finds the nets of E1 that carry the old form of a changed signal and whose every load must see the new one (for example the port load into the port registers' enable multiplexers). It keeps an E1 cell whose function is right or becomes right with one input changed, re-drives the remaining nets with the patched logic rather than copying their fan-out, reuses E1's nets that already compute a needed function, and tries each net that feeds four or more changed registers as a cut. It proves the result by simulating the edited final netlist against the patched netlist, every register, output and macro pin, on 61,440 random vectors with an exhaustive check of the small cones. On the patched synthesis of this release the list adds 1,355 cells (no clock gate and no register), removes 896 (56 registers and 18 hold buffers among them), moves 1,266 pins of E1, re-drives 160 of its nets and changes the pins of 3,187 nets. A plain copy of every changed register's logic would have added 2,419 cells and removed 2,889. The ceilings below were set from the first proved list of the same script, before its cut search, which added 1,697 cells, removed 1,345 and changed the pins of 3,987 nets, and they were not lowered when the list shrank. ``scripts/scan_rebalance.py`` then finds 38 flops to move from the long ``clk_link`` chains to the three that lost registers, changing 75 scan inputs, after which the ten chains hold 1,843 or 1,844 flops.
+The edit list comes from ``scripts/eco_diff.py``. It compares E1's synthesized netlist with the patched one, and for each changed register it finds the nets of E1 that carry the old form of a changed signal and whose every load must see the new one (for example the port load into the port registers' enable multiplexers). It keeps an E1 cell whose function is right or becomes right with one input changed, re-drives the remaining nets with the patched logic rather than copying their fan-out, reuses E1's nets that already compute a needed function, and tries each net that feeds four or more changed registers as a cut. It proves each decision and the edited final netlist against the patched netlist, every register, output and macro pin, by a SAT miter, and plans again from any counterexample. The first lists were proved by simulation alone (61,440 vectors), which passed edits that sign-off's formal check then failed (runs/change_e2.rst). On the patched synthesis of this release the formally proved list adds 1,545 cells (no clock gate and no register), removes 907 (56 registers among them), moves 1,244 pins of E1 and re-drives 182 of its nets, and the stage changes the pins of 3,627 nets with it. Sign-off sees a buffer between every port and its logic, so the stage takes the new cells' port loads behind the ports' own buffers, and gives a port that E1 buffers through an inverter or drives from logic a new buffer of its own (19 of them). A plain copy of every changed register's logic would have added 2,419 cells and removed 2,889. The ceilings below were set from the first proved list of the same script, before its cut search, which added 1,697 cells, removed 1,345 and changed the pins of 3,987 nets, and they were not lowered when the list shrank. ``scripts/scan_rebalance.py`` then finds 38 flops to move from the long ``clk_link`` chains to the three that lost registers, changing 75 scan inputs, after which the ten chains hold 1,843 or 1,844 flops.
 
 E2's sign-off configuration (``signoff/dcoh_e2.toml``) includes ``signoff/dcoh.limits.toml``, starts its frozen table at E1's final DEF and keeps ports, pins, pin order and outline. Its goals keep E1's cell area (16,900 um2) and sign-off power (119.3 mW), hold cells moved at 0, and hold cells added, cells removed and nets rerouted under the ceilings below, set from the patched synthesis before the change is made. They count the patch's cells, its clock gates, scan links and clock nets, and they do not move afterwards.
 

@@ -325,7 +325,7 @@ The plan was reviewed before design work by reading it against the requirements 
    * - H2
      - The port load now depends on the response pins, so the path from the pins through the compare and the load decision to the port's output and skid registers is new, and the plan's timing section did not list it.
      - high
-     - The port's registers run on the agent clock, so the path is timed in one agent cycle less the agent's input delay (about 0.94 ns at 500 MHz). The plan lists it among the changed paths, and the multicycle file names its endpoints (the agent's queue and its request credit count) instead of the whole of clk_link.
+     - The port's registers run on the agent clock, so the path is timed in one agent cycle less the agent's input delay (about 0.94 ns at 500 MHz). The plan lists it among the changed paths. The multicycle file names clk_link as the capture clock, since a form that named the queue and the credit count as endpoints made synthesis give another netlist (87,259 cells against 83,346).
      - sign-off timing in func at SS, TT and FF on E2
    * - H3
      - Held wiring can shut a new cell's pins out of access, repair made before routing does not see the routed wires, and wires still held at extraction would drop out of the parasitics.
@@ -335,8 +335,8 @@ The plan was reviewed before design work by reading it against the requirements 
    * - H4
      - The edit list is proved by random simulation, which can miss a term that acts only when all 8 entries are valid and a 12-bit UQID matches (about 2^-20 per vector).
      - medium
-     - The simulation proof stays as a screen before layout, and the formal proofs are sign-off's: ``equiv`` of E2's netlist against the patched synthesized netlist and ``rtl`` against the patched RTL. The ceilings rest on the edit list's counts with allowances for repair.
-     - sign-off ``equiv`` and ``rtl`` on E2
+     - The finding held: every list proved by simulation alone differed formally in 443 to 608 registers (runs/change_e2.rst). ``scripts/eco_diff.py`` now proves each decision of the list and the edited netlist by a SAT miter of every register, output and macro pin, and plans again from the counterexamples, and its self-test holds a rare-term case that the simulation passed. Sign-off's ``equiv`` and ``rtl`` stay the final proofs.
+     - ``scripts/eco_diff.py --self-test`` (case ``changes_rare_term``); sign-off ``equiv`` and ``rtl`` on E2
    * - H5
      - The removal ceiling counts no buffer of the removed registers' old scan links, and the area of the change is not stated.
      - medium
@@ -345,7 +345,7 @@ The plan was reviewed before design work by reading it against the requirements 
    * - H6
      - The multicycle rests on the slot masking every pin term, which neither timing nor a weak random-pin check would show to be kept, and an exception written to the whole clock would relax other paths.
      - medium
-     - The exception names its endpoints. Half of the bench's random UQIDs are the agent's last 8 snoop UQIDs, so a wrongly sampled pin meets an open entry, and an RTL copy whose queue samples the pins at every link edge fails 6 of the 12 runs. A timing run with the slot held at 0 was not made.
+     - The exception names the pins and clk_link, not endpoints (H2). Half of the bench's random UQIDs are the agent's last 8 snoop UQIDs, so a wrongly sampled pin meets an open entry, and an RTL copy whose queue samples the pins at every link edge fails 6 of the 12 runs. A timing run with the slot held at 0, and a report of every clk_link endpoint of the pins, were not made.
      - the release 1.5 bench in every run; the copy without the slot (runs/snoop_path_choice.rst)
    * - H7
      - The record of the choice reads as if ``test=snoop_rate`` were among the 12 runs, and the bench's new checks were not listed. The bench's link always accepts a paid snoop at the same latency, so the 2 link cycles of slack that the interface grants are not exercised.
@@ -365,5 +365,5 @@ The plan was reviewed before design work by reading it against the requirements 
    * - H10
      - The hand-off's constraints must carry the multicycle paths, and new loads on the response pins could sit ahead of E1's input buffers and their hold cells.
      - low
-     - ``make handoff`` writes E2's functional constraints with the multicycle file, and ``doc/integration.rst`` states the exception. The new loads connect to the pins' own nets, and hold repair on them is confined to the changed nets.
+     - ``make handoff`` writes E2's functional constraints with the multicycle file, and ``doc/integration.rst`` states the exception. The new loads connect behind the ports' own buffers, or behind a new buffer where E1 buffers a port through an inverter, since sign-off wants a buffer between a port and its logic (run X3 failed that check with 69 pins).
      - ``make handoff`` and ``make check-timing-model`` on E2

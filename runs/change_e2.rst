@@ -1,7 +1,7 @@
 The snoop path change on E1 (layout E2, release 1.5)
 =====================================================
 
-The change of release 1.5 (``doc/change_1_5.rst``) was run on E1's final database by the scripted stages ``eco/snoop_path.tcl`` (edits and placement) and ``eco/snoop_path_route.tcl`` (scan links, repair and routing of the changed nets), with the edit list of ``scripts/eco_diff.py`` and the chain moves of ``scripts/scan_rebalance.py``. Four runs were made. None of them is signed off: the edit lists, proved by simulation, are not equivalent to the patched netlist by sign-off's formal check.
+The change of release 1.5 (``doc/change_1_5.rst``) was run on E1's final database by the scripted stages ``eco/snoop_path.tcl`` (edits and placement) and ``eco/snoop_path_route.tcl`` (scan links, repair and routing of the changed nets), with the edit list of ``scripts/eco_diff.py`` and the chain moves of ``scripts/scan_rebalance.py``. Six runs were made and none is signed off. The edit lists of the first four, proved by simulation, are not equivalent to the patched netlist by sign-off's formal check. From X5 on the list is proved formally and E2 passes sign-off's equivalence, but the change's repair adds too many cells for the plan's ceilings and for E1's area and power goals.
 
 Runs
 ----
@@ -32,6 +32,23 @@ X4 (E2-c) is the first run by make (``make eco-snoop-path``, with the stage scri
 The plain copy list of the same script (2,419 added, 2,889 removed), applied the same way, failed with the 443 registers of X3.
 
 The script's own check of the database's netlist against the patched netlist (61,440 vectors) found no difference, so the proof by simulation misses these. The differences lie in functions that change only in rare states, such as the queue's busy, an OR of many terms that lost ``req_release_q``, and the allocation of an entry being freed by an answer at the same edge, which acts only with all 8 entries valid and a 12-bit UQID matching. This is review finding H4 of ``doc/design_review.rst``. The edit list must rest on exact comparisons before E2 can pass sign-off.
+
+X5 followed the new edit list of ``scripts/eco_diff.py``, whose decisions and edited netlist are proved by a SAT miter with every counterexample fed back into the planning (it took four plans and 275 counterexamples). That list adds 1,545 cells, removes 907, moves 1,244 pins of E1 and re-drives 182 nets. On the database after the edits alone sign-off's equivalence passed (6 of 6 items, ``build/v15/so_eq81b``). The stage took 540 pins of new cells behind the ports' buffers and gave 19 ports that E1 buffers through an inverter a buffer of their own. After one repair round the flow's setup at SS was +27.9 ps. Sign-off's ``--only frozen,equiv,slack,electrical,power,goals`` (``build/v15/so_x5``, on a copy of its DEF):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 140 s
+   PASS  frozen       4 of 4 items passed, 168 s
+   FAIL  electrical   16 of 19 items passed, 489 s
+           fail slew/func/SS: 5 pins over; worst u_tracker.wuqid_q[71][4]$_DFFE_PP_/SI 0.4618 ns (at most 0.32), eco15_cell_1179/C 0.4595 ns (at most 0.32)
+   PASS  slack        54 of 54 items passed, 491 s
+   PASS  power        4 of 4 items passed, 795 s
+   FAIL  goals        2 of 14 items passed, 0 s
+           fail power_mw: 119.77 (at most 119.3)
+           fail cells_added: 2971 (at most 2014)
+           fail cells_moved: 23 (at most 0)
+
+Its figures: 2,971 cells added, 922 removed, 1 resized, 23 moved, 6,431 nets rerouted, least setup +55.2 ps and least hold +14.7 ps, 119.77 mW. The goals on area were not measured by this partial run; the flow counts 104,805 cells and 16,957.2 um2, over the 16,900 um2 goal. Three causes were found. The repair added about 1,400 buffers and sizes on the changed paths, far beyond the plan's allowance of 317, because the new cells' places leave long wires (setup at SS was -661.8 ps after the first route). The clock-net tracing of the repair followed a root gate's enable, so it held the net of ``u_clkgen.en_d2hq1_q``, which feeds new logic and the next scan flop, and left it at 0.46 ns of slew. And the legalization of the repair's cells left movable the cells of E1 whose threshold the repair had changed. The stage now follows only a gate's clock input, keeps every cell of E1 fixed and out of the slew and hold repair, and gives the new cells' spare slack back as area after repair. Run X6 had the clock tracing fix and the area recovery, but not yet E1's cells held through the slew and hold repair and the legalization.
 
 .. list-table::
    :header-rows: 1
@@ -66,5 +83,11 @@ The script's own check of the database's netlist against the patched netlist (61
      - +15.2
      - 103,327, 16,817.9
      - equiv fails (608 registers), also after the edits alone
+   * - X5
+     - 1,545 / 907, proved by SAT
+     - +31.8, +27.9, +69.3
+     - +15.3
+     - 104,805, 16,957.2
+     - equiv, frozen, slack and power pass; electrical (5 slews) and goals (power 119.77 mW, 2,971 cells added, 23 moved) fail
 
 E1 has 102,756 cells and 16,786.7 um2. Each run kept every cell of E1 in place, and the stage checks that. The logs and databases are in ``build/dcoh/`` and ``build/v15/`` of the machine that ran them and are not kept.
