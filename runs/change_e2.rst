@@ -33,7 +33,7 @@ The plain copy list of the same script (2,419 added, 2,889 removed), applied the
 
 The script's own check of the database's netlist against the patched netlist (61,440 vectors) found no difference, so the proof by simulation misses these. The differences lie in functions that change only in rare states, such as the queue's busy, an OR of many terms that lost ``req_release_q``, and the allocation of an entry being freed by an answer at the same edge, which acts only with all 8 entries valid and a 12-bit UQID matching. This is review finding H4 of ``doc/design_review.rst``. The edit list must rest on exact comparisons before E2 can pass sign-off.
 
-X5 followed the new edit list of ``scripts/eco_diff.py``, whose decisions and edited netlist are proved by a SAT miter with every counterexample fed back into the planning (it took four plans and 275 counterexamples). That list adds 1,545 cells, removes 907, moves 1,244 pins of E1 and re-drives 182 nets. On the database after the edits alone sign-off's equivalence passed (6 of 6 items, ``build/v15/so_eq81b``). The stage took 540 pins of new cells behind the ports' buffers and gave 19 ports that E1 buffers through an inverter a buffer of their own. After one repair round the flow's setup at SS was +27.9 ps. Sign-off's ``--only frozen,equiv,slack,electrical,power,goals`` (``build/v15/so_x5``, on a copy of its DEF):
+X5 used the new edit list of ``scripts/eco_diff.py`` (commit 09d5118), whose decisions and edited netlist are proved by a SAT miter with every counterexample fed back into the planning (it took four plans and 275 counterexamples). That list adds 1,545 cells, removes 907, moves 1,244 pins of E1 and re-drives 182 nets. On the database after the edits alone sign-off's equivalence passed (6 of 6 items, ``build/v15/so_eq81b``). The stage took 540 pins of new cells behind the ports' buffers and gave 19 ports that E1 buffers through an inverter a buffer of their own. After one repair round the flow's setup at SS was +27.9 ps. Sign-off's ``--only frozen,equiv,slack,electrical,power,goals`` (``build/v15/so_x5``, on a copy of its DEF):
 
 .. code-block:: text
 
@@ -49,6 +49,22 @@ X5 followed the new edit list of ``scripts/eco_diff.py``, whose decisions and ed
            fail cells_moved: 23 (at most 0)
 
 Its figures: 2,971 cells added, 922 removed, 1 resized, 23 moved, 6,431 nets rerouted, least setup +55.2 ps and least hold +14.7 ps, 119.77 mW. The goals on area were not measured by this partial run; the flow counts 104,805 cells and 16,957.2 um2, over the 16,900 um2 goal. Three causes were found. The repair added about 1,400 buffers and sizes on the changed paths, far beyond the plan's allowance of 317, because the new cells' places leave long wires (setup at SS was -661.8 ps after the first route). The clock-net tracing of the repair followed a root gate's enable, so it held the net of ``u_clkgen.en_d2hq1_q``, which feeds new logic and the next scan flop, and left it at 0.46 ns of slew. And the legalization of the repair's cells left movable the cells of E1 whose threshold the repair had changed. The stage now follows only a gate's clock input, keeps every cell of E1 fixed and out of the slew and hold repair, and gives the new cells' spare slack back as area after repair. Run X6 had the clock tracing fix and the area recovery, but not yet E1's cells held through the slew and hold repair and the legalization.
+
+X6 is X5 with the repair's area recovery and the clock tracing through a gate's clock input alone. Both ran by make at commit 712b45b with changes to the stage scripts that were committed later in 96bf81e: X5 with the ports' own buffers, X6 with those and the two changes above, and neither with the holding of E1's cells through the repair, which 96bf81e adds. After the first repair round setup at SS was -45.9 ps, and after the second +1.1 ps. Sign-off's same partial run (``build/v15/so_x6``):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 144 s
+   PASS  frozen       4 of 4 items passed, 176 s
+   PASS  electrical   19 of 19 items passed, 485 s
+   PASS  slack        54 of 54 items passed, 487 s
+   PASS  power        4 of 4 items passed, 593 s
+   FAIL  goals        2 of 14 items passed, 0 s
+           fail power_mw: 119.6 (at most 119.3)
+           fail cells_added: 2267 (at most 2014)
+           fail cells_moved: 32 (at most 0)
+
+Its figures: 2,267 cells added, 922 removed, 148 resized, 32 moved, 5,781 nets rerouted, least setup +27.2 ps and least hold +14.8 ps, 119.60 mW, and by the flow 104,101 cells and 16,875.6 um2, inside the 16,900 um2 goal. The cells moved are cells of E1 that the repair resized, which the legalization then moved; the stage now holds them. The cells added and the power are over the goals because the repair adds about 700 buffers and sizes on the changed paths, where the plan allowed 317.
 
 .. list-table::
    :header-rows: 1
@@ -89,5 +105,11 @@ Its figures: 2,971 cells added, 922 removed, 1 resized, 23 moved, 6,431 nets rer
      - +15.3
      - 104,805, 16,957.2
      - equiv, frozen, slack and power pass; electrical (5 slews) and goals (power 119.77 mW, 2,971 cells added, 23 moved) fail
+   * - X6
+     - 1,545 / 907, proved by SAT
+     - +0.5, +4.1, +59.7
+     - +15.3
+     - 104,101, 16,875.6
+     - equiv, frozen, electrical, slack and power pass; goals (power 119.60 mW, 2,267 cells added, 32 moved) fail
 
 E1 has 102,756 cells and 16,786.7 um2. Each run kept every cell of E1 in place, and the stage checks that. The logs and databases are in ``build/dcoh/`` and ``build/v15/`` of the machine that ran them and are not kept.

@@ -329,7 +329,17 @@ Two trials of the tree alone followed F3, on its placement: a buffer list withou
      - 103,327 final, 16,817.9 um2
      - ``change_e2.rst``
 
-Runs X1 and X2 of the change stopped at pin access (X1) and missed setup by 210.7 ps (X2); they are in ``change_e2.rst``.
+   * - X6 of release 1.5, the change by make with the formally proved edit list, area recovery in the repair
+     - GDS not streamed; sign-off frozen, equiv, electrical, slack, power and goals [all pass but goals: power 119.60 mW, 2,267 cells added, 32 moved]
+     - +0.5 / 0 [+27.2]
+     - +15.3 FF [+14.8]
+     - 
+     - none printed
+     - 0
+     - 104,101 final, 16,875.6 um2
+     - ``change_e2.rst``
+
+Runs X1 and X2 of the change stopped at pin access (X1) and missed setup by 210.7 ps (X2), and X5 is the first with the formally proved list; they are in ``change_e2.rst``.
 
 The trials C1 to C4 of release 1.2 (above) share their names with the clock trials C1 and C2 of release 1.0; they are recorded in ``release_1_2.rst``. C1 and C2 of release 1.0 have F5's netlist and placement; their trials, each a layout from the tree to the final database on that
 placement, are in their two records.

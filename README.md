@@ -8,7 +8,7 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-The block is **signed off** as release 1.4: layout E1 of release 1.3, unchanged, with the testbench run at queue depths 4, 8 and 12 and the new cases below. Its release run R5 gave SIGNOFF PASS of `signoff/dcoh_eco.toml` with the release bars (30 checks in the functional, shift and capture modes at SS, TT and FF, the frozen check against F10, its goals and the record of `runs/signoff.csv` included), and every own check of that `make signoff` passed, the queue depths among them: one `make signoff SIGNOFF_FLAGS=--release` in a clean checkout at commit f3c13bf with an empty build folder built synthesis, F10 and E1 (the same DEFs as W4 and W5) and signed them off ([runs/signoff_r5.rst](runs/signoff_r5.rst)). Its figures were recorded in the whole sign-off run W6 at commit 8b72fa0, and R5's equal them. E1 was first signed off in release 1.3 (W5 and the release run R4). Two faults of its RTL that the new tests found, V1 and V2, are corrected in the patched RTL of release 1.5, which is **in progress and not signed off** (Release 1.5 below): its RTL and bench changes pass every bench run at 4, 8 and 12, but its layout E2 fails sign-off's equivalence check. The records are in [runs/signoff_r5.rst](runs/signoff_r5.rst), [runs/signoff_w6.rst](runs/signoff_w6.rst), [runs/release_1_4.rst](runs/release_1_4.rst), [runs/signoff_w5.rst](runs/signoff_w5.rst), [runs/signoff_r4.rst](runs/signoff_r4.rst), [runs/release_1_3.rst](runs/release_1_3.rst) and [runs/runs.rst](runs/runs.rst).
+The block is **signed off** as release 1.4: layout E1 of release 1.3, unchanged, with the testbench run at queue depths 4, 8 and 12 and the new cases below. Its release run R5 gave SIGNOFF PASS of `signoff/dcoh_eco.toml` with the release bars (30 checks in the functional, shift and capture modes at SS, TT and FF, the frozen check against F10, its goals and the record of `runs/signoff.csv` included), and every own check of that `make signoff` passed, the queue depths among them: one `make signoff SIGNOFF_FLAGS=--release` in a clean checkout at commit f3c13bf with an empty build folder built synthesis, F10 and E1 (the same DEFs as W4 and W5) and signed them off ([runs/signoff_r5.rst](runs/signoff_r5.rst)). Its figures were recorded in the whole sign-off run W6 at commit 8b72fa0, and R5's equal them. E1 was first signed off in release 1.3 (W5 and the release run R4). Two faults of its RTL that the new tests found, V1 and V2, are corrected in the patched RTL of release 1.5, which is **in progress and not signed off** (Release 1.5 below): its RTL and bench changes pass every bench run at 4, 8 and 12, but its layout E2 still misses three of its sign-off goals. The records are in [runs/signoff_r5.rst](runs/signoff_r5.rst), [runs/signoff_w6.rst](runs/signoff_w6.rst), [runs/release_1_4.rst](runs/release_1_4.rst), [runs/signoff_w5.rst](runs/signoff_w5.rst), [runs/signoff_r4.rst](runs/signoff_r4.rst), [runs/release_1_3.rst](runs/release_1_3.rst) and [runs/runs.rst](runs/runs.rst).
 
 ### Release 1.5 (in progress)
 
@@ -22,11 +22,23 @@ Release 1.5 corrects V1 and V2 by a functional change on E1's routed database, g
 
 These figures come from the bench runs of the choice of fix on RTL copies with the same patches (runs/snoop_path_choice.rst), not yet from `make depths` in a sign-off run. Synthesis of the patched RTL at depth 4 gives 83,346 cells and 25,751 flops (E1's: 83,909 and 25,807).
 
-The change on E1 runs as scripted stages (`make eco-snoop-path`): `scripts/eco_diff.py` writes an edit list of E1's netlist from the patched synthesis, the stage applies it with no cell of E1 moved, `scripts/scan_rebalance.py` moves 38 flops between the `clk_link` chains to keep them within one flop, and only the changed nets are repaired and routed. Four runs are recorded in [runs/change_e2.rst](runs/change_e2.rst). The best, X3, met setup and hold in sign-off's slack check (least setup +24.4 ps, hold +14.5 ps), its frozen check passed and it added 561 cells and 21.9 um2 to E1. What is open:
+The change on E1 runs as scripted stages (`make eco-snoop-path`): `scripts/eco_diff.py` writes an edit list of E1's netlist from the patched synthesis and proves each of its decisions and the edited netlist by a SAT miter, the stage applies it with every cell of E1 in place, `scripts/scan_rebalance.py` moves 38 flops between the `clk_link` chains to keep them within one flop, and only the changed paths are repaired and routed. Six runs are recorded in [runs/change_e2.rst](runs/change_e2.rst). The latest, X6 (commit 712b45b with the stage changes of 96bf81e other than its holding of E1's cells), passed sign-off's equivalence, frozen, electrical, slack and power checks, a partial run, not the whole sign-off:
 
-- Equivalence: sign-off's formal check finds 443 to 608 registers whose next states differ from the patched netlist, on every edit list tried, while the script's proof by simulation finds none. The lists rest on comparisons by simulation that miss functions changing only in rare states (review row H4). Listed in [signoff/pending](signoff/pending).
-- Timing and ports: the run by make (X4) misses setup at SS by 58.1 ps in the flow, and X3 had 69 response pins meeting logic without their buffers. The stage has been changed for the second and not yet run.
-- The whole sign-off of `signoff/dcoh_e2.toml`, the hand-off views of E2 and the release run.
+| figure | goal | E2, run X6 |
+|---|---|---|
+| equivalence with the patched synthesized netlist | every register | pass (6 of 6 items) |
+| setup / hold, all modes and corners | at least 0 | +27.2 / +14.8 ps (54 of 54 items) |
+| cells added / removed / moved, nets rerouted | at most 2,014 / 1,495 / 0 / 6,785 | 2,267 (open) / 922 / 32 (open) / 5,781 |
+| sign-off power | at most 119.3 mW | 119.60 mW (open) |
+| cell area (flow's count) | at most 16,900 um2 | 16,875.6 um2 (E1: 16,786.7) |
+
+What is open, listed in [signoff/pending](signoff/pending):
+
+- The repair of the changed paths adds about 700 buffers and sizes where the plan allowed 317, so E2 adds more cells than its ceiling and more power than E1's goal allows. The new cells' places leave long wires (setup at SS was -661.8 ps after the first route in X5).
+- 32 cells of E1 moved in X6, resized by the repair and then legalized. The stage now holds them (96bf81e) and has not been run since.
+- The whole sign-off of `signoff/dcoh_e2.toml` with `--record`, every own check on E2, its hand-off views and the release run.
+
+The first four runs used edit lists proved by simulation alone, which sign-off's formal check found to differ in 443 to 608 registers (review row H4); the formal proof in `scripts/eco_diff.py` replaced it.
 
 `make signoff` now builds F10, E1 and E2 and signs off E2; `make signoff-e1` runs release 1.4's configuration on E1. CI runs lock, design and bench on the patched copy and on `rtl/` with its own bench, and leaves coverage and mutants to `make signoff`.
 
