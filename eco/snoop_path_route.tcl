@@ -328,9 +328,10 @@ proc repair_changed {changed stage} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 
-  # Let E1's cells on the changed paths change threshold in their own footprint, and hold them again
+  # Let E1's cells on the changed paths change threshold alone, and hold them again. The kit's Liberty gives no
+  # footprints, so a footprint match still lets a cell grow, and a grown cell of E1 was moved.
   unset_dont_touch [get_cells $e1_on_changed]
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -match_cell_footprint
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap
   set_dont_touch [get_cells $e1_on_changed]
 
   # Repair slew and hold, then give the new cells' spare slack back as area, since E2 keeps E1's area goal

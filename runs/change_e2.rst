@@ -1,7 +1,7 @@
 The snoop path change on E1 (layout E2, release 1.5)
 =====================================================
 
-The change of release 1.5 (``doc/change_1_5.rst``) was run on E1's final database by the scripted stages ``eco/snoop_path.tcl`` (edits and placement) and ``eco/snoop_path_route.tcl`` (scan links, repair and routing of the changed nets), with the edit list of ``scripts/eco_diff.py`` and the chain moves of ``scripts/scan_rebalance.py``. Six runs were made and none is signed off. The edit lists of the first four, proved by simulation, are not equivalent to the patched netlist by sign-off's formal check. From X5 on the list is proved formally and E2 passes sign-off's equivalence, but the change's repair adds too many cells for the plan's ceilings and for E1's area and power goals.
+The change of release 1.5 (``doc/change_1_5.rst``) was run on E1's final database by the scripted stages ``eco/snoop_path.tcl`` (edits and placement) and ``eco/snoop_path_route.tcl`` (scan links, repair and routing of the changed nets), with the edit list of ``scripts/eco_diff.py`` and the chain moves of ``scripts/scan_rebalance.py``. Seven runs were made and none is signed off. The edit lists of the first four, proved by simulation, are not equivalent to the patched netlist by sign-off's formal check. From X5 on the list is proved formally and E2 passes sign-off's equivalence, but the change's repair adds too many cells for the plan's ceilings and for E1's area and power goals.
 
 Runs
 ----
@@ -64,7 +64,9 @@ X6 is X5 with the repair's area recovery and the clock tracing through a gate's 
            fail cells_added: 2267 (at most 2014)
            fail cells_moved: 32 (at most 0)
 
-Its figures: 2,267 cells added, 922 removed, 148 resized, 32 moved, 5,781 nets rerouted, least setup +27.2 ps and least hold +14.8 ps, 119.60 mW, and by the flow 104,101 cells and 16,875.6 um2, inside the 16,900 um2 goal. The cells moved are cells of E1 that the repair resized, which the legalization then moved; the stage now holds them. The cells added and the power are over the goals because the repair adds about 700 buffers and sizes on the changed paths, where the plan allowed 317.
+Its figures: 2,267 cells added, 922 removed, 148 resized, 32 moved, 5,781 nets rerouted, least setup +27.2 ps and least hold +14.8 ps, 119.60 mW, and by the flow 104,101 cells and 16,875.6 um2, inside the 16,900 um2 goal. The cells moved are cells of E1 that the repair resized (see X7 for where they moved). The cells added and the power are over the goals because the repair adds about 700 buffers and sizes on the changed paths, where the plan allowed 317.
+
+X7 ran the stage scripts of commit 96bf81e unchanged, by make at c63b0fd, with E1's cells held through the slew and hold repair and the legalization. Sign-off's partial run (``build/v15/so_x7``) gave the same verdicts as X6: equiv, frozen, electrical (19 of 19), slack (54 of 54, least setup +25.9 ps, least hold +14.7 ps) and power passed, and goals failed on power (119.59 mW), cells added (2,258) and cells moved (31). A comparison of the component places in E1's and X7's DEFs shows that the 31 moved cells are inverters of E1 that the repair made larger (``_089376_``, INVx1_ASAP7_75t_R at 170,370 becomes INVx3_ASAP7_75t_SL at 170,262, for example) in the threshold pass on E1's cells: the kit's Liberty gives no footprints, so ``-match_cell_footprint`` did not keep their size, and the resizer placed the larger cells itself. That pass now swaps thresholds alone (``-sequence vt_swap``), which is not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -111,5 +113,11 @@ Its figures: 2,267 cells added, 922 removed, 148 resized, 32 moved, 5,781 nets r
      - +15.3
      - 104,101, 16,875.6
      - equiv, frozen, electrical, slack and power pass; goals (power 119.60 mW, 2,267 cells added, 32 moved) fail
+   * - X7
+     - 1,545 / 907, proved by SAT
+     - +5.9, +3.9, +29.1
+     - +15.3
+     - 104,092, 16,876.2
+     - as X6; goals (power 119.59 mW, 2,258 cells added, 31 moved) fail
 
 E1 has 102,756 cells and 16,786.7 um2. Each run kept every cell of E1 in place, and the stage checks that. The logs and databases are in ``build/dcoh/`` and ``build/v15/`` of the machine that ran them and are not kept.

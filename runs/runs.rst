@@ -339,6 +339,16 @@ Two trials of the tree alone followed F3, on its placement: a buffer list withou
      - 104,101 final, 16,875.6 um2
      - ``change_e2.rst``
 
+   * - X7 of release 1.5, X6 with E1's cells held through the slew and hold repair (commit 96bf81e, by make at c63b0fd)
+     - sign-off frozen, equiv, electrical, slack, power and goals [all pass but goals: power 119.59 mW, 2,258 cells added, 31 moved]
+     - +3.9 / 0 [+25.9]
+     - +15.3 FF [+14.7]
+     - 
+     - none printed
+     - 0
+     - 104,092 final, 16,876.2 um2
+     - ``change_e2.rst``
+
 Runs X1 and X2 of the change stopped at pin access (X1) and missed setup by 210.7 ps (X2), and X5 is the first with the formally proved list; they are in ``change_e2.rst``.
 
 The trials C1 to C4 of release 1.2 (above) share their names with the clock trials C1 and C2 of release 1.0; they are recorded in ``release_1_2.rst``. C1 and C2 of release 1.0 have F5's netlist and placement; their trials, each a layout from the tree to the final database on that

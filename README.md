@@ -22,20 +22,20 @@ Release 1.5 corrects V1 and V2 by a functional change on E1's routed database, g
 
 These figures come from the bench runs of the choice of fix on RTL copies with the same patches (runs/snoop_path_choice.rst), not yet from `make depths` in a sign-off run. Synthesis of the patched RTL at depth 4 gives 83,346 cells and 25,751 flops (E1's: 83,909 and 25,807).
 
-The change on E1 runs as scripted stages (`make eco-snoop-path`): `scripts/eco_diff.py` writes an edit list of E1's netlist from the patched synthesis and proves each of its decisions and the edited netlist by a SAT miter, the stage applies it with every cell of E1 in place, `scripts/scan_rebalance.py` moves 38 flops between the `clk_link` chains to keep them within one flop, and only the changed paths are repaired and routed. Six runs are recorded in [runs/change_e2.rst](runs/change_e2.rst). The latest, X6 (commit 712b45b with the stage changes of 96bf81e other than its holding of E1's cells), passed sign-off's equivalence, frozen, electrical, slack and power checks, a partial run, not the whole sign-off:
+The change on E1 runs as scripted stages (`make eco-snoop-path`): `scripts/eco_diff.py` writes an edit list of E1's netlist from the patched synthesis and proves each of its decisions and the edited netlist by a SAT miter, the stage applies it with every cell of E1 in place, `scripts/scan_rebalance.py` moves 38 flops between the `clk_link` chains to keep them within one flop, and only the changed paths are repaired and routed. Seven runs are recorded in [runs/change_e2.rst](runs/change_e2.rst). The latest, X7 (the stage scripts of commit 96bf81e, by make at c63b0fd), passed sign-off's equivalence, frozen, electrical, slack and power checks, a partial run, not the whole sign-off:
 
-| figure | goal | E2, run X6 |
+| figure | goal | E2, run X7 |
 |---|---|---|
 | equivalence with the patched synthesized netlist | every register | pass (6 of 6 items) |
-| setup / hold, all modes and corners | at least 0 | +27.2 / +14.8 ps (54 of 54 items) |
-| cells added / removed / moved, nets rerouted | at most 2,014 / 1,495 / 0 / 6,785 | 2,267 (open) / 922 / 32 (open) / 5,781 |
-| sign-off power | at most 119.3 mW | 119.60 mW (open) |
-| cell area (flow's count) | at most 16,900 um2 | 16,875.6 um2 (E1: 16,786.7) |
+| setup / hold, all modes and corners | at least 0 | +25.9 / +14.7 ps (54 of 54 items) |
+| cells added / removed / moved, nets rerouted | at most 2,014 / 1,495 / 0 / 6,785 | 2,258 (open) / 922 / 31 (open) / 5,783 |
+| sign-off power | at most 119.3 mW | 119.59 mW (open) |
+| cell area (flow's count) | at most 16,900 um2 | 16,876.2 um2 (E1: 16,786.7) |
 
 What is open, listed in [signoff/pending](signoff/pending):
 
 - The repair of the changed paths adds about 700 buffers and sizes where the plan allowed 317, so E2 adds more cells than its ceiling and more power than E1's goal allows. The new cells' places leave long wires (setup at SS was -661.8 ps after the first route in X5).
-- 32 cells of E1 moved in X6, resized by the repair and then legalized. The stage now holds them (96bf81e) and has not been run since.
+- 31 cells of E1 moved in X7: the repair's threshold pass on E1's cells made some inverters larger, since the kit's Liberty gives no footprints, and the resizer placed them itself. That pass now swaps thresholds alone, not yet run.
 - The whole sign-off of `signoff/dcoh_e2.toml` with `--record`, every own check on E2, its hand-off views and the release run.
 
 The first four runs used edit lists proved by simulation alone, which sign-off's formal check found to differ in 443 to 608 registers (review row H4); the formal proof in `scripts/eco_diff.py` replaced it.
