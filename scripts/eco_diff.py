@@ -2311,6 +2311,7 @@ class Builder:
         self.pins = []
         self.ties = {}
         self.index = self.reuse_index()
+        self.added = defaultdict(int)
         for cell, kind in enumerate(self.final.kinds):
             if kind == "tie":
                 for pin, index in self.final.pins_out[cell].items():
@@ -2358,8 +2359,33 @@ class Builder:
             value = final.values[net]
             if value is None or value == 0 or value == self.mask:
                 continue
-            index.setdefault(value, final.net_names[net])
+            index.setdefault(value, []).append(net)
         return index
+
+    def strength(self, index):
+        """Drive of a final net's driver by its master's size: an input port's own net is never read (the layout
+        keeps logic behind the port's buffer), and hold buffers and register outputs count as weak."""
+        final = self.final
+        source = final.driver[index]
+        if source is None:
+            return 0.0
+        name = final.masters[source[0]].name
+        if name.startswith("HB"):
+            return 0.25
+        match = re.search(r"x(\d*)(?:p(\d+))?f?_", name)
+        size = float(f"{match.group(1) or 0}.{match.group(2) or 0}") if match else 1.0
+        if final.masters[source[0]].flop:
+            size *= 0.5
+        return size
+
+    def choose(self, nets, net):
+        """Of final nets with the same function, the one whose driver has the most drive for its loads, counting
+        the loads that earlier choices gave it; the nearest the source wins a tie."""
+        final = self.final
+        best = max(nets, key=lambda index: (self.strength(index) / (len(final.loads[index]) + self.added[index] + 1),
+                                            -nets.index(index)))
+        self.added[best] += len(self.patched.loads[net])
+        return best
 
     def new_net(self):
         name = f"{self.prefix}net_{len(self.nets) + 1}"
@@ -2427,14 +2453,17 @@ class Builder:
         if found is not None:
             bound = self.rank(found) if found in self.affected else -1
             if bound < limit:
+                if bound < 0:
+                    found = self.choose(self.index.get(self.final.values[found], []) or [found], net)
                 self.planner.claims.append((self.final.net_names[found], (net, inverted)))
                 return self.final.net_names[found], bound
         value = self.patched.values[net]
         if inverted:
             value ^= self.mask
         if value != 0 and value != self.mask:
-            name = self.index.get(value)
-            if name is not None:
+            nets = self.index.get(value)
+            if nets:
+                name = self.final.net_names[self.choose(nets, net)]
                 self.planner.claims.append((name, (net, inverted)))
                 return name, -1
         return None
