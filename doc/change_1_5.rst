@@ -110,9 +110,9 @@ The change is made by a scripted stage on E1's final database, ``build/dcoh/7_ec
 1. The patch is applied to a copy of ``rtl/``, which is synthesized with the same script, the same thread count and the multicycle file. Registers keep their names.
 2. ``scripts/eco_diff.py`` compares that netlist with E1's synthesized netlist register by register. For each register that is new, removed or whose next-state function or clock gate enable changed, it takes from the patched netlist the logic that computes the new function, back to register outputs, ports and macro outputs, and for a changed gate the gate with its enable logic (review G2). The functions are compared by simulating both netlists on the same random values of every register output, port and macro output.
 3. The stage inserts those cells into E1 and reconnects the changed registers' D pins and the gates' enable pins to them. E1's cells that are left without a load are removed, and removed registers are taken off their scan chains by joining their neighbours.
-4. New cells are placed in free sites near their loads with every cell of E1 fixed, and the fill is taken out where they go and put back around them. No cell of E1 moves.
+4. New cells are placed in free sites near their loads with every cell of E1 fixed, and the fill is taken out where they go and put back around them: each new cell starts at the middle of the cells that it connects to, the placer then finds their least wire length by its bound-to-bound net model, and the new cells alone are legalized and annealed for wire length and timing. No cell of E1 moves.
 5. A new leaf gate, if any, hangs on the net that drives its sibling entries' gates, at the same depth of the tree, and takes ``scan_en`` on SE. New registers, if any, become scan flops shared out over every chain of their own tree, one spliced segment per chain, so that the tree's chains still differ by one flop at most (review G4). B2 adds neither. Its removed flops leave their chains short, and the chains of the tree are balanced again by moving flops at the chains' meeting points from long chains to short ones.
-6. Setup, hold and slew are repaired on the changed paths alone, on the extracted wires after the first route: new cells may be buffered and sized, cells of E1 on a changed net may change threshold alone, and every other cell and net is held. The new cells' spare slack is then given back as area. The repaired cells are legalized with the rest fixed, the changed nets are routed again, and the repair runs once more if setup or hold still misses.
+6. Setup, hold and slew are repaired on the changed paths alone, on the extracted wires after the first route, and every other cell and net is held. The repair sizes first, which adds no cell: new cells and the cells of E1 on a changed net may change size and threshold, and a cell of E1 that grows keeps its own origin where the sites that it then takes lie in its row and are free, and else keeps its old size at the new threshold. Then new cells alone may be buffered. The new cells' spare slack is given back as area. The repaired cells are legalized with the rest fixed, the changed nets are routed again, and the repair runs again, up to three rounds, while setup or hold still misses.
 7. Only new and changed nets are routed, with every other wire held as special wiring, as in release 1.3. Wires that pass over a new cell are left free, because held metal there can leave a pin of the new cell without an access point, and the router moves them only where a new wire needs the room.
 8. Every held wire is given back before extraction, the database is saved after each step, and the netlist, DEF, SPEF and GDS of E2 are written.
 

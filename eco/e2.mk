@@ -48,7 +48,7 @@ $(E2_CHANGES): $(E2_NETLIST) $(NETLIST) scripts/eco_diff.py | $(ECO).odb
 
 # The edits and the new cells' placement on E1's final database
 $(STAMPS)/eco_snoop_edit: $(STAMPS)/eco_scan_enable $(E2_CHANGES) FORCE
-	@$(STAMP) $@ $< $(E2_CHANGES) flow/common.tcl flow/settings.tcl eco/snoop_path.tcl
+	@$(STAMP) $@ $< $(E2_CHANGES) $(FLOW_COMMON) $(TREE_COMMON) $(E2_SDC) eco/snoop_path.tcl
 
 eco-snoop-edit: $(BUILD)/8_2_place.odb
 $(BUILD)/8_2_place.odb: $(STAMPS)/eco_snoop_edit | $(ECO).odb
@@ -65,7 +65,7 @@ $(E2_SCAN_MOVES): $(BUILD)/8_2_place.odb scripts/scan_rebalance.py scripts/scan_
 
 # Scan links, repair of the changed paths and routing of the changed nets alone
 $(STAMPS)/eco_snoop_path: $(STAMPS)/eco_snoop_edit $(E2_SCAN_MOVES) FORCE
-	@$(STAMP) $@ $< $(E2_SCAN_MOVES) $(FLOW_COMMON) $(TREE_COMMON) $(E2_SDC) eco/snoop_path_route.tcl
+	@$(STAMP) $@ $< $(E2_SCAN_MOVES) $(FLOW_COMMON) $(TREE_COMMON) $(E2_SDC) eco/snoop_path_settings.tcl eco/snoop_path_route.tcl
 
 eco-snoop-path: $(E2).odb
 $(E2).odb: $(STAMPS)/eco_snoop_path | $(BUILD)/8_2_place.odb

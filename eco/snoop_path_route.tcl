@@ -1,6 +1,7 @@
 # Snoop path change on E1: scan chains, repair and routing
 
 source flow/common.tcl
+source eco/snoop_path_settings.tcl
 read_db $build_dir/8_2_place.odb
 set block [ord::get_db_block]
 source flow/corners.tcl
@@ -13,7 +14,7 @@ source $::env(E2_SCAN_MOVES)
 # Cells at the start of this stage, so that the repair's cells can be told apart
 set start_names [dict create]
 foreach inst [$block getInsts] {
-  dict set start_names [$inst getName] 1
+  dict set start_names [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 set channel [open $build_dir/8_1_changed_nets.txt]
 set changed_names [split [string trim [read $channel]] "\n"]
@@ -94,15 +95,17 @@ save_stage 8_3_scan
 # Hold every net that the change leaves alone as special wiring, so that the router only adds wires
 # The detailed router moves routed neighbours to make way for new wires, which would reroute nets outside the
 # change. Each other net's wire is detached and its shapes stand in as special wiring until the route is done.
-# Wires that pass over a new cell stay free, since held metal there can leave a pin of the cell no access point,
-# and the router moves them only where a new wire needs the room.
+# Wires that pass over a new or resized cell stay free, since held metal there can leave a pin of the cell no
+# access point, or short a resized cell's new pins, and the router moves them only where a new wire needs the room.
 proc new_cell_grid {} {
   set block [ord::get_db_block]
   set grid [dict create]
   set step 5000
   set margin 500
   foreach inst [$block getInsts] {
-    if {![string match eco15_* [$inst getName]] && [dict exists $::start_names [$inst getName]]} continue
+    set name [$inst getName]
+    if {![string match eco15_* $name] && [dict exists $::start_names $name]
+        && [lindex [dict get $::start_names $name] 2] eq [[$inst getMaster] getName]} continue
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $margin}]
     set y0 [expr {[$box yMin] - $margin}]
@@ -277,7 +280,7 @@ proc clock_nets {} {
 # Repair the changed paths alone: every other cell and net is left as it is. Cells of E1 on a changed net may
 # change threshold in their own footprint, so that none of them grows or moves. The clock trees stay as they are.
 proc repair_changed {changed stage} {
-  global eco_slew_margin eco_hold_margin eco_setup_margin start_names
+  global eco_slew_margin eco_hold_margin eco_setup_margin start_names eco_size_area_per_period eco_area_per_period eco_close_reachable
   set block [ord::get_db_block]
   set clocks [clock_nets]
   set new_cells {}
@@ -323,16 +326,19 @@ proc repair_changed {changed stage} {
   set_dont_touch [get_nets $frozen_nets]
   puts "eco: $stage repair may change [llength $new_cells] new cells, the threshold of [llength $e1_on_changed] cells of E1 and the changed nets outside the [dict size $clocks] clock nets"
 
-  # Buffer and size the new cells first, with E1's cells held
-  set_dont_touch [get_cells $e1_on_changed]
+  # Size the new cells and E1's cells on the changed paths first, which adds no cell: a cell of E1 that grows
+  # keeps its place where the sites beside it are free (grow_in_place), and its old size elsewhere, before the
+  # buffering sees it. The repair
+  # prices a miss of over a tenth of the period low and stops sizing early, so this pass gives area a lower
+  # price (eco_size_area_per_period). Then buffer what sizing left, with E1's cells held, at the usual price.
+  set_opt_config -close_reachable $eco_close_reachable
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
-
-  # Let E1's cells on the changed paths change threshold alone, and hold them again. The kit's Liberty gives no
-  # footprints, so a footprint match still lets a cell grow, and a grown cell of E1 was moved.
-  unset_dont_touch [get_cells $e1_on_changed]
-  repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap
+  set_opt_config -area_per_period $eco_size_area_per_period
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence "size,vt_swap"
+  set_opt_config -area_per_period $eco_area_per_period
+  grow_in_place $::before
   set_dont_touch [get_cells $e1_on_changed]
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 
   # Repair slew and hold, then give the new cells' spare slack back as area, since E2 keeps E1's area goal
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
@@ -345,11 +351,105 @@ proc repair_changed {changed stage} {
   unset_dont_touch [get_nets $frozen_nets]
 }
 
+# Put each cell of E1 that the repair resized, or sized and sized back, on its own origin and orientation, where the sites that its new
+# size takes lie in a row and are free of every cell that stays; elsewhere give it its old size at the threshold that the repair
+# chose. The resizer centres a resized cell on its old middle, which would move it.
+proc grow_in_place {before} {
+  global start_names
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set spans [dict create]
+  set blocks {}
+  set grown {}
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    set old [expr {[dict exists $before $name] ? [dict get $before $name] : {}}]
+    set e1 [expr {[dict exists $start_names $name] && ![string match eco15_* $name]}]
+    if {$e1 && $old ne {} && ([lindex $old 0] ne [$master getName]
+                              || [list [$inst getLocation] [$inst getOrient]] ne [lrange [dict get $start_names $name] 0 1])} {
+      # Its old footprint stays taken until it is decided, so that no other grown cell reaches into it
+      lappend grown $inst
+      lassign [lindex [dict get $start_names $name] 0] x y
+      dict lappend spans $y [list $x [expr {$x + [[$db findMaster [lindex $old 0]] getWidth]}] $name]
+      continue
+    }
+    if {!$e1 && ($old eq {} || $old ne [list [$master getName] [$inst getLocation]])} continue
+    if {[$master isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend spans $y [list $x [expr {$x + [$master getWidth]}] $name]
+  }
+  set kept 0
+  set shrunk 0
+  foreach inst $grown {
+    set name [$inst getName]
+    set old_master [lindex [dict get $before $name] 0]
+    lassign [dict get $start_names $name] old_place orient
+    lassign $old_place x y
+    set master [$inst getMaster]
+    set right [expr {$x + [$master getWidth]}]
+    set top [expr {$y + [$master getHeight]}]
+    set free 0
+    if {[dict exists $rows $y]} {
+      foreach row [dict get $rows $y] {
+        lassign $row row_left row_right
+        if {$row_left <= $x && $right <= $row_right} {
+          set free 1
+        }
+      }
+    }
+    foreach box $blocks {
+      lassign $box bx0 by0 bx1 by1
+      if {$x < $bx1 && $bx0 < $right && $y < $by1 && $by0 < $top} {
+        set free 0
+      }
+    }
+    if {$free && [dict exists $spans $y]} {
+      foreach span [dict get $spans $y] {
+        lassign $span left end owner
+        if {$owner ne $name && $left < $right && $x < $end} {
+          set free 0
+          break
+        }
+      }
+    }
+    if {!$free} {
+      # The old size at the new threshold, which has the old width
+      regexp {^(.*_ASAP7_75t_)} $old_master -> stem
+      regexp {_ASAP7_75t_(\w+)$} [$master getName] -> vt
+      set fitting [$db findMaster ${stem}$vt]
+      if {$fitting eq "NULL" || [$fitting getWidth] != [[$db findMaster $old_master] getWidth]} {
+        set fitting [$db findMaster $old_master]
+      }
+      $inst swapMaster $fitting
+      set right [expr {$x + [$fitting getWidth]}]
+      incr shrunk
+    } else {
+      incr kept
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    dict lappend spans $y [list $x $right $name]
+  }
+  puts "eco: [llength $grown] cells of E1 resized, $kept of them grown in place, $shrunk kept at their old size"
+}
+
 # Legalize the cells that the repair added or resized, every other cell held, and note their nets as changed.
-# A cell of E1 stays where it is even when the repair changed its threshold.
+# A cell of E1 stays where it is even when the repair changed its size or threshold (grow_in_place put it back).
 proc legalize_repair {before changed_name} {
   global start_names
   upvar $changed_name changed
+  # Later passes of the repair can still shift a cell of E1 by a site at its own size (run X12): put them back
+  grow_in_place $before
   set block [ord::get_db_block]
   set held {}
   set repaired {}
@@ -388,8 +488,8 @@ proc cell_places {} {
   return $places
 }
 
-# Repair, legalize and route again, twice at most, while setup or hold misses on the extracted wires
-for {set round 1} {$round <= 2} {incr round} {
+# Repair, legalize and route again, eco_repair_rounds times at most, while setup or hold misses on the extracted wires
+for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   set stage 8_5_repair_$round
   set before [cell_places]
   global_route -start_incremental
@@ -465,6 +565,20 @@ puts "eco: $violations routing violations on the whole layout"
 if {$violations > 0} {
   flow_fail "the changed layout has $violations routing violations"
 }
+
+# No cell of E1 may have moved, whatever the repair did to its size or threshold
+set moved {}
+dict for {name place} $start_names {
+  if {[string match eco15_* $name]} continue
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [list [$inst getLocation] [$inst getOrient]] ne [lrange $place 0 1]} {
+    lappend moved $name
+  }
+}
+if {[llength $moved] > 0} {
+  flow_fail "[llength $moved] cells of E1 moved, such as [lrange $moved 0 4]"
+}
+puts "eco: no cell of E1 moved"
 
 # Write the changed layout before extraction, which drops the router's patches
 save_stage 8_eco

@@ -1,7 +1,7 @@
 The snoop path change on E1 (layout E2, release 1.5)
 =====================================================
 
-The change of release 1.5 (``doc/change_1_5.rst``) was run on E1's final database by the scripted stages ``eco/snoop_path.tcl`` (edits and placement) and ``eco/snoop_path_route.tcl`` (scan links, repair and routing of the changed nets), with the edit list of ``scripts/eco_diff.py`` and the chain moves of ``scripts/scan_rebalance.py``. Seven runs were made and none is signed off. The edit lists of the first four, proved by simulation, are not equivalent to the patched netlist by sign-off's formal check. From X5 on the list is proved formally and E2 passes sign-off's equivalence, but the change's repair adds too many cells for the plan's ceilings and for E1's area and power goals.
+The change of release 1.5 (``doc/change_1_5.rst``) was run on E1's final database by the scripted stages ``eco/snoop_path.tcl`` (edits and placement) and ``eco/snoop_path_route.tcl`` (scan links, repair and routing of the changed nets), with the edit list of ``scripts/eco_diff.py`` and the chain moves of ``scripts/scan_rebalance.py``. Eleven runs were made and none is signed off. The edit lists of the first four, proved by simulation, are not equivalent to the patched netlist by sign-off's formal check. From X5 on the list is proved formally and E2 passes sign-off's equivalence, but the change's repair adds too many cells for the plan's ceilings and for E1's area and power goals.
 
 Runs
 ----
@@ -68,6 +68,47 @@ Its figures: 2,267 cells added, 922 removed, 148 resized, 32 moved, 5,781 nets r
 
 X7 ran the stage scripts of commit 96bf81e unchanged, by make at c63b0fd, with E1's cells held through the slew and hold repair and the legalization. Sign-off's partial run (``build/v15/so_x7``) gave the same verdicts as X6: equiv, frozen, electrical (19 of 19), slack (54 of 54, least setup +25.9 ps, least hold +14.7 ps) and power passed, and goals failed on power (119.59 mW), cells added (2,258) and cells moved (31). A comparison of the component places in E1's and X7's DEFs shows that the 31 moved cells are inverters of E1 that the repair made larger (``_089376_``, INVx1_ASAP7_75t_R at 170,370 becomes INVx3_ASAP7_75t_SL at 170,262, for example) in the threshold pass on E1's cells: the kit's Liberty gives no footprints, so ``-match_cell_footprint`` did not keep their size, and the resizer placed the larger cells itself. That pass now swaps thresholds alone (``-sequence vt_swap``), which is not yet run.
 
+X8 ran that (commit 9006106, by make). From the same first route as X7 (setup at SS -661.8 ps on ``clk_link``), the first repair round left -98.7 ps on ``clk_div2`` and the second sized 28 cells and left -65.2 ps, so the stage ended with setup missed (103,555 cells, 16,839.6 um2). No cell of E1 moved, but threshold swaps alone on E1's cells could not make up for the sizes that X7 had given them. No sign-off run was made on it.
+
+The worst paths of the first route (X7 and X8, ``report_checks`` on ``8_4_route.odb`` at SS) show why the repair needs so many cells. Of 1,234 failing endpoints, 273 start at ``agt0_d2h_rsp_uqid`` and 124 at ``agt1_d2h_rsp_opcode``, 272 at ``u_d2hbuf.line_uqid_q`` and 400 at the queues' ``open_uqid_q``. The edit list reads a signal from the first net of E1 that carries it, nearest the source: a register's output, E1's weakest inverter of it, or, for 16 of agent 0's response pins, the output of a hold buffer that E1 put ahead of the port buffer. Those drivers then carry the new loads as well:
+
+.. code-block:: text
+
+   16   29.3  684.1  314.3 1678.1 ^ hold26153/Y (HB2xp67_ASAP7_75t_R)         agt0_d2h_rsp_uqid[6], new loads behind a hold buffer
+   10    7.0  245.5  268.6 1946.7 v eco15_cell_6/Y (INVx1_ASAP7_75t_R)
+   ...                                                                       -661.8 slack at u_h2dq0.open_lost_q[5]
+    9   29.2  462.9  264.1  593.7 ^ u_d2hbuf.line_uqid_q[1]$_DFFE_PP_/QN      a register's own output with new loads
+   12   36.8  400.9  233.0  826.7 v rebuffer8728/Y (INVx1_ASAP7_75t_SL)        -231.3 slack at u_tracker.wrec_q[63]
+
+E1's cells are held against growth, so the repair buffers each such net. The sign-off power shows the same: against E1 the combinational power rises by 0.74 mW (13.38 to 14.12 mW) while the register, clock and SRAM power stay within 0.05 mW; the new cells take 0.46 mW, of which the repair's slew buffers take 0.12 mW and its setup buffers 0.08 mW, and E1's port buffers of the response pins 0.11 mW more than in E1. The repair also prices a miss of over a tenth of the period low (its message RSZ-9933): the first round leaves tens of picoseconds, and the second buys them back with hundreds of buffers (513 in X7).
+
+X9 changed two things. The edit list (``scripts/eco_diff.py``) now chooses, among the nets of E1 that carry the same function, the one whose driver has the most drive for its loads, counting the loads given to it by earlier choices, with no drive counted for an input port's own net and little for a hold buffer or a register; the list still adds 1,545 cells and removes 906, and its proof passed. And the repair may size E1's cells on the changed paths: a grown cell of E1 goes back to its own origin where the sites that it now takes are free (``grow_in_place`` in the stage), and else keeps its old size at the threshold that the repair chose. Only one port needed a buffer of its own (19 before). The first route missed by 937.3 ps, on a path from ``u_h2dq1.open_uqid_q[5][10]`` through 16 new cells into ``u_link_rx.gen_credit[1].req_rtn_q``, whose last four drive long wires (12 to 23 fF, 730 ps). The first round gained little (-409.4 ps), since at that miss the repair stops sizing early, and the second left -207.0 ps. The stage then stopped at its placement check: three grown cells of E1 (``rebuffer4311``, ``rebuffer15240``, ``rebuffer21359``) reached past the end of their row where a macro cuts it, and the second round's route had 8 violations, where held wires passed over the grown cells' new pins. The stage now grows a cell in place only inside its row, leaves free the wires over grown cells as over new ones, sizes in a pass of its own with area priced lower (``set_opt_config -area_per_period 20``, in ``eco/snoop_path_settings.tcl``), and runs up to three rounds.
+
+X10 added a better placement of the new cells. Each still starts at the middle of its neighbours, and then the placer finds their least wire length by its bound-to-bound net model with E1's cells fixed (``global_placement -skip_nesterov_place``), and the new cells alone are legalized and annealed for wire length and timing (``improve_placement -effort 2``). Judged at placement on the edits of X9 (``estimate_parasitics -placement``, setup at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement of the new cells
+     - wire length of their nets (half perimeters)
+     - worst setup, clk_link / clk_div2 / clk_div4 (ps)
+   * - middle of neighbours, legalized (X9)
+     - 62.2 mm
+     - -744.3 / -362.1 / -369.9
+   * - the same, annealed
+     - 55.3 mm
+     - -611.7 / -325.2 / -313.8
+   * - bound-to-bound, legalized
+     - 38.5 mm
+     - -541.0 / -380.6 / -287.8
+   * - bound-to-bound, annealed (X10 on)
+     - 38.0 mm
+     - -536.6 / -341.5 / -284.8
+
+The first route of X10 missed by 585.0 ps on ``clk_link``, 323.9 on ``clk_div2`` and 245.3 on ``clk_div4`` (X9: 937.3, 365.2, 295.6). The repair's sizing pass then took the worst slack from -576.9 to -261.9 ps in five steps and took every later step back, and the buffering pass changed nothing: the endpoint ``u_h2dq0.req_held_q[1]`` stayed at -261.9 ps, on a path from ``u_port0.u_h2d.req_skid_valid_q`` through six buffers and inverters of E1 (``rebuffer4304`` to ``rebuffer15240``, about 700 ps), since the edit list's new choice had read the signal at the end of that chain, where the driver is strongest. The route after the first round had VDD to VSS shorts on M1 at two cells of E1 (``rebuffer21363``, ``rebuffer21369``) that the resizer had moved into a row of the other orientation and the stage had put back on their origin with the wrong orientation. X10 was stopped after its first round. The edit list now chooses only among nets at most one buffer or inverter further from the source than the nearest, the stage puts a resized cell of E1 back with its own orientation as well as its origin, and setup repair goes on closing the reachable endpoints where one cannot be met (``set_opt_config -close_reachable 1``).
+
+X11 ran those. The edit list again added 1,545 cells and removed 907, and 19 ports needed a buffer of their own. The first route missed by 568.6 ps on ``clk_link``, 543.8 on ``clk_div2`` and 72.4 on ``clk_div4``. In the first round the sizing pass reached -30.5 ps and the buffering pass +5.4 ps by the repair's own timing, but after legalization and the route of the changed nets ``clk_div2`` missed by 260.4 ps, on paths from ``agt0_d2h_rsp_uqid[8]`` through E1's hold buffer ``hold26150`` (HB2xp67, 16 loads, 573 ps of slew): the depth limit had ruled out the port buffer behind the hold buffer, and 13 cells of E1 that the repair had timed grown did not fit in place and went back to their old sizes after the repair. The second and third rounds left -142.1 ps. The stage then stopped at its placement check, where two pairs of grown cells of E1 overlapped (``rebuffer21361`` with ``rebuffer21355``, ``rebuffer21369`` with ``rebuffer21365``): a cell decided earlier could grow into the old place of one decided later. The edit list now counts no depth for hold buffers, the stage decides the grown cells of E1 right after the sizing pass, so that the buffering times them as they stay, and keeps each grown cell's old footprint taken until it is decided.
+
 .. list-table::
    :header-rows: 1
 
@@ -119,5 +160,29 @@ X7 ran the stage scripts of commit 96bf81e unchanged, by make at c63b0fd, with E
      - +15.3
      - 104,092, 16,876.2
      - as X6; goals (power 119.59 mW, 2,258 cells added, 31 moved) fail
+   * - X8
+     - 1,545 / 907, proved by SAT
+     - -65.2 (after two rounds)
+     - +15.3
+     - 103,555, 16,839.6
+     - not run (setup missed)
+   * - X9
+     - 1,545 / 906, by drive, proved by SAT
+     - -207.0 (after two rounds)
+     - +15.3
+     - stopped at the placement check
+     - not run
+   * - X10
+     - as X9
+     - -585.0 after the first route, -261.9 after the first repair
+     - 
+     - stopped after its first round
+     - not run
+   * - X11
+     - 1,545 / 907, by drive near the source, proved by SAT
+     - -142.1 (after three rounds)
+     - +15.3
+     - stopped at the placement check
+     - not run
 
 E1 has 102,756 cells and 16,786.7 um2. Each run kept every cell of E1 in place, and the stage checks that. The logs and databases are in ``build/dcoh/`` and ``build/v15/`` of the machine that ran them and are not kept.

@@ -2378,11 +2378,33 @@ class Builder:
             size *= 0.5
         return size
 
-    def choose(self, nets, net):
-        """Of final nets with the same function, the one whose driver has the most drive for its loads, counting
-        the loads that earlier choices gave it; the nearest the source wins a tie."""
+    def depth(self, index):
+        """Buffers and inverters between a final net and the nearest cell that is neither. Hold buffers count for
+        none, so that the port buffer behind a port's hold buffer stays a choice."""
         final = self.final
-        best = max(nets, key=lambda index: (self.strength(index) / (len(final.loads[index]) + self.added[index] + 1),
+        count = 0
+        steps = 0
+        source = final.driver[index]
+        while source is not None and final.masters[source[0]].single and steps < 64:
+            inputs = list(final.pins_in[source[0]].values())
+            if len(inputs) != 1:
+                break
+            steps += 1
+            if not final.masters[source[0]].name.startswith("HB"):
+                count += 1
+            source = final.driver[inputs[0]]
+        return count
+
+    def choose(self, nets, net):
+        """Of final nets with the same function and at most one buffer or inverter further from the source than
+        the nearest of them, the one whose driver has the most drive for its loads, counting the loads that earlier
+        choices gave it; the nearest the source wins a tie. A net deep in a chain of E1's buffers would put the
+        whole chain on the new paths."""
+        final = self.final
+        depths = {index: self.depth(index) for index in nets}
+        least = min(depths.values())
+        near = [index for index in nets if depths[index] <= least + 1]
+        best = max(near, key=lambda index: (self.strength(index) / (len(final.loads[index]) + self.added[index] + 1),
                                             -nets.index(index)))
         self.added[best] += len(self.patched.loads[net])
         return best
