@@ -8,7 +8,7 @@ E2_SDC := constraints/dcoh_snoop_count.sdc
 E2_NETLIST := $(E2_DIR)/1_synth.v
 E2_DIFF := $(E2_DIR)/eco_diff.json
 
-.PHONY: e2-copy e2-synth e2-diff eco-snoop-edit eco-snoop-path e2-gds
+.PHONY: e2-copy e2-synth e2-diff eco-snoop-edit eco-snoop-path e2-gds e2-image
 
 # Patched copy of the RTL, bench and model at the block's own depth, with its vectors and design file
 $(E2_DIR)/stamps/copy: FORCE
@@ -84,3 +84,10 @@ $(E2).gds: $(STAMPS)/e2_gds | $(E2).odb
 	@echo "gds: running, log in $(LOGS)/e2_gds.log"
 	@LAYOUT_DEF=$(E2).def LAYOUT_GDS=$@ $(KLAYOUT) -zz -r flow/gds_merge.py > $(LOGS)/e2_gds.log 2>&1 || { tail -5 $(LOGS)/e2_gds.log; exit 1; }
 	@grep -h "^gds:" $(LOGS)/e2_gds.log
+
+# Picture of E2 with the change's new cells highlighted, for the README (doc/layout_e2.png is a copy of it)
+e2-image: $(BUILD)/layout_e2.png
+$(BUILD)/layout_e2.png: $(E2).odb
+	@QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(E2).def LAYOUT_IMAGE=$@ LAYOUT_HIGHLIGHT='eco15_*' \
+	  openroad -no_splash -exit scripts/layout_image.tcl > $(LOGS)/e2_image.log 2>&1 || { tail -5 $(LOGS)/e2_image.log; exit 1; }
+	@echo "image: wrote $@"

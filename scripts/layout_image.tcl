@@ -18,6 +18,10 @@ proc draw {} {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
+  # Cells whose names match LAYOUT_HIGHLIGHT, if given, are drawn highlighted, such as a change's new cells
+  if {[info exists ::env(LAYOUT_HIGHLIGHT)]} {
+    select -type Inst -name $::env(LAYOUT_HIGHLIGHT) -highlight 0
+  }
   save_image -width 1400 $::env(LAYOUT_IMAGE)
 }
 gui::show draw false
