@@ -349,6 +349,56 @@ Two trials of the tree alone followed F3, on its placement: a buffer list withou
      - 104,092 final, 16,876.2 um2
      - ``change_e2.rst``
 
+   * - X8 of release 1.5, X7 with threshold swaps alone on E1's cells (commit 9006106)
+     - E2 written with setup missed; no sign-off run
+     - -65.2 (after two rounds)
+     - +15.3 FF
+     - 
+     - none printed
+     - 0
+     - 103,555 final, 16,839.6 um2
+     - ``change_e2.rst``
+
+   * - X9 of release 1.5, edit list reading the strongest driver, E1's cells sized in place
+     - stopped at the placement check (grown cells past a row's end)
+     - -207.0 (after two rounds)
+     - +15.3 FF
+     - 
+     - none printed
+     - 8 in the second round's route
+     - 
+     - ``change_e2.rst``
+
+   * - X10 of release 1.5, X9 with the new cells placed by the placer and annealed
+     - stopped by hand after the first round
+     - -261.9 (the repair's own figure)
+     - 
+     - 
+     - none printed
+     - shorts at two cells of E1 in the first round's route
+     - 
+     - ``change_e2.rst``
+
+   * - X11 of release 1.5, edit list near the source, setup repair closing reachable ends
+     - stopped at the placement check (two grown cells overlapping)
+     - -142.1 (after three rounds)
+     - +15.3 FF
+     - 
+     - none printed
+     - 0
+     - 
+     - ``change_e2.rst``
+
+   * - X12 of release 1.5, layout E2 (the stage scripts of commit 481c3d5, by make)
+     - sign-off frozen, equiv, electrical, slack, power and goals [all pass but goals: power 119.54 mW; 1,855 cells added, none moved]
+     - +18.9 / 0 [+43.3]
+     - +15.3 FF [+14.7]
+     - 
+     - none printed
+     - 0
+     - 103,689 final, 16,854.8 um2
+     - ``change_e2.rst``
+
 Runs X1 and X2 of the change stopped at pin access (X1) and missed setup by 210.7 ps (X2), and X5 is the first with the formally proved list; they are in ``change_e2.rst``.
 
 The trials C1 to C4 of release 1.2 (above) share their names with the clock trials C1 and C2 of release 1.0; they are recorded in ``release_1_2.rst``. C1 and C2 of release 1.0 have F5's netlist and placement; their trials, each a layout from the tree to the final database on that

@@ -8,7 +8,7 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-The block is **signed off** as release 1.4: layout E1 of release 1.3, unchanged, with the testbench run at queue depths 4, 8 and 12 and the new cases below. Its release run R5 gave SIGNOFF PASS of `signoff/dcoh_eco.toml` with the release bars (30 checks in the functional, shift and capture modes at SS, TT and FF, the frozen check against F10, its goals and the record of `runs/signoff.csv` included), and every own check of that `make signoff` passed, the queue depths among them: one `make signoff SIGNOFF_FLAGS=--release` in a clean checkout at commit f3c13bf with an empty build folder built synthesis, F10 and E1 (the same DEFs as W4 and W5) and signed them off ([runs/signoff_r5.rst](runs/signoff_r5.rst)). Its figures were recorded in the whole sign-off run W6 at commit 8b72fa0, and R5's equal them. E1 was first signed off in release 1.3 (W5 and the release run R4). Two faults of its RTL that the new tests found, V1 and V2, are corrected in the patched RTL of release 1.5, which is **in progress and not signed off** (Release 1.5 below): its RTL and bench changes pass every bench run at 4, 8 and 12, but its layout E2 still misses three of its sign-off goals. The records are in [runs/signoff_r5.rst](runs/signoff_r5.rst), [runs/signoff_w6.rst](runs/signoff_w6.rst), [runs/release_1_4.rst](runs/release_1_4.rst), [runs/signoff_w5.rst](runs/signoff_w5.rst), [runs/signoff_r4.rst](runs/signoff_r4.rst), [runs/release_1_3.rst](runs/release_1_3.rst) and [runs/runs.rst](runs/runs.rst).
+The block is **signed off** as release 1.4: layout E1 of release 1.3, unchanged, with the testbench run at queue depths 4, 8 and 12 and the new cases below. Its release run R5 gave SIGNOFF PASS of `signoff/dcoh_eco.toml` with the release bars (30 checks in the functional, shift and capture modes at SS, TT and FF, the frozen check against F10, its goals and the record of `runs/signoff.csv` included), and every own check of that `make signoff` passed, the queue depths among them: one `make signoff SIGNOFF_FLAGS=--release` in a clean checkout at commit f3c13bf with an empty build folder built synthesis, F10 and E1 (the same DEFs as W4 and W5) and signed them off ([runs/signoff_r5.rst](runs/signoff_r5.rst)). Its figures were recorded in the whole sign-off run W6 at commit 8b72fa0, and R5's equal them. E1 was first signed off in release 1.3 (W5 and the release run R4). Two faults of its RTL that the new tests found, V1 and V2, are corrected in the patched RTL of release 1.5, which is **in progress and not signed off** (Release 1.5 below): its RTL and bench changes pass every bench run at 4, 8 and 12, but its layout E2 (run X12) misses one of its sign-off goals, E1's power goal, which is listed open. The records are in [runs/signoff_r5.rst](runs/signoff_r5.rst), [runs/signoff_w6.rst](runs/signoff_w6.rst), [runs/release_1_4.rst](runs/release_1_4.rst), [runs/signoff_w5.rst](runs/signoff_w5.rst), [runs/signoff_r4.rst](runs/signoff_r4.rst), [runs/release_1_3.rst](runs/release_1_3.rst) and [runs/runs.rst](runs/runs.rst).
 
 ### Release 1.5 (in progress)
 
@@ -22,21 +22,25 @@ Release 1.5 corrects V1 and V2 by a functional change on E1's routed database, g
 
 These figures come from the bench runs of the choice of fix on RTL copies with the same patches (runs/snoop_path_choice.rst), not yet from `make depths` in a sign-off run. Synthesis of the patched RTL at depth 4 gives 83,346 cells and 25,751 flops (E1's: 83,909 and 25,807).
 
-The change on E1 runs as scripted stages (`make eco-snoop-path`): `scripts/eco_diff.py` writes an edit list of E1's netlist from the patched synthesis and proves each of its decisions and the edited netlist by a SAT miter, the stage applies it with every cell of E1 in place, `scripts/scan_rebalance.py` moves 38 flops between the `clk_link` chains to keep them within one flop, and only the changed paths are repaired and routed. Seven runs are recorded in [runs/change_e2.rst](runs/change_e2.rst). The latest, X7 (the stage scripts of commit 96bf81e, by make at c63b0fd), passed sign-off's equivalence, frozen, electrical, slack and power checks, a partial run, not the whole sign-off:
+The change on E1 runs as scripted stages (`make eco-snoop-path`): `scripts/eco_diff.py` writes an edit list of E1's netlist from the patched synthesis and proves each of its decisions and the edited netlist by a SAT miter, choosing among E1's nets of the same function the one with the most drive for its loads near the source; the stage applies it with every cell of E1 in place, places the new cells by the placer's least wire length with E1's cells fixed and anneals them; `scripts/scan_rebalance.py` moves 38 flops between the `clk_link` chains to keep them within one flop; and only the changed paths are repaired (sizing first, E1's cells in their own place, then buffering) and routed. Twelve runs are recorded in [runs/change_e2.rst](runs/change_e2.rst). The latest, X12 (the stage scripts of commit 481c3d5, by make), is layout E2; sign-off's partial run on it passed equivalence, frozen, electrical, slack and power and missed one goal:
 
-| figure | goal | E2, run X7 |
-|---|---|---|
-| equivalence with the patched synthesized netlist | every register | pass (6 of 6 items) |
-| setup / hold, all modes and corners | at least 0 | +25.9 / +14.7 ps (54 of 54 items) |
-| cells added / removed / moved, nets rerouted | at most 2,014 / 1,495 / 0 / 6,785 | 2,258 (open) / 922 / 31 (open) / 5,783 |
-| sign-off power | at most 119.3 mW | 119.59 mW (open) |
-| cell area (flow's count) | at most 16,900 um2 | 16,876.2 um2 (E1: 16,786.7) |
+![layout E2](doc/layout_e2.png)
+
+The picture (`make e2-image`, from X12's DEF) shows the change's 1,855 new cells highlighted, in four groups by the agents' queues.
+
+| figure | goal | E2, run X12 | E1 |
+|---|---|---|---|
+| equivalence with the patched synthesized netlist | every register | pass (6 of 6 items) | |
+| setup / hold, all modes and corners | at least 0 | +43.3 / +14.7 ps (54 of 54 items) | +114.7 / +14.8 ps |
+| cells added / removed / moved, nets rerouted | at most 2,014 / 1,495 / 0 / 6,785 | 1,855 / 922 / 0 / 5,087 | |
+| sign-off power | at most 119.3 mW | 119.54 mW (open) | 118.86 mW |
+| cell area (flow's count) | at most 16,900 um2 | 16,854.8 um2 | 16,786.7 um2 |
+| cells (flow's count) | | 103,689 | 102,756 |
 
 What is open, listed in [signoff/pending](signoff/pending):
 
-- The repair of the changed paths adds about 700 buffers and sizes where the plan allowed 317, so E2 adds more cells than its ceiling and more power than E1's goal allows. The new cells' places leave long wires (setup at SS was -661.8 ps after the first route in X5).
-- 31 cells of E1 moved in X7: the repair's threshold pass on E1's cells made some inverters larger, since the kit's Liberty gives no footprints, and the resizer placed them itself. That pass now swaps thresholds alone, not yet run.
-- The whole sign-off of `signoff/dcoh_e2.toml` with `--record`, every own check on E2, its hand-off views and the release run.
+- Sign-off power of E2 is 119.54 mW against E1's goal of 119.3 mW, after three attempts (X6, X7, X12). The change's new cells take about 0.21 mW, the repair's buffers 0.22 mW and E1's port buffers of the response pins 0.11 mW more for their new loads, while the removed cells give back 0.10 mW.
+- The whole sign-off of `signoff/dcoh_e2.toml` with `--record` and every own check on E2 (run W7, started at commit 56c0f86), its hand-off views and the release run.
 
 The first four runs used edit lists proved by simulation alone, which sign-off's formal check found to differ in 443 to 608 registers (review row H4); the formal proof in `scripts/eco_diff.py` replaced it.
 
