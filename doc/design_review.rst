@@ -330,7 +330,7 @@ The plan was reviewed before design work by reading it against the requirements 
    * - H3
      - Held wiring can shut a new cell's pins out of access, repair made before routing does not see the routed wires, and wires still held at extraction would drop out of the parasitics.
      - medium
-     - Wires over new cells are left free for the router, repair runs on the extracted wires after the first route and again after each reroute (two rounds at most), and every held wire is given back before any extraction.
+     - Wires over new cells, and over cells of E1 that the repair grew in place, are left free for the router, repair runs on the extracted wires after the first route and again after each reroute (three rounds at most; X12 met setup after one), and every held wire is given back before any extraction.
      - the change's stage (``make eco-snoop-path``); sign-off ``routing``, ``parasitics`` and ``slack``; ``make check-clocks`` on E2
    * - H4
      - The edit list is proved by random simulation, which can miss a term that acts only when all 8 entries are valid and a 12-bit UQID matches (about 2^-20 per vector).
@@ -345,8 +345,8 @@ The plan was reviewed before design work by reading it against the requirements 
    * - H6
      - The multicycle rests on the slot masking every pin term, which neither timing nor a weak random-pin check would show to be kept, and an exception written to the whole clock would relax other paths.
      - medium
-     - The exception names the pins and clk_link, not endpoints (H2). Half of the bench's random UQIDs are the agent's last 8 snoop UQIDs, so a wrongly sampled pin meets an open entry, and an RTL copy whose queue samples the pins at every link edge fails 6 of the 12 runs. A timing run with the slot held at 0, and a report of every clk_link endpoint of the pins, were not made.
-     - the release 1.5 bench in every run; the copy without the slot (runs/snoop_path_choice.rst)
+     - The exception names the pins and clk_link, not endpoints (H2). Half of the bench's random UQIDs are the agent's last 8 snoop UQIDs, so a wrongly sampled pin meets an open entry, and an RTL copy whose queue samples the pins at every link edge fails 6 of the 12 runs. The report of every clk_link endpoint of the pins (``make e2-mcp-endpoints``, ``eco/mcp_endpoints.tcl``, on X12) lists 596 register pins, all in the four H2D queues' open-snoop tables and load pointers and in the link receiver's credit counters (20), with the least setup slack 64.1 ps at SS; a timing run with the slot held at 0 was not made.
+     - the release 1.5 bench in every run; the copy without the slot (runs/snoop_path_choice.rst); the endpoint report on E2
    * - H7
      - The record of the choice reads as if ``test=snoop_rate`` were among the 12 runs, and the bench's new checks were not listed. The bench's link always accepts a paid snoop at the same latency, so the 2 link cycles of slack that the interface grants are not exercised.
      - medium

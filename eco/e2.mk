@@ -8,7 +8,7 @@ E2_SDC := constraints/dcoh_snoop_count.sdc
 E2_NETLIST := $(E2_DIR)/1_synth.v
 E2_DIFF := $(E2_DIR)/eco_diff.json
 
-.PHONY: e2-copy e2-synth e2-diff eco-snoop-edit eco-snoop-path e2-gds e2-image
+.PHONY: e2-copy e2-synth e2-diff eco-snoop-edit eco-snoop-path e2-gds e2-image e2-mcp-endpoints
 
 # Patched copy of the RTL, bench and model at the block's own depth, with its vectors and design file
 $(E2_DIR)/stamps/copy: FORCE
@@ -91,3 +91,9 @@ $(BUILD)/layout_e2.png: $(E2).odb
 	@QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(E2).def LAYOUT_IMAGE=$@ LAYOUT_HIGHLIGHT='eco15_*' \
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(LOGS)/e2_image.log 2>&1 || { tail -5 $(LOGS)/e2_image.log; exit 1; }
 	@echo "image: wrote $@"
+
+# The clk_link registers that the response pins reach under the change's multicycle paths (review row H6)
+e2-mcp-endpoints: $(E2_DIR)/mcp_endpoints.txt
+$(E2_DIR)/mcp_endpoints.txt: $(E2).odb eco/mcp_endpoints.tcl $(E2_SDC)
+	@MCP_REPORT=$@ $(PNR) eco/mcp_endpoints.tcl > $(LOGS)/e2_mcp.log 2>&1 || { tail -5 $(LOGS)/e2_mcp.log; rm -f $@; exit 1; }
+	@grep -h "^mcp:" $(LOGS)/e2_mcp.log
