@@ -22,7 +22,10 @@ LIBERTY_DIR = os.path.join(FLOW_HOME, "platforms", "asap7", "lib", "NLDM")
 DEFAULT_LIBERTY = [os.path.join(LIBERTY_DIR, "asap7sc7p5t_*VT_SS_nldm_*.lib*"),
                    os.path.join(LIBERTY_DIR, "fakeram*.lib")]
 DEFAULT_MACROS = "fakeram7_64x256,fakeram_256x128,fakeram7_128x64"
-DEFAULT_HOLD = ("scan_mode=0", "scan_en=0")
+# Only scan_en is held: the capture test runs with scan_mode at 1 and scan_en at 0, and its check compares the
+# registers with the patched netlist there, so the edits must be right for both values of scan_mode (a list proved
+# with scan_mode held at 0 differed in 44 registers with it free, and 18 of them failed the capture simulation).
+DEFAULT_HOLD = ("scan_en=0",)
 INVERTER = "INVx1_ASAP7_75t_R"
 BUFFER = "BUFx2_ASAP7_75t_R"
 TIE_CELLS = {0: ("TIELOx1_ASAP7_75t_R", "L"), 1: ("TIEHIx1_ASAP7_75t_R", "H")}
