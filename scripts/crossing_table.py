@@ -56,7 +56,8 @@ def read_layout(folder):
 
 
 def reason(root, file_name, line_number):
-    """The comment right above the line, or else right after it"""
+    """The comment right above the line, or above the loop or block that holds it (code lines up to the comment,
+    with no blank line between), or else right after it"""
     path = root / file_name
     if not path.exists():
         fail(f"the exception's file {path} is missing")
@@ -66,6 +67,8 @@ def reason(root, file_name, line_number):
         fail(f"{file_name} has no line {line_number}")
     above = []
     at = index - 1
+    while at >= 0 and lines[at].strip() and not lines[at].lstrip().startswith("#"):
+        at -= 1
     while at >= 0 and lines[at].lstrip().startswith("#"):
         above.insert(0, lines[at].lstrip()[1:].strip())
         at -= 1
