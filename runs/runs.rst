@@ -399,6 +399,16 @@ Two trials of the tree alone followed F3, on its placement: a buffer list withou
      - 103,689 final, 16,854.8 um2
      - ``change_e2.rst``
 
+   * - W7 of release 1.5, whole sign-off of E2 (X12) with every own check (commit 56c0f86)
+     - SIGNOFF OPEN (28 passed, power goal open); own checks pass but capture (18 registers)
+     - +43.3 (SS func)
+     - +14.7 FF
+     - 344.8
+     - 
+     - sign-off drc pass
+     - 103,689, 16,854.8 um2
+     - ``signoff_w7.rst``
+
 Runs X1 and X2 of the change stopped at pin access (X1) and missed setup by 210.7 ps (X2), and X5 is the first with the formally proved list; they are in ``change_e2.rst``.
 
 The trials C1 to C4 of release 1.2 (above) share their names with the clock trials C1 and C2 of release 1.0; they are recorded in ``release_1_2.rst``. C1 and C2 of release 1.0 have F5's netlist and placement; their trials, each a layout from the tree to the final database on that

@@ -20,7 +20,7 @@ Release 1.5 corrects V1 and V2 by a functional change on E1's routed database, g
 | 8 | 0.5 / 0.25, 1.0, 1.0 | 10 | 0.5 / 0.25 | 12 of 12 / 2 of 2 pass |
 | 12 | 0.5 / 0.25, 1.0, 1.0 | 14 | 0.5 / 0.25 | 12 of 12 / 2 of 2 pass |
 
-These figures come from the bench runs of the choice of fix on RTL copies with the same patches (runs/snoop_path_choice.rst), not yet from `make depths` in a sign-off run. Synthesis of the patched RTL at depth 4 gives 83,346 cells and 25,751 flops (E1's: 83,909 and 25,807).
+These figures come from the bench runs of the choice of fix on RTL copies with the same patches (runs/snoop_path_choice.rst); `make depths` in the whole sign-off run W7 passed every run at 4, 8 and 12 with them (synthesis: 83,346, 85,520 and 87,032 cells). Synthesis of the patched RTL at depth 4 gives 83,346 cells and 25,751 flops (E1's: 83,909 and 25,807).
 
 The change on E1 runs as scripted stages (`make eco-snoop-path`): `scripts/eco_diff.py` writes an edit list of E1's netlist from the patched synthesis and proves each of its decisions and the edited netlist by a SAT miter, choosing among E1's nets of the same function the one with the most drive for its loads near the source; the stage applies it with every cell of E1 in place, places the new cells by the placer's least wire length with E1's cells fixed and anneals them; `scripts/scan_rebalance.py` moves 38 flops between the `clk_link` chains to keep them within one flop; and only the changed paths are repaired (sizing first, E1's cells in their own place, then buffering) and routed. Twelve runs are recorded in [runs/change_e2.rst](runs/change_e2.rst). The latest, X12 (the stage scripts of commit 481c3d5, by make), is layout E2; sign-off's partial run on it passed equivalence, frozen, electrical, slack and power and missed one goal:
 
@@ -40,7 +40,10 @@ The picture (`make e2-image`, from X12's DEF) shows the change's 1,855 new cells
 What is open, listed in [signoff/pending](signoff/pending):
 
 - Sign-off power of E2 is 119.54 mW against E1's goal of 119.3 mW, after three attempts (X6, X7, X12). The change's new cells take about 0.21 mW, the repair's buffers 0.22 mW and E1's port buffers of the response pins 0.11 mW more for their new loads, while the removed cells give back 0.10 mW.
-- The whole sign-off of `signoff/dcoh_e2.toml` with `--record` and every own check on E2 (run W7, started at commit 56c0f86), its hand-off views and the release run.
+- The own capture check (`make check-capture`) fails on E2 as X12 built it: 18 registers that the change gives new logic differ from the patched netlist with `scan_mode` at 1, since the edit list was proved with `scan_mode` held at 0 (44 registers differ with it free). The edit list is now proved with only `scan_en` held (commit ce73025); that list is run X13, which had not been judged when these figures were written.
+- E2's hand-off views and `doc/crossings.rst` for E2, and the release run.
+
+The whole sign-off run W7 of E2 as X12 built it (commit 56c0f86, [runs/signoff_w7.rst](runs/signoff_w7.rst)) gave **SIGNOFF OPEN**: 28 checks passed, among them equivalence, frozen, slack in the three modes at SS, TT and FF, gatesim, coverage (lines 99.578 %, branches 98.969 %; release 1.4 99.579 % and 98.969 %, the same six lines not reached) and mutants (30 of 30, 18 of 20 in control logic, as release 1.4), and the goals all passed but power. Every own check passed but capture: clocks (`clk_link` insertion 344.8 of 350 ps, crossing skews 70.6 and 62.4 of 80 ps), scan chains and shift, scan enable, four-state reset, Vt (SLVT 3.40 % of cells), the power ratio (idle 5.92 % of full load; full load 40.95 mW against E1's 40.34), and the queue depths, where every run at 4, 8 and 12 passes, `test=snoop_rate` included. E2 holds 5,407 hold cells, as E1.
 
 The first four runs used edit lists proved by simulation alone, which sign-off's formal check found to differ in 443 to 608 registers (review row H4); the formal proof in `scripts/eco_diff.py` replaced it.
 
