@@ -1,7 +1,7 @@
 The snoop path change on E1 (layout E2, release 1.5)
 =====================================================
 
-The change of release 1.5 (``doc/change_1_5.rst``) was run on E1's final database by the scripted stages ``eco/snoop_path.tcl`` (edits and placement) and ``eco/snoop_path_route.tcl`` (scan links, repair and routing of the changed nets), with the edit list of ``scripts/eco_diff.py`` and the chain moves of ``scripts/scan_rebalance.py``. Twelve runs were made. X12 is the layout E2 that the release goes on from; its power misses E1's goal and is listed open. The edit lists of the first four, proved by simulation, are not equivalent to the patched netlist by sign-off's formal check. From X5 on the list is proved formally and E2 passes sign-off's equivalence, and from X12 on it meets every goal but E1's power goal.
+The change of release 1.5 (``doc/change_1_5.rst``) was run on E1's final database by the scripted stages ``eco/snoop_path.tcl`` (edits and placement) and ``eco/snoop_path_route.tcl`` (scan links, repair and routing of the changed nets), with the edit list of ``scripts/eco_diff.py`` and the chain moves of ``scripts/scan_rebalance.py``. Thirteen runs were made. X13 is the layout E2 that the release goes on from; its power misses E1's goal and is listed open. The edit lists of the first four, proved by simulation, are not equivalent to the patched netlist by sign-off's formal check. From X5 on the list is proved formally and E2 passes sign-off's equivalence, and from X12 on it meets every goal but E1's power goal; X13 also passes the capture check that X12 failed.
 
 Runs
 ----
@@ -125,6 +125,22 @@ The goals that the partial run could not measure (area, bench figures) are left 
 
 The picture of X12 (``doc/layout_e2.png``, ``make e2-image``) shows the new cells in four groups in the middle of the block, one by each agent's queue.
 
+The whole sign-off W7 of X12 (``signoff_w7.rst``) found one more miss: the own capture check failed in 18 registers, because the edit list had been proved with ``scan_mode`` held at 0.
+
+X13 is X12 with the edit list proved with only ``scan_en`` held (commit ce73025, by make): it adds 1,546 cells and removes 909, and 19 ports got a buffer of their own. One repair round closed setup again (+17.4 ps at SS by the flow; 78 slew buffers, 245 setup buffers, 20 hold buffers, 97 cells of E1 grown in place), and no cell of E1 moved. ``make check-capture`` passed on it (0 of 24,727 and 25,495 bits mismatched on its seeds), as did ``make check-scan`` (chains, and shift 16 passed), ``check-scan-enable``, ``check-vt`` and ``check-reset4``. Sign-off's partial run (``build/v15/so_x13``):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 145 s
+   PASS  frozen       4 of 4 items passed, 171 s
+   PASS  electrical   19 of 19 items passed, 481 s
+   PASS  slack        54 of 54 items passed, 483 s
+   PASS  power        4 of 4 items passed, 595 s
+   FAIL  goals        4 of 14 items passed, 0 s
+           fail power_mw: 119.53 (at most 119.3)
+
+Its figures: 1,910 cells added, 924 removed, 91 resized, none moved, 5,116 nets rerouted, least setup +34.3 ps and least hold +14.7 ps, power 119.53 mW (combinational 14.09 mW), and by the flow 103,742 cells and 16,856.6 um2; it holds 5,404 hold cells against E1's 5,407. X13 is layout E2 from here on; its whole sign-off, the own clock and power checks on it and its hand-off are still to be run.
+
 .. list-table::
    :header-rows: 1
 
@@ -206,5 +222,11 @@ The picture of X12 (``doc/layout_e2.png``, ``make e2-image``) shows the new cell
      - +15.3
      - 103,689, 16,854.8
      - equiv, frozen, electrical, slack and power pass; goals fail on power alone (119.54 mW; 1,855 cells added, none moved)
+   * - X13
+     - 1,546 / 909, proved with scan_mode free
+     - +17.3, +32.0, +62.8 (one round)
+     - +15.3
+     - 103,742, 16,856.6
+     - equiv, frozen, electrical, slack and power pass; goals fail on power alone (119.53 mW; 1,910 cells added, none moved); capture passes
 
 E1 has 102,756 cells and 16,786.7 um2. Each run kept every cell of E1 in place, and the stage checks that. The logs and databases are in ``build/dcoh/`` and ``build/v15/`` of the machine that ran them and are not kept.

@@ -399,6 +399,16 @@ Two trials of the tree alone followed F3, on its placement: a buffer list withou
      - 103,689 final, 16,854.8 um2
      - ``change_e2.rst``
 
+   * - X13 of release 1.5, layout E2 with the edit list proved with scan_mode free (commit ce73025, by make)
+     - sign-off frozen, equiv, electrical, slack, power and goals [all pass but goals: power 119.53 mW; 1,910 cells added, none moved]; own capture, scan, scan enable, Vt and reset checks pass
+     - +17.3 / 0 [+34.3]
+     - +15.3 FF [+14.7]
+     - 
+     - none printed
+     - 0
+     - 103,742 final, 16,856.6 um2
+     - ``change_e2.rst``
+
    * - W7 of release 1.5, whole sign-off of E2 (X12) with every own check (commit 56c0f86)
      - SIGNOFF OPEN (28 passed, power goal open); own checks pass but capture (18 registers)
      - +43.3 (SS func)

@@ -68,8 +68,8 @@ Cause: ``scripts/eco_diff.py`` proved the edit list with ``scan_mode`` and ``sca
 ``equiv`` compares, so the list could read a net of E1 that carries the needed function only while ``scan_mode``
 is 0. The capture test runs with ``scan_mode`` at 1. Proving X12's list again with only ``scan_en`` held
 (``--prove-only --hold scan_en=0``) found 44 registers whose next state differs. The script now holds only
-``scan_en`` (commit ce73025); a list proved that way is run as X13 (``change_e2.rst``). The capture row stays open
-for E2 as X12 built it.
+``scan_en`` (commit ce73025); a list proved that way is run X13 (``change_e2.rst``), on which ``make check-capture``
+passed. X13 is E2 from then on, and its own whole sign-off is still to be run.
 
 The power step
 --------------

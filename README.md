@@ -8,7 +8,7 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-The block is **signed off** as release 1.4: layout E1 of release 1.3, unchanged, with the testbench run at queue depths 4, 8 and 12 and the new cases below. Its release run R5 gave SIGNOFF PASS of `signoff/dcoh_eco.toml` with the release bars (30 checks in the functional, shift and capture modes at SS, TT and FF, the frozen check against F10, its goals and the record of `runs/signoff.csv` included), and every own check of that `make signoff` passed, the queue depths among them: one `make signoff SIGNOFF_FLAGS=--release` in a clean checkout at commit f3c13bf with an empty build folder built synthesis, F10 and E1 (the same DEFs as W4 and W5) and signed them off ([runs/signoff_r5.rst](runs/signoff_r5.rst)). Its figures were recorded in the whole sign-off run W6 at commit 8b72fa0, and R5's equal them. E1 was first signed off in release 1.3 (W5 and the release run R4). Two faults of its RTL that the new tests found, V1 and V2, are corrected in the patched RTL of release 1.5, which is **in progress and not signed off** (Release 1.5 below): its RTL and bench changes pass every bench run at 4, 8 and 12, but its layout E2 (run X12) misses one of its sign-off goals, E1's power goal, and the own capture check, both listed open; its whole sign-off run W7 gave SIGNOFF OPEN. The records are in [runs/signoff_r5.rst](runs/signoff_r5.rst), [runs/signoff_w6.rst](runs/signoff_w6.rst), [runs/release_1_4.rst](runs/release_1_4.rst), [runs/signoff_w5.rst](runs/signoff_w5.rst), [runs/signoff_r4.rst](runs/signoff_r4.rst), [runs/release_1_3.rst](runs/release_1_3.rst) and [runs/runs.rst](runs/runs.rst).
+The block is **signed off** as release 1.4: layout E1 of release 1.3, unchanged, with the testbench run at queue depths 4, 8 and 12 and the new cases below. Its release run R5 gave SIGNOFF PASS of `signoff/dcoh_eco.toml` with the release bars (30 checks in the functional, shift and capture modes at SS, TT and FF, the frozen check against F10, its goals and the record of `runs/signoff.csv` included), and every own check of that `make signoff` passed, the queue depths among them: one `make signoff SIGNOFF_FLAGS=--release` in a clean checkout at commit f3c13bf with an empty build folder built synthesis, F10 and E1 (the same DEFs as W4 and W5) and signed them off ([runs/signoff_r5.rst](runs/signoff_r5.rst)). Its figures were recorded in the whole sign-off run W6 at commit 8b72fa0, and R5's equal them. E1 was first signed off in release 1.3 (W5 and the release run R4). Two faults of its RTL that the new tests found, V1 and V2, are corrected in the patched RTL of release 1.5, which is **in progress and not signed off** (Release 1.5 below): its RTL and bench changes pass every bench run at 4, 8 and 12, but its layout E2 misses one of its sign-off goals, E1's power goal, which is listed open. The whole sign-off run W7 of E2 as run X12 built it gave SIGNOFF OPEN and failed the own capture check; run X13 corrects that and is now E2, and its own whole sign-off is still to be run. The records are in [runs/signoff_r5.rst](runs/signoff_r5.rst), [runs/signoff_w6.rst](runs/signoff_w6.rst), [runs/release_1_4.rst](runs/release_1_4.rst), [runs/signoff_w5.rst](runs/signoff_w5.rst), [runs/signoff_r4.rst](runs/signoff_r4.rst), [runs/release_1_3.rst](runs/release_1_3.rst) and [runs/runs.rst](runs/runs.rst).
 
 ### Release 1.5 (in progress)
 
@@ -22,28 +22,27 @@ Release 1.5 corrects V1 and V2 by a functional change on E1's routed database, g
 
 These figures come from the bench runs of the choice of fix on RTL copies with the same patches (runs/snoop_path_choice.rst); `make depths` in the whole sign-off run W7 passed every run at 4, 8 and 12 with them (synthesis: 83,346, 85,520 and 87,032 cells). Synthesis of the patched RTL at depth 4 gives 83,346 cells and 25,751 flops (E1's: 83,909 and 25,807).
 
-The change on E1 runs as scripted stages (`make eco-snoop-path`): `scripts/eco_diff.py` writes an edit list of E1's netlist from the patched synthesis and proves each of its decisions and the edited netlist by a SAT miter, choosing among E1's nets of the same function the one with the most drive for its loads near the source; the stage applies it with every cell of E1 in place, places the new cells by the placer's least wire length with E1's cells fixed and anneals them; `scripts/scan_rebalance.py` moves 38 flops between the `clk_link` chains to keep them within one flop; and only the changed paths are repaired (sizing first, E1's cells in their own place, then buffering) and routed. Twelve runs are recorded in [runs/change_e2.rst](runs/change_e2.rst). The latest, X12 (the stage scripts of commit 481c3d5, by make), is layout E2; sign-off's partial run on it passed equivalence, frozen, electrical, slack and power and missed one goal:
+The change on E1 runs as scripted stages (`make eco-snoop-path`): `scripts/eco_diff.py` writes an edit list of E1's netlist from the patched synthesis and proves each of its decisions and the edited netlist by a SAT miter, choosing among E1's nets of the same function the one with the most drive for its loads near the source; the stage applies it with every cell of E1 in place, places the new cells by the placer's least wire length with E1's cells fixed and anneals them; `scripts/scan_rebalance.py` moves 38 flops between the `clk_link` chains to keep them within one flop; and only the changed paths are repaired (sizing first, E1's cells in their own place, then buffering) and routed. Thirteen runs are recorded in [runs/change_e2.rst](runs/change_e2.rst). The latest, X13 (the stage scripts of commit ce73025, by make), is layout E2; sign-off's partial run on it passed equivalence, frozen, electrical, slack and power and missed one goal, and the own capture, scan chain and shift, scan enable, Vt and reset checks passed on it:
 
 ![layout E2](doc/layout_e2.png)
 
-The picture (`make e2-image`, from X12's DEF) shows the change's 1,855 new cells highlighted, in four groups by the agents' queues.
+The picture (`make e2-image`, from X13's DEF) shows the change's 1,910 new cells highlighted, in four groups by the agents' queues.
 
-| figure | goal | E2, run X12 | E1 |
+| figure | goal | E2, run X13 | E1 |
 |---|---|---|---|
 | equivalence with the patched synthesized netlist | every register | pass (6 of 6 items) | |
-| setup / hold, all modes and corners | at least 0 | +43.3 / +14.7 ps (54 of 54 items) | +114.7 / +14.8 ps |
-| cells added / removed / moved, nets rerouted | at most 2,014 / 1,495 / 0 / 6,785 | 1,855 / 922 / 0 / 5,087 | |
-| sign-off power | at most 119.3 mW | 119.54 mW (open) | 118.86 mW |
-| cell area (flow's count) | at most 16,900 um2 | 16,854.8 um2 | 16,786.7 um2 |
-| cells (flow's count) | | 103,689 | 102,756 |
+| setup / hold, all modes and corners | at least 0 | +34.3 / +14.7 ps (54 of 54 items) | +114.7 / +14.8 ps |
+| cells added / removed / moved, nets rerouted | at most 2,014 / 1,495 / 0 / 6,785 | 1,910 / 924 / 0 / 5,116 | |
+| sign-off power | at most 119.3 mW | 119.53 mW (open) | 118.86 mW |
+| cell area (flow's count) | at most 16,900 um2 | 16,856.6 um2 | 16,786.7 um2 |
+| cells (flow's count), hold cells | | 103,742, 5,404 | 102,756, 5,407 |
 
 What is open, listed in [signoff/pending](signoff/pending):
 
-- Sign-off power of E2 is 119.54 mW against E1's goal of 119.3 mW, after three attempts (X6, X7, X12). The change's new cells take about 0.21 mW, the repair's buffers 0.22 mW and E1's port buffers of the response pins 0.11 mW more for their new loads, while the removed cells give back 0.10 mW.
-- The own capture check (`make check-capture`) fails on E2 as X12 built it: 18 registers that the change gives new logic differ from the patched netlist with `scan_mode` at 1, since the edit list was proved with `scan_mode` held at 0 (44 registers differ with it free). The edit list is now proved with only `scan_en` held (commit ce73025); that list is run X13, which had not been judged when these figures were written.
-- E2's hand-off views and `doc/crossings.rst` for E2, and the release run.
+- Sign-off power of E2 is 119.53 mW (X13) against E1's goal of 119.3 mW, after four attempts (X6, X7, X12, X13). On X12 the change's new cells take about 0.21 mW, the repair's buffers 0.22 mW and E1's port buffers of the response pins 0.11 mW more for their new loads, while the removed cells give back 0.10 mW.
+- The whole sign-off of X13 with `--record`, the own clock and power checks on it, E2's hand-off views and `doc/crossings.rst` for E2, and the release run.
 
-The whole sign-off run W7 of E2 as X12 built it (commit 56c0f86, [runs/signoff_w7.rst](runs/signoff_w7.rst)) gave **SIGNOFF OPEN**: 28 checks passed, among them equivalence, frozen, slack in the three modes at SS, TT and FF, gatesim, coverage (lines 99.578 %, branches 98.969 %; release 1.4 99.579 % and 98.969 %, the same six lines not reached) and mutants (30 of 30, 18 of 20 in control logic, as release 1.4), and the goals all passed but power. Every own check passed but capture: clocks (`clk_link` insertion 344.8 of 350 ps, crossing skews 70.6 and 62.4 of 80 ps), scan chains and shift, scan enable, four-state reset, Vt (SLVT 3.40 % of cells), the power ratio (idle 5.92 % of full load; full load 40.95 mW against E1's 40.34), and the queue depths, where every run at 4, 8 and 12 passes, `test=snoop_rate` included. E2 holds 5,407 hold cells, as E1.
+The whole sign-off run W7 of E2 as X12 built it (commit 56c0f86, [runs/signoff_w7.rst](runs/signoff_w7.rst)) gave **SIGNOFF OPEN**: 28 checks passed, among them equivalence, frozen, slack in the three modes at SS, TT and FF, gatesim, coverage (lines 99.578 %, branches 98.969 %; release 1.4 99.579 % and 98.969 %, the same six lines not reached) and mutants (30 of 30, 18 of 20 in control logic, as release 1.4), and the goals all passed but power. Every own check on X12 passed but capture, which failed in 18 registers because the edit list had been proved with `scan_mode` held at 0 (X13 proves it with `scan_mode` free and passes capture): clocks (`clk_link` insertion 344.8 of 350 ps, crossing skews 70.6 and 62.4 of 80 ps), scan chains and shift, scan enable, four-state reset, Vt (SLVT 3.40 % of cells), the power ratio (idle 5.92 % of full load; full load 40.95 mW against E1's 40.34), and the queue depths, where every run at 4, 8 and 12 passes, `test=snoop_rate` included. E2 holds 5,407 hold cells, as E1.
 
 The first four runs used edit lists proved by simulation alone, which sign-off's formal check found to differ in 443 to 608 registers (review row H4); the formal proof in `scripts/eco_diff.py` replaced it.
 
