@@ -42,7 +42,7 @@ Port staging
 
 Each channel of a port is a small FIFO written at agent edges. For every entry the port keeps a write toggle, which it flips when it writes the entry, and the link side keeps a read toggle, which it flips when it takes the entry. An entry holds a message when its two toggles differ. The link side also drives a one-hot read select, and the port returns the selected entry on its ``pd_*`` outputs, so only one entry's wires run from each port to the centre. The data outputs are zero while the select is zero, so that the line buffer can OR the four ports together.
 
-A ready pin is a register. At each agent edge the port sets it for the next edge when the entry after the one just written is free, as seen through the read toggles that the link side had before this edge. A request ready is also held low while the tracker reports an orphan of this agent (``trk_orphan_any``), and every ready is low while the port is in reset.
+A ready pin is a register. At each agent edge the port sets it for the next edge when the entry after the one just written is free, as seen through the read toggles that the link side had before this edge. A request ready is also held low while the tracker reports an orphan of this agent (``trk_orphan_any``). Every ready falls at the agent edge at which the port's reset register rises, since it is loaded from that register's next value (``agt_stop_d2h[N]``), and stays low while the port is in reset. A transfer at that edge is the last one, and the link side of the agent follows one link cycle later.
 
 The data staging depth follows from that one-edge look-back. A beat written at agent edge k can be taken by the link side from the next link cycle on, and its entry is seen free at the port only at the agent edge after the link edge that took it. An agent that sends a beat at every agent edge therefore keeps its ready high only if every beat leaves within the following window.
 
@@ -65,7 +65,7 @@ The data staging depth follows from that one-edge look-back. A beat written at a
      - 7
      - 3 or 4
 
-With agent 0 stalled, agents 1, 2 and 3 together offer exactly one beat per link cycle, which is every write slot. Agents 2 and 3 write their beat 0 on the same edge, and agent 1 meets them every second edge, so a beat can wait for up to two slots of its kind. Three entries at 500 MHz or two at 250 MHz leave a window too short for some divider phases and start offsets, and the ready then falls (2.13 and 2.40 link cycles per line were measured in simulation for those two cases). The two request and two response entries per port are enough because the D2H queues drain them in the link cycle after they are written.
+With agent 0 stalled, agents 1, 2 and 3 together offer exactly one beat per link cycle, which is every write slot. Agents 2 and 3 write their beat 0 on the same edge, and agent 1 meets them every second edge, so a beat can wait for up to two slots of its kind. Three entries at 500 MHz or two at 250 MHz leave a window too short for some divider phases and start offsets, and the ready then falls (2.13 and 2.40 link cycles per line were measured in simulation for those two cases). The two request and two response entries per port are enough because the D2H queues drain them in the link cycle after they are written. A request waits in the staging instead while its CQID has an open write record in the tracker (see Request tracker).
 
 After four agent cycles in which no D2H valid pin is high and the staging is empty, the port lowers its readies and ``pd_busy``, and its clock gate may close. ``pd_wake_pins`` is the OR of the three D2H valid pins, and it feeds the ungated wake register. When the gate reopens, the first edge that sees a valid pin raises the readies for the next edge, so an idle agent finds its readies low for about two agent cycles.
 
@@ -73,6 +73,8 @@ D2H queues
 ----------
 
 Each agent has a request queue and a response queue of two entries each in flops. A queue takes the head of its port staging whenever it is not full, so it can take and give one message every link cycle. The queue heads go to the arbiters. A response queue also takes the block-made responses of its agent (``lrsp_*``) as RspIHitI (5'b00100) with the snoop's UQID, or as RspIFwdM (5'b01111) when ``lrsp_forward`` is high. In a cycle where both a port response and a block-made one wait, the port response is taken first and ``lrsp_ready`` stays low.
+
+A request queue takes no request from the staging while the tracker's write record of the request's CQID (``trk_wrec``) is open, which happens only when the agent reuses the CQID of a pull whose line is still in the port's staging. The request then waits there until the line has reached the buffer.
 
 While the agent is in reset (``agt_rst_link`` or the port's own reset ``pd_rst``), the queue stops reading the port's request staging, resets its request read toggles and empties the request queue. Responses already in the queue, the agent's own and the block-made ones, are kept and sent, and new block-made ones are accepted during the reset, because they answer snoops that the host is still waiting for. The response staging of a port is reset only by the link reset, and the queue keeps reading it during an agent reset, so a response that the agent sent before its reset still reaches the link. Each response taken from the staging is reported to the agent's snoop queue with its UQID and a flag for the opcodes that promise a line (RspSFwdM, RspIFwdM and RspVFwdV).
 
@@ -199,7 +201,7 @@ The macro (``u_store``) holds one word per entry {agent, CQID}: the line address
      - allocation
      - WritePull, GO_WritePull, GO_Err, GO_WritePull_Drop
 
-Each entry also keeps a write record in flops, a valid bit and a 12-bit UQID, apart from the state bits above. The record is set when the splitter passes WritePull or GO_WritePull to an entry that expects a write pull, live or orphan, and takes the pull's UQID from ``rsp_data``. It is cleared when the line buffer completes a line of that agent with that UQID (32 compares for each agent), or when the link egress has sent the block's poisoned line for it. An allocation leaves the record alone, because an agent may reuse the CQID as soon as it has sent the line, before the buffer has completed it. The record does not keep the entry live, but it keeps the agent from being quiescent (``trk_live_any``).
+Each entry also keeps a write record in flops, a valid bit and a 12-bit UQID, apart from the state bits above. The record is set when the splitter passes WritePull or GO_WritePull to an entry that expects a write pull, live or orphan, and takes the pull's UQID from ``rsp_data``. It is cleared when the line buffer completes a line of that agent with that UQID (32 compares for each agent), or when the link egress has sent the block's poisoned line for it. An agent may reuse the CQID as soon as it has sent the line, before the buffer has completed it, so the records go to the D2H request queues (``trk_wrec``), which keep such a request in the port's staging until the record is cleared. Every open pull therefore has its own record until its line has reached the buffer or its poisoned line has been sent. The record does not keep the entry live, but it keeps the agent from being quiescent (``trk_live_any``).
 
 An owed flag marks the records that the block must answer itself. A pull for an orphan sets it at once. For agent N's reset it is set on every record of agent N in every cycle of the reset from the settle point on, four link cycles after the reset starts, when the buffer has completed every beat that it took before the reset. A record opened later in the reset is therefore owed too. The tracker offers the lowest owed record to the link egress, and ``trk_orphan_any`` stays high while agent N has an orphan or an owed record.
 
@@ -235,6 +237,9 @@ Signals without a clock note are clk_link. Per-agent vectors put agent N at bits
    * - ``pd_rst``
      - port (divided clock), queue and buffer
      - the port's reset level
+   * - ``trk_wrec[127:0]``
+     - tracker, queues
+     - open write records, bit 32N + CQID for agent N
    * - ``dq_req_*``, ``dq_rsp_*``
      - queue, arbiter
      - queue heads with their valid

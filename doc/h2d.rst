@@ -189,7 +189,7 @@ Credits
 Agent reset
 -----------
 
-The queues treat agent N as in reset while ``agt_rst_link[N]`` or ``agt_rst_port[N]`` is high. The port reset is included because it can start one link cycle earlier. While the agent is in reset:
+The port's reset register ``agt_rst_port[N]`` rises at the agent edge at which the port drops its valids and readies, and ``agt_rst_link[N]`` follows one link cycle later, so the queues treat agent N as in reset while either is high. While the agent is in reset:
 
 - the response queue and the data FIFO are emptied, and the credits of all their entries are returned in one cycle,
 - a response or data line that the splitter had already steered to the queue is dropped and its credit returned,
@@ -198,7 +198,7 @@ The queues treat agent N as in reset while ``agt_rst_link[N]`` or ``agt_rst_port
 
 A marked snoop at the head of the snoop queue is offered on ``lrsp_valid`` and ``lrsp_uqid``, and the D2H queue sends it to the host as RspIHitI, once the port's snoop entries are empty. A snoop that had already been loaded into the port is no longer in the queue. It has an open-snoop entry like a taken snoop, whether or not the agent took it at the edge at which the port valid fell, and is answered from the table.
 
-Every open-snoop entry that is valid during the reset, or is allocated during it, is marked lost. Four link cycles after the reset starts it has settled: by then the line buffer has completed every beat that it took from the port before the reset, and the line flags are final. From then on a lost entry is closed by the block:
+Every open-snoop entry that is valid during the reset, or is allocated during it, is marked lost. Four link cycles after the reset starts it has settled: by then the line buffer has completed every beat that it took from the port before the reset, and the line flags are final. The agent's last answer was taken at the edge at which the reset started, so from then on a lost entry is closed by the block:
 
 - an entry without an answer is offered on ``lrsp`` once the port's response staging is also empty, as RspIHitI, or as RspIFwdM (``lrsp_forward``) when its line flag is set. A response that leaves the staging after the reset still answers its entry first.
 - an entry that was answered with a promise and has no line is owed a poisoned line. The queue offers the lowest owed entry to the link egress on ``poison_valid`` and ``poison_uqid`` and frees it when the egress acknowledges the line. This is worked out at every cycle, so a response that reaches the queue late is still served.

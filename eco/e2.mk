@@ -2,7 +2,7 @@
 
 E2_DIR := build/e2
 E2 := $(BUILD)/8_eco
-E2_PATCH := eco/snoop_path.patch
+E2_PATCH := eco/snoop_path.patch eco/agent_reset.patch
 E2_BENCH_PATCH := eco/snoop_path_tb.patch
 E2_SDC := constraints/dcoh_snoop_count.sdc
 E2_NETLIST := $(E2_DIR)/1_synth.v
@@ -19,7 +19,7 @@ $(E2_DIR)/stamps/copy: FORCE
 e2-copy: $(E2_DIR)/rtl/files.f
 $(E2_DIR)/rtl/files.f: $(E2_DIR)/stamps/copy
 	@echo "e2-copy: writing the patched copy, log in $(E2_DIR)/copy.log"
-	@$(PYTHON) scripts/depth_rtl.py --depth 4 --out $(E2_DIR) --patch $(E2_PATCH) --bench-patch $(E2_BENCH_PATCH) \
+	@$(PYTHON) scripts/depth_rtl.py --depth 4 --out $(E2_DIR) $(addprefix --patch ,$(E2_PATCH)) $(addprefix --bench-patch ,$(E2_BENCH_PATCH)) \
 	  --sdc $(E2_SDC) > $(E2_DIR)/copy.log 2>&1 || { cat $(E2_DIR)/copy.log; rm -f $<; exit 1; }
 	@grep -h "^depth_rtl:" $(E2_DIR)/copy.log
 
