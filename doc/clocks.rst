@@ -178,9 +178,9 @@ The held fields are not synchronised. They have been stable for at least the two
 Register access
 ---------------
 
-An APB access is carried out in the clk_link domain by a four-phase handshake. The pclk side holds the access, raises the request and waits. The clk_link side captures the access, performs it, holds the answer and raises the acknowledge. The pclk side completes the access with ``apb_ready``, drops the request and waits for the acknowledge to fall before it takes the next access. An access therefore takes three to four pclk cycles of wait states, a little more for a read of the tracker debug window.
+An APB access is carried out in the clk_link domain by a four-phase handshake. The pclk side holds the access, raises the request and waits. The clk_link side captures the access, performs it, holds the answer and raises the acknowledge. The pclk side completes the access with ``apb_ready``, drops the request and waits for the acknowledge to fall before it takes the next access. An access therefore takes three to four pclk cycles of wait states, and five when its setup phase follows the previous access at once, because the pclk side is then still waiting for the acknowledge to fall. A read of the tracker debug window takes a little more.
 
-While the link side is in reset, which the pclk side sees through its synchroniser, an access completes at once with ``apb_slverr`` and read data zero. An access that is waiting when the link side goes into reset completes in the same way. The clk_link side comes out of reset waiting for the request to be low, so it never carries out an access that was abandoned. ``presetn`` abandons an access in progress. The pclk side then waits for the acknowledge to fall before it accepts another access, so the handshake needs no reset of its own.
+While the link side is in reset, which the pclk side sees through its synchroniser, an access completes after one wait state with ``apb_slverr`` and read data zero. An access that is waiting when the link side goes into reset completes in the same way. The clk_link side comes out of reset waiting for the request to be low, so it never carries out an access that the link reset abandoned. ``presetn`` resets only the pclk side, so the APB side abandons an access in progress while a request that it has already raised is still carried out. The pclk side then waits for the acknowledge to fall before it accepts another access, so the handshake needs no reset of its own.
 
 Resets
 ------

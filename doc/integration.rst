@@ -69,7 +69,7 @@ Each model is written by ``write_timing_model`` from the flat block on its extra
 - **Propagated clocks**: time the top with its clocks propagated. The model's arcs hold the block's own clock tree from the pin; with ideal clocks, the timer takes that tree back out of the arcs (it counts minus the model's ``min_clock_tree_path`` or ``max_clock_tree_path`` as the ideal clock network delay).
 - **Derates**: the model's delay arcs (clock to output) are written without the 5% on-chip-variation derate, and the top's derate applies to them; its setup and hold arcs already hold the block's derates. Time the top with the derates that sign-off requires, early 0.95 and late 1.05 on cells and nets, and the model gives the block's figures. Do not derate the model's checks again.
 - **Resets**: ``rst_link_n``, ``rst_agtN_n`` and ``presetn`` have setup arcs and no hold arcs, because the block bounds them with ``set_max_delay 1000 -ignore_clock_latency`` and a hold false path. Drive them asynchronously and bound them the same way at the top.
-- ``write_timing_model`` leaves out exceptions with ``-through`` or ``-to`` (the timer warns of this). In this block those are the exceptions between ``pclk`` and the link-side clocks, which cover paths between registers inside the block alone, and the shift mode's false path into the scan flops' D pins. ``flow/handoff_timing.tcl`` takes the flops' CLK to D arcs out of the shift models instead, so that those models, like the block, give the link, agent and APB inputs no arcs in shift mode: in shift only ``scan_in`` is captured. Capture mode has no such exception: ``exceptions_capture_*.tsv`` of E1's hand-off lists only the reset bound and its hold false path, both from ports, so the capture models leave nothing out.
+- ``write_timing_model`` leaves out exceptions with ``-through`` or ``-to`` (the timer warns of this). In this block those are the exceptions between ``pclk`` and the link-side clocks, which cover paths between registers inside the block alone, the shift mode's false path into the scan flops' D pins and, from E2, the functional mode's multicycle paths from the agents' response pins (see `Snoop credits`_). ``flow/handoff_timing.tcl`` takes the flops' CLK to D arcs out of the shift models instead, so that those models, like the block, give the link, agent and APB inputs no arcs in shift mode: in shift only ``scan_in`` is captured. Capture mode has no such exception: ``exceptions_capture_*.tsv`` of E1's hand-off lists only the reset bound and its hold false path, both from ports, so the capture models leave nothing out.
 - **Scan ends in functional mode**: the block times each ``scan_in[N]`` and ``scan_out[N]`` against the clock of its own chain (``clk_link``, a divided clock or ``pclk``) with the link budgets, so the ends of the divided chains appear in the models against ``clk_link`` as the agent pins do, and those of the ``pclk`` chain against ``pclk``. Functional use neither drives nor reads them.
 
 Timing model validation
@@ -251,7 +251,7 @@ From release 1.5 (layout E2) a request credit comes back when its snoop is loade
 
 - Never take a returned request credit as a sign that the agent took the snoop. An agent whose request ready is low holds its programmed request credits' worth of snoops in the block plus up to 2 in its port, as the open-snoop limit allows.
 - Send against a returned credit promptly. At depth 4 with the reset credits, agents 0 and 1 take one snoop every two link cycles when the paid snoop is accepted within 4 link cycles after the credit pulse's edge, and the block's own loop uses 2 of them.
-- Drive the agents' D2H response pins (``agtN_d2h_rsp_valid``, ``_uqid``, ``_opcode``) within the agent budget as before. The block reads them on clk_link only at the agent's edge, through multicycle paths of 2 link cycles for agents 0 and 1 and 4 for agents 2 and 3 (``constraints/dcoh_snoop_count.sdc``), which the functional timing models carry.
+- Drive the agents' D2H response pins (``agtN_d2h_rsp_valid``, ``_uqid``, ``_opcode``) within the agent budget as before. The block reads them on clk_link only at the agent's edge, through multicycle paths of 2 link cycles for agents 0 and 1 and 4 for agents 2 and 3 (``constraints/dcoh_snoop_count.sdc``). The functional timing models hold these pins' setup and hold arcs against clk_link but not the exceptions, which are set with ``-to``. The multicycle paths that you set on every agent pin (`Using the timing models`_) give these pins the same 2 and 4 link cycles, with hold at the launch edge, so the top adds nothing for them.
 
 Resets
 ------
@@ -272,7 +272,7 @@ Each reset pin is synchronised inside the block in every domain that it reaches,
      - Resets agent N's port and flushes its queues while the other agents and the link side run on. The link-side credit counters are left alone, every flushed entry returns its credit, and snoops for the agent are answered by the block.
    * - ``presetn``
      - 4 pclk cycles
-     - Resets the APB side. An access in progress is abandoned; the configuration in use does not change.
+     - Resets the APB side. An access in progress is abandoned, but its write can still take effect, as :doc:`interface` says. The reset itself leaves the configuration in use as it is.
    * - ``rst_link_n`` and ``presetn`` together
      - both low together for 16 clk_link cycles
      - Loads the configuration's reset values, as at power-up.

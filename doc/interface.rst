@@ -62,7 +62,7 @@ Each reset pin is synchronised inside the block in every domain that it reaches,
      - Resets agent N's port and flushes its H2D queues, its D2H request staging and queue and its incomplete buffer lines, while the other agents and the link side keep running. The link-side credit counters are left alone: every flushed H2D entry returns its credit. H2D responses and data for the agent are accepted, discarded and credited. D2H responses and complete data lines that the block has already taken from the agent are kept and still leave on the link. Every snoop and write pull that the agent leaves open is closed by the block, as Agent reset and open transactions describes. The agent's outstanding requests become orphans (see Request tracking). Agent N's H2D valids and D2H readies are low while it acts.
    * - ``presetn``
      - 4 pclk cycles
-     - Resets the APB side of the registers. An access in progress is abandoned. It never changes the configuration in use, the counters or the error log.
+     - Resets the APB side of the registers. An access in progress is abandoned at the APB, but its write still takes effect if the block has raised its request by the second pclk edge after ``presetn`` fell (the third when the first edge is lost to metastability), so read such a register back. The request rises at the pclk edge that ends the setup phase, or up to two pclk edges later when the access follows the previous one at once. The reset itself never changes the configuration in use, the counters or the error log.
    * - ``rst_link_n`` and ``presetn`` together
      - both low together for 16 clk_link cycles
      - Loads the configuration's reset values, as at power-up.
@@ -297,7 +297,7 @@ An agent may hold any of its H2D readies low for as long as it likes. The block 
 APB port and registers
 ----------------------
 
-The APB port is an APB3 slave on ``pclk`` with the ports ``apb_addr[11:0]``, ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_wdata[31:0]`` (inputs) and ``apb_rdata[31:0]``, ``apb_ready``, ``apb_slverr`` (outputs). Every access is carried out in the clk_link domain, so it takes wait states (``apb_ready`` low) for a few pclk cycles. An access completes with ``apb_slverr`` high and read data zero when its address is not in the table below, when a write is refused, or when the link side is in reset. Addresses are byte addresses of 32-bit registers. Unlisted bits read as zero and ignore writes.
+The APB port is an APB3 slave on ``pclk`` with the ports ``apb_addr[11:0]``, ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_wdata[31:0]`` (inputs) and ``apb_rdata[31:0]``, ``apb_ready``, ``apb_slverr`` (outputs). Every access is carried out in the clk_link domain, so it takes wait states (``apb_ready`` low) for a few pclk cycles. An access completes with ``apb_slverr`` high and read data zero when its address is not in the table below, when it writes a read-only register, when a write is refused, or when the link side is in reset. Addresses are byte addresses of 32-bit registers. Unlisted bits read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -356,12 +356,12 @@ The APB port is an APB3 slave on ``pclk`` with the ports ``apb_addr[11:0]``, ``a
      - ``CNT_NO_ENTRY``
      - RW
      - 0
-     - H2D responses and data beats that matched no live tracker entry; a write clears it
+     - H2D responses and data beats that matched no live tracker entry, and D2H requests whose CQID was still live; a write clears it
    * - 0x058
      - ``ERR_LOG``
      - RO
      - 0
-     - last error: bits 31 to 28 kind (1 unmapped, 2 disabled, 3 no entry), bits 27 to 24 cache ID, bits 11 to 0 the message's CQID or UQID
+     - last error: bits 31 to 28 kind (1 unmapped, 2 disabled, 3 no entry), bits 27 to 24 cache ID, bits 11 to 0 the message's CQID or UQID. A D2H request whose CQID was still live is logged as kind 3 with its agent's cache ID and its CQID.
    * - 0x060
      - ``DBG_INDEX``
      - RW
@@ -376,16 +376,16 @@ The APB port is an APB3 slave on ``pclk`` with the ports ``apb_addr[11:0]``, ``a
      - ``DBG_HI``
      - RO
      - 
-     - bits 63 to 32 of the stored word
+     - bits 63 to 32 of the stored word. The tracker writes bits 63 to 51 as zero, so bits 31 to 19 read 0 for an entry that a request has written.
    * - 0x06C
      - ``DBG_STATE``
      - RO
      - 
      - bit 0 live, bit 1 expects GO, bit 2 expects data, bit 3 expects a write pull, bit 4 orphan
 
-``CREDIT_N`` resets to ``REQ_QUEUE_DEPTH`` request credits, 8 response credits and 64 data credits. The counts are used when ``rst_link_n`` next ends, so a change takes effect at the next link reset. Counters are 16 bits and stop at 0xFFFF. Agent N is quiescent when it has no live or orphan tracker entry, its H2D and D2H queues are empty, its port holds nothing and it holds no buffer line.
+``CREDIT_N`` resets to ``REQ_QUEUE_DEPTH`` request credits, 8 response credits and 64 data credits. The counts are used when ``rst_link_n`` next ends, so a change takes effect at the next link reset. Counters are 16 bits and stop at 0xFFFF. Agent N is quiescent when it has no live or orphan tracker entry and no open snoop or write pull, its H2D and D2H queues are empty, its port holds nothing and it holds no buffer line.
 
-Configuration (map, credits, weights and ``DBG_INDEX``) lives in the clk_link domain and changes only by a completed APB write, or by its reset values when ``rst_link_n`` and ``presetn`` are low together. A read returns the value in use. ``rst_link_n`` alone clears the counters and the error log.
+Configuration (map, credits, weights and ``DBG_INDEX``) lives in the clk_link domain and changes only by an APB write that is not refused, or by its reset values when ``rst_link_n`` and ``presetn`` are low together. A read returns the value in use. ``rst_link_n`` alone clears the counters and the error log.
 
 Scan ports
 ----------
@@ -548,7 +548,7 @@ Agent reset and open transactions
 
 The host gets exactly one response on ``lnk_d2h_rsp`` for every snoop that the block accepted, and exactly one data line for every line that a response or a write pull asked for, even when the agent is reset in between. UQIDs are taken to be unique among the host's open transactions.
 
-A snoop is open at the agent from the edge at which the agent takes it until the block has taken the agent's response to it (a response with the snoop's UQID) and, when that response promises data, the promised line. A response promises a line when its opcode is RspSFwdM (5'b00111), RspIFwdM (5'b01111) or RspVFwdV (5'b10110). The promised line is a line from the same agent with the snoop's UQID. An agent may answer its snoops in any order, and may send a promised line before or after the response. The block keeps up to 8 open snoops for each agent, and counts a snoop from the link cycle that loads it into the agent's port, so the snoop presented at the pins and the one that the port holds behind it count too. An answer that promises no line counts as closed at the agent edge at which the block takes it, so it makes room for a snoop presented at that same edge. An agent that answers each snoop within 8 of its snoops, counting the one presented, is therefore never slowed by this limit. The snoop's credit returns when it is loaded into the port, not when the agent takes it.
+A snoop is open at the agent from the edge at which the agent takes it until the block has taken the agent's response to it (a response with the snoop's UQID) and, when that response promises data, the promised line. A response promises a line when its opcode is RspSFwdM (5'b00111), RspIFwdM (5'b01111) or RspVFwdV (5'b10110). The promised line is a line from the same agent with the snoop's UQID. An agent may answer its snoops in any order, and may send a promised line before or after the response. The block keeps up to 8 open snoops for each agent, and counts a snoop from the link cycle that loads it into the agent's port, so the snoop presented at the pins and the one that the port holds behind it count too. An answer that promises no line counts as closed at the agent edge at which the block takes it, so it makes room for a snoop presented at that same edge. An answer that promises a line makes room at the first agent edge that comes at least two link cycles after the block took the answer and at least five after it took the line. An agent keeps taking one snoop at every agent edge as long as each snoop makes room no later than the seventh agent edge after the edge at which the agent took it, as an answer that promises no line does when the agent hands it over by that edge. From the eighth, the rate falls. The snoop's credit returns when it is loaded into the port, not when the agent takes it.
 
 A write pull is open from the cycle in which the block passes WritePull or GO_WritePull to an entry that expects a write pull until the block has taken a line from that agent with the pull's UQID (the response's ``rsp_data``). GO_WritePull_Drop and GO_Err open no write pull. The agent must not reuse a CQID whose write pull it has not yet answered with both beats of its line.
 
@@ -624,7 +624,7 @@ A snoop holds its queue entry, and with it one request credit, from its transfer
 
 When you hold agent N's request ready low, the block ends up holding its programmed request credits' worth of snoops in the queue plus what the port can still load under the open-snoop limit, however many were in flight when the ready fell. That is min(2, 8 - K) more, where K is the number of snoops that agent N has taken and not yet closed once its answers have settled: 2 with 6 or fewer open, 1 with 7 and none with 8. The link layer then has no request credit for agent N and is owed none, until the agent takes snoops again. The link layer must not take a returned request credit to mean that the agent took a snoop.
 
-An agent takes at most one snoop at each of its agent edges, and the link carries at most one snoop per link cycle. An agent whose request ready is high, which answers each snoop within 8 of its snoops and which the link offers snoops at least that fast, takes one snoop at every agent edge, at every depth. The four ports together can take 1.5 snoops per link cycle, so with all four agents snooped the link sets the rate at one snoop per link cycle. Every snoop's response leaves on ``lnk_d2h_rsp``, which carries one response per link cycle, so the responses keep up at that rate. While agent 0 or 1 holds its request ready low, the other three take 0.5 + 0.25 + 0.25 = 1 snoop per link cycle, exactly the link's rate, so each of them still takes one snoop at every agent edge. While agent 2 or 3 holds it low, the other three could take 1.25 and the link sets the rate again.
+An agent takes at most one snoop at each of its agent edges, and the link carries at most one snoop per link cycle. An agent whose request ready is high, which answers its snoops within the window of Agent reset and open transactions and which the link offers snoops at least that fast, takes one snoop at every agent edge, at every depth. The four ports together can take 1.5 snoops per link cycle, so with all four agents snooped the link sets the rate at one snoop per link cycle. Every snoop's response leaves on ``lnk_d2h_rsp``, which carries one response per link cycle, so the responses keep up at that rate. While agent 0 or 1 holds its request ready low, the other three take 0.5 + 0.25 + 0.25 = 1 snoop per link cycle, exactly the link's rate, so each of them still takes one snoop at every agent edge. While agent 2 or 3 holds it low, the other three could take 1.25 and the link sets the rate again.
 
 A rate that does not depend on the depth needs each agent's request credits to cover its credit loop: the link cycles from the agent edge at which a snoop is loaded into the port until the snoop that its returned credit pays for is loaded. At one snoop every two link cycles, 4 credits cover a loop of 8 link cycles, and at one every four link cycles they cover 16. A snoop loaded at agent edge L returns its credit at L, and when the link layer sends the next snoop so that it is accepted at L+2, that snoop is written into the queue at L+5 and loaded at L+6. The link layer can therefore accept a paid snoop as late as L+4 and agents 0 and 1 still take one snoop every two link cycles at depth 4, which leaves room for the link's own send order among the agents.
 
