@@ -46,7 +46,14 @@ The block divides clk_link by 2 and by 4 inside. Agents 0 and 1 work at 500 MHz 
 Resets
 ~~~~~~
 
-Each reset pin is synchronised inside the block in every domain that it reaches, for assertion as well as release, so its effect starts and ends a few cycles after the pin changes. No port accepts a transfer while the logic behind it is in reset.
+Each reset pin is synchronised inside the block in every domain that it reaches, for assertion as well as release. The figures below count edges after the pin changes, and the first edge can be lost to metastability, which adds one cycle of that domain.
+
+- ``rst_agtN_n`` falls: agent N's H2D valids and D2H readies fall at the third agent edge, and a transfer completed at that edge is the last. The link side of the agent enters reset one link cycle later, 5 to 7 link cycles after the pin for agents 0 and 1 and 9 to 13 for agents 2 and 3.
+- ``rst_agtN_n`` rises: the port leaves reset at the third agent edge and the link side of the agent one link cycle later. The D2H readies rise at the fifth agent edge when a valid is waiting, and otherwise when the port wakes for one (see Agent ports).
+- ``rst_link_n`` falls: the link side enters reset at the third link edge, where the clock divider restarts. Each agent port drops its valids and readies at its first agent edge after that, two link cycles later on agents 0 and 1 and four on agents 2 and 3.
+- ``rst_link_n`` rises: the link side leaves reset at the 18th link edge, and the H2D readies rise at the 19th.
+
+No port accepts a transfer while the logic behind it is in reset, with one exception: a transfer that an agent completes at that first agent edge of a link reset comes after the link side has entered reset, and is lost with the reset.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +390,7 @@ The APB port is an APB3 slave on ``pclk`` with the ports ``apb_addr[11:0]``, ``a
      - 
      - bit 0 live, bit 1 expects GO, bit 2 expects data, bit 3 expects a write pull, bit 4 orphan
 
-``CREDIT_N`` resets to ``REQ_QUEUE_DEPTH`` request credits, 8 response credits and 64 data credits. The counts are used when ``rst_link_n`` next ends, so a change takes effect at the next link reset. Counters are 16 bits and stop at 0xFFFF. Agent N is quiescent when it has no live or orphan tracker entry and no open snoop or write pull, its H2D and D2H queues are empty, its port holds nothing and it holds no buffer line.
+``CREDIT_N`` resets to ``REQ_QUEUE_DEPTH`` request credits, 8 response credits and 64 data credits. The counts are used when ``rst_link_n`` next ends, so a change takes effect at the next link reset. Counters are 16 bits and stop at 0xFFFF. A counter and ``ERR_LOG`` show a message from the third link edge after its transfer at the link, and a data line's second beat one edge after its first. Agent N is quiescent when it has no live or orphan tracker entry and no open snoop or write pull, its H2D and D2H queues are empty, its port holds nothing and it holds no buffer line.
 
 Configuration (map, credits, weights and ``DBG_INDEX``) lives in the clk_link domain and changes only by an APB write that is not refused, or by its reset values when ``rst_link_n`` and ``presetn`` are low together. A read returns the value in use. ``rst_link_n`` alone clears the counters and the error log.
 
@@ -434,7 +441,7 @@ Each D2H channel has one weighted round-robin arbiter over the four agents, with
 
 Each agent may hold at most 32 reserved lines plus any free shared lines of the 128 in the line buffer. When an agent holds all its reserved lines and no shared line is free, its ``d2h_dat_ready`` stays low.
 
-The arbiter grants one message (one line on the data channel) whenever its channel's egress has room, and messages leave the link in the order of their grants. The egress holds two granted messages, or two lines on the data channel, so while the link holds its ready low two messages are granted and the rest wait. An agent has a message for the arbiter from a few link cycles after the block has taken it at the agent's pins, and a data line once both of its beats are in the line buffer.
+The arbiter grants one message (one line on the data channel) whenever its channel's egress has room, and messages leave the link in the order of their grants. The egress holds two granted messages, or two lines on the data channel, so while the link holds its ready low two messages are granted and the rest wait. An agent's request or response reaches the arbiter two link cycles after its transfer at the agent's pins, or three when the agent's D2H queue clock has to be woken first. A data line reaches it four link cycles after the transfer of its second beat, and two link cycles later for each older beat of another agent that is ahead of it in the buffer's write schedule. A request that reuses the CQID of an open write pull waits in the port until that pull's line has reached the line buffer (see Agent reset and open transactions).
 
 The arbiter keeps its last winner and that agent's run, the number of messages granted to it in a row. ``rst_link_n`` sets the last winner to agent 3 with a run of 0. Each grant follows this rule:
 
@@ -550,7 +557,7 @@ The host gets exactly one response on ``lnk_d2h_rsp`` for every snoop that the b
 
 A snoop is open at the agent from the edge at which the agent takes it until the block has taken the agent's response to it (a response with the snoop's UQID) and, when that response promises data, the promised line. A response promises a line when its opcode is RspSFwdM (5'b00111), RspIFwdM (5'b01111) or RspVFwdV (5'b10110). The promised line is a line from the same agent with the snoop's UQID. An agent may answer its snoops in any order, and may send a promised line before or after the response. The block keeps up to 8 open snoops for each agent, and counts a snoop from the link cycle that loads it into the agent's port, so the snoop presented at the pins and the one that the port holds behind it count too. An answer that promises no line counts as closed at the agent edge at which the block takes it, so it makes room for a snoop presented at that same edge. An answer that promises a line makes room at the first agent edge that comes at least two link cycles after the block took the answer and at least five after it took the line. An agent keeps taking one snoop at every agent edge as long as each snoop makes room no later than the seventh agent edge after the edge at which the agent took it, as an answer that promises no line does when the agent hands it over by that edge. From the eighth, the rate falls. The snoop's credit returns when it is loaded into the port, not when the agent takes it.
 
-A write pull is open from the cycle in which the block passes WritePull or GO_WritePull to an entry that expects a write pull until the block has taken a line from that agent with the pull's UQID (the response's ``rsp_data``). GO_WritePull_Drop and GO_Err open no write pull. The agent must not reuse a CQID whose write pull it has not yet answered with both beats of its line.
+A write pull is open from the cycle in which the block passes WritePull or GO_WritePull to an entry that expects a write pull until the block has taken a line from that agent with the pull's UQID (the response's ``rsp_data``). GO_WritePull_Drop and GO_Err open no write pull. The agent must not reuse a CQID whose write pull it has not yet answered with both beats of its line. It may reuse it once it has handed over both beats. A request that does so while the line is still in the port's staging waits in the port's request staging, whose ready then falls when it is full, until the line has left the staging for the line buffer, so every open write pull keeps its own record.
 
 A line counts as taken once both of its beats have left the port's staging for the line buffer. A line whose beats were transferred at the agent pins but were still in the staging when the reset took effect is dropped with the staging, and the host then receives a poisoned line in its place. So, for a line in flight at the reset, the host receives either the agent's line or a poisoned line with the same UQID, never both and never neither. When agent N is reset, the block closes what the agent left open:
 
@@ -576,7 +583,7 @@ A line counts as taken once both of its beats have left the port's staging for t
    * - WritePull or GO_WritePull that arrives for an orphan entry
      - a poisoned line with the pull's UQID
 
-A response transferred at the agent pins is never dropped by an agent reset, because the port's response staging is cleared only by the link reset. A poisoned line made by the block is two consecutive beats on ``lnk_d2h_dat`` with data zero, ``lnk_d2h_dat_poison`` high on both beats, the snoop's or pull's UQID and agent N's cache ID. The block's responses and lines leave in any order with the agent's other traffic. Snoops that arrive while agent N is in reset are answered by the block with RspIHitI, and snoops that arrive after the reset are presented only after every snoop queued before it has been answered. Until every open snoop and write pull of agent N from before its reset has been closed, and every poisoned line that it owes has left, agent N counts as having orphans (``STATUS`` bit 12+N) and its ``d2h_req_ready`` stays low. An open write pull keeps the agent from being quiescent, as a live entry does.
+A response transferred at the agent pins is never dropped by an agent reset, because the port's response staging is cleared only by the link reset. A poisoned line made by the block is two consecutive beats on ``lnk_d2h_dat`` with data zero, ``lnk_d2h_dat_poison`` high on both beats, the snoop's or pull's UQID and agent N's cache ID. The block's responses and lines leave in any order with the agent's other traffic. Snoops that arrive while agent N is in reset are answered by the block with RspIHitI, and snoops that arrive after the reset are presented only after every snoop queued before it has been answered. Until every open snoop and write pull of agent N from before its reset has been closed, and every poisoned line that it owes has left, agent N counts as having orphans (``STATUS`` bit 12+N) and its ``d2h_req_ready`` stays low.
 
 Snoop latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -655,8 +662,8 @@ Where requests meet
    * - an accepted map write and H2D traffic
      - A message accepted at the link before the new entry is in use sees the old map. Every message accepted after ``apb_ready`` completes the write sees the new one.
    * - a CQID reused by the agent
-     - Safe once the agent has received the last message of the old request, and once any orphan of it is gone (its ``d2h_req_ready`` is high).
+     - Safe once the agent has received the last message of the old request, and once any orphan of it is gone (its ``d2h_req_ready`` is high). A request that reuses the CQID of a write pull whose line is still in the port's staging waits there until the line has left it.
    * - two H2D messages for one agent on different channels in one cycle
      - Each channel has its own queue. Only the snoop-after-response rule links them.
    * - an agent reset and a transfer at that agent's pins in the same agent cycle
-     - A transfer completed at the agent edge before the reset's effect is kept. From the edge at which the agent's valids and readies fall, nothing more is transferred.
+     - The agent edge at which the valids and readies fall is the last one with a transfer (see Resets). A response transferred then is kept and sent, and a request or line beat transferred then is still in the port's staging and is flushed with it, as Agent reset and open transactions describes. After that edge nothing more is transferred.
