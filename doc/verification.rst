@@ -21,7 +21,7 @@ The copy's ``tb/run.sh`` builds the bench in the copy's ``tb/`` folder (``build/
 
 A run passes when its last line is ``BENCH PASS``. Every failure prints ``BENCH FAIL`` with the reason and the link cycle, then stops. The plusarg ``+verbose`` prints every link message and every snoop taken by an agent, ``+trace=N`` prints the block's valids, readies, credit returns and ``div_sync`` for the first N link cycles, and ``+rsp_noise=0`` holds the agents' D2H response pins between agent edges (Response pins below).
 
-``tb/runs.txt`` holds the twelve runs of the sign-off bench, which sign-off's design file ``build/e2/design.json`` gives with the copy's vectors. ``tb/runs_more.txt`` lists the two runs that it leaves out, in the same format, and ``make signoff`` runs them at every depth through ``make depths``. For a run at depth 8 or 12, run ``make depth-rtl`` and use the copy's own runner, RTL and vectors in the same way (``build/depth/d8/tb/run.sh --rtl build/depth/d8/rtl --vectors build/depth/d8/vectors``).
+``tb/runs.txt`` holds the twelve runs of the sign-off bench, which sign-off's design file ``build/e2/design.json`` gives with the copy's vectors. ``tb/runs_more.txt`` lists the four runs that it leaves out, in the same format, and ``make signoff`` runs them at every depth through ``make depths``. For a run at depth 8 or 12, run ``make depth-rtl`` and use the copy's own runner, RTL and vectors in the same way (``build/depth/d8/tb/run.sh --rtl build/depth/d8/rtl --vectors build/depth/d8/vectors``).
 
 ``tb/`` itself stays unpatched as the bench of release 1.4 and of layout E1. You run it with ``tb/run.sh`` and the same options but without ``--rtl`` and ``--vectors``, on ``rtl/`` and the committed vectors of ``tb/vectors``, where it still passes. Release 1.4's configuration ``signoff/dcoh_eco.toml`` runs it, in CI with its lock, design and bench groups (``make ci-signoff-e1``) and in full with ``make signoff-e1``. It holds the block to the rules of release 1.4, so on the patched RTL it fails ``test=reset_open`` and ``test=snoop_rate`` (Snoop rate below). After a change to ``model/`` or to the top's ``REQ_QUEUE_DEPTH`` default, run ``python3 tb/gen_vectors.py`` and commit ``tb/vectors`` with the change.
 
@@ -149,6 +149,10 @@ Counting each counter to 0xFFFF would not fit sign-off's limit on the gate netli
      - First a DirtyEvict on each of the 128 tracker entries while the host holds its GO_WritePull, with ``DBG_STATE`` of every entry read (0x0B: live, expects GO, expects a write pull). For each agent, a reset at its minimum length after random traffic, at a random offset of 0 to 7 link cycles from an event at the agent pins: a SnpInv taken and not answered, an answer taken while the link holds its response ready low, a RspIFwdM with none of its line or with beat 0 only, and eight RspIFwdM taken at once with none of their lines, so that every open-snoop entry owes a poisoned line. Then ten SnpCur per agent answered with RspIHitSE, which promises no line, eight of them open at once, and a reset that must make no poisoned line. Then the "S2 port" case for each agent: with its request ready low, the port holds two snoops (one presented and one behind it), the queue is full and one more snoop waits at the link for a credit, and a reset of 100 link cycles starts, during which one more snoop is sent. Each of these snoops must be answered exactly once with RspIHitI, none of them may be presented after the reset, every request credit must come back, and three fresh snoops then go through. Then a DirtyEvict whose GO_WritePull is queued in the block, presented at the port, taken with no line, or answered with beat 0 only at the reset, and a GO_WritePull that arrives for an orphan entry while the link holds its data ready low. Last, agent 3 takes 32 pulls, one on each CQID, each with the UQID of a line of agent 2 that the buffer completed just before, and is reset with all 32 lines owed.
    * - ``test=counters`` (``tb/runs_more.txt``, RTL only)
      - Every counter to 0xFFFE, then one event to 0xFFFF and more that leave it there. Agents 0 to 2 are disabled and take, with an unmapped cache ID, 32,767 snoops and 32,767 responses each, while agent 3 takes 32,767 data lines that match no entry, two beats each. Agent 3 is then disabled and takes its own snoops and responses, while the full counters take 4,000 more data lines each. The counts and the error log then read unchanged after ``presetn`` alone and zero after ``rst_link_n`` alone, with the configuration kept.
+   * - ``test=reset_handover`` (``tb/runs_more.txt``)
+     - Agents 0 and 2 go on handing over responses (some of them RspIFwdM with their lines), line beats and requests, and taking H2D messages, at every agent edge after their reset pin falls, until the block's valids and readies of the agent have all fallen. The pin falls at each link cycle of four agent periods after the agent takes a snoop (8 cases for agent 0, 16 for agent 2). The block must answer none of the agent's snoops itself while the port can still take a transfer, the valids and readies must stay low until the pin rises, a response taken at the pins is never replaced by RspIHitI, and the link must carry exactly one response for each snoop and one line for each promise and each issued write pull.
+   * - ``test=reset_staged_pull`` (``tb/runs_more.txt``)
+     - The link holds its data ready low while agents 1 to 3 fill their reserved lines and all shared lines and agent 0 its reserved lines. Agent 0 then hands over the line of a GO_WritePull (UQID 0x27D, CQID 12), which waits in the port's staging, reuses CQID 12 for a second DirtyEvict and is reset for 8 link cycles. The link must carry a poisoned line for 0x27D, and exactly one line for every pull that the host issued and one response for each of the 272 snoops.
    * - ``test=snoop_rate`` (``tb/runs_more.txt``)
      - Snoops at the full rate, each a SnpCur that the agent answers at once with RspIHitSE. Each agent alone, then all four together, then agent 0 with its request ready held low until its request credits are spent while the other three run on, then agent 0 released. Then agents 0 and 2 alone again, each answering every snoop 6 agent cycles after taking it, which keeps 8 snoops open. Then stalls of agents 0 and 2 with K = 6, 7 and 8 snoops taken and not answered. Last, ``CREDIT_1`` is written with 2 and then with ``REQ_QUEUE_DEPTH``, each followed by a link reset, with a stall of agent 1 after the first and its alone, all-agents, stalled and released windows again after the second. Made at depths 4, 8 and 12.
 
@@ -487,11 +491,11 @@ Assumptions
 Where the interface leaves a choice, the bench takes these readings:
 
 - ``CNT_NO_ENTRY`` counts both beats of a data line that matches no entry. ``CNT_UNMAPPED`` and ``CNT_DISABLED_N`` count a data line as one message or as two beats, and the bench accepts either.
-- ``DBG_STATE`` bit 0 is not checked for an orphan, which may or may not count as live, and ``DBG_HI`` bits 31 to 19 are not checked.
-- A write to a read-only register is not checked for ``apb_slverr``. The counters and ``ERR_LOG`` must read unchanged after ``presetn`` alone, since only ``rst_link_n`` is said to clear them.
+- ``DBG_STATE`` bit 0 is not checked for an orphan, which may or may not count as live.
+- The counters and ``ERR_LOG`` must read unchanged after ``presetn`` alone, since only ``rst_link_n`` is said to clear them.
 - The order of RspIHitI among the agent's own responses is free.
-- An agent reset's effect starts a few cycles after its pin falls, which the bench takes as at most 8 agent cycles. Before that, a high D2H request ready is accepted even where the reset owes a poisoned line, because an idle port lowers its readies by itself and can wake again before the reset reaches it.
-- A line whose second beat was taken at the agent pins within 8 agent cycles of the reset pin falling may still be in the port's staging, so the bench accepts either that line or a poisoned line in its place, and for a snoop without a response either RspIFwdM with the line or RspIHitI without it.
+- An agent reset's effect starts at the third agent edge after its pin falls (Resets in :doc:`interface`), which the bench still takes as at most 8 agent cycles. Before that, a high D2H request ready is accepted even where the reset owes a poisoned line, because an idle port lowers its readies by itself and can wake again before the reset reaches it.
+- A line whose second beat was taken at the agent pins within 8 agent cycles of the reset pin falling may still be in the port's staging, so the bench accepts either that line or a poisoned line in its place, and for a snoop without a response either RspIFwdM with the line or RspIHitI without it. So may a line taken earlier, when it is one of the last lines that the staging holds and the line buffer has lately had no line free for the agent. A line already seen at the link is never replaced.
 - The runs other than ``test=reset_open`` keep a tolerant reading of an agent reset. They accept but do not require the block's RspIHitI for a snoop that the agent had taken, the responses and lines taken just before the reset, and the poisoned lines.
 - The divider's phase may change at a link reset, and the bench follows ``div_sync`` again afterwards.
 
@@ -501,8 +505,11 @@ Not covered
 - A ``REQ_QUEUE_DEPTH`` other than 4, 8 and 12, since the bench cannot override parameters and runs each depth on a copy of the RTL (Queue depths above).
 - The runs of ``tb/runs_more.txt`` on the gate netlists, since ``test=counters`` is too long for them (Runs above). Both run on the RTL at every depth, and the counts after ``presetn`` alone and ``rst_link_n`` alone are also checked in ``test=reset_apb``, which runs on the netlists.
 - Scan shift and ``scan_mode``, which a separate simulation covers.
-- A transfer at the agent pins in the cycles between a reset pin falling and the reset acting, since the agents take nothing during their reset.
-- When an agent reset acts. The bench cannot see it at the pins, so it counts every snoop that the block answers for the reset as answered once the pin falls, and the open-snoop check rests until the reset has settled.
+- A transfer at the agent pins in the cycles between a reset pin falling and the reset acting, other than in ``test=reset_handover``, whose agents 0 and 2 go on until the valids and readies fall. The agents of the other runs take nothing during their reset, and agents 1 and 3 are not driven that way.
+- The onset of an agent reset at exactly the third agent edge. The bench allows up to 8 agent cycles, and the third edge was measured with a probe of the reset levels on the patched copy, which is not part of the bench.
+- A transfer at an agent's first edge of a link reset, which comes after the link side has entered reset and is lost with it (``signoff/pending``, ``link_reset_first_edge``).
+- ``apb_slverr`` on a write to a read-only register, and ``DBG_HI`` bits 31 to 19 reading zero, which the interface states and the bench does not check.
+- When an agent reset acts inside the block. The bench sees only the pins, so outside ``test=reset_handover`` it counts every snoop that the block answers for the reset as answered once the pin falls, and the open-snoop check rests until the reset has settled.
 - The snoop that the port holds behind the presented one. The block counts it as open but the bench cannot see it at the pins, so the open-snoop check is one-sided. The bench's count is never above the block's, and a snoop held behind past the limit shows only once it is presented. A block that holds back snoops too early is caught only where a rate window measures it (``test=snoop_rate``).
 - A link layer that holds back a paid snoop on purpose. The bench's link sends against a returned request credit as soon as its send order allows, so the latest acceptance that keeps the rate (Snoop rate and request queue depth in :doc:`interface`) is not tried on its own.
 - Late answers that promise a line. The late windows answer with RspIHitSE, so a snoop that stays open until its promised line completes in the line buffer is checked by the open-snoop and reset checks but not against the rate.
