@@ -46,9 +46,9 @@ The block divides clk_link by 2 and by 4 inside. Agents 0 and 1 work at 500 MHz 
 Resets
 ~~~~~~
 
-Each reset pin is synchronised inside the block in every domain that it reaches, for assertion as well as release. The figures below count edges after the pin changes, and the first edge can be lost to metastability, which adds one cycle of that domain.
+Each reset pin is synchronised inside the block in every domain that it reaches, for assertion as well as release. The figures below count edges after the pin changes. The first edge of the domain that synchronises the pin can be lost to metastability, which adds one cycle of that domain (one agent period for an agent reset).
 
-- ``rst_agtN_n`` falls: agent N's H2D valids and D2H readies fall at the third agent edge, and a transfer completed at that edge is the last. The link side of the agent enters reset one link cycle later, 5 to 7 link cycles after the pin for agents 0 and 1 and 9 to 13 for agents 2 and 3.
+- ``rst_agtN_n`` falls: agent N's H2D valids and D2H readies fall at the third agent edge, and a transfer completed at that edge is the last. The link side of the agent enters reset one link cycle later, at the 6th or 7th link edge after the pin for agents 0 and 1 and the 10th to 13th for agents 2 and 3.
 - ``rst_agtN_n`` rises: the port leaves reset at the third agent edge and the link side of the agent one link cycle later. The D2H readies rise at the fifth agent edge when a valid is waiting, and otherwise when the port wakes for one (see Agent ports).
 - ``rst_link_n`` falls: the link side enters reset at the third link edge, where the clock divider restarts. Each agent port drops its valids and readies at its first agent edge after that, two link cycles later on agents 0 and 1 and four on agents 2 and 3.
 - ``rst_link_n`` rises: the link side leaves reset at the 18th link edge, and the H2D readies rise at the 19th.
