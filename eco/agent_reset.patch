@@ -143,7 +143,7 @@ diff -ru a/rtl/dcoh_agent_port.sv b/rtl/dcoh_agent_port.sv
      .agt_d2h_req_ready(agt_d2h_req_ready),
 diff -ru a/rtl/dcoh_d2h_queue.sv b/rtl/dcoh_d2h_queue.sv
 --- a/rtl/dcoh_d2h_queue.sv	2026-12-26 11:47:24.004468594 +0000
-+++ b/rtl/dcoh_d2h_queue.sv	2026-12-26 11:48:07.226173926 +0000
++++ b/rtl/dcoh_d2h_queue.sv	2026-12-26 13:04:29.822673583 +0000
 @@ -18,6 +18,9 @@
    input logic [CQID_W-1:0] pd_req_cqid,
    input logic [ADDR_W-1:0] pd_req_address,
@@ -154,20 +154,39 @@ diff -ru a/rtl/dcoh_d2h_queue.sv b/rtl/dcoh_d2h_queue.sv
    // Port response staging
    input logic [1:0] pd_rsp_wtog,
    output logic [1:0] pd_rsp_rtog,
-@@ -91,10 +94,11 @@
+@@ -61,6 +64,7 @@
+ 
+   logic [1:0] req_visible;
+   logic req_stage_any;
++  logic req_write;
+   logic req_push;
+   logic [1:0] req_rtog_q;
+   logic [1:0] req_sel_q;
+@@ -91,10 +95,13 @@
  
    assign down = agt_rst_link | pd_rst;
  
 -  // Drain the request staging while there is room
 +  // Drain the request staging while there is room. A request that reuses the CQID of an open write pull waits in
-+  // the staging until the pull's line has left it for the buffer, so that the pull's record stays until then.
++  // the staging until the pull's line has left it for the buffer, so that the pull's record stays until then. The
++  // free entry is written regardless, which keeps the record look-up off the storage enables.
    assign req_visible = pd_req_wtog ^ req_rtog_q;
    assign req_stage_any = |(req_visible & req_sel_q);
 -  assign req_push = !down && req_stage_any && (req_count_q != 2'd2);
-+  assign req_push = !down && req_stage_any && (req_count_q != 2'd2) && !trk_wrec[pd_req_cqid];
++  assign req_write = !down && req_stage_any && (req_count_q != 2'd2);
++  assign req_push = req_write && !trk_wrec[pd_req_cqid];
  
    always_ff @(posedge clk) begin
      if (rst || down) begin
+@@ -117,7 +124,7 @@
+   end
+ 
+   always_ff @(posedge clk) begin
+-    if (req_push) begin
++    if (req_write) begin
+       req_opcode_q[req_wr_q] <= pd_req_opcode;
+       req_cqid_q[req_wr_q] <= pd_req_cqid;
+       req_address_q[req_wr_q] <= pd_req_address;
 diff -ru a/rtl/dcoh_port_d2h.sv b/rtl/dcoh_port_d2h.sv
 --- a/rtl/dcoh_port_d2h.sv	2026-12-26 11:47:24.004680695 +0000
 +++ b/rtl/dcoh_port_d2h.sv	2026-12-26 11:47:56.044718827 +0000
