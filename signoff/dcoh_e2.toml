@@ -175,11 +175,11 @@ max = 119.3
 # Release 1.5, set from the synthesis of both patches before the change was made (doc/change_1_5.rst, "Ceilings")
 [[goal]]
 figure = "cells_added"
-max = 2540
+max = 2383
 
 [[goal]]
 figure = "cells_removed"
-max = 1171
+max = 1157
 
 [[goal]]
 figure = "cells_moved"
@@ -187,4 +187,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7555
+max = 7467
