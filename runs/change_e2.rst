@@ -1,7 +1,7 @@
 The snoop path change on E1 (layout E2, release 1.5)
 =====================================================
 
-The change of release 1.5 (``doc/change_1_5.rst``) was run on E1's final database by the scripted stages ``eco/snoop_path.tcl`` (edits and placement) and ``eco/snoop_path_route.tcl`` (scan links, repair and routing of the changed nets), with the edit list of ``scripts/eco_diff.py`` and the chain moves of ``scripts/scan_rebalance.py``. Thirteen runs were made. X13 is the layout E2 that the release goes on from; its power misses E1's goal and is listed open. The edit lists of the first four, proved by simulation, are not equivalent to the patched netlist by sign-off's formal check. From X5 on the list is proved formally and E2 passes sign-off's equivalence, and from X12 on it meets every goal but E1's power goal; X13 also passes the capture check that X12 failed.
+The change of release 1.5 (``doc/change_1_5.rst``) was run on E1's final database by the scripted stages ``eco/snoop_path.tcl`` (edits and placement) and ``eco/snoop_path_route.tcl`` (scan links, repair and routing of the changed nets), with the edit list of ``scripts/eco_diff.py`` and the chain moves of ``scripts/scan_rebalance.py``. Fifteen runs were made. X15, which also carries the agent-reset mend, is the layout E2 that the release goes on from; X13 was E2 before that mend. The edit lists of the first four, proved by simulation, are not equivalent to the patched netlist by sign-off's formal check. From X5 on the list is proved formally and E2 passes sign-off's equivalence, and from X12 on it meets every goal but E1's power goal; X13 also passes the capture check that X12 failed.
 
 Runs
 ----
@@ -139,7 +139,30 @@ X13 is X12 with the edit list proved with only ``scan_en`` held (commit ce73025,
    FAIL  goals        4 of 14 items passed, 0 s
            fail power_mw: 119.53 (at most 119.3)
 
-Its figures: 1,910 cells added, 924 removed, 91 resized, none moved, 5,116 nets rerouted, least setup +34.3 ps and least hold +14.7 ps, power 119.53 mW (combinational 14.09 mW), and by the flow 103,742 cells and 16,856.6 um2; it holds 5,404 hold cells against E1's 5,407. X13 is layout E2 from here on; its whole sign-off, the own clock and power checks on it and its hand-off are still to be run.
+Its figures: 1,910 cells added, 924 removed, 91 resized, none moved, 5,116 nets rerouted, least setup +34.3 ps and least hold +14.7 ps, power 119.53 mW (combinational 14.09 mW), and by the flow 103,742 cells and 16,856.6 um2; it holds 5,404 hold cells against E1's 5,407. X13 was layout E2 until E2 took the agent-reset mend as well (X15).
+
+From X14 on, the patched RTL carries ``eco/agent_reset.patch`` after ``eco/snoop_path.patch`` (``runs/agent_reset.rst``), and F10 and E1 were built again from an empty build folder on a new machine, with E1's final DEF the same as before (SHA-256 b080f9f3c5e1). The ceilings were set again from the synthesis of both patches before each run's repair (``doc/change_1_5.rst``, Ceilings).
+
+X14 (commit 7fc452d with the bench patch of 03c9d3a, by make) took an edit list of 1,810 cells added and 955 removed. After its first route, setup at SS missed by 586.9 ps on ``clk_link`` and 404.6 ps on ``clk_div2``, and the first repair round could not close the worst group:
+
+.. code-block:: text
+
+   u_d2hq1.req_sel_q[0] -> _112968_ (OA22, the port's CQID select) -> eco15_cell_1263 ... eco15_cell_1277 (the record look-up)
+     -> _120092_ (req_push) -> ... -> u_d2hq1.req_address_q[0][19]/D     slack -586.9 ps
+   repair_timing final: WNS -179.672 ps, 916 violating endpoints, worst u_d2hq0.req_address_q[1][11]/D
+
+The look-up of the tracker's write records had been put in the queue's push, which also enables all 112 storage flops of each queue. The run was stopped after its first round, and the patch now writes the free entry whenever the staging offers a request and lets the look-up gate only the pointers, toggles and count (commit 00ac3c1).
+
+X15 (commit 6296dd6, by make) took an edit list of 1,890 cells added and 993 removed (64 registers), with 82 scan inputs moved. After the first route setup at SS missed by 587.5 ps, now on a path of E1's logic whose start had taken new loads from the edit list (``u_d2hbuf.line_uqid_q[1]/QN`` at 697 ps slew, 13 loads, into ``u_tracker.owed_q[63]``), and by 431.2 ps on ``clk_div2`` on the snoop path's own response-pin logic as in X13. The first repair round inserted 97 slew buffers and 637 setup buffers and resized 444 cells, and after the reroute setup was -25.4 ps; the second round resized 23 and 93 cells and closed it. It routed with 0 violations and no cell of E1 moved:
+
+.. code-block:: text
+
+   flow: 8_eco SS clk_link  setup      9.5 hold     45.4
+   flow: 8_eco SS clk_div2  setup     99.0 hold     51.9
+   flow: 8_eco FF clk_link  setup    299.5 hold     15.3
+   eco: 8_eco cells 104441, cell area 16905.1 um2
+
+X15 is layout E2. Its cell area is 5.1 um2 over E1's goal of 16,900 um2, and it holds about 780 repair buffers against X13's 343, which takes it over its cells-added ceiling; its sign-off is run W8 (``runs/signoff_w8.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -228,5 +251,17 @@ Its figures: 1,910 cells added, 924 removed, 91 resized, none moved, 5,116 nets 
      - +15.3
      - 103,742, 16,856.6
      - equiv, frozen, electrical, slack and power pass; goals fail on power alone (119.53 mW; 1,910 cells added, none moved); capture passes
+   * - X14
+     - 1,810 / 955, both patches, look-up on the storage enables
+     - -586.9 after the first route, -179.7 after the first sizing
+     - 
+     - stopped after its first round
+     - not run
+   * - X15
+     - 1,890 / 993, both patches
+     - +9.5, +99.0, +83.1 (two rounds)
+     - +15.3
+     - 104,441, 16,905.1
+     - run W8
 
 E1 has 102,756 cells and 16,786.7 um2. Each run kept every cell of E1 in place, and the stage checks that. The logs and databases are in ``build/dcoh/`` and ``build/v15/`` of the machine that ran them and are not kept.

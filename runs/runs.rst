@@ -418,6 +418,33 @@ Two trials of the tree alone followed F3, on its placement: a buffer list withou
      - sign-off drc pass
      - 103,689, 16,854.8 um2
      - ``signoff_w7.rst``
+   * - F10 and E1 built again from an empty build folder on a new machine (commit 7fc452d, by make)
+     - E1's final database
+     - as E1
+     - as E1
+     - 
+     - 
+     - 
+     - 102,756, 16,786.7 um2 (final DEF SHA-256 b080f9f3c5e1, as before)
+     - ``change_e2.rst``
+   * - X14 of release 1.5, layout E2 with the agent-reset mend, record look-up on the storage enables (commit 7fc452d, by make)
+     - stopped after the first repair round
+     - -586.9 after the first route
+     - 
+     - 
+     - none printed
+     - 0
+     - 
+     - ``change_e2.rst``
+   * - X15 of release 1.5, layout E2 with both patches (commit 6296dd6, by make)
+     - E2's final database, two repair rounds
+     - +9.5 / 0
+     - +15.3 FF
+     - 
+     - none printed
+     - 0
+     - 104,441 final, 16,905.1 um2
+     - ``change_e2.rst``
 
 Runs X1 and X2 of the change stopped at pin access (X1) and missed setup by 210.7 ps (X2), and X5 is the first with the formally proved list; they are in ``change_e2.rst``.
 
