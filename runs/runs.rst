@@ -445,6 +445,15 @@ Two trials of the tree alone followed F3, on its placement: a buffer list withou
      - 0
      - 104,441 final, 16,905.1 um2
      - ``change_e2.rst``
+   * - W8 of release 1.5, whole sign-off of E2 (X15) with every own check (commit 6296dd6)
+     - SIGNOFF FAIL (28 passed; goals fail on power 119.59 mW, cell area 16,905 um2 and 2,693 cells added); every own check passes
+     - +29.4 (SS func)
+     - +14.8
+     - 345.0
+     - 
+     - sign-off drc pass
+     - 104,441, 16,905 um2
+     - ``signoff_w8.rst``
 
 Runs X1 and X2 of the change stopped at pin access (X1) and missed setup by 210.7 ps (X2), and X5 is the first with the formally proved list; they are in ``change_e2.rst``.
 

@@ -8,45 +8,57 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-The block is **signed off** as release 1.4: layout E1 of release 1.3, unchanged, with the testbench run at queue depths 4, 8 and 12 and the new cases below. Its release run R5 gave SIGNOFF PASS of `signoff/dcoh_eco.toml` with the release bars (30 checks in the functional, shift and capture modes at SS, TT and FF, the frozen check against F10, its goals and the record of `runs/signoff.csv` included), and every own check of that `make signoff` passed, the queue depths among them: one `make signoff SIGNOFF_FLAGS=--release` in a clean checkout at commit f3c13bf with an empty build folder built synthesis, F10 and E1 (the same DEFs as W4 and W5) and signed them off ([runs/signoff_r5.rst](runs/signoff_r5.rst)). Its figures were recorded in the whole sign-off run W6 at commit 8b72fa0, and R5's equal them. E1 was first signed off in release 1.3 (W5 and the release run R4). Two faults of its RTL that the new tests found, V1 and V2, are corrected in the patched RTL of release 1.5, which is **in progress and not signed off** (Release 1.5 below): its RTL and bench changes pass every bench run at 4, 8 and 12, but its layout E2 misses one of its sign-off goals, E1's power goal, which is listed open. The whole sign-off run W7 of E2 as run X12 built it gave SIGNOFF OPEN and failed the own capture check; run X13 corrects that and is now E2, and its own whole sign-off is still to be run. The records are in [runs/signoff_r5.rst](runs/signoff_r5.rst), [runs/signoff_w6.rst](runs/signoff_w6.rst), [runs/release_1_4.rst](runs/release_1_4.rst), [runs/signoff_w5.rst](runs/signoff_w5.rst), [runs/signoff_r4.rst](runs/signoff_r4.rst), [runs/release_1_3.rst](runs/release_1_3.rst) and [runs/runs.rst](runs/runs.rst).
+The block is **signed off** as release 1.4: layout E1 of release 1.3, unchanged, with the testbench run at queue depths 4, 8 and 12 and the new cases below. Its release run R5 gave SIGNOFF PASS of `signoff/dcoh_eco.toml` with the release bars (30 checks in the functional, shift and capture modes at SS, TT and FF, the frozen check against F10, its goals and the record of `runs/signoff.csv` included), and every own check of that `make signoff` passed, the queue depths among them: one `make signoff SIGNOFF_FLAGS=--release` in a clean checkout at commit f3c13bf with an empty build folder built synthesis, F10 and E1 (the same DEFs as W4 and W5) and signed them off ([runs/signoff_r5.rst](runs/signoff_r5.rst)). Its figures were recorded in the whole sign-off run W6 at commit 8b72fa0, and R5's equal them. E1 was first signed off in release 1.3 (W5 and the release run R4). Two faults of its RTL that the new tests found, V1 and V2, and two agent-reset faults (a second response for one snoop, and a write pull left without a line when the agent reuses its CQID) are corrected in the patched RTL of release 1.5, which is **in progress and not signed off** (Release 1.5 below): its RTL and bench changes pass every bench run at 4, 8 and 12, and its layout E2, run X15, which carries both changes, passed every check of its whole sign-off run W8 and every own check but three sign-off goals, power, cell area and cells added, which are listed open. The records are in [runs/signoff_w8.rst](runs/signoff_w8.rst), [runs/agent_reset.rst](runs/agent_reset.rst), [runs/signoff_r5.rst](runs/signoff_r5.rst), [runs/signoff_w6.rst](runs/signoff_w6.rst), [runs/release_1_4.rst](runs/release_1_4.rst), [runs/signoff_w5.rst](runs/signoff_w5.rst), [runs/signoff_r4.rst](runs/signoff_r4.rst), [runs/release_1_3.rst](runs/release_1_3.rst) and [runs/runs.rst](runs/runs.rst).
 
 ### Release 1.5 (in progress)
 
-Release 1.5 corrects V1 and V2 by a functional change on E1's routed database, giving layout E2, as [doc/change_1_5.rst](doc/change_1_5.rst) plans it. `rtl/` stays as locked and still builds E1; the change is the patch `eco/snoop_path.patch`, which make applies to a copy of `rtl/` in `build/e2/`, and the bench of the new interface is `eco/snoop_path_tb.patch` on a copy of `tb/` and `model/`. A snoop now frees its queue entry and returns its credit when it is loaded into the port, the open-snoop table opens its entry at the load, and the queue reads the agent's D2H response pins at the agent edge through multicycle paths (`constraints/dcoh_snoop_count.sdc`), so an answer frees room for the snoop presented at that edge. The choice of this fix over two extra queue entries is in [runs/snoop_path_choice.rst](runs/snoop_path_choice.rst), and the plan's review rows G1 to G5 and H1 to H10 are in [doc/design_review.rst](doc/design_review.rst).
+Release 1.5 corrects V1 and V2 by a functional change on E1's routed database, giving layout E2, as [doc/change_1_5.rst](doc/change_1_5.rst) plans it, and E2 also carries the mend of two agent-reset faults that are in release 1.4 as well. `rtl/` stays as locked and still builds E1. Make applies `eco/snoop_path.patch` and then `eco/agent_reset.patch` to a copy of `rtl/` in `build/e2/`, and the bench of the new interface is `eco/snoop_path_tb.patch` and `eco/agent_reset_tb.patch` on a copy of `tb/` and `model/`.
 
-| depth | snoops per link cycle, agents 0-1 / 2-3 alone, link all, link with agent 0 stalled | snoops absorbed, none open | late windows, agent 0 / 2 | release 1.5 bench, `tb/runs.txt` / `tb/runs_more.txt` |
-|---|---|---|---|---|
-| 4 | 0.5 / 0.25, 1.0, 1.0 | 6 | 0.5 / 0.25 | 12 of 12 / 2 of 2 pass |
-| 8 | 0.5 / 0.25, 1.0, 1.0 | 10 | 0.5 / 0.25 | 12 of 12 / 2 of 2 pass |
-| 12 | 0.5 / 0.25, 1.0, 1.0 | 14 | 0.5 / 0.25 | 12 of 12 / 2 of 2 pass |
+- The snoop path: a snoop frees its queue entry and returns its credit when it is loaded into the port, the open-snoop table opens its entry at the load, and the queue reads the agent's D2H response pins at the agent edge through multicycle paths (`constraints/dcoh_snoop_count.sdc`), so an answer frees room for the snoop presented at that edge. The choice of this fix over two extra queue entries is in [runs/snoop_path_choice.rst](runs/snoop_path_choice.rst), and the plan's review rows G1 to G5 and H1 to H10 are in [doc/design_review.rst](doc/design_review.rst).
+- The agent reset: release 1.4 could send a second response for one snoop when an agent handed over its answer after its reset pin fell, because the link side of the agent entered reset and answered the snoop itself while the port still took transfers, and it could lose a write pull's poisoned line when the agent reused the CQID while the pull's line waited in the port's staging. Now the port drops its valids and readies at the agent edge at which its reset register rises and the link side follows one link cycle later, and a request that reuses the CQID of an open write pull waits in the port until the pull's line has reached the line buffer. The bench runs `test=reset_handover` and `test=reset_staged_pull` (in the patched `tb/runs_more.txt`) fail without the mend and pass with it at 4, 8 and 12 ([runs/agent_reset.rst](runs/agent_reset.rst)).
 
-These figures come from the bench runs of the choice of fix on RTL copies with the same patches (runs/snoop_path_choice.rst); `make depths` in the whole sign-off run W7 passed every run at 4, 8 and 12 with them (synthesis: 83,346, 85,520 and 87,032 cells). Synthesis of the patched RTL at depth 4 gives 83,346 cells and 25,751 flops (E1's: 83,909 and 25,807).
+| depth | snoops per link cycle, agents 0-1 / 2-3 alone, link all, link with agent 0 stalled | snoops absorbed, none open | late windows, agent 0 / 2 | release 1.5 bench, `tb/runs.txt` / `tb/runs_more.txt` | synthesis, cells and flops |
+|---|---|---|---|---|---|
+| 4 | 0.5 / 0.25, 1.0, 1.0 | 6 | 0.5 / 0.25 | 12 of 12 / 4 of 4 pass | 83,810, 25,743 |
+| 8 | 0.5 / 0.25, 1.0, 1.0 | 10 | 0.5 / 0.25 | 12 of 12 / 4 of 4 pass | 85,774, 26,827 |
+| 12 | 0.5 / 0.25, 1.0, 1.0 | 14 | 0.5 / 0.25 | 12 of 12 / 4 of 4 pass | 87,501, 27,911 |
 
-The change on E1 runs as scripted stages (`make eco-snoop-path`): `scripts/eco_diff.py` writes an edit list of E1's netlist from the patched synthesis and proves each of its decisions and the edited netlist by a SAT miter, choosing among E1's nets of the same function the one with the most drive for its loads near the source; the stage applies it with every cell of E1 in place, places the new cells by the placer's least wire length with E1's cells fixed and anneals them; `scripts/scan_rebalance.py` moves 38 flops between the `clk_link` chains to keep them within one flop; and only the changed paths are repaired (sizing first, E1's cells in their own place, then buffering) and routed. Thirteen runs are recorded in [runs/change_e2.rst](runs/change_e2.rst). The latest, X13 (the stage scripts of commit ce73025, by make), is layout E2; sign-off's partial run on it passed equivalence, frozen, electrical, slack and power and missed one goal, and the own capture, scan chain and shift, scan enable, Vt and reset checks passed on it:
+The runs and synthesis come from `make depths` in the whole sign-off run W8 (commit 6296dd6), with both patches; the rates are those that `test=snoop_rate` checks and passes at each depth. E1's synthesis at depth 4 has 83,909 cells and 25,807 flops.
+
+The change on E1 runs as scripted stages (`make eco-snoop-path`): `scripts/eco_diff.py` writes an edit list of E1's netlist from the patched synthesis and proves each of its decisions and the edited netlist by a SAT miter, choosing among E1's nets of the same function the one with the most drive for its loads near the source; the stage applies it with every cell of E1 in place, places the new cells by the placer's least wire length with E1's cells fixed and anneals them; `scripts/scan_rebalance.py` moves 42 flops between the `clk_link` chains to keep them within one flop; and only the changed paths are repaired (sizing first, E1's cells in their own place, then buffering) and routed. Fifteen runs are recorded in [runs/change_e2.rst](runs/change_e2.rst). The latest, X15 (commit 6296dd6, by make), is layout E2 with both patches:
 
 ![layout E2](doc/layout_e2.png)
 
-The picture (`make e2-image`, from X13's DEF) shows the change's 1,910 new cells highlighted, in four groups by the agents' queues.
+The figures of this section come from W8 at commit 6296dd6. The commits after it change the patched bench (`eco/scan_clk_tb.patch`), documents and records, none of the layout's inputs.
 
-| figure | goal | E2, run X13 | E1 |
+The picture (`make e2-image`, from X15's DEF) shows the change's new cells highlighted, in four groups by the agents' queues.
+
+| figure | goal | E2, run X15 (sign-off W8) | E1 |
 |---|---|---|---|
 | equivalence with the patched synthesized netlist | every register | pass (6 of 6 items) | |
-| setup / hold, all modes and corners | at least 0 | +34.3 / +14.7 ps (54 of 54 items) | +114.7 / +14.8 ps |
-| cells added / removed / moved, nets rerouted | at most 2,014 / 1,495 / 0 / 6,785 | 1,910 / 924 / 0 / 5,116 | |
-| sign-off power | at most 119.3 mW | 119.53 mW (open) | 118.86 mW |
-| cell area (flow's count) | at most 16,900 um2 | 16,856.6 um2 | 16,786.7 um2 |
-| cells (flow's count), hold cells | | 103,742, 5,404 | 102,756, 5,407 |
+| setup / hold, all modes and corners | at least 0 | +29.4 / +14.8 ps (54 of 54 items) | +114.7 / +14.8 ps |
+| cells added / removed / moved, nets rerouted | at most 2,383 / 1,157 / 0 / 7,467 | 2,693 (open) / 1,008 / 0 / 6,505 | |
+| sign-off power | at most 119.3 mW | 119.59 mW (open) | 118.86 mW |
+| cell area | at most 16,900 um2 | 16,905 um2 (open) | 16,786.7 um2 |
+| coverage, lines / branches | no lower than release 1.4 (99.579 / 98.969 %) | 99.579 / 98.976 % | |
+| mutants, all / control | no lower than release 1.4 (30 of 30, 18 of 20) | 29 of 30 (one survivor, below) / 18 of 20 | |
+| `clk_link` insertion, SS; crossing skews | at most 350 ps; at most 80 ps | 298.6 to 345.0 ps; 67.5 and 60.9 ps | 294.6 to 340.7; 67.2 and 62.7 ps |
+| idle to full power; full load, TT | at most 15 %; 40.0 mW (release 1.1) | 5.87 %; 41.01 mW (open) | 5.03 %; 40.34 mW |
+| SLVT share | at most 25 % | 3.27 % | 2.85 % |
+| cells (flow's count) | | 104,441 | 102,756 |
+
+The whole sign-off run W8 of E2 as X15 built it (commit 6296dd6, [runs/signoff_w8.rst](runs/signoff_w8.rst)) gave **SIGNOFF FAIL** on its goals alone: 28 checks passed, among them equivalence, frozen, slack in the three modes at SS, TT and FF, gatesim, crossings, DRC, LVS, IR, coverage and mutants, and three goals failed, power (listed open since X13), cell area and cells added (not listed then, so FAIL; they are now rows of `signoff/pending`). Every own check on X15 passed: clocks, scan chains and shift, capture on four seeds, scan enable, four-state reset, Vt, utilization, the power ratio and the queue depths, where every run at 4, 8 and 12 passes, `test=snoop_rate`, `test=reset_handover` and `test=reset_staged_pull` included.
 
 What is open, listed in [signoff/pending](signoff/pending):
 
-- Sign-off power of E2 is 119.53 mW (X13) against E1's goal of 119.3 mW, after four attempts (X6, X7, X12, X13). On X12 the change's new cells take about 0.21 mW, the repair's buffers 0.22 mW and E1's port buffers of the response pins 0.11 mW more for their new loads, while the removed cells give back 0.10 mW.
-- The whole sign-off of X13 with `--record`, the own clock and power checks on it, E2's hand-off views and `doc/crossings.rst` for E2, and the release run.
+- Sign-off power 119.59 mW against E1's goal of 119.3 mW (X13, the snoop path change alone, had 119.53 mW after four attempts), cell area 16,905 um2 against 16,900 um2, and 2,693 cells added against the ceiling of 2,383. After X15's first route setup missed by 587.5 ps on E1's path from `u_d2hbuf.line_uqid_q[1]` into the tracker, where the edit list had put 12 new-cell pins on the register's own output, and the repair added about 780 buffers against X13's 343. An edit list that takes such loads behind E1's buffers was not tried.
+- Mutant 20 of W8's draw (`scan_clk` let into `clk_link_root` in functional mode) survived, because the bench held `scan_clk` low. `eco/scan_clk_tb.patch` now toggles `scan_clk` in `test=ordering`, which fails on a copy of the RTL with that mutation written in and passes on the patched RTL; sign-off's mutant check with the new bench is recorded in [runs/signoff_w8.rst](runs/signoff_w8.rst).
+- Under `rst_link_n` an agent port can still take a transfer at its first agent edge after the link side has entered reset (`link_reset_first_edge`), which predates both changes.
+- E2's hand-off views and `doc/crossings.rst` for E2, and the release run.
 
-The whole sign-off run W7 of E2 as X12 built it (commit 56c0f86, [runs/signoff_w7.rst](runs/signoff_w7.rst)) gave **SIGNOFF OPEN**: 28 checks passed, among them equivalence, frozen, slack in the three modes at SS, TT and FF, gatesim, coverage (lines 99.578 %, branches 98.969 %; release 1.4 99.579 % and 98.969 %, the same six lines not reached) and mutants (30 of 30, 18 of 20 in control logic, as release 1.4), and the goals all passed but power. Every own check on X12 passed but capture, which failed in 18 registers because the edit list had been proved with `scan_mode` held at 0 (X13 proves it with `scan_mode` free and passes capture): clocks (`clk_link` insertion 344.8 of 350 ps, crossing skews 70.6 and 62.4 of 80 ps), scan chains and shift, scan enable, four-state reset, Vt (SLVT 3.40 % of cells), the power ratio (idle 5.92 % of full load; full load 40.95 mW against E1's 40.34), and the queue depths, where every run at 4, 8 and 12 passes, `test=snoop_rate` included. E2 holds 5,407 hold cells, as E1.
+The earlier runs on E2 without the agent-reset mend are W7 on X12 ([runs/signoff_w7.rst](runs/signoff_w7.rst), SIGNOFF OPEN on power alone, capture failed) and the partial run on X13 (`runs/change_e2.rst`).
 
-The first four runs used edit lists proved by simulation alone, which sign-off's formal check found to differ in 443 to 608 registers (review row H4); the formal proof in `scripts/eco_diff.py` replaced it.
-
-`make signoff` now builds F10, E1 and E2 and signs off E2; `make signoff-e1` runs release 1.4's configuration on E1. CI runs lock, design and bench on the patched copy and on `rtl/` with its own bench, and leaves coverage and mutants to `make signoff`.
+`make signoff` builds F10, E1 and E2 and signs off E2; `make signoff-e1` runs release 1.4's configuration on E1. CI runs lock, design and bench on the patched copy and on `rtl/` with its own bench, and leaves coverage, mutants and both `tb/runs_more.txt` lists to `make signoff`.
 
 ### Release 1.4
 
@@ -153,6 +165,7 @@ Each row comes from layout E1 and the bench of release 1.4, the signed-off relea
 | snoops per link cycle, agents 2-3 alone and at the link, at 4 / 8 / 12 | 0.25 and 1.0 at every depth | 0.25 and 1.0 at each | `test=snoop_rate`, R5 |
 | snoops absorbed with the request ready low, at 4 / 8 / 12 | 4 / 8 / 12 (interface) | 4 / 8 / 12 | `test=snoop_rate`, R5 |
 | an agent answering within 8 open snoops is not slowed | one snoop at every agent edge (interface) | 160 of 200 (agent 0) and 89 of 100 (agent 2) at 6 agent cycles late, every depth (open, V2) | `test=snoop_rate`, R5 |
+| agent reset: one response per accepted snoop, one line per pull, nothing taken while the logic behind the port is in reset | as the interface states | fails in release 1.4's RTL (open, `agent_reset_faults`); with the patched RTL `test=reset_handover` and `test=reset_staged_pull` pass at 4, 8 and 12 (W8) | `tb/runs_more.txt` of the patched bench |
 | counters at 0xFFFF and past it | stay at 0xFFFF; `presetn` alone keeps them, `rst_link_n` alone clears them | pass at 4, 8 and 12 | `test=counters`, `test=reset_apb`, R5 |
 | setup, func, SS / TT / FF | at least 0 | +114.7 / +258.0 / +331.1 ps | sign-off slack, R5 |
 | hold, func, SS / TT / FF | at least 0 | +45.1 / +25.4 / +14.8 ps | sign-off slack, R5 |
