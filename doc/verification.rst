@@ -130,7 +130,7 @@ Counting each counter to 0xFFFF would not fit sign-off's limit on the gate netli
    * - ``test=idle``
      - 2,000 cycles with the link up and nothing sent, then for each agent a request, a GO, a data line, a snoop, its response and its data line, each from full idle and each delivered within 64 cycles. Then the idle readies of every port after a response alone, after a response and a data line, and after four snoop answers in a row. Then each agent disabled in turn and sent one snoop after 300 idle cycles, with every gate closed, which the block must answer with exactly one RspIHitI.
    * - ``test=ordering``
-     - Three GOs released in consecutive cycles and a snoop to the third GO's line in the next cycle or in the same cycle as the third GO, on agents 2, 3 and 0. A GO held at the pins of agents 1 and 3 by a low response ready while a snoop to its line waits. Random response readiness with snoops and reads mixed. Weights of 2 (requests, agent 0), 3 (responses, agent 1) and 3 (data, agent 2) with every agent kept waiting. Grant order: weights of 0 to 3 on each channel and four bursts held by low D2H readies, in which agents join and leave between bursts, a winner comes back to its unfinished run, and a lone agent goes past its weight, each burst's order checked on the request, response and data channels. Throughout the run ``scan_clk`` toggles every 1.37 link periods with ``scan_mode`` low, which functional mode must not see.
+     - Three GOs released in consecutive cycles and a snoop to the third GO's line in the next cycle or in the same cycle as the third GO, on agents 2, 3 and 0. A GO held at the pins of agents 1 and 3 by a low response ready while a snoop to its line waits. Random response readiness with snoops and reads mixed. Weights of 2 (requests, agent 0), 3 (responses, agent 1) and 3 (data, agent 2) with every agent kept waiting. Grant order: weights of 0 to 3 on each channel and four bursts held by low D2H readies, in which agents join and leave between bursts, a winner comes back to its unfinished run, and a lone agent goes past its weight, each burst's order checked on the request, response and data channels. Throughout the run ``scan_clk`` runs at the scan test's 10 ns period with ``scan_mode`` low, which functional mode must not see.
    * - ``test=registers``
      - Reset values, writes with unlisted bits, credit fields out of range, unlisted addresses, a map write refused while a read is outstanding, the debug registers, responses and data with no live entry, unmapped and disabled-agent messages with their counters and error log, counters cleared by a write, two agents with one cache ID, a CQID made live twice, every request opcode, and a read closed by GO_Err and a write closed by GO_WritePull_Drop, after which the host's usual answers find no entry. Then the write record of S12: agent 1 takes a DirtyEvict's GO_WritePull, so that its entry is no longer live, and holds its line back, first all of it and then beat 1. A map write is refused meanwhile, with the map read back unchanged and ``STATUS`` showing the agent not quiescent, and the same write is accepted once the line has left. Last, with agent 1's request ready held low, a disable is refused while two snoops wait for the agent, a disable accepted while the agent is quiescent makes the block answer the next two snoops with RspIHitI, and after the enable a disable is refused again with two snoops waiting, and every snoop that found the agent enabled is delivered once its ready rises.
    * - ``test=reset_link``

@@ -72,7 +72,21 @@ Mutant 20
 
 The mutant inverts ``scan_mode`` at the B2 pin of the AO22 cell that selects ``clk_link`` or ``scan_clk``, so the
 cell gives ``clk_link | scan_clk`` in functional mode. It changes nothing while ``scan_clk`` stays low, which the
-bench held it. ``eco/scan_clk_tb.patch`` makes ``test=ordering`` toggle ``scan_clk`` every 1.37 link periods with
-``scan_mode`` low, since the interface leaves ``scan_clk`` free in functional use. On a copy of the RTL with that
-mutation written in by hand, the run fails (``BENCH FAIL div_sync high off its four-cycle period (link cycle 47, test
-ordering)``), and on the patched RTL it passes.
+bench held it. ``eco/scan_clk_tb.patch`` makes ``test=ordering`` run ``scan_clk`` at the scan test's 10 ns period
+with ``scan_mode`` low, since the interface leaves ``scan_clk`` free in functional use, and gives the copy's design
+file that period (``tb/clocks.json``, read by ``scripts/depth_rtl.py``), because sign-off's bench check requires
+every clock that a run toggles to have its period there. A first form that toggled ``scan_clk`` every 1.37 ns
+without the period failed that check (``fail clock/scan_clk: period_ns is null; the runs applied 2.74 ns``). On a
+copy of the RTL with the mutation written in by hand the run fails (``BENCH FAIL H2D ready still 000 32 link cycles
+after the link reset (link cycle 50, test ordering)``), and on the patched RTL it passes. Sign-off's
+``--only design,bench,mutants`` with the new bench (``build/so_w8m2``, after W8, on the same RTL) gave:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  mutants      30 of 30 caught over all modules, 18 of 20 in control logic
+
+so the mutant bars equal release 1.4's again. The control survivors 106 and 108 (bit 0 of ``offer_hold_q`` in
+``dcoh_h2d_queue``, the wait after a poisoned line's acknowledgement) are those of W7 and release 1.4's draw. Gatesim
+with the new bench was run with the first form only (24 of 24 passed), not with the 10 ns form.

@@ -110,6 +110,12 @@ def write_design(out, files, vectors, bench, sdc):
     design["bench"]["data"] = [vectors]
     design["bench"]["plusargs"] = [f"{run} +vectors={vectors}" for run in runs]
     design["model"] = f"{prefix}model/dcoh_ref.py"
+
+    # Take the clocks that a patched bench applies, when it lists them
+    clocks = pathlib.Path(f"{prefix}tb/clocks.json")
+    if bench != "." and clocks.is_file():
+        design["clocks"] = json.loads(clocks.read_text())
+        print(f"depth_rtl: clocks from {clocks}")
     design["flow"]["sdc"] = design["flow"]["sdc"] + sdc
     path = out / "design.json"
     path.write_text(json.dumps(design, indent=2) + "\n")

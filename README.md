@@ -29,7 +29,7 @@ The change on E1 runs as scripted stages (`make eco-snoop-path`): `scripts/eco_d
 
 ![layout E2](doc/layout_e2.png)
 
-The figures of this section come from W8 at commit 6296dd6. The commits after it change the patched bench (`eco/scan_clk_tb.patch`), documents and records, none of the layout's inputs.
+The figures of this section come from W8 at commit 6296dd6. The commits after it change the patched bench (`eco/scan_clk_tb.patch`, with `scripts/depth_rtl.py` giving its copy the clocks that it applies), documents and records, none of the layout's inputs.
 
 The picture (`make e2-image`, from X15's DEF) shows the change's new cells highlighted, in four groups by the agents' queues.
 
@@ -41,7 +41,7 @@ The picture (`make e2-image`, from X15's DEF) shows the change's new cells highl
 | sign-off power | at most 119.3 mW | 119.59 mW (open) | 118.86 mW |
 | cell area | at most 16,900 um2 | 16,905 um2 (open) | 16,786.7 um2 |
 | coverage, lines / branches | no lower than release 1.4 (99.579 / 98.969 %) | 99.579 / 98.976 % | |
-| mutants, all / control | no lower than release 1.4 (30 of 30, 18 of 20) | 29 of 30 (one survivor, below) / 18 of 20 | |
+| mutants, all / control | no lower than release 1.4 (30 of 30, 18 of 20) | 29 of 30 in W8, 30 of 30 with the bench of `eco/scan_clk_tb.patch` / 18 of 20 | |
 | `clk_link` insertion, SS; crossing skews | at most 350 ps; at most 80 ps | 298.6 to 345.0 ps; 67.5 and 60.9 ps | 294.6 to 340.7; 67.2 and 62.7 ps |
 | idle to full power; full load, TT | at most 15 %; 40.0 mW (release 1.1) | 5.87 %; 41.01 mW (open) | 5.03 %; 40.34 mW |
 | SLVT share | at most 25 % | 3.27 % | 2.85 % |
@@ -52,7 +52,7 @@ The whole sign-off run W8 of E2 as X15 built it (commit 6296dd6, [runs/signoff_w
 What is open, listed in [signoff/pending](signoff/pending):
 
 - Sign-off power 119.59 mW against E1's goal of 119.3 mW (X13, the snoop path change alone, had 119.53 mW after four attempts), cell area 16,905 um2 against 16,900 um2, and 2,693 cells added against the ceiling of 2,383. After X15's first route setup missed by 587.5 ps on E1's path from `u_d2hbuf.line_uqid_q[1]` into the tracker, where the edit list had put 12 new-cell pins on the register's own output, and the repair added about 780 buffers against X13's 343. An edit list that takes such loads behind E1's buffers was not tried.
-- Mutant 20 of W8's draw (`scan_clk` let into `clk_link_root` in functional mode) survived, because the bench held `scan_clk` low. `eco/scan_clk_tb.patch` now toggles `scan_clk` in `test=ordering`, which fails on a copy of the RTL with that mutation written in and passes on the patched RTL; sign-off's mutant check with the new bench is recorded in [runs/signoff_w8.rst](runs/signoff_w8.rst).
+- Mutant 20 of W8's draw (`scan_clk` let into `clk_link_root` in functional mode) survived, because the bench held `scan_clk` low. `eco/scan_clk_tb.patch` now runs `scan_clk` at 10 ns in `test=ordering`, which fails on a copy of the RTL with that mutation written in; sign-off's design, bench and mutant checks with the new bench then gave 30 of 30 and 18 of 20, as release 1.4 ([runs/signoff_w8.rst](runs/signoff_w8.rst)). Gatesim has not been run with it.
 - Under `rst_link_n` an agent port can still take a transfer at its first agent edge after the link side has entered reset (`link_reset_first_edge`), which predates both changes.
 - E2's hand-off views and `doc/crossings.rst` for E2, and the release run.
 
