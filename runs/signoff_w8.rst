@@ -89,4 +89,4 @@ after the link reset (link cycle 50, test ordering)``), and on the patched RTL i
 
 so the mutant bars equal release 1.4's again. The control survivors 106 and 108 (bit 0 of ``offer_hold_q`` in
 ``dcoh_h2d_queue``, the wait after a poisoned line's acknowledgement) are those of W7 and release 1.4's draw. Gatesim
-with the new bench was run with the first form only (24 of 24 passed), not with the 10 ns form.
+with the 10 ns form (``--only gatesim``, ``build/so_w8g``) passed 24 of 24 items, as it did with the first form.
