@@ -52,9 +52,10 @@ The whole sign-off run W8 of E2 as X15 built it (commit 6296dd6, [runs/signoff_w
 What is open, listed in [signoff/pending](signoff/pending):
 
 - Sign-off power 119.59 mW against E1's goal of 119.3 mW (X13, the snoop path change alone, had 119.53 mW after four attempts), cell area 16,905 um2 against 16,900 um2, and 2,693 cells added against the ceiling of 2,383. After X15's first route setup missed by 587.5 ps on E1's path from `u_d2hbuf.line_uqid_q[1]` into the tracker, where the edit list had put 12 new-cell pins on the register's own output, and the repair added about 780 buffers against X13's 343. An edit list that takes such loads behind E1's buffers was not tried.
-- Mutant 20 of W8's draw (`scan_clk` let into `clk_link_root` in functional mode) survived, because the bench held `scan_clk` low. `eco/scan_clk_tb.patch` now runs `scan_clk` at 10 ns in `test=ordering`, which fails on a copy of the RTL with that mutation written in; sign-off's design, bench and mutant checks with the new bench then gave 30 of 30 and 18 of 20, as release 1.4, and gatesim passed 24 of 24 with it ([runs/signoff_w8.rst](runs/signoff_w8.rst)).
 - Under `rst_link_n` an agent port can still take a transfer at its first agent edge after the link side has entered reset (`link_reset_first_edge`), which predates both changes.
 - E2's hand-off views and `doc/crossings.rst` for E2, and the release run.
+
+After W8: mutant 20 of W8's draw (`scan_clk` let into `clk_link_root` in functional mode) survived, because the bench held `scan_clk` low. `eco/scan_clk_tb.patch` now runs `scan_clk` at 10 ns in `test=ordering`, which fails on a copy of the RTL with that mutation written in; sign-off's design, bench and mutant checks with the new bench then gave 30 of 30 and 18 of 20, as release 1.4, and gatesim passed 24 of 24 with it ([runs/signoff_w8.rst](runs/signoff_w8.rst)).
 
 The earlier runs on E2 without the agent-reset mend are W7 on X12 ([runs/signoff_w7.rst](runs/signoff_w7.rst), SIGNOFF OPEN on power alone, capture failed) and the partial run on X13 (`runs/change_e2.rst`).
 
