@@ -200,8 +200,8 @@ Each reset pin is synchronised by a ``dcoh_sync`` (two flip-flops, with no logic
      - the divider clear, the agent ports (through ``agt_rst_port``) and, with ``preset_link``, the configuration's reset values
    * - ``link_rst``
      - clk_link
-     - ``link_rst_early`` extended by 16 link cycles
-     - the link side: every queue, the line buffer, the tracker, the counters, the error log and the clk_link side of the registers
+     - ``link_rst_early``, from the link cycle after every ``agt_rst_port[N]`` has risen, extended by 16 link cycles
+     - the link side: every queue, the line buffer, the tracker, the counters, the error log and the clk_link side of the registers; its next value (``link_stop``) clears the link's H2D readies and D2H valids at the edge at which it rises
    * - ``agt_rst_port[N]``
      - agent N's clock
      - ``link_rst_early`` taken into the agent's domain, or ``rst_agtN_n`` synchronised there
@@ -225,9 +225,11 @@ Each reset pin is synchronised by a ``dcoh_sync`` (two flip-flops, with no logic
 
 The configuration's reset values are loaded only while ``link_rst_early`` and ``preset_link`` are both asserted, so either reset alone leaves the map, credits, weights and debug index as they are.
 
-The link reset reaches the agent ports through ``link_rst_early``, while the link side is released 16 link cycles after it. The agent ports are therefore out of reset and ready before the link side starts to return credits and to offer them messages. ``agt_rst_link[N]`` stays high until agent N's port has left reset, so a link-side unit can read a low ``agt_rst_link[N]`` as "agent N is up". It rises one link cycle after ``agt_rst_port[N]``, at whose edge the port has already dropped its valids and readies, so an agent reset never lets the agent hand anything over while the link side of the agent is in reset.
+The link reset reaches the agent ports through ``link_rst_early``, while the link side enters reset behind them and is released 16 link cycles after ``link_rst_early``. The agent ports are therefore out of reset and ready before the link side starts to return credits and to offer them messages. ``agt_rst_link[N]`` stays high until agent N's port has left reset, so a link-side unit can read a low ``agt_rst_link[N]`` as "agent N is up". It rises one link cycle after ``agt_rst_port[N]``, at whose edge the port has already dropped its valids and readies, so an agent reset never lets the agent hand anything over while the link side of the agent is in reset.
 
-The D2H half of a port stays in reset on ``agt_rst_d2h[N]`` until the agent's link side is out of reset as well, so an agent's D2H readies stay low for the whole of the link reset, its tail included, and after the agent's first edge of the link reset no D2H transfer is taken while the queues behind the port are in reset. That first edge comes two link cycles after ``link_rst`` rises on agents 0 and 1 and four on agents 2 and 3, because the divider restarts as ``link_rst`` rises, and a transfer at it is lost with the reset. The link side raises its H2D readies in the first cycle after ``link_rst`` falls.
+The D2H half of a port stays in reset on ``agt_rst_d2h[N]`` until the agent's link side is out of reset as well, so an agent's D2H readies stay low for the whole of the link reset, its tail included.
+
+In a link reset the divider restarts at the link edge at which ``link_rst_early`` has been high for one cycle, the third after the pin falls. Each port's reset register takes ``link_rst_early`` at its first agent edge from that one on: that edge itself when the divider's old phase made it an edge of the agent's clock, and otherwise the first edge after the restart, two link cycles later on agents 0 and 1 and four on agents 2 and 3. ``link_rst`` rises only at the link edge after the last of the four, so no port takes a transfer while the link side behind it is in reset, and the link's H2D readies and D2H valids fall with it: at the fourth link edge after the pin when the third is a 250 MHz edge, and otherwise at the eighth. The link side raises its H2D readies in the first cycle after ``link_rst`` falls.
 
 Minimum lengths
 ---------------
@@ -242,7 +244,7 @@ A low pulse on a reset pin of length L clock periods is seen by its synchroniser
      - derivation
    * - ``rst_link_n``
      - 16 clk_link cycles
-     - ``link_rst_early`` is high for at least 15 cycles. The divider is cleared at the end of the first, so 250 MHz edges follow 5, 9 and 13 cycles after the reset starts, and all three take the reset into agents 2 and 3. That gives the ports two edges on their gated clocks, and the link side, held for 16 cycles more, gets more than 30. The need is 14 cycles, so 16 leaves two cycles of margin.
+     - ``link_rst_early`` is high for at least 15 cycles. The divider is cleared at the end of the first, so 250 MHz edges follow 5, 9 and 13 cycles after the reset starts, and all three take the reset into agents 2 and 3. That gives the ports two edges on their gated clocks, and the link side, in reset from the cycle after the first of those edges and for 16 cycles after ``link_rst_early``, gets at least 25. The need is 14 cycles, so 16 leaves two cycles of margin.
    * - ``rst_agtN_n``, agents 0 and 1
      - 8 clk_link cycles
      - four 500 MHz periods, seen for at least three, which gives the port two gated reset edges. The link side follows the port's reset one link cycle later and holds it until the port is out of reset, so it is in reset for at least 6 link cycles.

@@ -50,10 +50,10 @@ Each reset pin is synchronised inside the block in every domain that it reaches,
 
 - ``rst_agtN_n`` falls: agent N's H2D valids and D2H readies fall at the third agent edge, and a transfer completed at that edge is the last. The link side of the agent enters reset one link cycle later, at the 6th or 7th link edge after the pin for agents 0 and 1 and the 10th to 13th for agents 2 and 3.
 - ``rst_agtN_n`` rises: the port leaves reset at the third agent edge and the link side of the agent one link cycle later. The D2H readies rise at the fifth agent edge when a valid is waiting, and otherwise when the port wakes for one (see Agent ports).
-- ``rst_link_n`` falls: the link side enters reset at the third link edge, where the clock divider restarts. Each agent port drops its valids and readies at its first agent edge after that, two link cycles later on agents 0 and 1 and four on agents 2 and 3.
+- ``rst_link_n`` falls: the link reset reaches the agent ports at the third link edge, where the clock divider restarts. Each agent port drops its valids and readies at its first agent edge from that one on, and a transfer completed at that edge is the last: the third link edge when it is an edge of the agent's clock, and otherwise the fifth on agents 0 and 1 and the seventh on agents 2 and 3. The link side of each agent enters reset one link cycle after its port. The link side enters reset one link cycle after the last of the four ports, at the fourth link edge when the third is an edge of the 250 MHz clock and at the eighth otherwise. The link's H2D readies and D2H valids fall at that edge, and a transfer completed at it is the last at the link.
 - ``rst_link_n`` rises: the link side leaves reset at the 18th link edge, and the H2D readies rise at the 19th.
 
-No port accepts a transfer while the logic behind it is in reset, with one exception: a transfer that an agent completes at that first agent edge of a link reset comes after the link side has entered reset, and is lost with the reset.
+No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1

@@ -21,7 +21,7 @@ The copy's ``tb/run.sh`` builds the bench in the copy's ``tb/`` folder (``build/
 
 A run passes when its last line is ``BENCH PASS``. Every failure prints ``BENCH FAIL`` with the reason and the link cycle, then stops. The plusarg ``+verbose`` prints every link message and every snoop taken by an agent, ``+trace=N`` prints the block's valids, readies, credit returns and ``div_sync`` for the first N link cycles, and ``+rsp_noise=0`` holds the agents' D2H response pins between agent edges (Response pins below).
 
-``tb/runs.txt`` holds the twelve runs of the sign-off bench, which sign-off's design file ``build/e2/design.json`` gives with the copy's vectors. ``tb/runs_more.txt`` lists the four runs that it leaves out, in the same format, and ``make signoff`` runs them at every depth through ``make depths``. For a run at depth 8 or 12, run ``make depth-rtl`` and use the copy's own runner, RTL and vectors in the same way (``build/depth/d8/tb/run.sh --rtl build/depth/d8/rtl --vectors build/depth/d8/vectors``).
+``tb/runs.txt`` holds the twelve runs of the sign-off bench, which sign-off's design file ``build/e2/design.json`` gives with the copy's vectors. ``tb/runs_more.txt`` lists the five runs that it leaves out, in the same format, and ``make signoff`` runs them at every depth through ``make depths``. For a run at depth 8 or 12, run ``make depth-rtl`` and use the copy's own runner, RTL and vectors in the same way (``build/depth/d8/tb/run.sh --rtl build/depth/d8/rtl --vectors build/depth/d8/vectors``).
 
 ``tb/`` itself stays unpatched as the bench of release 1.4 and of layout E1. You run it with ``tb/run.sh`` and the same options but without ``--rtl`` and ``--vectors``, on ``rtl/`` and the committed vectors of ``tb/vectors``, where it still passes. Release 1.4's configuration ``signoff/dcoh_eco.toml`` runs it, in CI with its lock, design and bench groups (``make ci-signoff-e1``) and in full with ``make signoff-e1``. It holds the block to the rules of release 1.4, so on the patched RTL it fails ``test=reset_open`` and ``test=snoop_rate`` (Snoop rate below). After a change to ``model/`` or to the top's ``REQ_QUEUE_DEPTH`` default, run ``python3 tb/gen_vectors.py`` and commit ``tb/vectors`` with the change.
 
@@ -99,7 +99,7 @@ The checks run in every cycle in which the interface defines the output.
    * - orphans
      - An agent's D2H request ready stays low while answers to its requests from before its reset are still to reach the link. It is also low while a poisoned line that its reset owes has not left, from the cycle named under resets below, whether or not the reset pin has risen again. ``STATUS`` bit 12+N is read while such a line is held at the link.
    * - resets
-     - The link ports' readies, D2H valids and credit returns are low from the fifth cycle of ``rst_link_n``. An agent's H2D valids and D2H readies are low from the 16th cycle of its reset (agents 0 and 1) or the 32nd (agents 2 and 3 and the link reset). Every agent reset, the shortest included, must show its D2H request ready low at one of its agent edges in those first 16 or 32 link cycles after the pin falls.
+     - The link ports' readies, D2H valids and credit returns are low from the ninth cycle of ``rst_link_n``, since the link side enters reset at the eighth link edge at the latest. An agent's H2D valids and D2H readies are low from the 16th cycle of its reset (agents 0 and 1) or the 32nd (agents 2 and 3 and the link reset). Every agent reset, the shortest included, must show its D2H request ready low at one of its agent edges in those first 16 or 32 link cycles after the pin falls.
    * - ``div_sync``
      - ``div_sync`` is high exactly once every four cycles, never unknown once the link side is out of reset, and every agent output changes only just after that agent's clock edge.
    * - APB
@@ -153,6 +153,8 @@ Counting each counter to 0xFFFF would not fit sign-off's limit on the gate netli
      - Agents 0 and 2 go on handing over responses (some of them RspIFwdM with their lines), line beats and requests, and taking H2D messages, at every agent edge after their reset pin falls, until the block's valids and readies of the agent have all fallen. The pin falls at each link cycle of four agent periods after the agent takes a snoop (8 cases for agent 0, 16 for agent 2). The block must answer none of the agent's snoops itself while the port can still take a transfer, the valids and readies must stay low until the pin rises, a response taken at the pins is never replaced by RspIHitI, and the link must carry exactly one response for each snoop and one line for each promise and each issued write pull.
    * - ``test=reset_staged_pull`` (``tb/runs_more.txt``)
      - The link holds its data ready low while agents 1 to 3 fill their reserved lines and all shared lines and agent 0 its reserved lines. Agent 0 then hands over the line of a GO_WritePull (UQID 0x27D, CQID 12), which waits in the port's staging, reuses CQID 12 for a second DirtyEvict and is reset for 8 link cycles. The link must carry a poisoned line for 0x27D, and exactly one line for every pull that the host issued and one response for each of the 272 snoops.
+   * - ``test=reset_link_handover`` (``tb/runs_more.txt``)
+     - ``rst_link_n`` alone at its minimum length in mid-traffic, falling twice at each of the four link cycles of the 250 MHz period. From the pin's fall the link layer holds its three H2D valids high, with messages for cache ID 15, which no agent holds, and holds its D2H readies low, while agents 0 and 2 hold their D2H valids and H2D readies high. The link side enters reset at the edge at which the link's H2D readies fall, so the link's D2H valids must be low from that edge, and every agent port's H2D valids and D2H readies must be low from it to the pin's rise; a held pin still high after it would be a transfer into logic in reset. Transfers at the held pins before then are counted and dropped with the reset. The link's D2H valids are high before the edge in some cases of the run, and the agent ports fall at the third, fifth or seventh link edge.
    * - ``test=snoop_rate`` (``tb/runs_more.txt``)
      - Snoops at the full rate, each a SnpCur that the agent answers at once with RspIHitSE. Each agent alone, then all four together, then agent 0 with its request ready held low until its request credits are spent while the other three run on, then agent 0 released. Then agents 0 and 2 alone again, each answering every snoop 6 agent cycles after taking it, which keeps 8 snoops open. Then stalls of agents 0 and 2 with K = 6, 7 and 8 snoops taken and not answered. Last, ``CREDIT_1`` is written with 2 and then with ``REQ_QUEUE_DEPTH``, each followed by a link reset, with a stall of agent 1 after the first and its alone, all-agents, stalled and released windows again after the second. Made at depths 4, 8 and 12.
 
@@ -505,9 +507,9 @@ Not covered
 - A ``REQ_QUEUE_DEPTH`` other than 4, 8 and 12, since the bench cannot override parameters and runs each depth on a copy of the RTL (Queue depths above).
 - The runs of ``tb/runs_more.txt`` on the gate netlists, since ``test=counters`` is too long for them (Runs above). Both run on the RTL at every depth, and the counts after ``presetn`` alone and ``rst_link_n`` alone are also checked in ``test=reset_apb``, which runs on the netlists.
 - Scan shift and ``scan_mode``, which a separate simulation covers.
-- A transfer at the agent pins in the cycles between a reset pin falling and the reset acting, other than in ``test=reset_handover``, whose agents 0 and 2 go on until the valids and readies fall. The agents of the other runs take nothing during their reset, and agents 1 and 3 are not driven that way.
+- A transfer at the agent pins in the cycles between a reset pin falling and the reset acting, other than in ``test=reset_handover`` and ``test=reset_link_handover``, whose agents 0 and 2 go on until the valids and readies fall. The agents of the other runs take nothing during their reset, and agents 1 and 3 are not driven that way.
 - The onset of an agent reset at exactly the third agent edge. The bench allows up to 8 agent cycles, and the third edge was measured with a probe of the reset levels on the patched copy, which is not part of the bench.
-- A transfer at an agent's first edge of a link reset, which comes after the link side has entered reset and is lost with it (``signoff/pending``, ``link_reset_first_edge``).
+- The edge at which the link side enters reset, other than as the edge at which the link's H2D readies fall. The bench sees only the pins, so ``test=reset_link_handover`` checks the ports against that edge, and the edges stated in :doc:`interface` (Resets) were read from the run's printout, not checked by it.
 - ``apb_slverr`` on a write to a read-only register, and ``DBG_HI`` bits 31 to 19 reading zero, which the interface states and the bench does not check.
 - When an agent reset acts inside the block. The bench sees only the pins, so outside ``test=reset_handover`` it counts every snoop that the block answers for the reset as answered once the pin falls, and the open-snoop check rests until the reset has settled.
 - The snoop that the port holds behind the presented one. The block counts it as open but the bench cannot see it at the pins, so the open-snoop check is one-sided. The bench's count is never above the block's, and a snoop held behind past the limit shows only once it is presented. A block that holds back snoops too early is caught only where a rate window measures it (``test=snoop_rate``).

@@ -172,14 +172,14 @@ max = 16900
 figure = "power_mw"
 max = 119.3
 
-# Release 1.5, set from the synthesis of both patches before the change was made (doc/change_1_5.rst, "Ceilings")
+# Release 1.5, set from the synthesis of the three patches before the change was made (doc/change_1_5.rst, "Ceilings")
 [[goal]]
 figure = "cells_added"
-max = 2383
+max = 2699
 
 [[goal]]
 figure = "cells_removed"
-max = 1157
+max = 1194
 
 [[goal]]
 figure = "cells_moved"
@@ -187,4 +187,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7467
+max = 8053
