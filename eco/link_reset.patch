@@ -1,10 +1,12 @@
 Link reset ordering, applied by make after eco/agent_reset.patch to a copy of rtl/
 
 Under rst_link_n the link side enters reset only once every agent port's reset register has risen, so no agent port
-takes a transfer into logic that is already in reset: each port drops its valids and readies at its first divided
-edge after the divider restarts, as before, and the link side follows at the next link edge after the last of them.
+takes a transfer into logic that is already in reset: each port drops its valids and readies at its first agent
+edge of the reset, as before, and the link side follows at the next link edge after the last of them.
 The link's H2D readies and D2H valids fall at the edge at which the link side enters reset, from the next value of
-its reset, so a transfer at that edge is the last one at the link.
+its reset, so a transfer at that edge is the last one at the link. The configuration's reset values, under
+rst_link_n with presetn, are loaded once the link side is in reset, so that what it still sends in the onset keeps
+the configuration in use.
 
 diff -ru a/rtl/dcoh.sv b/rtl/dcoh.sv
 --- a/rtl/dcoh.sv
@@ -136,6 +138,21 @@ diff -ru a/rtl/dcoh_link_tx.sv b/rtl/dcoh_link_tx.sv
        dat_valid_q <= dat_full_d[dat_head_d];
      end
    end
+diff -ru a/rtl/dcoh_regs.sv b/rtl/dcoh_regs.sv
+--- a/rtl/dcoh_regs.sv
++++ b/rtl/dcoh_regs.sv
+@@ -431,8 +431,9 @@
+     end
+   end
+ 
+-  // Load the configuration's reset values only when both resets are asserted
+-  assign load_defaults = link_rst_early & preset_link;
++  // Load the configuration's reset values only when both resets are asserted, and only once the link side is in
++  // reset, so that nothing the link side still sends or takes in a link reset's onset meets the new values
++  assign load_defaults = link_rst & preset_link;
+ 
+   always_ff @(posedge clk_link) begin
+     if (load_defaults) begin
 diff -ru a/rtl/dcoh_reset.sv b/rtl/dcoh_reset.sv
 --- a/rtl/dcoh_reset.sv
 +++ b/rtl/dcoh_reset.sv

@@ -175,11 +175,11 @@ max = 119.3
 # Release 1.5, set from the synthesis of the three patches before the change was made (doc/change_1_5.rst, "Ceilings")
 [[goal]]
 figure = "cells_added"
-max = 2699
+max = 2601
 
 [[goal]]
 figure = "cells_removed"
-max = 1194
+max = 1181
 
 [[goal]]
 figure = "cells_moved"
@@ -187,4 +187,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 8053
+max = 7853
