@@ -63,7 +63,7 @@ A probe of the reset levels, in a copy of the bench that is not committed, count
      - 5th agent edge
      - 5th agent edge
 
-It also showed that a link reset leaves the agents' readies high for 2 (agents 0 and 1) or 4 (agents 2 and 3) link cycles after ``link_rst`` rises, because the divider restarts with it. That predates this fix, which does not change it, and is listed in ``signoff/pending`` (``link_reset_first_edge``).
+It also showed that a link reset leaves the agents' readies high for 2 (agents 0 and 1) or 4 (agents 2 and 3) link cycles after ``link_rst`` rises, because the divider restarts with it. That predates this fix, which does not change it; ``eco/link_reset.patch`` mends it later (``runs/link_reset.rst``).
 
 Synthesis of the patched copy at depth 4 gives 83,810 cells and 25,743 flops, against 83,346 and 25,751 with ``eco/snoop_path.patch`` alone: the mend adds 464 cells and removes the eight flops of the four ``clk_link`` synchronisers. Its first form, in which the record look-up also gated the request storage enables, gave 83,676 cells and missed setup in layout run X14 (``runs/change_e2.rst``).
 

@@ -1,7 +1,7 @@
 The snoop path change on E1 (layout E2, release 1.5)
 =====================================================
 
-The change of release 1.5 (``doc/change_1_5.rst``) was run on E1's final database by the scripted stages ``eco/snoop_path.tcl`` (edits and placement) and ``eco/snoop_path_route.tcl`` (scan links, repair and routing of the changed nets), with the edit list of ``scripts/eco_diff.py`` and the chain moves of ``scripts/scan_rebalance.py``. Fifteen runs were made. X15, which also carries the agent-reset mend, is the layout E2 that the release goes on from; X13 was E2 before that mend. The edit lists of the first four, proved by simulation, are not equivalent to the patched netlist by sign-off's formal check. From X5 on the list is proved formally and E2 passes sign-off's equivalence, and from X12 on it meets every goal but E1's power goal; X13 also passes the capture check that X12 failed.
+The change of release 1.5 (``doc/change_1_5.rst``) was run on E1's final database by the scripted stages ``eco/snoop_path.tcl`` (edits and placement) and ``eco/snoop_path_route.tcl`` (scan links, repair and routing of the changed nets), with the edit list of ``scripts/eco_diff.py`` and the chain moves of ``scripts/scan_rebalance.py``. Seventeen runs were made. X17, which carries the agent-reset and link-reset mends as well, is the layout E2 that the release goes on from; X15 was E2 with the agent-reset mend alone and X13 before that mend. The edit lists of the first four, proved by simulation, are not equivalent to the patched netlist by sign-off's formal check. From X5 on the list is proved formally and E2 passes sign-off's equivalence, and from X12 on it meets every goal but E1's power goal; X13 also passes the capture check that X12 failed.
 
 Runs
 ----
@@ -162,7 +162,20 @@ X15 (commit 6296dd6, by make) took an edit list of 1,890 cells added and 993 rem
    flow: 8_eco FF clk_link  setup    299.5 hold     15.3
    eco: 8_eco cells 104441, cell area 16905.1 um2
 
-X15 is layout E2. Its cell area is 5.1 um2 over E1's goal of 16,900 um2, and it holds about 780 repair buffers against X13's 343, which takes it over its cells-added ceiling; its sign-off is run W8 (``runs/signoff_w8.rst``).
+X15 was layout E2 until E2 took the link-reset mend (X17). Its cell area is 5.1 um2 over E1's goal of 16,900 um2, and it holds about 780 repair buffers against X13's 343, which takes it over its cells-added ceiling; its sign-off is run W8 (``runs/signoff_w8.rst``).
+
+X16 (commit b023008, by make) took the first form of ``eco/link_reset.patch`` (``runs/link_reset.rst``): synthesis 83,916 cells, an edit list of 1,994 cells added and 973 removed, 4,418 nets changed by the edits. After the first route setup at SS missed by 602.9 ps on ``clk_link`` and 346.9 ps on ``clk_div2``. It was stopped in its first repair round, because that form of the patch failed ``test=reset_link`` (the default map loaded while the link side still sent lines), and no figure of it is kept.
+
+X17 (commit edd58d3, by make) took the patch as it stands, with ``load_defaults`` on ``link_rst``: synthesis 83,655 cells and 25,743 flops, an edit list of 1,946 cells added and 976 removed (64 registers), 18 port buffers, 4,334 nets changed by the edits and 82 scan inputs moved. After the first route setup at SS missed by 634.0 ps on the same path of E1's logic as X15 (``u_d2hbuf.line_uqid_q[1]`` into ``u_tracker.owed_q[63]``) and by 331.1 ps on ``clk_div2`` on the response-pin logic (``agt0_d2h_rsp_uqid[6]`` into ``u_port0.u_h2d.req_skid_uqid_q[8]``). Three repair rounds took it to -36.0, -21.3 and +11.1 ps: the first inserted 105 slew buffers, 20 hold buffers and 229 setup buffers and resized cells, the second inserted 5 buffers and resized 953 cells (547 of them to another threshold voltage only), the third inserted 7 buffers and resized 120. It routed with 0 violations, 0 antenna violations, and no cell of E1 moved:
+
+.. code-block:: text
+
+   flow: 8_eco SS clk_link  setup     10.7 hold     45.4
+   flow: 8_eco SS clk_div2  setup     71.7 hold     51.6
+   flow: 8_eco FF clk_link  setup    315.2 hold     15.3
+   eco: 8_eco cells 104095, cell area 16882.9 um2
+
+X17 is layout E2. Its cell area is 17.1 um2 under E1's goal, and it holds about 366 repair buffers against X15's 780; its sign-off is run W9 (``runs/signoff_w9.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -263,5 +276,17 @@ X15 is layout E2. Its cell area is 5.1 um2 over E1's goal of 16,900 um2, and it 
      - +15.3
      - 104,441, 16,905.1
      - run W8
+   * - X16
+     - 1,994 / 973, three patches, first form of the third
+     - -602.9, -346.9 after the first route; stopped
+     - 
+     - 
+     - 
+   * - X17
+     - 1,946 / 976, three patches
+     - +10.7, +71.7, +83.9 (three rounds)
+     - +15.3
+     - 104,095, 16,882.9
+     - run W9
 
 E1 has 102,756 cells and 16,786.7 um2. Each run kept every cell of E1 in place, and the stage checks that. The logs and databases are in ``build/dcoh/`` and ``build/v15/`` of the machine that ran them and are not kept.
