@@ -99,7 +99,7 @@ The checks run in every cycle in which the interface defines the output.
    * - orphans
      - An agent's D2H request ready stays low while answers to its requests from before its reset are still to reach the link. It is also low while a poisoned line that its reset owes has not left, from the cycle named under resets below, whether or not the reset pin has risen again. ``STATUS`` bit 12+N is read while such a line is held at the link.
    * - resets
-     - The link ports' readies, D2H valids and credit returns are low from the ninth cycle of ``rst_link_n``, since the link side enters reset at the eighth link edge at the latest. An agent's H2D valids and D2H readies are low from the 16th cycle of its reset (agents 0 and 1) or the 32nd (agents 2 and 3 and the link reset). Every agent reset, the shortest included, must show its D2H request ready low at one of its agent edges in those first 16 or 32 link cycles after the pin falls.
+     - The link ports' readies, D2H valids and credit returns are low from the ninth cycle of ``rst_link_n``, since the link side enters reset at the eighth link edge at the latest, and the H2D readies stay low to the 19th link cycle after the pin rises, since the link side leaves reset at the 18th. An agent's H2D valids and D2H readies are low from the 16th cycle of its reset (agents 0 and 1) or the 32nd (agents 2 and 3 and the link reset). Every agent reset, the shortest included, must show its D2H request ready low at one of its agent edges in those first 16 or 32 link cycles after the pin falls.
    * - ``div_sync``
      - ``div_sync`` is high exactly once every four cycles, never unknown once the link side is out of reset, and every agent output changes only just after that agent's clock edge.
    * - APB

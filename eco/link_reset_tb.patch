@@ -1,19 +1,21 @@
 Bench of the link reset change, applied by make after eco/scan_clk_tb.patch to a copy of tb/ (doc/interface.rst)
 
-New: rule 3 makes the link layer hold its three H2D valids high, with messages for cache ID 15, and the late agents
-of rule 2 hold their D2H valids and H2D readies high, from the fall of rst_link_n until the block's readies and
-valids at that port have fallen. The bench then checks that every agent port's H2D valids and D2H readies have
-fallen no later than the link's H2D readies, at whose edge the link side enters reset, that the link's D2H valids
-fall with those readies, and that all stay low to the pin's rise. Transfers at the held pins are counted and left out
-of the model, which drops them with the reset. The run reset_link_handover uses it, in tb/runs_more.txt.
+New: rule 3 makes the link layer hold its three H2D valids high, with messages for cache ID 15, and its D2H readies
+low, and the late agents of rule 2 hold their D2H valids and H2D readies high, from the fall of rst_link_n until the
+link's H2D readies have fallen. The bench takes that edge as the link side's entry into reset and checks that the
+link's D2H valids and every agent port's H2D valids and D2H readies are low from it to the pin's rise, since a held
+pin still high after it would be a transfer into logic in reset. Transfers at the held pins before then are counted
+and left out of the model, which drops them with the reset. The run reset_link_handover uses it, in
+tb/runs_more.txt.
+New check: the link's H2D readies stay low to the 19th link edge after rst_link_n rises (LINK_TAIL), since the link
+side leaves reset at the 18th.
 Bound that moves: the link's H2D readies, D2H valids and credit returns are low from the 9th link cycle of a link
-reset (LINK_ONSET) instead of the 5th, since the link side now enters reset at the 8th link edge.
+reset (LINK_ONSET) instead of the 5th, since the link side now enters reset at the 8th link edge at the latest.
 
-diff -ruN a/tb/dcoh_tb.sv b/tb/dcoh_tb.sv
 diff -ruN a/tb/dcoh_tb.sv b/tb/dcoh_tb.sv
 --- a/tb/dcoh_tb.sv
 +++ b/tb/dcoh_tb.sv
-@@ -750,6 +750,19 @@
+@@ -750,6 +750,21 @@
    logic [3:0] late_release;
    int late_moves [4];
  
@@ -21,6 +23,8 @@ diff -ruN a/tb/dcoh_tb.sv b/tb/dcoh_tb.sv
 +  // messages for cache ID 15, which no agent holds, and the late agents hold their D2H valids and H2D readies high,
 +  // from the pin's fall until the link's H2D readies have fallen
 +  localparam int LINK_ONSET = 9;
++  // The link side leaves reset at the 18th link edge after rst_link_n rises, and the H2D readies rise at the 19th
++  localparam int LINK_TAIL = 19;
 +  logic link_hold;
 +  logic link_holding;
 +  logic [3:0] hold_agents;
@@ -33,7 +37,7 @@ diff -ruN a/tb/dcoh_tb.sv b/tb/dcoh_tb.sv
    // Measurements
    int probe_tick [4];
    logic [3:0] probe_waiting;
-@@ -1201,6 +1214,15 @@
+@@ -1201,6 +1216,15 @@
      late_waiting = '0;
      late_stopped = '0;
      late_release = '0;
@@ -49,7 +53,7 @@ diff -ruN a/tb/dcoh_tb.sv b/tb/dcoh_tb.sv
      for (int n = 0; n < 4; n++) begin
        agent_reset_start(n, 1'b0);
        for (int u = 0; u < 4096; u++) begin
-@@ -1335,7 +1357,7 @@
+@@ -1335,7 +1359,7 @@
      if (!checks_on) begin
        return;
      end
@@ -58,7 +62,21 @@ diff -ruN a/tb/dcoh_tb.sv b/tb/dcoh_tb.sv
        if (s_lnk_h2d_ready !== 3'b000) begin
          fail("H2D ready high during the link reset");
        end
-@@ -1415,6 +1437,94 @@
+@@ -1346,7 +1370,12 @@
+         fail("credit returned during the link reset");
+       end
+     end
+-    if (!pin_low[PIN_LINK] && !link_ready_seen) begin
++    if (!pin_low[PIN_LINK] && !link_ready_seen && tick - release_tick[PIN_LINK] <= LINK_TAIL) begin
++      if (s_lnk_h2d_ready !== 3'b000) begin
++        fail($sformatf("H2D ready %b %0d link cycles after the link reset, before the link side leaves it at the 18th link edge",
++                       s_lnk_h2d_ready, tick - release_tick[PIN_LINK]));
++      end
++    end else if (!pin_low[PIN_LINK] && !link_ready_seen) begin
+       if (s_lnk_h2d_ready === 3'b111) begin
+         link_ready_seen = 1'b1;
+       end else if (tick > release_tick[PIN_LINK] + LINK_WAKE) begin
+@@ -1415,6 +1444,94 @@
      end
    endfunction
  
@@ -153,7 +171,7 @@ diff -ruN a/tb/dcoh_tb.sv b/tb/dcoh_tb.sv
    // Divider phase
    function automatic void phase_step();
      logic [1:0] predicted;
-@@ -1567,6 +1677,9 @@
+@@ -1567,6 +1684,9 @@
  
    function automatic void link_h2d_transfers();
      logic [2:0] valid;
@@ -163,7 +181,7 @@ diff -ruN a/tb/dcoh_tb.sv b/tb/dcoh_tb.sv
      valid = {b_lnk_h2d_dat_valid, b_lnk_h2d_rsp_valid, b_lnk_h2d_req_valid};
      for (int step = 0; step < 3; step++) begin
        int ch;
-@@ -2624,7 +2737,7 @@
+@@ -2624,7 +2744,7 @@
        end
        $display("bench: snoop latency to agent %0d: %0d link cycles", n, latency);
      end
@@ -172,7 +190,7 @@ diff -ruN a/tb/dcoh_tb.sv b/tb/dcoh_tb.sv
        return;
      end
      if (checks_on && idle_armed[n]) begin
-@@ -3367,6 +3480,7 @@
+@@ -3367,6 +3487,7 @@
      case (rule)
        0: strict_rules = value != 0;
        2: late_agents[agent] = value != 0;
@@ -180,7 +198,7 @@ diff -ruN a/tb/dcoh_tb.sv b/tb/dcoh_tb.sv
        default: beat_gap[agent] = value;
      endcase
    endfunction
-@@ -3872,6 +3986,7 @@
+@@ -3872,6 +3993,7 @@
      agent_pin_checks();
      reset_checks();
      late_reset_step();
@@ -188,7 +206,7 @@ diff -ruN a/tb/dcoh_tb.sv b/tb/dcoh_tb.sv
      snoop_rate_step();
      link_h2d_transfers();
      credit_step();
-@@ -3886,6 +4001,7 @@
+@@ -3886,6 +4008,7 @@
      link_h2d_next();
      link_d2h_next();
      rsp_pin_step();
@@ -196,7 +214,7 @@ diff -ruN a/tb/dcoh_tb.sv b/tb/dcoh_tb.sv
      if (tick > MAX_TICKS) begin
        fail("watchdog: the run took too many link cycles");
      end
-@@ -3996,6 +4112,10 @@
+@@ -3996,6 +4119,10 @@
      trigger_event = 0;
      trigger_uqid = '0;
      late_agents = '0;
