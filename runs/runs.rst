@@ -454,6 +454,33 @@ Two trials of the tree alone followed F3, on its placement: a buffer list withou
      - sign-off drc pass
      - 104,441, 16,905 um2
      - ``signoff_w8.rst``
+   * - X16 of release 1.5, E2 with the first form of the link-reset patch (commit b023008, by make)
+     - stopped in the first repair round (that form failed ``test=reset_link``)
+     - -602.9 / (first route)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``change_e2.rst``
+   * - X17 of release 1.5, layout E2 with the three patches (commit edd58d3, by make)
+     - E2's final database, three repair rounds
+     - +10.7 / 0
+     - +15.3 FF
+     - 
+     - none printed
+     - 0
+     - 104,095 final, 16,882.9 um2
+     - ``change_e2.rst``
+   * - W9 of release 1.5, whole sign-off of E2 (X17) with every own check (commit c699694)
+     - SIGNOFF FAIL (28 passed; goals fail on power 119.55 mW and on the two pending rows of cell area and cells added, which now cover no failure); every own check passes
+     - +30.2 (SS func)
+     - +14.1
+     - 343.1
+     - 
+     - sign-off drc pass
+     - 104,095, 16,883 um2
+     - ``signoff_w9.rst``
 
 Runs X1 and X2 of the change stopped at pin access (X1) and missed setup by 210.7 ps (X2), and X5 is the first with the formally proved list; they are in ``change_e2.rst``.
 

@@ -8,56 +8,58 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-The block is **signed off** as release 1.4: layout E1 of release 1.3, unchanged, with the testbench run at queue depths 4, 8 and 12 and the new cases below. Its release run R5 gave SIGNOFF PASS of `signoff/dcoh_eco.toml` with the release bars (30 checks in the functional, shift and capture modes at SS, TT and FF, the frozen check against F10, its goals and the record of `runs/signoff.csv` included), and every own check of that `make signoff` passed, the queue depths among them: one `make signoff SIGNOFF_FLAGS=--release` in a clean checkout at commit f3c13bf with an empty build folder built synthesis, F10 and E1 (the same DEFs as W4 and W5) and signed them off ([runs/signoff_r5.rst](runs/signoff_r5.rst)). Its figures were recorded in the whole sign-off run W6 at commit 8b72fa0, and R5's equal them. E1 was first signed off in release 1.3 (W5 and the release run R4). Two faults of its RTL that the new tests found, V1 and V2, and two agent-reset faults (a second response for one snoop, and a write pull left without a line when the agent reuses its CQID) are corrected in the patched RTL of release 1.5, which is **in progress and not signed off** (Release 1.5 below): its RTL and bench changes pass every bench run at 4, 8 and 12, and its layout E2, run X15, which carries both changes, passed every check of its whole sign-off run W8 and every own check but three sign-off goals, power, cell area and cells added, which are listed open. The records are in [runs/signoff_w8.rst](runs/signoff_w8.rst), [runs/agent_reset.rst](runs/agent_reset.rst), [runs/signoff_r5.rst](runs/signoff_r5.rst), [runs/signoff_w6.rst](runs/signoff_w6.rst), [runs/release_1_4.rst](runs/release_1_4.rst), [runs/signoff_w5.rst](runs/signoff_w5.rst), [runs/signoff_r4.rst](runs/signoff_r4.rst), [runs/release_1_3.rst](runs/release_1_3.rst) and [runs/runs.rst](runs/runs.rst).
+The block is **signed off** as release 1.4: layout E1 of release 1.3, unchanged, with the testbench run at queue depths 4, 8 and 12 and the new cases below. Its release run R5 gave SIGNOFF PASS of `signoff/dcoh_eco.toml` with the release bars (30 checks in the functional, shift and capture modes at SS, TT and FF, the frozen check against F10, its goals and the record of `runs/signoff.csv` included), and every own check of that `make signoff` passed, the queue depths among them: one `make signoff SIGNOFF_FLAGS=--release` in a clean checkout at commit f3c13bf with an empty build folder built synthesis, F10 and E1 (the same DEFs as W4 and W5) and signed them off ([runs/signoff_r5.rst](runs/signoff_r5.rst)). Its figures were recorded in the whole sign-off run W6 at commit 8b72fa0, and R5's equal them. E1 was first signed off in release 1.3 (W5 and the release run R4). Two faults of its RTL that the new tests found, V1 and V2, two agent-reset faults (a second response for one snoop, and a write pull left without a line when the agent reuses its CQID) and the link reset's order (ports taking transfers after the link side has entered reset) are corrected in the patched RTL of release 1.5, which is **in progress and not signed off** (Release 1.5 below): its RTL and bench changes pass every bench run at 4, 8 and 12, and its layout E2, run X17, which carries all three patches, passed every check of its whole sign-off run W9, every goal but sign-off power, which is listed open, and every own check. The records are in [runs/signoff_w9.rst](runs/signoff_w9.rst), [runs/link_reset.rst](runs/link_reset.rst), [runs/signoff_w8.rst](runs/signoff_w8.rst), [runs/agent_reset.rst](runs/agent_reset.rst), [runs/signoff_r5.rst](runs/signoff_r5.rst), [runs/signoff_w6.rst](runs/signoff_w6.rst), [runs/release_1_4.rst](runs/release_1_4.rst), [runs/signoff_w5.rst](runs/signoff_w5.rst), [runs/signoff_r4.rst](runs/signoff_r4.rst), [runs/release_1_3.rst](runs/release_1_3.rst) and [runs/runs.rst](runs/runs.rst).
 
 ### Release 1.5 (in progress)
 
-Release 1.5 corrects V1 and V2 by a functional change on E1's routed database, giving layout E2, as [doc/change_1_5.rst](doc/change_1_5.rst) plans it, and E2 also carries the mend of two agent-reset faults that are in release 1.4 as well. `rtl/` stays as locked and still builds E1. Make applies `eco/snoop_path.patch` and then `eco/agent_reset.patch` to a copy of `rtl/` in `build/e2/`, and the bench of the new interface is `eco/snoop_path_tb.patch` and `eco/agent_reset_tb.patch` on a copy of `tb/` and `model/`.
+Release 1.5 corrects V1 and V2 by a functional change on E1's routed database, giving layout E2, as [doc/change_1_5.rst](doc/change_1_5.rst) plans it, and E2 also carries the mends of two agent-reset faults and of the link reset's order, which are in release 1.4 as well. `rtl/` stays as locked and still builds E1. Make applies `eco/snoop_path.patch`, `eco/agent_reset.patch` and then `eco/link_reset.patch` to a copy of `rtl/` in `build/e2/`, and the bench of the new interface is `eco/snoop_path_tb.patch`, `eco/agent_reset_tb.patch`, `eco/scan_clk_tb.patch` and `eco/link_reset_tb.patch` on a copy of `tb/` and `model/`.
 
 - The snoop path: a snoop frees its queue entry and returns its credit when it is loaded into the port, the open-snoop table opens its entry at the load, and the queue reads the agent's D2H response pins at the agent edge through multicycle paths (`constraints/dcoh_snoop_count.sdc`), so an answer frees room for the snoop presented at that edge. The choice of this fix over two extra queue entries is in [runs/snoop_path_choice.rst](runs/snoop_path_choice.rst), and the plan's review rows G1 to G5 and H1 to H10 are in [doc/design_review.rst](doc/design_review.rst).
 - The agent reset: release 1.4 could send a second response for one snoop when an agent handed over its answer after its reset pin fell, because the link side of the agent entered reset and answered the snoop itself while the port still took transfers, and it could lose a write pull's poisoned line when the agent reused the CQID while the pull's line waited in the port's staging. Now the port drops its valids and readies at the agent edge at which its reset register rises and the link side follows one link cycle later, and a request that reuses the CQID of an open write pull waits in the port until the pull's line has reached the line buffer. The bench runs `test=reset_handover` and `test=reset_staged_pull` (in the patched `tb/runs_more.txt`) fail without the mend and pass with it at 4, 8 and 12 ([runs/agent_reset.rst](runs/agent_reset.rst)).
+- The link reset: release 1.4 put the link side in reset at the third link edge after `rst_link_n` fell, while each agent port stopped only at its first agent edge (up to the seventh link edge) and the link's H2D readies one edge after the link side, so the link and the agent ports took transfers into logic already in reset. Now the link side enters reset one link cycle after the last agent port has stopped, at the fourth or eighth link edge, the link's H2D readies and D2H valids fall at that edge, and the configuration's reset values (with `presetn`) load only once the link side is in reset. `test=reset_link_handover` (in the patched `tb/runs_more.txt`) holds the link's H2D valids and agents 0 and 2's D2H valids and H2D readies through the pin's fall; it fails without the mend and passes with it ([runs/link_reset.rst](runs/link_reset.rst)).
 
 | depth | snoops per link cycle, agents 0-1 / 2-3 alone, link all, link with agent 0 stalled | snoops absorbed, none open | late windows, agent 0 / 2 | release 1.5 bench, `tb/runs.txt` / `tb/runs_more.txt` | synthesis, cells and flops |
 |---|---|---|---|---|---|
-| 4 | 0.5 / 0.25, 1.0, 1.0 | 6 | 0.5 / 0.25 | 12 of 12 / 4 of 4 pass | 83,810, 25,743 |
-| 8 | 0.5 / 0.25, 1.0, 1.0 | 10 | 0.5 / 0.25 | 12 of 12 / 4 of 4 pass | 85,774, 26,827 |
-| 12 | 0.5 / 0.25, 1.0, 1.0 | 14 | 0.5 / 0.25 | 12 of 12 / 4 of 4 pass | 87,501, 27,911 |
+| 4 | 0.5 / 0.25, 1.0, 1.0 | 6 | 0.5 / 0.25 | 12 of 12 / 5 of 5 pass | 83,655, 25,743 |
+| 8 | 0.5 / 0.25, 1.0, 1.0 | 10 | 0.5 / 0.25 | 12 of 12 / 5 of 5 pass | 85,724, 26,827 |
+| 12 | 0.5 / 0.25, 1.0, 1.0 | 14 | 0.5 / 0.25 | 12 of 12 / 5 of 5 pass | 87,379, 27,911 |
 
-The runs and synthesis come from `make depths` in the whole sign-off run W8 (commit 6296dd6), with both patches; the rates are those that `test=snoop_rate` checks and passes at each depth. E1's synthesis at depth 4 has 83,909 cells and 25,807 flops.
+The runs and synthesis come from `make depths` in the whole sign-off run W9 (commit c699694), with the three patches; the rates are those that `test=snoop_rate` checks and passes at each depth. E1's synthesis at depth 4 has 83,909 cells and 25,807 flops.
 
-The change on E1 runs as scripted stages (`make eco-snoop-path`): `scripts/eco_diff.py` writes an edit list of E1's netlist from the patched synthesis and proves each of its decisions and the edited netlist by a SAT miter, choosing among E1's nets of the same function the one with the most drive for its loads near the source; the stage applies it with every cell of E1 in place, places the new cells by the placer's least wire length with E1's cells fixed and anneals them; `scripts/scan_rebalance.py` moves 42 flops between the `clk_link` chains to keep them within one flop; and only the changed paths are repaired (sizing first, E1's cells in their own place, then buffering) and routed. Fifteen runs are recorded in [runs/change_e2.rst](runs/change_e2.rst). The latest, X15 (commit 6296dd6, by make), is layout E2 with both patches:
+The change on E1 runs as scripted stages (`make eco-snoop-path`): `scripts/eco_diff.py` writes an edit list of E1's netlist from the patched synthesis and proves each of its decisions and the edited netlist by a SAT miter, choosing among E1's nets of the same function the one with the most drive for its loads near the source; the stage applies it with every cell of E1 in place, places the new cells by the placer's least wire length with E1's cells fixed and anneals them; `scripts/scan_rebalance.py` moves 42 flops between the `clk_link` chains to keep them within one flop; and only the changed paths are repaired (sizing first, E1's cells in their own place, then buffering) and routed. Seventeen runs are recorded in [runs/change_e2.rst](runs/change_e2.rst). The latest, X17 (commit edd58d3, by make), is layout E2 with the three patches:
 
 ![layout E2](doc/layout_e2.png)
 
-The figures of this section come from W8 at commit 6296dd6. The commits after it change the patched bench (`eco/scan_clk_tb.patch`, with `scripts/depth_rtl.py` giving its copy the clocks that it applies), documents and records, none of the layout's inputs.
+The figures of this section come from W9 at commit c699694 unless the text says otherwise. The commits after it change the patched bench (`eco/link_reset_tb.patch`, after W9), documents and records, none of the layout's inputs.
 
-The picture (`make e2-image`, from X15's DEF) shows the change's new cells highlighted, in four groups by the agents' queues.
+The picture (`make e2-image`, from X17's DEF) shows the change's new cells highlighted, in four groups by the agents' queues.
 
-| figure | goal | E2, run X15 (sign-off W8) | E1 |
+| figure | goal | E2, run X17 (sign-off W9) | E1 |
 |---|---|---|---|
 | equivalence with the patched synthesized netlist | every register | pass (6 of 6 items) | |
-| setup / hold, all modes and corners | at least 0 | +29.4 / +14.8 ps (54 of 54 items) | +114.7 / +14.8 ps |
-| cells added / removed / moved, nets rerouted | at most 2,383 / 1,157 / 0 / 7,467 | 2,693 (open) / 1,008 / 0 / 6,505 | |
-| sign-off power | at most 119.3 mW | 119.59 mW (open) | 118.86 mW |
-| cell area | at most 16,900 um2 | 16,905 um2 (open) | 16,786.7 um2 |
-| coverage, lines / branches | no lower than release 1.4 (99.579 / 98.969 %) | 99.579 / 98.976 % | |
-| mutants, all / control | no lower than release 1.4 (30 of 30, 18 of 20) | 29 of 30 in W8, 30 of 30 with the bench of `eco/scan_clk_tb.patch` / 18 of 20 | |
-| `clk_link` insertion, SS; crossing skews | at most 350 ps; at most 80 ps | 298.6 to 345.0 ps; 67.5 and 60.9 ps | 294.6 to 340.7; 67.2 and 62.7 ps |
-| idle to full power; full load, TT | at most 15 %; 40.0 mW (release 1.1) | 5.87 %; 41.01 mW (open) | 5.03 %; 40.34 mW |
-| SLVT share | at most 25 % | 3.27 % | 2.85 % |
-| cells (flow's count) | | 104,441 | 102,756 |
+| setup / hold, all modes and corners | at least 0 | +30.2 / +14.1 ps (54 of 54 items) | +114.7 / +14.8 ps |
+| cells added / removed / moved, nets rerouted | at most 2,601 / 1,181 / 0 / 7,853 | 2,330 / 991 / 0 / 6,313 | |
+| sign-off power | at most 119.3 mW | 119.55 mW (open) | 118.86 mW |
+| cell area | at most 16,900 um2 | 16,883 um2 | 16,786.7 um2 |
+| coverage, lines / branches | no lower than release 1.4 (99.579 / 98.969 %) | 99.582 / 99.158 % | |
+| mutants, all / control | no lower than release 1.4 (30 of 30, 18 of 20) | 30 of 30 / 17 of 20 in W9; 30 of 30 / 18 of 20 with the bench of `eco/link_reset_tb.patch` as it stands | |
+| `clk_link` insertion, SS; crossing skews | at most 350 ps; at most 80 ps | 294.9 to 343.1 ps; 68.8 and 61.2 ps | 294.6 to 340.7; 67.2 and 62.7 ps |
+| idle to full power; full load, TT | at most 15 %; 40.0 mW (release 1.1) | 5.80 %; 40.97 mW (open) | 5.03 %; 40.34 mW |
+| SLVT share | at most 25 % | 3.23 % | 2.85 % |
+| cells (flow's count) | | 104,095 | 102,756 |
 
-The whole sign-off run W8 of E2 as X15 built it (commit 6296dd6, [runs/signoff_w8.rst](runs/signoff_w8.rst)) gave **SIGNOFF FAIL** on its goals alone: 28 checks passed, among them equivalence, frozen, slack in the three modes at SS, TT and FF, gatesim, crossings, DRC, LVS, IR, coverage and mutants, and three goals failed, power (listed open since X13), cell area and cells added (not listed then, so FAIL; they are now rows of `signoff/pending`). Every own check on X15 passed: clocks, scan chains and shift, capture on four seeds, scan enable, four-state reset, Vt, utilization, the power ratio and the queue depths, where every run at 4, 8 and 12 passes, `test=snoop_rate`, `test=reset_handover` and `test=reset_staged_pull` included.
+The whole sign-off run W9 of E2 as X17 built it (commit c699694, [runs/signoff_w9.rst](runs/signoff_w9.rst)) gave **SIGNOFF FAIL** on its goals alone: 28 checks passed, among them equivalence, frozen, slack in the three modes at SS, TT and FF, gatesim, crossings, DRC, LVS, IR, coverage and mutants. Of the goals, cell area and cells added now pass, so the two `signoff/pending` rows that W8 had made for them covered nothing, which sign-off counts as a failure; they are removed. Power (119.55 mW) fails and is listed open. Every own check on X17 passed: clocks, scan chains and shift, capture on four seeds, scan enable, four-state reset, Vt, utilization, the power ratio and the queue depths, where every run at 4, 8 and 12 passes, `test=snoop_rate`, `test=reset_handover`, `test=reset_staged_pull` and `test=reset_link_handover` included.
 
 What is open, listed in [signoff/pending](signoff/pending):
 
-- Sign-off power 119.59 mW against E1's goal of 119.3 mW (X13, the snoop path change alone, had 119.53 mW after four attempts), cell area 16,905 um2 against 16,900 um2, and 2,693 cells added against the ceiling of 2,383. After X15's first route setup missed by 587.5 ps on E1's path from `u_d2hbuf.line_uqid_q[1]` into the tracker, where the edit list had put 12 new-cell pins on the register's own output, and the repair added about 780 buffers against X13's 343. An edit list that takes such loads behind E1's buffers was not tried.
-- Under `rst_link_n` an agent port can still take a transfer at its first agent edge after the link side has entered reset (`link_reset_first_edge`), which predates both changes.
+- Sign-off power 119.55 mW against E1's goal of 119.3 mW (X13, the snoop path change alone, had 119.53 mW after four attempts; X15 119.59 mW).
+- Full-load standard-cell power 40.97 mW at TT against release 1.1's 40.0 mW (E1 40.34 mW), and the other rows that release 1.4 left open.
+- The three RTL faults of release 1.4 that E2 mends (`agent_reset_faults`, `link_reset_order`) stay listed until E2 is signed off as a release.
 - E2's hand-off views and `doc/crossings.rst` for E2, and the release run.
 
-After W8: mutant 20 of W8's draw (`scan_clk` let into `clk_link_root` in functional mode) survived, because the bench held `scan_clk` low. `eco/scan_clk_tb.patch` now runs `scan_clk` at 10 ns in `test=ordering`, which fails on a copy of the RTL with that mutation written in; sign-off's design, bench and mutant checks with the new bench then gave 30 of 30 and 18 of 20, as release 1.4, and gatesim passed 24 of 24 with it ([runs/signoff_w8.rst](runs/signoff_w8.rst)).
+After W9: control mutant 103 of W9's draw (the 16-cycle tail of the link side's reset stuck off, so the link side leaves reset with the pin) survived, because the bench never checked that the H2D readies stay low until the link side leaves reset. `eco/link_reset_tb.patch` now checks that they stay low to the 19th link edge after `rst_link_n` rises; the check fails one cycle later and on a copy with the mutation written in. With the new bench, sign-off's design, bench and mutant checks gave 30 of 30 and 18 of 20, as release 1.4, gatesim passed 24 of 24, and `make depths` passed every run at 4, 8 and 12 ([runs/signoff_w9.rst](runs/signoff_w9.rst)).
 
-The earlier runs on E2 without the agent-reset mend are W7 on X12 ([runs/signoff_w7.rst](runs/signoff_w7.rst), SIGNOFF OPEN on power alone, capture failed) and the partial run on X13 (`runs/change_e2.rst`).
+The earlier runs on E2 are W8 on X15 with the agent-reset mend ([runs/signoff_w8.rst](runs/signoff_w8.rst), SIGNOFF FAIL on power, cell area and cells added), W7 on X12 without it ([runs/signoff_w7.rst](runs/signoff_w7.rst), SIGNOFF OPEN on power alone, capture failed) and the partial run on X13 (`runs/change_e2.rst`).
 
 `make signoff` builds F10, E1 and E2 and signs off E2; `make signoff-e1` runs release 1.4's configuration on E1. CI runs lock, design and bench on the patched copy and on `rtl/` with its own bench, and leaves coverage, mutants and both `tb/runs_more.txt` lists to `make signoff`.
 
