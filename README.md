@@ -168,7 +168,8 @@ Each row comes from layout E1 and the bench of release 1.4, the signed-off relea
 | snoops per link cycle, agents 2-3 alone and at the link, at 4 / 8 / 12 | 0.25 and 1.0 at every depth | 0.25 and 1.0 at each | `test=snoop_rate`, R5 |
 | snoops absorbed with the request ready low, at 4 / 8 / 12 | 4 / 8 / 12 (interface) | 4 / 8 / 12 | `test=snoop_rate`, R5 |
 | an agent answering within 8 open snoops is not slowed | one snoop at every agent edge (interface) | 160 of 200 (agent 0) and 89 of 100 (agent 2) at 6 agent cycles late, every depth (open, V2) | `test=snoop_rate`, R5 |
-| agent reset: one response per accepted snoop, one line per pull, nothing taken while the logic behind the port is in reset | as the interface states | fails in release 1.4's RTL (open, `agent_reset_faults`); with the patched RTL `test=reset_handover` and `test=reset_staged_pull` pass at 4, 8 and 12 (W8) | `tb/runs_more.txt` of the patched bench |
+| agent reset: one response per accepted snoop, one line per pull, nothing taken while the logic behind the port is in reset | as the interface states | fails in release 1.4's RTL (open, `agent_reset_faults`); with the patched RTL `test=reset_handover` and `test=reset_staged_pull` pass at 4, 8 and 12 (W9) | `tb/runs_more.txt` of the patched bench |
+| link reset: no port takes a transfer after the logic behind it has entered reset | as the interface states | fails in release 1.4's RTL (open, `link_reset_order`); with the patched RTL `test=reset_link_handover` passes at 4, 8 and 12 (W9) | `tb/runs_more.txt` of the patched bench |
 | counters at 0xFFFF and past it | stay at 0xFFFF; `presetn` alone keeps them, `rst_link_n` alone clears them | pass at 4, 8 and 12 | `test=counters`, `test=reset_apb`, R5 |
 | setup, func, SS / TT / FF | at least 0 | +114.7 / +258.0 / +331.1 ps | sign-off slack, R5 |
 | hold, func, SS / TT / FF | at least 0 | +45.1 / +25.4 / +14.8 ps | sign-off slack, R5 |
