@@ -200,7 +200,7 @@ Each reset pin is synchronised by a ``dcoh_sync`` (two flip-flops, with no logic
      - the divider clear and the agent ports (through ``agt_rst_port``)
    * - ``link_rst``
      - clk_link
-     - ``link_rst_early``, from the link cycle after every ``agt_rst_port[N]`` has risen, extended by 16 link cycles
+     - ``link_rst_early``, from the link cycle after every ``agt_rst_port[N]`` has risen, held while ``link_rst_early`` stays high and extended by 16 link cycles after it
      - the link side: every queue, the line buffer, the tracker, the counters, the error log and the clk_link side of the registers, and, with ``preset_link``, the configuration's reset values; its next value (``link_stop``) clears the link's H2D readies and D2H valids at the edge at which it rises
    * - ``agt_rst_port[N]``
      - agent N's clock
@@ -221,11 +221,11 @@ Each reset pin is synchronised by a ``dcoh_sync`` (two flip-flops, with no logic
    * - ``preset_link``
      - clk_link
      - ``presetn`` synchronised
-     - only the configuration's reset values, together with ``link_rst``
+     - only the configuration's reset values, together with ``link_rst`` and ``link_rst_early``
 
-The configuration's reset values are loaded only while ``link_rst`` and ``preset_link`` are both asserted, so either reset alone leaves the map, credits, weights and debug index as they are, and the link side, which runs on in a link reset's onset until the agent ports have stopped, sends and takes its last messages with the configuration in use.
+The configuration's reset values are loaded only while ``link_rst``, ``link_rst_early`` and ``preset_link`` are all asserted, that is while the link side is in reset and both pins, as synchronised, are low. Either reset alone leaves the map, credits, weights and debug index as they are, and so does a ``presetn`` that falls after ``rst_link_n`` has risen, in the 16 cycles in which the link side is still in reset. The link side, which runs on in a link reset's onset until the agent ports have stopped, sends and takes its last messages with the configuration in use.
 
-The link reset reaches the agent ports through ``link_rst_early``, while the link side enters reset behind them and is released 16 link cycles after ``link_rst_early``. The agent ports are therefore out of reset and ready before the link side starts to return credits and to offer them messages. ``agt_rst_link[N]`` stays high until agent N's port has left reset, so a link-side unit can read a low ``agt_rst_link[N]`` as "agent N is up". It rises one link cycle after ``agt_rst_port[N]``, at whose edge the port has already dropped its valids and readies, so an agent reset never lets the agent hand anything over while the link side of the agent is in reset.
+The link reset reaches the agent ports through ``link_rst_early``, while the link side enters reset behind them and is released 16 link cycles after ``link_rst_early``. The agent ports are therefore out of reset and ready before the link side starts to return credits and to offer them messages. Once in reset the link side stays there while ``link_rst_early`` is high, so a link reset asserted again in those 16 cycles, after the ports have left reset, keeps it in reset, and the 16 cycles start again when ``link_rst_early`` falls once more. ``agt_rst_link[N]`` stays high until agent N's port has left reset, so a link-side unit can read a low ``agt_rst_link[N]`` as "agent N is up". It rises one link cycle after ``agt_rst_port[N]``, at whose edge the port has already dropped its valids and readies, so an agent reset never lets the agent hand anything over while the link side of the agent is in reset.
 
 The D2H half of a port stays in reset on ``agt_rst_d2h[N]`` until the agent's link side is out of reset as well, so an agent's D2H readies stay low for the whole of the link reset, its tail included.
 
@@ -256,6 +256,6 @@ A low pulse on a reset pin of length L clock periods is seen by its synchroniser
      - seen for at least three pclk cycles, while the APB side needs one. The handshake is settled after the reset by waiting for the acknowledge, so it adds nothing.
    * - ``rst_link_n`` and ``presetn`` together
      - both low together for 16 clk_link cycles
-     - the two synchronised copies overlap for at least 14 link cycles, and ``link_rst`` covers all of ``link_rst_early`` but its first six cycles at most, so ``link_rst`` and ``preset_link`` overlap for at least 8, and one cycle loads the reset values
+     - the two synchronised copies overlap for at least 14 link cycles, and ``link_rst`` covers all of ``link_rst_early`` but its first six cycles at most, so ``link_rst``, ``link_rst_early`` and ``preset_link`` are high together for at least 8, and one cycle loads the reset values. ``presetn`` low only after ``rst_link_n`` has risen meets no cycle of ``link_rst_early`` and loads nothing
 
 In a four-state simulation every flip-flop starts unknown, and so does the divider, whose gates then pass unknown clocks. The divider clear is found from the edge of the synchronised link reset, which cannot be found until the synchroniser has once seen ``rst_link_n`` high. Hold ``rst_link_n`` high for at least three link cycles before its first assertion in such a simulation. On silicon, and in a two-state simulation from a random state, the divider runs from whatever value it powers up with, and ``div_sync`` gives its phase.

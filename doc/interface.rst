@@ -52,6 +52,7 @@ Each reset pin is synchronised inside the block in every domain that it reaches,
 - ``rst_agtN_n`` rises: the port leaves reset at the third agent edge and the link side of the agent one link cycle later. The D2H readies rise at the fifth agent edge when a valid is waiting, and otherwise when the port wakes for one (see Agent ports).
 - ``rst_link_n`` falls: the link reset reaches the agent ports at the third link edge, where the clock divider restarts. Each agent port drops its valids and readies at its first agent edge from that one on, and a transfer completed at that edge is the last: the third link edge when it is an edge of the agent's clock, and otherwise the fifth on agents 0 and 1 and the seventh on agents 2 and 3. The link side of each agent enters reset one link cycle after its port. The link side enters reset one link cycle after the last of the four ports, at the fourth link edge when the third is an edge of the 250 MHz clock and at the eighth otherwise. The link's H2D readies and D2H valids fall at that edge, and a transfer completed at it is the last at the link.
 - ``rst_link_n`` rises: the link side leaves reset at the 18th link edge, and the H2D readies rise at the 19th.
+- ``rst_link_n`` falls again before the 16th link edge after its rise: the link side stays in reset, its H2D readies and D2H valids stay low and no credit is returned, and the 18th and 19th edges count from the pin's last rise. A fall from the 16th edge on starts a new link reset, as above.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -63,7 +64,7 @@ No port accepts a transfer while the logic behind it is in reset.
      - what it does
    * - ``rst_link_n``
      - 16 clk_link cycles
-     - Resets the link side, every queue, the line buffer, the tracker, all counters and all four agent ports. H2D readies are low and D2H valids are low while it acts. The divided clocks keep running through it. When it ends, the block raises its H2D readies and returns every queue's programmed credit count (below). The configuration keeps its values unless ``presetn`` is low at the same time.
+     - Resets the link side, every queue, the line buffer, the tracker, all counters and all four agent ports. H2D readies are low and D2H valids are low while it acts. The divided clocks keep running through it. When it ends, the block raises its H2D readies and returns every queue's programmed credit count (below). The configuration keeps its values unless ``presetn`` is low at the same time. A ``presetn`` that falls after ``rst_link_n`` has risen acts as ``presetn`` alone, even while the link side is still in reset.
    * - ``rst_agtN_n``
      - 8 clk_link cycles for agents 0 and 1, 16 for agents 2 and 3
      - Resets agent N's port and flushes its H2D queues, its D2H request staging and queue and its incomplete buffer lines, while the other agents and the link side keep running. The link-side credit counters are left alone: every flushed H2D entry returns its credit. H2D responses and data for the agent are accepted, discarded and credited. D2H responses and complete data lines that the block has already taken from the agent are kept and still leave on the link. Every snoop and write pull that the agent leaves open is closed by the block, as Agent reset and open transactions describes. The agent's outstanding requests become orphans (see Request tracking). Agent N's H2D valids and D2H readies are low while it acts.

@@ -2,11 +2,13 @@ Link reset ordering, applied by make after eco/agent_reset.patch to a copy of rt
 
 Under rst_link_n the link side enters reset only once every agent port's reset register has risen, so no agent port
 takes a transfer into logic that is already in reset: each port drops its valids and readies at its first agent
-edge of the reset, as before, and the link side follows at the next link edge after the last of them.
-The link's H2D readies and D2H valids fall at the edge at which the link side enters reset, from the next value of
-its reset, so a transfer at that edge is the last one at the link. The configuration's reset values, under
-rst_link_n with presetn, are loaded once the link side is in reset, so that what it still sends in the onset keeps
-the configuration in use.
+edge of the reset, as before, and the link side follows at the next link edge after the last of them. Once in reset
+the link side stays there while the synchronised pin is low, so a link reset asserted again in the tail extends the
+reset. The link's H2D readies and D2H valids fall at the edge at which the link side enters reset, from the next
+value of its reset, so a transfer at that edge is the last one at the link. The configuration's reset values, under
+rst_link_n with presetn, are loaded while the link side is in reset and both synchronised resets are low, so that
+what the link side still sends in the onset keeps the configuration in use and presetn alone in the tail loads
+nothing.
 
 diff -ru a/rtl/dcoh.sv b/rtl/dcoh.sv
 --- a/rtl/dcoh.sv
@@ -141,15 +143,16 @@ diff -ru a/rtl/dcoh_link_tx.sv b/rtl/dcoh_link_tx.sv
 diff -ru a/rtl/dcoh_regs.sv b/rtl/dcoh_regs.sv
 --- a/rtl/dcoh_regs.sv
 +++ b/rtl/dcoh_regs.sv
-@@ -431,8 +431,9 @@
+@@ -431,8 +431,10 @@
      end
    end
  
 -  // Load the configuration's reset values only when both resets are asserted
 -  assign load_defaults = link_rst_early & preset_link;
-+  // Load the configuration's reset values only when both resets are asserted, and only once the link side is in
-+  // reset, so that nothing the link side still sends or takes in a link reset's onset meets the new values
-+  assign load_defaults = link_rst & preset_link;
++  // Load the configuration's reset values only while both synchronised resets are asserted, and only once the link
++  // side is in reset, so that nothing the link side still sends or takes in a link reset's onset meets the new
++  // values, and presetn alone in the link reset's tail, after rst_link_n has risen, leaves them as they are
++  assign load_defaults = link_rst & link_rst_early & preset_link;
  
    always_ff @(posedge clk_link) begin
      if (load_defaults) begin
@@ -172,14 +175,16 @@ diff -ru a/rtl/dcoh_reset.sv b/rtl/dcoh_reset.sv
    logic [3:0] agt_rst_link_q;
    logic [3:0] agt_rst_port_q;
    logic [3:0] agt_rst_d2h_q;
-@@ -60,8 +62,13 @@
+@@ -60,8 +62,15 @@
      end
    end
  
 +  // Put the link side in reset once every agent port's reset register has risen, so that no port takes a transfer
 +  // into logic that is already in reset: each port drops its valids and readies at its own first divided edge after
-+  // the divider restarts, and the link's H2D readies fall with the link side
-+  assign link_rst_d = link_early ? &agt_rst_port_q : (tail_q != 5'd0);
++  // the divider restarts, and the link's H2D readies fall with the link side. A link side that is in reset stays in
++  // it while the synchronised pin is low, so a link reset asserted again in the tail, after the ports have left
++  // reset, extends the reset instead of letting the link side out
++  assign link_rst_d = link_early ? (&agt_rst_port_q | link_rst_q) : (tail_q != 5'd0);
 +
    always_ff @(posedge clk_link) begin
 -    link_rst_q <= link_early | (tail_q != 5'd0);
@@ -187,7 +192,7 @@ diff -ru a/rtl/dcoh_reset.sv b/rtl/dcoh_reset.sv
    end
  
    // Synchronise each agent reset in the agent's own domain. The port's valids and readies fall at the edge at which
-@@ -127,6 +134,7 @@
+@@ -127,6 +136,7 @@
    // Hold every reset released in scan mode
    assign link_rst_early = link_early & ~scan_mode;
    assign link_rst = link_rst_q & ~scan_mode;
