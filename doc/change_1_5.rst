@@ -105,7 +105,7 @@ An agent's port drops its valids and readies at the agent edge at which its rese
 Link reset order
 ----------------
 
-Under ``rst_link_n`` the link side enters reset only at the link edge after every agent port's reset register has risen, and the link's H2D readies and D2H valids are cleared by the next value of the link side's reset, so they fall at that edge. No port takes a transfer into logic that is already in reset: each port drops its valids and readies at its own first agent edge of the reset, as before, and the link side follows the last of them (at the fourth or the eighth link edge after the pin, against the third before). The mend adds no register. Its fault, test and figures are in ``runs/link_reset.rst``.
+Under ``rst_link_n`` the link side enters reset only at the link edge after every agent port's reset register has risen, and the link's H2D readies and D2H valids are cleared by the next value of the link side's reset, so they fall at that edge. No port takes a transfer into logic that is already in reset: each port drops its valids and readies at its own first agent edge of the reset, as before, and the link side follows the last of them (at the fourth or the eighth link edge after the pin, against the third before). Once in reset the link side stays there while the synchronised pin is low, so a link reset asserted again in the tail extends it. The configuration's reset values are loaded while the link side is in reset and both synchronised pins are low, so that neither the onset's last messages nor a ``presetn`` alone in the tail meets them. The mend adds no register. Its faults, tests and figures are in ``runs/link_reset.rst``.
 
 Timing
 ------
@@ -133,9 +133,9 @@ Insertion delay (340.7 of 350 ps on ``clk_link`` in E1) and crossing skew (67.2 
 Ceilings
 ~~~~~~~~
 
-The change is small in area. The edit list, which keeps E1's cells wherever their function is right, adds 1,946 cells and removes 976 before repair. With the snoop path patch alone, synthesis put the patched netlist 52 um2 below E1's and the list added 1,545 cells (154.6 um2) and removed 907 (117.0 um2); the agent-reset patch adds 464 cells to the synthesis, and with the link-reset patch synthesis gives 83,655 cells, 155 fewer than with the first two. The stage reports the cell area of E2 against E1's 16,786.7 um2 and the 113 um2 below the goal.
+The change is small in area. The edit list, which keeps E1's cells wherever their function is right, adds 1,957 cells and removes 963 before repair. With the snoop path patch alone, synthesis put the patched netlist 52 um2 below E1's and the list added 1,545 cells (154.6 um2) and removed 907 (117.0 um2); the agent-reset patch adds 464 cells to the synthesis, and with the link-reset patch synthesis gives 83,512 cells, 298 fewer than with the first two. The stage reports the cell area of E2 against E1's 16,786.7 um2 and the 113 um2 below the goal.
 
-The edit list comes from ``scripts/eco_diff.py``. It compares E1's synthesized netlist with the patched one, and for each changed register it finds the nets of E1 that carry the old form of a changed signal and whose every load must see the new one (for example the port load into the port registers' enable multiplexers). It keeps an E1 cell whose function is right or becomes right with one input changed, re-drives the remaining nets with the patched logic rather than copying their fan-out, reuses E1's nets that already compute a needed function, and tries each net that feeds four or more changed registers as a cut. It proves each decision and the edited final netlist against the patched netlist, every register, output and macro pin, by a SAT miter, and plans again from any counterexample. The first lists were proved by simulation alone (61,440 vectors), which passed edits that sign-off's formal check then failed (runs/change_e2.rst). On the synthesis of the three patches the formally proved list adds 1,946 cells (no clock gate and no register), removes 976 (64 registers among them), moves 1,397 pins of E1 and re-drives 195 of its nets, and the stage changes the pins of 4,334 nets with it (with the snoop path patch alone: 1,545 cells added, 907 removed and 3,627 nets; with the first two patches: 1,890, 993 and 4,206). Sign-off sees a buffer between every port and its logic, so the stage takes the new cells' port loads behind the ports' own buffers, and gives a port that E1 buffers through an inverter or drives from logic a new buffer of its own (18 of them). A plain copy of every changed register's logic would have added 2,419 cells and removed 2,889. The ceilings below were set from the first proved list of the same script without its cut search (``--cut-reach`` above any net's reach), which adds 2,224 cells and removes 1,017, and from the 4,334 nets of the stage's edits, before the layout was repaired and routed. The snoop path patch alone had ceilings of 2,014, 1,495 and 6,785 from the same rule, and the first two patches 2,383, 1,157 and 7,467. ``scripts/scan_rebalance.py`` then finds 42 flops to move from the long ``clk_link`` chains to those that lost registers, changing 82 scan inputs, after which the ten chains hold 1,842 or 1,843 flops.
+The edit list comes from ``scripts/eco_diff.py``. It compares E1's synthesized netlist with the patched one, and for each changed register it finds the nets of E1 that carry the old form of a changed signal and whose every load must see the new one (for example the port load into the port registers' enable multiplexers). It keeps an E1 cell whose function is right or becomes right with one input changed, re-drives the remaining nets with the patched logic rather than copying their fan-out, reuses E1's nets that already compute a needed function, and tries each net that feeds four or more changed registers as a cut. It proves each decision and the edited final netlist against the patched netlist, every register, output and macro pin, by a SAT miter, and plans again from any counterexample. The first lists were proved by simulation alone (61,440 vectors), which passed edits that sign-off's formal check then failed (runs/change_e2.rst). On the synthesis of the three patches the formally proved list adds 1,957 cells (no clock gate and no register), removes 963 (64 registers among them), moves 1,372 pins of E1 and re-drives 198 of its nets, and the stage changes the pins of 4,382 nets with it (with the snoop path patch alone: 1,545 cells added, 907 removed and 3,627 nets; with the first two patches: 1,890, 993 and 4,206). Sign-off sees a buffer between every port and its logic, so the stage takes the new cells' port loads behind the ports' own buffers, and gives a port that E1 buffers through an inverter or drives from logic a new buffer of its own (19 of them). A plain copy of every changed register's logic would have added 2,419 cells and removed 2,889. The ceilings below were set from the first proved list of the same script without its cut search (``--cut-reach`` above any net's reach), which adds 2,145 cells and removes 988, and from the 4,382 nets of the stage's edits, before the layout was repaired and routed. The snoop path patch alone had ceilings of 2,014, 1,495 and 6,785 from the same rule, and the first two patches 2,383, 1,157 and 7,467. ``scripts/scan_rebalance.py`` then finds 42 flops to move from the long ``clk_link`` chains to those that lost registers, changing 82 scan inputs, after which the ten chains hold 1,842 or 1,843 flops.
 
 E2's sign-off configuration (``signoff/dcoh_e2.toml``) includes ``signoff/dcoh.limits.toml``, starts its frozen table at E1's final DEF and keeps ports, pins, pin order and outline. Its goals keep E1's cell area (16,900 um2) and sign-off power (119.3 mW), hold cells moved at 0, and hold cells added, cells removed and nets rerouted under the ceilings below, set from the patched synthesis before the change is made. They count the patch's cells, its clock gates, scan links and clock nets, and they do not move afterwards.
 
@@ -146,14 +146,14 @@ E2's sign-off configuration (``signoff/dcoh_e2.toml``) includes ``signoff/dcoh.l
      - from the patch's synthesis
      - ceiling
    * - ``cells_added``
-     - 2,224 cells of the first proved edit list without cuts, no clock gate or register, and for repair one hold cell per changed scan link (82) and per response pin bit (72), and one cell in ten of the list for setup and slew (223)
-     - 2,601
+     - 2,145 cells of the first proved edit list without cuts, no clock gate or register, and for repair one hold cell per changed scan link (82) and per response pin bit (72), and one cell in ten of the list for setup and slew (215)
+     - 2,514
    * - ``cells_removed``
-     - 1,017 cells of that list (64 of them registers), and two buffers per changed scan link for the old links' hold buffers (164)
-     - 1,181
+     - 988 cells of that list (64 of them registers), and two buffers per changed scan link for the old links' hold buffers (164)
+     - 1,152
    * - ``nets_rerouted``
-     - 4,334 nets whose pins the stage's edits change (clock and scan enable nets of the removed registers among them), the old and new nets of the 82 scan links (164), two nets per repair cell (754), and one net of E1 per new cell (2,601) that the router may move where its wire passes over the cell's pins
-     - 7,853
+     - 4,382 nets whose pins the stage's edits change (clock and scan enable nets of the removed registers among them), the old and new nets of the 82 scan links (164), two nets per repair cell (738), and one net of E1 per new cell (2,514) that the router may move where its wire passes over the cell's pins
+     - 7,798
    * - ``cells_moved``
      - no cell of E1 moves
      - 0

@@ -175,11 +175,11 @@ max = 119.3
 # Release 1.5, set from the synthesis of the three patches before the change was made (doc/change_1_5.rst, "Ceilings")
 [[goal]]
 figure = "cells_added"
-max = 2601
+max = 2514
 
 [[goal]]
 figure = "cells_removed"
-max = 1181
+max = 1152
 
 [[goal]]
 figure = "cells_moved"
@@ -187,4 +187,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7853
+max = 7798
