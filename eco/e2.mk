@@ -3,7 +3,8 @@
 E2_DIR := build/e2
 E2 := $(BUILD)/8_eco
 E2_PATCH := eco/snoop_path.patch eco/agent_reset.patch eco/link_reset.patch
-E2_BENCH_PATCH := eco/snoop_path_tb.patch eco/agent_reset_tb.patch eco/scan_clk_tb.patch eco/link_reset_tb.patch
+E2_BENCH_PATCH := eco/snoop_path_tb.patch eco/agent_reset_tb.patch eco/scan_clk_tb.patch eco/link_reset_tb.patch \
+  eco/link_reset_tail_tb.patch
 E2_SDC := constraints/dcoh_snoop_count.sdc
 E2_NETLIST := $(E2_DIR)/1_synth.v
 E2_DIFF := $(E2_DIR)/eco_diff.json
