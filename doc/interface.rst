@@ -175,7 +175,7 @@ H2D credit return
      - out
      - the same for data credits, one credit a line
 
-The link layer keeps one credit counter per agent and channel, starts it at zero at ``rst_link_n`` and sends a message for agent N on a channel only against one of its credits (a data line takes one credit for both beats). In the cycles after ``rst_link_n`` ends, each bit pulses once a cycle until it has returned that queue's programmed count. After that a credit comes back each time the block frees the entry, whether the message went to the agent or was discarded. A snoop frees its entry when it is loaded into the agent's port or answered by the block, before the agent takes it (Snoop rate and request queue depth). The block returns at most one credit a cycle on each bit and holds the rest in a counter, so a credit is never lost. The sum of the credits held by the link layer and the credits still to be returned never exceeds the queue's programmed count.
+The link layer keeps one credit counter per agent and channel, holds it at zero while ``rst_link_n`` is low and sends a message for agent N on a channel only against one of its credits (a data line takes one credit for both beats). The block can still return credits in a link reset's onset, up to the edge at which its H2D readies fall, and the counter must not take them. In the cycles after the link reset ends, each bit pulses once a cycle until it has returned that queue's programmed count. After that a credit comes back each time the block frees the entry, whether the message went to the agent or was discarded. A snoop frees its entry when it is loaded into the agent's port or answered by the block, before the agent takes it (Snoop rate and request queue depth). The block returns at most one credit a cycle on each bit and holds the rest in a counter, so a credit is never lost. The sum of the credits held by the link layer and the credits still to be returned never exceeds the queue's programmed count.
 
 D2H request
 

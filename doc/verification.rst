@@ -21,7 +21,7 @@ The copy's ``tb/run.sh`` builds the bench in the copy's ``tb/`` folder (``build/
 
 A run passes when its last line is ``BENCH PASS``. Every failure prints ``BENCH FAIL`` with the reason and the link cycle, then stops. The plusarg ``+verbose`` prints every link message and every snoop taken by an agent, ``+trace=N`` prints the block's valids, readies, credit returns and ``div_sync`` for the first N link cycles, and ``+rsp_noise=0`` holds the agents' D2H response pins between agent edges (Response pins below).
 
-``tb/runs.txt`` holds the twelve runs of the sign-off bench, which sign-off's design file ``build/e2/design.json`` gives with the copy's vectors. ``tb/runs_more.txt`` lists the five runs that it leaves out, in the same format, and ``make signoff`` runs them at every depth through ``make depths``. For a run at depth 8 or 12, run ``make depth-rtl`` and use the copy's own runner, RTL and vectors in the same way (``build/depth/d8/tb/run.sh --rtl build/depth/d8/rtl --vectors build/depth/d8/vectors``).
+``tb/runs.txt`` holds the twelve runs of the sign-off bench, which sign-off's design file ``build/e2/design.json`` gives with the copy's vectors. ``tb/runs_more.txt`` lists the seven runs that it leaves out, in the same format, and ``make signoff`` runs them at every depth through ``make depths``. For a run at depth 8 or 12, run ``make depth-rtl`` and use the copy's own runner, RTL and vectors in the same way (``build/depth/d8/tb/run.sh --rtl build/depth/d8/rtl --vectors build/depth/d8/vectors``).
 
 ``tb/`` itself stays unpatched as the bench of release 1.4 and of layout E1. You run it with ``tb/run.sh`` and the same options but without ``--rtl`` and ``--vectors``, on ``rtl/`` and the committed vectors of ``tb/vectors``, where it still passes. Release 1.4's configuration ``signoff/dcoh_eco.toml`` runs it, in CI with its lock, design and bench groups (``make ci-signoff-e1``) and in full with ``make signoff-e1``. It holds the block to the rules of release 1.4, so on the patched RTL it fails ``test=reset_open`` and ``test=snoop_rate`` (Snoop rate below). After a change to ``model/`` or to the top's ``REQ_QUEUE_DEPTH`` default, run ``python3 tb/gen_vectors.py`` and commit ``tb/vectors`` with the change.
 
@@ -99,7 +99,7 @@ The checks run in every cycle in which the interface defines the output.
    * - orphans
      - An agent's D2H request ready stays low while answers to its requests from before its reset are still to reach the link. It is also low while a poisoned line that its reset owes has not left, from the cycle named under resets below, whether or not the reset pin has risen again. ``STATUS`` bit 12+N is read while such a line is held at the link.
    * - resets
-     - The link ports' readies, D2H valids and credit returns are low from the ninth cycle of ``rst_link_n``, since the link side enters reset at the eighth link edge at the latest, and the H2D readies stay low to the 19th link cycle after the pin rises, since the link side leaves reset at the 18th. An agent's H2D valids and D2H readies are low from the 16th cycle of its reset (agents 0 and 1) or the 32nd (agents 2 and 3 and the link reset). Every agent reset, the shortest included, must show its D2H request ready low at one of its agent edges in those first 16 or 32 link cycles after the pin falls.
+     - The link ports' readies, D2H valids and credit returns are low from the ninth cycle of ``rst_link_n``, since the link side enters reset at the eighth link edge at the latest, and the H2D readies stay low to the 19th link cycle after the pin rises, since the link side leaves reset at the 18th. From the fall of the link's H2D readies in a link reset to the 19th link edge after the pin's last rise, the readies and D2H valids are low, and the credit returns from one edge later, since their registers clear one edge after the link side enters reset. A fall of the pin before the 16th link edge after its rise extends that window, and the readies must then rise at exactly the 19th edge after the last rise. An agent's H2D valids and D2H readies are low from the 16th cycle of its reset (agents 0 and 1) or the 32nd (agents 2 and 3 and the link reset). Every agent reset, the shortest included, must show its D2H request ready low at one of its agent edges in those first 16 or 32 link cycles after the pin falls.
    * - ``div_sync``
      - ``div_sync`` is high exactly once every four cycles, never unknown once the link side is out of reset, and every agent output changes only just after that agent's clock edge.
    * - APB
@@ -155,6 +155,10 @@ Counting each counter to 0xFFFF would not fit sign-off's limit on the gate netli
      - The link holds its data ready low while agents 1 to 3 fill their reserved lines and all shared lines and agent 0 its reserved lines. Agent 0 then hands over the line of a GO_WritePull (UQID 0x27D, CQID 12), which waits in the port's staging, reuses CQID 12 for a second DirtyEvict and is reset for 8 link cycles. The link must carry a poisoned line for 0x27D, and exactly one line for every pull that the host issued and one response for each of the 272 snoops.
    * - ``test=reset_link_handover`` (``tb/runs_more.txt``)
      - ``rst_link_n`` alone at its minimum length in mid-traffic, falling twice at each of the four link cycles of the 250 MHz period. From the pin's fall the link layer holds its three H2D valids high, with messages for cache ID 15, which no agent holds, and holds its D2H readies low, while agents 0 and 2 hold their D2H valids and H2D readies high. The link side enters reset at the edge at which the link's H2D readies fall, so the link's D2H valids must be low from that edge, and every agent port's H2D valids and D2H readies must be low from it to the pin's rise; a held pin still high after it would be a transfer into logic in reset. Transfers at the held pins before then are counted and dropped with the reset. The link's D2H valids are high before the edge in some cases of the run, and the agent ports fall at the third, fifth or seventh link edge.
+   * - ``test=reset_preset_tail`` (``tb/runs_more.txt``)
+     - With every agent quiescent, a configuration far from the reset values (``MAP_1`` 0x105, ``MAP_3`` 0x10B, ``CREDIT_0`` 0x00140502, ``CREDIT_2`` 0x000A0301, weights 0x4321, 0x3121 and 0x1312, ``DBG_INDEX`` 0x25), each write accepted. Then ``rst_link_n`` alone at its minimum length, and ``presetn`` alone at its minimum length falling 3 to 15 link cycles after ``rst_link_n`` rises, in the link side's tail. After each case the map, credits, weights and ``DBG_INDEX`` must read back as written, every queue must return its programmed credit count, a snoop to cache ID 1, unmapped under the written map, taken while ``presetn`` is low must be counted and logged, and traffic must follow the written map.
+   * - ``test=reset_link_again`` (``tb/runs_more.txt``)
+     - ``rst_link_n`` at its minimum length, asserted again 2 to 19 link cycles after its release, after first pulses of 16 to 19 link cycles, so that the second fall meets every phase of the 250 MHz clock at each gap. Up to a gap of 15 the link's H2D readies, D2H valids and credit returns must stay low from the fall of the readies to the 19th link edge after the last rise, where the readies rise, and from 16 on the second fall starts a new link reset. After each case the programmed credit counts must come back and traffic runs.
    * - ``test=snoop_rate`` (``tb/runs_more.txt``)
      - Snoops at the full rate, each a SnpCur that the agent answers at once with RspIHitSE. Each agent alone, then all four together, then agent 0 with its request ready held low until its request credits are spent while the other three run on, then agent 0 released. Then agents 0 and 2 alone again, each answering every snoop 6 agent cycles after taking it, which keeps 8 snoops open. Then stalls of agents 0 and 2 with K = 6, 7 and 8 snoops taken and not answered. Last, ``CREDIT_1`` is written with 2 and then with ``REQ_QUEUE_DEPTH``, each followed by a link reset, with a stall of agent 1 after the first and its alone, all-agents, stalled and released windows again after the second. Made at depths 4, 8 and 12.
 
@@ -477,7 +481,7 @@ Review findings and cases
    * - second review, cases S2 and S3
      - ``test=reset_open``, with "S2 port" for snoops held in the port at the reset
    * - second review, case 6
-     - ``test=reset_link``, ``test=reset_apb``, ``test=reset_sweep`` (configuration kept by either reset alone, reset values with both)
+     - ``test=reset_link``, ``test=reset_apb``, ``test=reset_sweep``, ``test=reset_preset_tail`` (configuration kept by either reset alone, ``presetn`` in the link reset's tail included, reset values with both)
    * - S12
      - ``test=registers`` (map write refused while a write record is open)
    * - second review, case S14
@@ -510,6 +514,8 @@ Not covered
 - A transfer at the agent pins in the cycles between a reset pin falling and the reset acting, other than in ``test=reset_handover`` and ``test=reset_link_handover``, whose agents 0 and 2 go on until the valids and readies fall. The agents of the other runs take nothing during their reset, and agents 1 and 3 are not driven that way.
 - The onset of an agent reset at exactly the third agent edge. The bench allows up to 8 agent cycles, and the third edge was measured with a probe of the reset levels on the patched copy, which is not part of the bench.
 - The edge at which the link side enters reset, other than as the edge at which the link's H2D readies fall. The bench sees only the pins, so ``test=reset_link_handover`` checks the ports against that edge, and the edges stated in :doc:`interface` (Resets) were read from the run's printout, not checked by it.
+- The link reset's tail with traffic in flight. In ``test=reset_preset_tail`` and ``test=reset_link_again`` every agent is quiescent through the resets, the pins' metastability is not modelled (so ``presetn`` falls from the third link cycle after the rise on), and for gaps of 16 to 19 the cycles in which the link side is briefly out of reset are not checked.
+- A credit count that comes back short after a link reset fails only by the bench's general time-out, while one that comes back over the programmed count fails at once, so ``test=reset_preset_tail`` programs every count below its reset value.
 - ``apb_slverr`` on a write to a read-only register, and ``DBG_HI`` bits 31 to 19 reading zero, which the interface states and the bench does not check.
 - When an agent reset acts inside the block. The bench sees only the pins, so outside ``test=reset_handover`` it counts every snoop that the block answers for the reset as answered once the pin falls, and the open-snoop check rests until the reset has settled.
 - The snoop that the port holds behind the presented one. The block counts it as open but the bench cannot see it at the pins, so the open-snoop check is one-sided. The bench's count is never above the block's, and a snoop held behind past the limit shows only once it is presented. A block that holds back snoops too early is caught only where a rate window measures it (``test=snoop_rate``).

@@ -1,7 +1,7 @@
 The snoop path change on E1 (layout E2, release 1.5)
 =====================================================
 
-The change of release 1.5 (``doc/change_1_5.rst``) was run on E1's final database by the scripted stages ``eco/snoop_path.tcl`` (edits and placement) and ``eco/snoop_path_route.tcl`` (scan links, repair and routing of the changed nets), with the edit list of ``scripts/eco_diff.py`` and the chain moves of ``scripts/scan_rebalance.py``. Seventeen runs were made. X17, which carries the agent-reset and link-reset mends as well, is the layout E2 that the release goes on from; X15 was E2 with the agent-reset mend alone and X13 before that mend. The edit lists of the first four, proved by simulation, are not equivalent to the patched netlist by sign-off's formal check. From X5 on the list is proved formally and E2 passes sign-off's equivalence, and from X12 on it meets every goal but E1's power goal; X13 also passes the capture check that X12 failed.
+The change of release 1.5 (``doc/change_1_5.rst``) was run on E1's final database by the scripted stages ``eco/snoop_path.tcl`` (edits and placement) and ``eco/snoop_path_route.tcl`` (scan links, repair and routing of the changed nets), with the edit list of ``scripts/eco_diff.py`` and the chain moves of ``scripts/scan_rebalance.py``. Eighteen runs were made. X18, which carries the agent-reset and link-reset mends as well, is the layout E2 that the release goes on from; X17 had the first form of the link-reset mend, X15 the agent-reset mend alone and X13 neither. The edit lists of the first four, proved by simulation, are not equivalent to the patched netlist by sign-off's formal check. From X5 on the list is proved formally and E2 passes sign-off's equivalence, and from X12 on it meets every goal but E1's power goal; X13 also passes the capture check that X12 failed.
 
 Runs
 ----
@@ -175,7 +175,18 @@ X17 (commit edd58d3, by make) took the patch as it stands, with ``load_defaults`
    flow: 8_eco FF clk_link  setup    315.2 hold     15.3
    eco: 8_eco cells 104095, cell area 16882.9 um2
 
-X17 is layout E2. Its cell area is 17.1 um2 under E1's goal, and it holds about 366 repair buffers against X15's 780; its sign-off is run W9 (``runs/signoff_w9.rst``).
+X17 was layout E2 until the link-reset mend was mended in turn (X18). Its cell area is 17.1 um2 under E1's goal, and it holds about 366 repair buffers against X15's 780; its sign-off is run W9 (``runs/signoff_w9.rst``).
+
+X18 (commit 75a3d62, by make) took ``eco/link_reset.patch`` with the link side held in reset while the synchronised pin is low and the reset values loaded only while it is (``runs/link_reset.rst``, Tail of the link reset): synthesis 83,512 cells and 25,743 flops, an edit list of 1,957 cells added and 963 removed (64 registers), 19 port buffers, 4,382 nets changed by the edits and 82 scan inputs moved. After the first route setup at SS missed by 698.1 ps on ``clk_link`` and 379.9 ps on ``clk_div2``. Three repair rounds took it to -57.0, -13.0 and +10.3 ps: the first inserted 106 slew buffers and 22 hold buffers and resized cells, the second and third resized cells and inserted few buffers. It routed with 0 violations, 0 antenna violations, and no cell of E1 moved:
+
+.. code-block:: text
+
+   flow: 8_eco SS clk_link  setup      9.9 hold     45.4
+   flow: 8_eco SS clk_div2  setup     80.0 hold     52.3
+   flow: 8_eco FF clk_link  setup    306.8 hold     15.3
+   eco: 8_eco cells 104138, cell area 16888.8 um2
+
+X18 is layout E2. Its cell area is 11.2 um2 under E1's goal.
 
 .. list-table::
    :header-rows: 1
@@ -288,5 +299,11 @@ X17 is layout E2. Its cell area is 17.1 um2 under E1's goal, and it holds about 
      - +15.3
      - 104,095, 16,882.9
      - run W9
+   * - X18
+     - 1,957 / 963, three patches, the third mended
+     - +9.9, +80.0, +64.1 (three rounds)
+     - +15.3
+     - 104,138, 16,888.8
+     - 
 
 E1 has 102,756 cells and 16,786.7 um2. Each run kept every cell of E1 in place, and the stage checks that. The logs and databases are in ``build/dcoh/`` and ``build/v15/`` of the machine that ran them and are not kept.

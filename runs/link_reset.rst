@@ -45,9 +45,38 @@ Without the patch the bench's bound for the link port (readies, D2H valids and c
 
 Other runs: with the patch at depth 4, on a scratch copy made by ``scripts/depth_rtl.py`` as make makes ``build/e2``, ``tb/runs.txt`` passed 12 of 12 and ``tb/runs_more.txt`` 5 of 5. Depths 8 and 12 are run by ``make depths`` in the whole sign-off run (W9 below).
 
+Tail of the link reset
+----------------------
+
+Two faults of the patch's first two items were found in simulation of the patched RTL at depths 4, 8 and 12. Neither is in the RTL without ``eco/link_reset.patch``.
+
+- ``presetn`` alone, falling 3 to 15 link cycles after ``rst_link_n`` had risen, loaded the configuration's reset values: ``load_defaults`` took ``link_rst``, which stays high for the 16 cycles of the tail after ``link_rst_early`` has fallen.
+- ``rst_link_n`` asserted again 2 to 15 link cycles after its release let the link side out of reset for up to five link cycles. The ports had left reset with the first release, so ``&agt_rst_port`` was low when ``link_rst_early`` rose again, and ``link_rst`` fell in the middle of the tail. The H2D readies rose and every credit bit pulsed, and did so again after the second release.
+
+The patch now holds ``link_rst`` while ``link_rst_early`` is high once the link side is in reset (``link_rst_early ? (&agt_rst_port | link_rst) : tail != 0``), and loads the reset values on ``link_rst & link_rst_early & preset_link``. The onset's order is unchanged. Layout run X18 carries it (``runs/change_e2.rst``).
+
+``eco/link_reset_tail_tb.patch`` adds a check to every link reset of the bench and two runs to ``tb/runs_more.txt``. From the fall of the link's H2D readies to the 19th link edge after the pin's last rise the readies and D2H valids must be low, and the credit returns from one edge later. A fall of the pin before the 16th edge after its rise extends the window, and the readies must then rise at exactly the 19th edge after the last rise. ``test=reset_preset_tail`` writes a configuration far from the reset values and lets ``presetn`` alone fall 3 to 15 link cycles after the rise. ``test=reset_link_again`` asserts ``rst_link_n`` again 2 to 19 link cycles after its release, after first pulses of 16 to 19 link cycles, so that every gap meets the four phases of the 250 MHz clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, depth 4
+     - ``test=reset_preset_tail``
+     - ``test=reset_link_again``
+   * - ``eco/link_reset.patch`` before the mend (commit 9fe643f)
+     - BENCH FAIL agent 2  request credits 2 exceed the programmed 1 (link cycle 1598)
+     - BENCH FAIL link H2D readies 111, D2H valids 000 and request, response and data credit returns f f f at link edge 4 after rst_link_n fell, low again 2 link cycles after its release (link cycle 1583)
+   * - with the mend
+     - pass (24,719 link cycles)
+     - pass (20,279 link cycles)
+
+A run stops at its first failure, so each case was also run alone on the first form from scratch vectors. All 13 offsets of ``test=reset_preset_tail`` failed, offset 15 by the reverted map (the snoop meant to be unmapped reached agent 1, whose request credits then exceeded the programmed 4). All 56 cases of ``test=reset_link_again`` with gaps 2 to 15 failed, some with the readies low and only the credit returns pulsing, and gaps 16 to 19 passed, as ``doc/interface.rst`` allows. On scratch copies of the mended RTL, a tail of 17 cycles failed the new check ("link H2D readies 000 at link edge 19 after rst_link_n rose, after a link reset asserted again 2 link cycles after its release"), and a D2H request valid cleared only by ``link_rst`` failed ``test=reset_link_handover``. With the mend both runs pass at depths 4, 8 and 12, and at depth 4 ``tb/runs.txt`` passes 12 of 12 and ``tb/runs_more.txt`` 7 of 7. Every run at every depth is run again by ``make depths`` in the whole sign-off run W10 (``runs/signoff_w10.rst``).
+
 Not checked
 -----------
 
 - The bench sees only the pins, so the edge at which the link side enters reset is taken to be the edge at which the link's H2D readies fall. That the two coincide rests on the RTL (``link_stop``) and was not probed.
 - Only agents 0 and 2 hold their pins through the link reset's onset. Agents 1 and 3 share their clocks and their port RTL.
 - The protocol models of ``model/`` still follow release 1.4's reset order.
+- In ``test=reset_preset_tail`` and ``test=reset_link_again`` every agent is quiescent, metastability of the pins is not modelled, and for gaps of 16 to 19 the cycles in which the link side is briefly out of reset are not checked.
+- A credit return at the edge at which the link's H2D readies fall is allowed by the bench; the interface asks the link layer to take no credit while ``rst_link_n`` is low.
