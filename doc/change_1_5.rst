@@ -105,7 +105,7 @@ An agent's port drops its valids and readies at the agent edge at which its rese
 Link reset order
 ----------------
 
-Under ``rst_link_n`` the link side enters reset only at the link edge after every agent port's reset register has risen, and the link's H2D readies and D2H valids are cleared by the next value of the link side's reset, so they fall at that edge. No port takes a transfer into logic that is already in reset: each port drops its valids and readies at its own first agent edge of the reset, as before, and the link side follows the last of them (at the fourth or the eighth link edge after the pin, against the third before). Once in reset the link side stays there while the synchronised pin is low, so a link reset asserted again in the tail extends it. The configuration's reset values are loaded while the link side is in reset and both synchronised pins are low, so that neither the onset's last messages nor a ``presetn`` alone in the tail meets them. The mend adds no register. Its faults, tests and figures are in ``runs/link_reset.rst``.
+Under ``rst_link_n`` the link side enters reset only at the link edge after every agent port's reset register has risen, and the link's H2D readies and D2H valids are cleared by the next value of the link side's reset, so they fall at that edge. No port takes a transfer into logic that is already in reset: each port drops its valids and readies at its own first agent edge of the reset, as before, and the link side follows the last of them (with no agent in reset, at the fourth or the eighth link edge after the pin, against the third before). Once in reset the link side stays there while the synchronised pin is low, so a link reset asserted again in the tail extends it. The configuration's reset values are loaded while the link side is in reset and both synchronised pins are low, so that neither the onset's last messages nor a ``presetn`` alone in the tail meets them. The mend adds no register. Its faults, tests and figures are in ``runs/link_reset.rst``.
 
 Timing
 ------

@@ -229,7 +229,7 @@ The link reset reaches the agent ports through ``link_rst_early``, while the lin
 
 The D2H half of a port stays in reset on ``agt_rst_d2h[N]`` until the agent's link side is out of reset as well, so an agent's D2H readies stay low for the whole of the link reset, its tail included.
 
-In a link reset the divider restarts at the link edge at which ``link_rst_early`` has been high for one cycle, the third after the pin falls. Each port's reset register takes ``link_rst_early`` at its first agent edge from that one on: that edge itself when the divider's old phase made it an edge of the agent's clock, and otherwise the first edge after the restart, two link cycles later on agents 0 and 1 and four on agents 2 and 3. ``link_rst`` rises only at the link edge after the last of the four, so no port takes a transfer while the link side behind it is in reset, and the link's H2D readies and D2H valids fall with it: at the fourth link edge after the pin when the third is a 250 MHz edge, and otherwise at the eighth. The link side raises its H2D readies in the first cycle after ``link_rst`` falls.
+In a link reset the divider restarts at the link edge at which ``link_rst_early`` has been high for one cycle, the third after the pin falls. Each port's reset register takes ``link_rst_early`` at its first agent edge from that one on: that edge itself when the divider's old phase made it an edge of the agent's clock, and otherwise the first edge after the restart, two link cycles later on agents 0 and 1 and four on agents 2 and 3. A port already in an agent reset has its reset register high before the pin falls. ``link_rst`` rises only at the link edge after the last of the four, and no earlier than the third link edge, so no port takes a transfer while the link side behind it is in reset, and the link's H2D readies and D2H valids fall with it: with no agent in reset, at the fourth link edge after the pin when the third is a 250 MHz edge, and otherwise at the eighth. The link side raises its H2D readies in the first cycle after ``link_rst`` falls.
 
 Minimum lengths
 ---------------

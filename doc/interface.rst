@@ -50,7 +50,7 @@ Each reset pin is synchronised inside the block in every domain that it reaches,
 
 - ``rst_agtN_n`` falls: agent N's H2D valids and D2H readies fall at the third agent edge, and a transfer completed at that edge is the last. The link side of the agent enters reset one link cycle later, at the 6th or 7th link edge after the pin for agents 0 and 1 and the 10th to 13th for agents 2 and 3.
 - ``rst_agtN_n`` rises: the port leaves reset at the third agent edge and the link side of the agent one link cycle later. The D2H readies rise at the fifth agent edge when a valid is waiting, and otherwise when the port wakes for one (see Agent ports).
-- ``rst_link_n`` falls: the link reset reaches the agent ports at the third link edge, where the clock divider restarts. Each agent port drops its valids and readies at its first agent edge from that one on, and a transfer completed at that edge is the last: the third link edge when it is an edge of the agent's clock, and otherwise the fifth on agents 0 and 1 and the seventh on agents 2 and 3. The link side of each agent enters reset one link cycle after its port. The link side enters reset one link cycle after the last of the four ports, at the fourth link edge when the third is an edge of the 250 MHz clock and at the eighth otherwise. The link's H2D readies and D2H valids fall at that edge, and a transfer completed at it is the last at the link.
+- ``rst_link_n`` falls: the link reset reaches the agent ports at the third link edge, where the clock divider restarts. Each agent port drops its valids and readies at its first agent edge from that one on, and a transfer completed at that edge is the last: the third link edge when it is an edge of the agent's clock, and otherwise the fifth on agents 0 and 1 and the seventh on agents 2 and 3. The link side of each agent enters reset one link cycle after its port. The link side enters reset one link cycle after the last of the four ports, and no earlier than the third link edge; a port already in an agent reset counts as stopped. With no agent in reset, this is the fourth link edge when the third is an edge of the 250 MHz clock, and the eighth otherwise. The link's H2D readies and D2H valids fall at that edge, and a transfer completed at it is the last at the link.
 - ``rst_link_n`` rises: the link side leaves reset at the 18th link edge, and the H2D readies rise at the 19th.
 - ``rst_link_n`` falls again before the 16th link edge after its rise: the link side stays in reset, its H2D readies and D2H valids stay low and no credit is returned, and the 18th and 19th edges count from the pin's last rise. A fall from the 16th edge on starts a new link reset, as above.
 

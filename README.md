@@ -16,7 +16,7 @@ Release 1.5 corrects V1 and V2 by a functional change on E1's routed database, g
 
 - The snoop path: a snoop frees its queue entry and returns its credit when it is loaded into the port, the open-snoop table opens its entry at the load, and the queue reads the agent's D2H response pins at the agent edge through multicycle paths (`constraints/dcoh_snoop_count.sdc`), so an answer frees room for the snoop presented at that edge. The choice of this fix over two extra queue entries is in [runs/snoop_path_choice.rst](runs/snoop_path_choice.rst), and the plan's review rows G1 to G5 and H1 to H10 are in [doc/design_review.rst](doc/design_review.rst).
 - The agent reset: release 1.4 could send a second response for one snoop when an agent handed over its answer after its reset pin fell, because the link side of the agent entered reset and answered the snoop itself while the port still took transfers, and it could lose a write pull's poisoned line when the agent reused the CQID while the pull's line waited in the port's staging. Now the port drops its valids and readies at the agent edge at which its reset register rises and the link side follows one link cycle later, and a request that reuses the CQID of an open write pull waits in the port until the pull's line has reached the line buffer. The bench runs `test=reset_handover` and `test=reset_staged_pull` (in the patched `tb/runs_more.txt`) fail without the mend and pass with it at 4, 8 and 12 ([runs/agent_reset.rst](runs/agent_reset.rst)).
-- The link reset: release 1.4 put the link side in reset at the third link edge after `rst_link_n` fell, while each agent port stopped only at its first agent edge (up to the seventh link edge) and the link's H2D readies one edge after the link side, so the link and the agent ports took transfers into logic already in reset. Now the link side enters reset one link cycle after the last agent port has stopped, at the fourth or eighth link edge, the link's H2D readies and D2H valids fall at that edge, and the configuration's reset values (with `presetn`) load only once the link side is in reset. `test=reset_link_handover` (in the patched `tb/runs_more.txt`) holds the link's H2D valids and agents 0 and 2's D2H valids and H2D readies through the pin's fall; it fails without the mend and passes with it ([runs/link_reset.rst](runs/link_reset.rst)).
+- The link reset: release 1.4 put the link side in reset at the third link edge after `rst_link_n` fell, while each agent port stopped only at its first agent edge (up to the seventh link edge) and the link's H2D readies one edge after the link side, so the link and the agent ports took transfers into logic already in reset. Now the link side enters reset one link cycle after the last agent port has stopped (a port already in an agent reset counts as stopped), no earlier than the third link edge and, with no agent in reset, at the fourth or eighth, the link's H2D readies and D2H valids fall at that edge, and the configuration's reset values (with `presetn`) load only once the link side is in reset. `test=reset_link_handover` (in the patched `tb/runs_more.txt`) holds the link's H2D valids and agents 0 and 2's D2H valids and H2D readies through the pin's fall; it fails without the mend and passes with it ([runs/link_reset.rst](runs/link_reset.rst)).
 
 | depth | snoops per link cycle, agents 0-1 / 2-3 alone, link all, link with agent 0 stalled | snoops absorbed, none open | late windows, agent 0 / 2 | release 1.5 bench, `tb/runs.txt` / `tb/runs_more.txt` | synthesis, cells and flops |
 |---|---|---|---|---|---|
