@@ -186,7 +186,7 @@ X18 (commit 75a3d62, by make) took ``eco/link_reset.patch`` with the link side h
    flow: 8_eco FF clk_link  setup    306.8 hold     15.3
    eco: 8_eco cells 104138, cell area 16888.8 um2
 
-X18 is layout E2. Its cell area is 11.2 um2 under E1's goal.
+X18 is layout E2. Its cell area is 11.2 um2 under E1's goal. At commit a51b5ba, from an empty build folder, make built synthesis, F10, E1 and E2 again with the same edit list, repair rounds and figures as above; that E2's final DEF has SHA-256 16fa111376ce, and it is the layout that the whole sign-off W10 reads (``signoff_w10.rst``).
 
 .. list-table::
    :header-rows: 1

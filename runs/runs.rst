@@ -481,6 +481,15 @@ Two trials of the tree alone followed F3, on its placement: a buffer list withou
      - sign-off drc pass
      - 104,095, 16,883 um2
      - ``signoff_w9.rst``
+   * - X18 of release 1.5, layout E2 with the mended link-reset patch (commit 75a3d62, by make)
+     - E2's final database, three repair rounds
+     - +9.9 / 0
+     - +15.3 FF
+     - 
+     - none printed
+     - 0
+     - 104,138 final, 16,888.8 um2
+     - ``change_e2.rst``
 
 Runs X1 and X2 of the change stopped at pin access (X1) and missed setup by 210.7 ps (X2), and X5 is the first with the formally proved list; they are in ``change_e2.rst``.
 
