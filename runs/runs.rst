@@ -490,6 +490,15 @@ Two trials of the tree alone followed F3, on its placement: a buffer list withou
      - 0
      - 104,138 final, 16,888.8 um2
      - ``change_e2.rst``
+   * - W10 of release 1.5, whole sign-off of E2 (X18, rebuilt from an empty build folder) with every own check (commit a51b5ba)
+     - SIGNOFF OPEN (28 passed; goals open on power 119.56 mW alone); every own check passes
+     - +26.9 (SS func)
+     - +14.5
+     - 343.6
+     - 
+     - sign-off drc pass
+     - 104,138, 16,889 um2
+     - ``signoff_w10.rst``
 
 Runs X1 and X2 of the change stopped at pin access (X1) and missed setup by 210.7 ps (X2), and X5 is the first with the formally proved list; they are in ``change_e2.rst``.
 

@@ -34,20 +34,20 @@ dcoh_e2,bench_snoop_latency_fast_cycles,5
 dcoh_e2,bench_snoop_latency_slow_cycles,8
 dcoh_e2,bench_workload_end_ns,5169.5
 dcoh_e2,bench_workload_start_ns,2117.5
-dcoh_e2,cell_area_um2,16882.9
+dcoh_e2,cell_area_um2,16888.8
 dcoh_e2,core_area_um2,63678
 dcoh_e2,die_area_um2,65871.3
 dcoh_e2,excepted_endpoints,27056
 dcoh_e2,exceptions,14
-dcoh_e2,hold_slack_ns,0.014066
+dcoh_e2,hold_slack_ns,0.014509
 dcoh_e2,max_delays_ns,1
 dcoh_e2,multicycles,10
 dcoh_e2,period_ns,1
-dcoh_e2,power_mw,119.552
-dcoh_e2,setup_slack_ns,0.030179
-dcoh_e2,synth_cells,83655
+dcoh_e2,power_mw,119.558
+dcoh_e2,setup_slack_ns,0.026933
+dcoh_e2,synth_cells,83512
 dcoh_e2,timed_endpoints,172056
-dcoh_e2,wire_length_um,1.27708e+06
+dcoh_e2,wire_length_um,1.27768e+06
 dcoh_eco,bench_cycles,9779
 dcoh_eco,bench_d2h_cycles_per_line,2
 dcoh_eco,bench_d2h_stalled_cycles_per_line,2

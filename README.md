@@ -8,58 +8,56 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-The block is **signed off** as release 1.4: layout E1 of release 1.3, unchanged, with the testbench run at queue depths 4, 8 and 12 and the new cases below. Its release run R5 gave SIGNOFF PASS of `signoff/dcoh_eco.toml` with the release bars (30 checks in the functional, shift and capture modes at SS, TT and FF, the frozen check against F10, its goals and the record of `runs/signoff.csv` included), and every own check of that `make signoff` passed, the queue depths among them: one `make signoff SIGNOFF_FLAGS=--release` in a clean checkout at commit f3c13bf with an empty build folder built synthesis, F10 and E1 (the same DEFs as W4 and W5) and signed them off ([runs/signoff_r5.rst](runs/signoff_r5.rst)). Its figures were recorded in the whole sign-off run W6 at commit 8b72fa0, and R5's equal them. E1 was first signed off in release 1.3 (W5 and the release run R4). Two faults of its RTL that the new tests found, V1 and V2, two agent-reset faults (a second response for one snoop, and a write pull left without a line when the agent reuses its CQID) and the link reset's order (ports taking transfers after the link side has entered reset) are corrected in the patched RTL of release 1.5, which is **in progress and not signed off** (Release 1.5 below): its RTL and bench changes pass every bench run at 4, 8 and 12, and its layout E2, run X17, which carries all three patches, passed every check of its whole sign-off run W9, every goal but sign-off power, which is listed open, and every own check. The records are in [runs/signoff_w9.rst](runs/signoff_w9.rst), [runs/link_reset.rst](runs/link_reset.rst), [runs/signoff_w8.rst](runs/signoff_w8.rst), [runs/agent_reset.rst](runs/agent_reset.rst), [runs/signoff_r5.rst](runs/signoff_r5.rst), [runs/signoff_w6.rst](runs/signoff_w6.rst), [runs/release_1_4.rst](runs/release_1_4.rst), [runs/signoff_w5.rst](runs/signoff_w5.rst), [runs/signoff_r4.rst](runs/signoff_r4.rst), [runs/release_1_3.rst](runs/release_1_3.rst) and [runs/runs.rst](runs/runs.rst).
+The block is **signed off** as release 1.4: layout E1 of release 1.3, unchanged, with the testbench run at queue depths 4, 8 and 12 and the new cases below. Its release run R5 gave SIGNOFF PASS of `signoff/dcoh_eco.toml` with the release bars (30 checks in the functional, shift and capture modes at SS, TT and FF, the frozen check against F10, its goals and the record of `runs/signoff.csv` included), and every own check of that `make signoff` passed, the queue depths among them: one `make signoff SIGNOFF_FLAGS=--release` in a clean checkout at commit f3c13bf with an empty build folder built synthesis, F10 and E1 (the same DEFs as W4 and W5) and signed them off ([runs/signoff_r5.rst](runs/signoff_r5.rst)). Its figures were recorded in the whole sign-off run W6 at commit 8b72fa0, and R5's equal them. E1 was first signed off in release 1.3 (W5 and the release run R4). Two faults of its RTL that the new tests found, V1 and V2, two agent-reset faults (a second response for one snoop, and a write pull left without a line when the agent reuses its CQID) and the link reset's order (ports taking transfers after the link side has entered reset) are corrected in the patched RTL of release 1.5, which is **in progress and not signed off** (Release 1.5 below): its RTL and bench changes pass every bench run at 4, 8 and 12, and its layout E2, run X18, which carries all three patches with the link-reset patch in its mended form, passed every check of its whole sign-off run W10 (SIGNOFF OPEN), every goal but sign-off power, which is listed open, and every own check. The records are in [runs/signoff_w10.rst](runs/signoff_w10.rst), [runs/link_reset.rst](runs/link_reset.rst), [runs/signoff_w9.rst](runs/signoff_w9.rst), [runs/signoff_w8.rst](runs/signoff_w8.rst), [runs/agent_reset.rst](runs/agent_reset.rst), [runs/signoff_r5.rst](runs/signoff_r5.rst), [runs/signoff_w6.rst](runs/signoff_w6.rst), [runs/release_1_4.rst](runs/release_1_4.rst), [runs/signoff_w5.rst](runs/signoff_w5.rst), [runs/signoff_r4.rst](runs/signoff_r4.rst), [runs/release_1_3.rst](runs/release_1_3.rst) and [runs/runs.rst](runs/runs.rst).
 
 ### Release 1.5 (in progress)
 
-Release 1.5 corrects V1 and V2 by a functional change on E1's routed database, giving layout E2, as [doc/change_1_5.rst](doc/change_1_5.rst) plans it, and E2 also carries the mends of two agent-reset faults and of the link reset's order, which are in release 1.4 as well. `rtl/` stays as locked and still builds E1. Make applies `eco/snoop_path.patch`, `eco/agent_reset.patch` and then `eco/link_reset.patch` to a copy of `rtl/` in `build/e2/`, and the bench of the new interface is `eco/snoop_path_tb.patch`, `eco/agent_reset_tb.patch`, `eco/scan_clk_tb.patch` and `eco/link_reset_tb.patch` on a copy of `tb/` and `model/`.
+Release 1.5 corrects V1 and V2 by a functional change on E1's routed database, giving layout E2, as [doc/change_1_5.rst](doc/change_1_5.rst) plans it, and E2 also carries the mends of two agent-reset faults and of the link reset's order, which are in release 1.4 as well. `rtl/` stays as locked and still builds E1. Make applies `eco/snoop_path.patch`, `eco/agent_reset.patch` and then `eco/link_reset.patch` to a copy of `rtl/` in `build/e2/`, and the bench of the new interface is `eco/snoop_path_tb.patch`, `eco/agent_reset_tb.patch`, `eco/scan_clk_tb.patch`, `eco/link_reset_tb.patch` and `eco/link_reset_tail_tb.patch` on a copy of `tb/` and `model/`.
 
 - The snoop path: a snoop frees its queue entry and returns its credit when it is loaded into the port, the open-snoop table opens its entry at the load, and the queue reads the agent's D2H response pins at the agent edge through multicycle paths (`constraints/dcoh_snoop_count.sdc`), so an answer frees room for the snoop presented at that edge. The choice of this fix over two extra queue entries is in [runs/snoop_path_choice.rst](runs/snoop_path_choice.rst), and the plan's review rows G1 to G5 and H1 to H10 are in [doc/design_review.rst](doc/design_review.rst).
 - The agent reset: release 1.4 could send a second response for one snoop when an agent handed over its answer after its reset pin fell, because the link side of the agent entered reset and answered the snoop itself while the port still took transfers, and it could lose a write pull's poisoned line when the agent reused the CQID while the pull's line waited in the port's staging. Now the port drops its valids and readies at the agent edge at which its reset register rises and the link side follows one link cycle later, and a request that reuses the CQID of an open write pull waits in the port until the pull's line has reached the line buffer. The bench runs `test=reset_handover` and `test=reset_staged_pull` (in the patched `tb/runs_more.txt`) fail without the mend and pass with it at 4, 8 and 12 ([runs/agent_reset.rst](runs/agent_reset.rst)).
-- The link reset: release 1.4 put the link side in reset at the third link edge after `rst_link_n` fell, while each agent port stopped only at its first agent edge (up to the seventh link edge) and the link's H2D readies one edge after the link side, so the link and the agent ports took transfers into logic already in reset. Now the link side enters reset one link cycle after the last agent port has stopped (a port already in an agent reset counts as stopped), no earlier than the third link edge and, with no agent in reset, at the fourth or eighth, the link's H2D readies and D2H valids fall at that edge, and the configuration's reset values (with `presetn`) load only once the link side is in reset. `test=reset_link_handover` (in the patched `tb/runs_more.txt`) holds the link's H2D valids and agents 0 and 2's D2H valids and H2D readies through the pin's fall; it fails without the mend and passes with it ([runs/link_reset.rst](runs/link_reset.rst)).
+- The link reset: release 1.4 put the link side in reset at the third link edge after `rst_link_n` fell, while each agent port stopped only at its first agent edge (up to the seventh link edge) and the link's H2D readies one edge after the link side, so the link and the agent ports took transfers into logic already in reset. Now the link side enters reset one link cycle after the last agent port has stopped (a port already in an agent reset counts as stopped), no earlier than the third link edge and, with no agent in reset, at the fourth or eighth, the link's H2D readies and D2H valids fall at that edge, and the link side, once in reset, stays there while the synchronised pin is low, so a link reset asserted again in its 16-cycle tail extends it. The configuration's reset values load only while the link side is in reset and both synchronised pins, `rst_link_n` and `presetn`, are low, so `presetn` alone in the tail leaves the configuration as written. `test=reset_link_handover` holds the link's H2D valids and agents 0 and 2's D2H valids and H2D readies through the pin's fall; `test=reset_preset_tail` lowers `presetn` alone 3 to 15 link cycles after `rst_link_n` rises and reads the configuration and the returned credits back; `test=reset_link_again` lowers `rst_link_n` again 2 to 19 link cycles after its rise and checks that the readies, D2H valids and credit returns stay low to the 19th link edge after the last rise. The three are in the patched `tb/runs_more.txt`: the first fails without the mend, the other two fail on its first form (layout X17's RTL), and all three pass with it ([runs/link_reset.rst](runs/link_reset.rst)).
 
 | depth | snoops per link cycle, agents 0-1 / 2-3 alone, link all, link with agent 0 stalled | snoops absorbed, none open | late windows, agent 0 / 2 | release 1.5 bench, `tb/runs.txt` / `tb/runs_more.txt` | synthesis, cells and flops |
 |---|---|---|---|---|---|
-| 4 | 0.5 / 0.25, 1.0, 1.0 | 6 | 0.5 / 0.25 | 12 of 12 / 5 of 5 pass | 83,655, 25,743 |
-| 8 | 0.5 / 0.25, 1.0, 1.0 | 10 | 0.5 / 0.25 | 12 of 12 / 5 of 5 pass | 85,724, 26,827 |
-| 12 | 0.5 / 0.25, 1.0, 1.0 | 14 | 0.5 / 0.25 | 12 of 12 / 5 of 5 pass | 87,379, 27,911 |
+| 4 | 0.5 / 0.25, 1.0, 1.0 | 6 | 0.5 / 0.25 | 12 of 12 / 7 of 7 pass | 83,512, 25,743 |
+| 8 | 0.5 / 0.25, 1.0, 1.0 | 10 | 0.5 / 0.25 | 12 of 12 / 7 of 7 pass | 86,254, 26,827 |
+| 12 | 0.5 / 0.25, 1.0, 1.0 | 14 | 0.5 / 0.25 | 12 of 12 / 7 of 7 pass | 87,316, 27,911 |
 
-The runs and synthesis come from `make depths` in the whole sign-off run W9 (commit c699694), with the three patches; the rates are those that `test=snoop_rate` checks and passes at each depth. E1's synthesis at depth 4 has 83,909 cells and 25,807 flops.
+The runs and synthesis come from `make depths` in the whole sign-off run W10 (commit a51b5ba), with the three patches; the rates are those that `test=snoop_rate` checks and passes at each depth. E1's synthesis at depth 4 has 83,909 cells and 25,807 flops.
 
-The change on E1 runs as scripted stages (`make eco-snoop-path`): `scripts/eco_diff.py` writes an edit list of E1's netlist from the patched synthesis and proves each of its decisions and the edited netlist by a SAT miter, choosing among E1's nets of the same function the one with the most drive for its loads near the source; the stage applies it with every cell of E1 in place, places the new cells by the placer's least wire length with E1's cells fixed and anneals them; `scripts/scan_rebalance.py` moves 42 flops between the `clk_link` chains to keep them within one flop; and only the changed paths are repaired (sizing first, E1's cells in their own place, then buffering) and routed. Seventeen runs are recorded in [runs/change_e2.rst](runs/change_e2.rst). The latest, X17 (commit edd58d3, by make), is layout E2 with the three patches:
+The change on E1 runs as scripted stages (`make eco-snoop-path`): `scripts/eco_diff.py` writes an edit list of E1's netlist from the patched synthesis and proves each of its decisions and the edited netlist by a SAT miter, choosing among E1's nets of the same function the one with the most drive for its loads near the source; the stage applies it with every cell of E1 in place, places the new cells by the placer's least wire length with E1's cells fixed and anneals them; `scripts/scan_rebalance.py` moves 42 flops between the `clk_link` chains to keep them within one flop; and only the changed paths are repaired (sizing first, E1's cells in their own place, then buffering) and routed. Eighteen runs are recorded in [runs/change_e2.rst](runs/change_e2.rst). The latest, X18 (commit 75a3d62, by make), is layout E2 with the three patches, the link-reset patch in its mended form:
 
 ![layout E2](doc/layout_e2.png)
 
-The figures of this section come from W9 at commit c699694 unless the text says otherwise. The commits after it change the patched bench (`eco/link_reset_tb.patch`, after W9), documents and records, none of the layout's inputs.
+The figures of this section come from W10 at commit a51b5ba unless the text says otherwise. The commits after it change documents, records and the wording of `signoff/pending`, none of the layout's or the bench's inputs.
 
-The picture (`make e2-image`, from X17's DEF) shows the change's new cells highlighted, in four groups by the agents' queues.
+The picture (`make e2-image`, from X18's DEF) shows the change's new cells highlighted, in four groups by the agents' queues.
 
-| figure | goal | E2, run X17 (sign-off W9) | E1 |
+| figure | goal | E2, run X18 (sign-off W10) | E1 |
 |---|---|---|---|
 | equivalence with the patched synthesized netlist | every register | pass (6 of 6 items) | |
-| setup / hold, all modes and corners | at least 0 | +30.2 / +14.1 ps (54 of 54 items) | +114.7 / +14.8 ps |
-| cells added / removed / moved, nets rerouted | at most 2,601 / 1,181 / 0 / 7,853 | 2,330 / 991 / 0 / 6,313 | |
-| sign-off power | at most 119.3 mW | 119.55 mW (open) | 118.86 mW |
-| cell area | at most 16,900 um2 | 16,883 um2 | 16,786.7 um2 |
+| setup / hold, all modes and corners | at least 0 | +26.9 / +14.5 ps (54 of 54 items) | +114.7 / +14.8 ps |
+| cells added / removed / moved, nets rerouted | at most 2,514 / 1,152 / 0 / 7,798 | 2,360 / 978 / 0 / 6,267 | |
+| sign-off power | at most 119.3 mW | 119.56 mW (open) | 118.86 mW |
+| cell area | at most 16,900 um2 | 16,889 um2 | 16,786.7 um2 |
 | coverage, lines / branches | no lower than release 1.4 (99.579 / 98.969 %) | 99.582 / 99.158 % | |
-| mutants, all / control | no lower than release 1.4 (30 of 30, 18 of 20) | 30 of 30 / 17 of 20 in W9; 30 of 30 / 18 of 20 with the bench of `eco/link_reset_tb.patch` as it stands | |
-| `clk_link` insertion, SS; crossing skews | at most 350 ps; at most 80 ps | 294.9 to 343.1 ps; 68.8 and 61.2 ps | 294.6 to 340.7; 67.2 and 62.7 ps |
-| idle to full power; full load, TT | at most 15 %; 40.0 mW (release 1.1) | 5.80 %; 40.97 mW (open) | 5.03 %; 40.34 mW |
-| SLVT share | at most 25 % | 3.23 % | 2.85 % |
-| cells (flow's count) | | 104,095 | 102,756 |
+| mutants, all / control | no lower than release 1.4 (30 of 30, 18 of 20) | 30 of 30 / 18 of 20 | |
+| `clk_link` insertion, SS; crossing skews | at most 350 ps; at most 80 ps | 295.3 to 343.6 ps; 69.3 and 61.1 ps | 294.6 to 340.7; 67.2 and 62.7 ps |
+| idle to full power; full load, TT | at most 15 %; 40.0 mW (release 1.1) | 5.79 %; 40.98 mW (open) | 5.03 %; 40.34 mW |
+| SLVT share | at most 25 % | 3.18 % | 2.85 % |
+| cells (flow's count) | | 104,138 | 102,756 |
 
-The whole sign-off run W9 of E2 as X17 built it (commit c699694, [runs/signoff_w9.rst](runs/signoff_w9.rst)) gave **SIGNOFF FAIL** on its goals alone: 28 checks passed, among them equivalence, frozen, slack in the three modes at SS, TT and FF, gatesim, crossings, DRC, LVS, IR, coverage and mutants. Of the goals, cell area and cells added now pass, so the two `signoff/pending` rows that W8 had made for them covered nothing, which sign-off counts as a failure; they are removed. Power (119.55 mW) fails and is listed open. Every own check on X17 passed: clocks, scan chains and shift, capture on four seeds, scan enable, four-state reset, Vt, utilization, the power ratio and the queue depths, where every run at 4, 8 and 12 passes, `test=snoop_rate`, `test=reset_handover`, `test=reset_staged_pull` and `test=reset_link_handover` included.
+The whole sign-off run W10 of E2 as X18 built it (commit a51b5ba, from an empty build folder, [runs/signoff_w10.rst](runs/signoff_w10.rst)) gave **SIGNOFF OPEN** on sign-off power alone: 28 checks passed, among them equivalence, frozen, slack in the three modes at SS, TT and FF, gatesim, crossings, DRC, LVS, IR, coverage and mutants, and of the goals every one but power (119.56 mW), which is listed open. Every own check on X18 passed (`make signoff` exit status 0): clocks, scan chains and shift, capture on four seeds, scan enable, four-state reset, Vt, utilization, the power ratio, the layout cases and the queue depths, where every run at 4, 8 and 12 passes, `test=snoop_rate`, `test=reset_handover`, `test=reset_staged_pull`, `test=reset_link_handover`, `test=reset_preset_tail` and `test=reset_link_again` included.
 
 What is open, listed in [signoff/pending](signoff/pending):
 
-- Sign-off power 119.55 mW against E1's goal of 119.3 mW (X13, the snoop path change alone, had 119.53 mW after four attempts; X15 119.59 mW).
-- Full-load standard-cell power 40.97 mW at TT against release 1.1's 40.0 mW (E1 40.34 mW), and the other rows that release 1.4 left open.
+- Sign-off power 119.56 mW against E1's goal of 119.3 mW (X13, the snoop path change alone, had 119.53 mW after four attempts; X15 119.59 mW, X17 119.55 mW).
+- Full-load standard-cell power 40.98 mW at TT against release 1.1's 40.0 mW (E1 40.34 mW), and the other rows that release 1.4 left open.
 - The three RTL faults of release 1.4 that E2 mends (`agent_reset_faults`, `link_reset_order`) stay listed until E2 is signed off as a release.
 - E2's hand-off views and `doc/crossings.rst` for E2, and the release run.
 
-After W9: control mutant 103 of W9's draw (the 16-cycle tail of the link side's reset stuck off, so the link side leaves reset with the pin) survived, because the bench never checked that the H2D readies stay low until the link side leaves reset. `eco/link_reset_tb.patch` now checks that they stay low to the 19th link edge after `rst_link_n` rises; the check fails one cycle later and on a copy with the mutation written in. With the new bench, sign-off's design, bench and mutant checks gave 30 of 30 and 18 of 20, as release 1.4, gatesim passed 24 of 24, and `make depths` passed every run at 4, 8 and 12 ([runs/signoff_w9.rst](runs/signoff_w9.rst)).
-
-The earlier runs on E2 are W8 on X15 with the agent-reset mend ([runs/signoff_w8.rst](runs/signoff_w8.rst), SIGNOFF FAIL on power, cell area and cells added), W7 on X12 without it ([runs/signoff_w7.rst](runs/signoff_w7.rst), SIGNOFF OPEN on power alone, capture failed) and the partial run on X13 (`runs/change_e2.rst`).
+The earlier runs on E2 are W9 on X17 with the first form of the link-reset mend ([runs/signoff_w9.rst](runs/signoff_w9.rst), SIGNOFF FAIL on power and on two pending rows that covered no failure), W8 on X15 with the agent-reset mend ([runs/signoff_w8.rst](runs/signoff_w8.rst), SIGNOFF FAIL on power, cell area and cells added), W7 on X12 without it ([runs/signoff_w7.rst](runs/signoff_w7.rst), SIGNOFF OPEN on power alone, capture failed) and the partial run on X13 (`runs/change_e2.rst`).
 
 `make signoff` builds F10, E1 and E2 and signs off E2; `make signoff-e1` runs release 1.4's configuration on E1. CI runs lock, design and bench on the patched copy and on `rtl/` with its own bench, and leaves coverage, mutants and both `tb/runs_more.txt` lists to `make signoff`.
 
@@ -168,8 +166,8 @@ Each row comes from layout E1 and the bench of release 1.4, the signed-off relea
 | snoops per link cycle, agents 2-3 alone and at the link, at 4 / 8 / 12 | 0.25 and 1.0 at every depth | 0.25 and 1.0 at each | `test=snoop_rate`, R5 |
 | snoops absorbed with the request ready low, at 4 / 8 / 12 | 4 / 8 / 12 (interface) | 4 / 8 / 12 | `test=snoop_rate`, R5 |
 | an agent answering within 8 open snoops is not slowed | one snoop at every agent edge (interface) | 160 of 200 (agent 0) and 89 of 100 (agent 2) at 6 agent cycles late, every depth (open, V2) | `test=snoop_rate`, R5 |
-| agent reset: one response per accepted snoop, one line per pull, nothing taken while the logic behind the port is in reset | as the interface states | fails in release 1.4's RTL (open, `agent_reset_faults`); with the patched RTL `test=reset_handover` and `test=reset_staged_pull` pass at 4, 8 and 12 (W9) | `tb/runs_more.txt` of the patched bench |
-| link reset: no port takes a transfer after the logic behind it has entered reset | as the interface states | fails in release 1.4's RTL (open, `link_reset_order`); with the patched RTL `test=reset_link_handover` passes at 4, 8 and 12 (W9) | `tb/runs_more.txt` of the patched bench |
+| agent reset: one response per accepted snoop, one line per pull, nothing taken while the logic behind the port is in reset | as the interface states | fails in release 1.4's RTL (open, `agent_reset_faults`); with the patched RTL `test=reset_handover` and `test=reset_staged_pull` pass at 4, 8 and 12 (W10) | `tb/runs_more.txt` of the patched bench |
+| link reset: no port takes a transfer after the logic behind it has entered reset; `presetn` alone in its tail keeps the configuration; a second fall in its tail keeps the link side in reset | as the interface states | fails in release 1.4's RTL (open, `link_reset_order`); with the patched RTL `test=reset_link_handover`, `test=reset_preset_tail` and `test=reset_link_again` pass at 4, 8 and 12 (W10) | `tb/runs_more.txt` of the patched bench |
 | counters at 0xFFFF and past it | stay at 0xFFFF; `presetn` alone keeps them, `rst_link_n` alone clears them | pass at 4, 8 and 12 | `test=counters`, `test=reset_apb`, R5 |
 | setup, func, SS / TT / FF | at least 0 | +114.7 / +258.0 / +331.1 ps | sign-off slack, R5 |
 | hold, func, SS / TT / FF | at least 0 | +45.1 / +25.4 / +14.8 ps | sign-off slack, R5 |
